@@ -1,0 +1,595 @@
+Belel-URX interface
+===================
+
+Belel-URX is one slice of the upstream receive path. It takes L2TPv3 pseudowire frames from one 100GbE MAC, checks
+the sequence numbers of each session, cuts the DOCSIS burst segments out of the payload, matches every burst with
+the grant issued for it, and hands the bursts to reassembly in grant order. This note gives everything that can be
+seen at the ports and registers. Byte 0 of a 128-bit beat is always bits [127:120], and multi-byte fields are big
+endian.
+
+Ports
+-----
+
+Every data port is registered at the block edge. Budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - core_clk
+     - in
+     - 1
+     - 
+     - north
+     - core clock, 1.0 GHz, through the core OCC
+   * - core_rst_n
+     - in
+     - 1
+     - core_clk
+     - north
+     - core reset, active low
+   * - mac_clk
+     - in
+     - 1
+     - 
+     - west
+     - MAC clock, 781.25 MHz, through the MAC OCC
+   * - mac_rst_n
+     - in
+     - 1
+     - mac_clk
+     - west
+     - MAC-side reset, active low
+   * - mac_rx_valid
+     - in
+     - 1
+     - mac_clk
+     - west
+     - beat valid; the MAC bus has no ready
+   * - mac_rx_sop, mac_rx_eop
+     - in
+     - 1 each
+     - mac_clk
+     - west
+     - first and last beat of a frame
+   * - mac_rx_empty
+     - in
+     - 4
+     - mac_clk
+     - west
+     - unused bytes at the end of the eop beat, 0 on other beats
+   * - mac_rx_error
+     - in
+     - 1
+     - mac_clk
+     - west
+     - frame error, valid with eop
+   * - mac_rx_data
+     - in
+     - 128
+     - mac_clk
+     - west
+     - frame bytes
+   * - map_valid, map_data
+     - in
+     - 1, 64
+     - core_clk
+     - south
+     - MAP word
+   * - map_ready
+     - out
+     - 1
+     - core_clk
+     - south
+     - MAP word accepted when valid and ready are both high
+   * - rsm_valid, rsm_data, rsm_desc
+     - out
+     - 1, 128, 32
+     - core_clk
+     - east
+     - one beat of a burst, or a status beat, with its descriptor
+   * - rsm_ready
+     - in
+     - 1
+     - core_clk
+     - east
+     - beat taken when valid and ready are both high
+   * - hclk
+     - in
+     - 1
+     - 
+     - south
+     - AHB-Lite clock, 250 MHz
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - south
+     - AHB reset, active low
+   * - ahb_sel, ahb_addr, ahb_trans, ahb_write, ahb_size, ahb_wdata, ahb_ready
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - hclk
+     - south
+     - AHB-Lite slave inputs (HSEL, HADDR, HTRANS, HWRITE, HSIZE, HWDATA, HREADY)
+   * - ahb_readyout, ahb_rdata, ahb_resp
+     - out
+     - 1, 32, 1
+     - hclk
+     - south
+     - HREADYOUT, HRDATA, HRESP (1 is ERROR)
+   * - ts_clk
+     - in
+     - 1
+     - 
+     - north
+     - DOCSIS master clock, 10.24 MHz
+   * - ts_rst_n
+     - in
+     - 1
+     - ts_clk
+     - north
+     - timestamp reset, active low
+   * - ts_value
+     - in
+     - 32
+     - ts_clk
+     - north
+     - DOCSIS timestamp, one count per ts_clk cycle
+   * - scan_clk
+     - in
+     - 1
+     - 
+     - north
+     - scan clock, 100 MHz, test only
+   * - test_mode, scan_en
+     - in
+     - 1 each
+     - scan_clk
+     - north
+     - test mode and scan shift enable
+   * - scan_in, scan_out
+     - in, out
+     - 12 each
+     - scan_clk
+     - north
+     - scan chains 0 to 11
+
+In functional mode test_mode and scan_en are held at 0 and scan_out is 0.
+
+Frame format
+------------
+
+A frame runs from the destination address to the end of the L2TPv3 payload. The MAC has removed the FCS. Frames
+are 64 to 9,216 bytes long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bytes
+     - Checked
+   * - destination, source
+     - 6 + 6
+     - not checked
+   * - 802.1Q tag (TPID 0x8100 and TCI), optional, at most one
+     - 4
+     - TPID only
+   * - EtherType
+     - 2
+     - 0x0800 (IPv4) or 0x86DD (IPv6)
+   * - IPv4 header
+     - 20
+     - version 4, IHL 5, protocol 115
+   * - IPv6 header
+     - 40
+     - version 6, next header 115
+   * - L2TPv3 session ID
+     - 4
+     - looked up in the session table
+   * - sublayer
+     - 4
+     - bit 7 of its first byte is S (sequence number valid), bytes 2 and 3 are the sequence number
+   * - segments
+     - rest
+     - see below
+
+The first segment header therefore starts at byte 42 (IPv4), 46 (tagged IPv4), 62 (IPv6) or 66 (tagged IPv6).
+No other field is checked. A frame that fails a check, or that ends inside its header, is dropped whole and
+counted.
+
+Segments follow the sublayer back to back with no padding between them. Each has an 8-byte header and then its
+data bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the header (bit 63 is the first byte's top bit)
+     - Field
+   * - 63
+     - F, the segment opens its burst
+   * - 62
+     - L, the segment closes its burst
+   * - 61:48
+     - LEN, data bytes that follow the header, 16 to 16,383
+   * - 47:46
+     - reserved, ignored
+   * - 45:32
+     - SID
+   * - 31:24
+     - reserved, ignored
+   * - 23:0
+     - start minislot
+
+A burst is named by its SID and start minislot. It travels whole in one segment (F and L set) or split over
+segments in consecutive frames of its session. The segment list ends at the end of the frame, at a header with
+LEN 0, or when fewer than eight bytes are left. What follows is padding and is ignored, so a 64-byte frame with
+no segment is legal. A segment with LEN from 1 to 15 is dropped and counted as a bad segment. A segment that runs
+past the end of its frame, or that ends in a frame with mac_rx_error set, is delivered up to the frame's end and
+its burst is marked truncated.
+
+MAP word
+--------
+
+MAP words arrive on the MAP link, one a cycle at most. A header word names the channel and the window end for the
+grant words that follow it. A grant word gives one or more consecutive grants of equal length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Header word (bits 63:62 = 10)
+     - Grant word (bits 63:62 = 11)
+   * - 61:55
+     - channel
+     - reserved
+   * - 54:33
+     - window end, timestamp bits [25:4]
+     - reserved
+   * - 61:48
+     - 
+     - SID
+   * - 47:24
+     - 
+     - start minislot of the first grant
+   * - 23:20
+     - 
+     - IUC
+   * - 19:12
+     - 
+     - minislots per grant, 1 to 255
+   * - 11:8
+     - 
+     - number of grants minus one (1 to 16 grants)
+   * - other
+     - reserved
+     - reserved
+
+Grant i of a grant word starts at minislot start + i x length (modulo 2^24). Each grant is appended to the queue
+of the channel of the last header word, with that header's window end. Words with bits 63:62 = 0x are ignored. A
+grant word before any header word since reset, a header word whose channel is not below CHANNELS, or a grant for
+a queue that already holds 32 grants is dropped and counted. map_ready is low while a grant word is being
+expanded (one grant a cycle), while the channel's bank is busy, and while the core is in reset.
+
+Minislot order is modular: minislot a lies after minislot b when (a - b) mod 2^24 is between 1 and 2^23 - 1.
+Within one channel the grants must be issued in increasing minislot order.
+
+Burst matching and release
+--------------------------
+
+Each frame belongs to one session, and each session to one channel, which the session context gives. A segment on
+channel c is compared with c's oldest grant on start minislot and SID.
+
+- A segment of the oldest grant's burst belongs to that grant. If the burst's first arriving segment finds c with
+  nothing queued for release, the burst cuts through: all its segments go straight to release. Otherwise every
+  segment of the burst is written to the burst buffer, and the burst is queued when its last segment has arrived.
+  The burst's last segment retires the grant.
+- A segment whose start minislot lies after the oldest grant's is early. It is written to the buffer and recorded
+  in the early-burst table (64 entries). A first segment opens an entry, a continuation appends to the entry of
+  its burst.
+- Any other segment is dropped and counted: one before the oldest grant, a continuation with no entry, or one on a
+  channel with no grant.
+- When a grant becomes the oldest of its channel, by a retirement or by a MAP append to an empty queue, the table
+  is searched for its burst. A complete burst is queued for release and the grant retires at once. A partial one
+  becomes the oldest grant's buffered burst and takes the rest of its segments into the buffer. Entries of c that
+  start before the new oldest grant are freed and counted as late.
+- A grant whose window end plus the MISS_ALLOW setting has passed the timestamp retires as missing, and a missing
+  status beat is queued for it. A burst of it that was partly cut through is closed by a truncated status beat,
+  and a partly buffered one is queued with the truncated flag on its last beat.
+- A burst is marked truncated when a part of it was lost: its first segment was not accepted, a sequence gap
+  came before one of its continuations, or one of its segments was cut short.
+- A full buffer drops the early or buffered segment, frees its burst's entry and counts it. The grant later
+  retires as missing.
+
+Release sends one beat a cycle. Cut-through beats take priority over the queue at any beat, so beats of two
+channels can interleave on the link. Within one channel, bursts leave in grant order and the beats of a burst
+leave in order. Reassembly separates channels by the descriptor, which comes with every beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rsm_desc bits
+     - Field
+   * - 31
+     - SOB, first beat of a burst
+   * - 30
+     - EOB, last beat of a burst
+   * - 29
+     - MISSING, status beat of a missing grant (SOB and EOB set, no data)
+   * - 28
+     - TRUNCATED, on the EOB beat of a burst that lost a part
+   * - 27:24
+     - EMPTY, unused bytes at the end of this beat's data
+   * - 23:17
+     - channel
+   * - 16:14
+     - reserved, 0
+   * - 13:0
+     - SID
+
+Each segment starts a new beat, so a burst split over segments can have a partly filled beat before its end. A
+status beat carries rsm_data 0 and EMPTY 15. The truncated status beat has SOB 0, EOB 1 and TRUNCATED 1.
+rsm_valid, once high, stays high with the beat unchanged until rsm_ready is high.
+
+Session context
+---------------
+
+The session table has 1,024 contexts of 64 bits, indexed by the low ten bits of the session ID. Software writes a
+context before the session's first frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - valid
+   * - 62:41
+     - session ID bits [31:10], compared with the frame's
+   * - 40:34
+     - channel
+   * - 33:18
+     - expected sequence number
+   * - 17
+     - seen, a sequenced frame has been accepted
+   * - 16
+     - reserved
+   * - 15:0
+     - gap count, saturating
+
+A frame whose context is not valid, whose ID bits do not match, or whose channel is not below CHANNELS is dropped
+and counted. For a frame with S set, with d = (sequence - expected) mod 2^16: before the first sequenced frame
+(seen 0) or with d = 0 the frame is in order; with d from 1 to 32,767 it is accepted after a gap, the gap count and
+the GAPS counter go up by one, and the frame carries the gap flag; otherwise it is a duplicate or late frame and
+is dropped and counted. An accepted sequenced frame sets expected to sequence + 1 and seen to 1. A frame with S
+clear is accepted and changes nothing.
+
+The tracker's read-modify-write takes four cycles, and a session's next frame sees the update.
+
+Registers
+---------
+
+The registers sit on AHB-Lite at word addresses. Only 32-bit transfers (ahb_size 2) are supported. Any other size
+gets an ERROR response, as does every access while the core is in reset. Reads of unused addresses return 0 and
+writes to them or to read-only registers are ignored, both with an OKAY response. A transfer takes several hclk
+cycles because it crosses to the core clock; ahb_readyout is low until it completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - R
+     - 
+     - 0x5552 in [31:16], CHANNELS in [15:8], 0x01 in [7:0]
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x1
+     - [0] missing scan enabled
+   * - 0x008
+     - MISS_ALLOW
+     - RW
+     - 0
+     - [21:0] allowance after the window end, in units of 16 timestamp counts
+   * - 0x00C
+     - STATUS
+     - R
+     - 
+     - [0] timestamp valid, [1] MAC side stopped or flushing, [8:2] free buffer slots (64 when idle),
+       [15:9] early-table entries in use, [16] release queue empty
+   * - 0x010
+     - CTX_INDEX
+     - RW
+     - 0
+     - [9:0] session context index
+   * - 0x014
+     - CTX_LO
+     - RW
+     - 0
+     - context bits [31:0]
+   * - 0x018
+     - CTX_HI
+     - RW
+     - 0
+     - context bits [63:32]
+   * - 0x01C
+     - CTX_CMD
+     - W
+     - 
+     - writing 1 writes {CTX_HI, CTX_LO} to the context at CTX_INDEX, writing 0 reads it into CTX_HI and CTX_LO
+   * - 0x020
+     - COUNT_CLEAR
+     - W
+     - 
+     - any write clears every counter
+   * - 0x040 to 0x08C
+     - counters
+     - R
+     - 0
+     - 32-bit event counters, wrapping, listed below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Counter
+     - Counts
+   * - 0x040
+     - FRAMES
+     - frames taken from the MAC crossing
+   * - 0x044
+     - DROP_PROTOCOL
+     - frames that failed a header check or ended in the header
+   * - 0x048
+     - DROP_SESSION
+     - frames of an unknown session or channel
+   * - 0x04C
+     - DROP_DUPLICATE
+     - duplicate or late frames
+   * - 0x050
+     - GAPS
+     - sequence gaps
+   * - 0x054
+     - MAC_ERRORS
+     - frames with mac_rx_error or cut short by a MAC-side reset
+   * - 0x058
+     - MAC_RESET_DROPS
+     - frames the MAC side dropped while it was stopped
+   * - 0x05C
+     - SEGMENTS
+     - segments taken by the correlator
+   * - 0x060
+     - CUT_THROUGH
+     - segments that cut through
+   * - 0x064
+     - BUFFERED
+     - segments written to the buffer
+   * - 0x068
+     - DROP_SEGMENT
+     - segments dropped by the matching rules, and bad segments
+   * - 0x06C
+     - BUFFER_FULL
+     - segments dropped because the buffer or the early-burst table was full
+   * - 0x070
+     - LATE
+     - early-burst entries freed as late
+   * - 0x074
+     - BURSTS
+     - bursts whose last beat was released
+   * - 0x078
+     - MISSING
+     - grants retired as missing
+   * - 0x07C
+     - TRUNCATED
+     - bursts released with the truncated flag
+   * - 0x080
+     - GRANTS
+     - grants appended
+   * - 0x084
+     - DROP_GRANT
+     - grants dropped (no header, bad channel, full queue)
+   * - 0x088
+     - TS_JUMPS
+     - timestamp steps other than +1
+   * - 0x08C
+     - MAP_WORDS
+     - MAP words accepted
+
+A counter event in the same cycle as a COUNT_CLEAR write is lost.
+
+Context access
+~~~~~~~~~~~~~~
+
+A CTX_CMD write completes only after the context access is done, so a read of CTX_HI and CTX_LO after it returns
+the context read. The access takes a core cycle in which no header record is in flight in the tracker. A context
+write to a session whose update is in flight waits until that update is written, so the register write lands
+last. A context read sees every update whose frame arrived before the access.
+
+Timestamp
+---------
+
+ts_value counts up by one each ts_clk cycle. The block registers it, Gray codes it and synchronises it into the
+core clock. A step other than +1 is counted in TS_JUMPS, and the core then ignores the timestamp for four ts_clk
+cycles. After ts_rst_n the timestamp is invalid until a value has crossed (STATUS[0]). While it is invalid no
+grant retires as missing.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, synchronised in the domain and applied synchronously. A reset must
+stay low for at least the length below. Resets can be asserted and released in any order and at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears alone
+   * - core_rst_n
+     - 32 core_clk cycles
+     - grant queues, MAP builder, early-burst table, buffer free list, release queue, parser, tracker pipeline,
+       counters and settings. map_ready and rsm_valid stay low. The session contexts keep their contents.
+   * - mac_rst_n
+     - 32 mac_clk cycles
+     - the MAC-side write logic. The write pointer is held, not cleared.
+   * - hresetn
+     - 8 hclk cycles
+     - the AHB slave
+   * - ts_rst_n
+     - 4 ts_clk cycles
+     - the timestamp register; the core marks the timestamp invalid
+
+MAC crossing. A reset of one side holds that side's pointer. The core side then discards the rest of the FIFO up
+to the write pointer, ending a partial frame with an error beat that is counted in MAC_ERRORS, and acknowledges
+the flush across the crossing. The MAC side accepts frames again from the first start of frame after the
+acknowledgement. Frames that arrive while it is stopped are dropped whole and counted in MAC_RESET_DROPS. Both
+pointers are cleared only while both sides are in reset, which they must share for at least 32 cycles of the
+slower clock.
+
+Registers. On leaving reset, each side of the register crossing takes its toggle from the other side's
+synchronised toggle, so a reset never creates a request or an acknowledgement. While the core is in reset every
+AHB access gets ERROR. After an hclk reset, a request that the core had already taken completes, and its read data
+is discarded.
+
+No port accepts a transfer while the logic behind it is in reset: map_ready is low during a core reset, the MAC
+side drops frames during a MAC reset or a core reset, and the AHB slave answers ERROR while the core is in reset.
+The first transfer in the first cycle after a reset ends is taken normally.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AHB context write and a frame's update of the same session
+     - the update is written first, the AHB write lands last
+   * - AHB context read and a frame's update of the same session
+     - the read returns the updated context
+   * - MAP append and the correlator's read of one grant bank
+     - the correlator reads first; the append waits a cycle with map_ready low
+   * - missing scan and the correlator on one bank
+     - the correlator first, then the MAP append, then the scan, which has one cycle in eight to itself
+   * - missing scan and a segment of the channel that the correlator holds
+     - the scan skips that channel; the correlator checks its deadline, and a segment start presented in the
+       deadline's cycle is taken first
+   * - buffer write and release read of one buffer macro
+     - the write goes first; the read waits a cycle
+   * - cut-through beat and a queued beat at release
+     - the cut-through beat goes first
+   * - counter event and COUNT_CLEAR
+     - the clear wins
+   * - a CTX_CMD while the previous one is in progress
+     - impossible, since the AHB transfer does not complete until the access is done
