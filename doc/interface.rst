@@ -298,7 +298,8 @@ channel c is compared with c's oldest grant on start minislot and SID.
   is searched for its burst. A complete burst is queued for release and the grant retires at once. A partial one
   becomes the oldest grant's buffered burst and takes the rest of its segments into the buffer. Entries of c that
   start before the new oldest grant are freed and counted as late.
-- A grant whose window end plus the MISS_ALLOW setting has passed the timestamp retires as missing, and a missing
+- A grant whose window end plus the MISS_ALLOW setting has passed the timestamp retires as missing (the limit e
+  has passed when (timestamp bits [25:4] - e) mod 2^22 lies between 1 and 2^21 - 1), and a missing
   status beat is queued for it. A burst of it that was partly cut through is closed by a truncated status beat,
   and a partly buffered one is queued with the truncated flag on its last beat.
 - A burst is marked truncated when a part of it was lost: its first segment was not accepted, a sequence gap

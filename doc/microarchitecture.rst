@@ -52,8 +52,9 @@ Header parser, urx_parser (u_parser)
 
   ``prs_valid, prs_ready, prs_data[127:0], prs_sop, prs_eop, prs_empty[3:0], prs_error, prs_offset[6:0]``
 
-  and exactly one header record per frame, no later than the frame's fifth beat or its eop beat, whichever is
-  first, and never before the frame's sop beat has left on prs_*:
+  and exactly one header record per frame, issued with the frame's fifth beat, or with its eop beat if the frame
+  is shorter. Records are then at least four cycles apart for frames of four beats or more, which the tracker's
+  read-modify-write needs:
 
   ``hdr_valid, hdr_ok, hdr_session[31:0], hdr_seq[15:0], hdr_seq_en``
 

@@ -1,0 +1,26 @@
+Belel-URX
+=========
+
+Belel-URX is the upstream pseudowire receiver and burst correlator of one slice of the remote-PHY cable core chip.
+It takes L2TPv3 pseudowire frames from one 100GbE MAC, matches every DOCSIS burst with its grant, and hands the
+bursts to reassembly in grant order. The block is flat, in the ASAP7 PDK, with the core at 1.0 GHz.
+
+The specification is the plan of the block, with its floorplan and clocking. The interface note is the contract
+at the ports and registers. The unit notes describe each part as built, and the integration notes are for the
+chip.
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   microarchitecture
+   frontend
+   correlator
+   clocking
+   constraints
+   flow
+   models
+   verification
+   integration
+   design_review
