@@ -200,8 +200,8 @@ are 64 to 9,216 bytes long.
      - see below
 
 The first segment header therefore starts at byte 42 (IPv4), 46 (tagged IPv4), 62 (IPv6) or 66 (tagged IPv6).
-No other field is checked. A frame that fails a check, or that ends inside its header, is dropped whole and
-counted.
+No other field is checked. A frame that fails a check, that ends inside its header, or that is shorter than 64
+bytes is dropped whole and counted in DROP_PROTOCOL.
 
 Segments follow the sublayer back to back with no padding between them. Each has an 8-byte header and then its
 data bytes.
@@ -228,10 +228,10 @@ data bytes.
 
 A burst is named by its SID and start minislot. It travels whole in one segment (F and L set) or split over
 segments in consecutive frames of its session. The segment list ends at the end of the frame, at a header with
-LEN 0, or when fewer than eight bytes are left. What follows is padding and is ignored, so a 64-byte frame with
-no segment is legal. A segment with LEN from 1 to 15 is dropped and counted as a bad segment. A segment that runs
-past the end of its frame, or that ends in a frame with mac_rx_error set, is delivered up to the frame's end and
-its burst is marked truncated.
+LEN 0, or when eight bytes or fewer are left. What follows is padding and is ignored, so a 64-byte frame with
+no segment is legal. A segment with LEN from 1 to 15 is skipped and counted in DROP_SEGMENT, and the walk goes on
+after it. A segment that runs past the end of its frame, or whose last byte is in the last beat of a frame with
+mac_rx_error set, is delivered up to the frame's end and its burst is marked truncated.
 
 MAP word
 --------
@@ -303,9 +303,16 @@ channel c is compared with c's oldest grant on start minislot and SID.
   status beat is queued for it. A burst of it that was partly cut through is closed by a truncated status beat,
   and a partly buffered one is queued with the truncated flag on its last beat.
 - A burst is marked truncated when a part of it was lost: its first segment was not accepted, a sequence gap
-  came before one of its continuations, or one of its segments was cut short.
-- A full buffer drops the early or buffered segment, frees its burst's entry and counts it. The grant later
-  retires as missing.
+  came before one of its continuations, or one of its segments was cut short. A continuation that arrives without
+  its first segment starts with SOB and ends with TRUNCATED.
+- A full buffer drops the early or buffered segment, frees its burst's entry and counts it. A later segment of
+  the oldest grant's burst is still taken and its burst leaves truncated, otherwise the grant later retires as
+  missing.
+- A segment with the oldest grant's start minislot but another SID is dropped.
+- While the table search for a channel's new oldest grant is pending, that channel's segments wait. A channel
+  with no table entry has no search, so in-order traffic is never held.
+- A channel counts as having something queued until the last beat of its queued burst has left the link.
+- An early entry of a channel whose grant queue is empty stays until that channel's next append or a core reset.
 
 Release sends one beat a cycle. Cut-through beats take priority over the queue at any beat, so beats of two
 channels can interleave on the link. Within one channel, bursts leave in grant order and the beats of a burst
@@ -377,7 +384,8 @@ Registers
 
 The registers sit on AHB-Lite at word addresses. Only 32-bit transfers (ahb_size 2) are supported. Any other size
 gets an ERROR response, as does every access while the core is in reset. Reads of unused addresses return 0 and
-writes to them or to read-only registers are ignored, both with an OKAY response. A transfer takes several hclk
+writes to them or to read-only registers are ignored, both with an OKAY response. A word transfer to an address
+that is not a multiple of four gets ERROR. CTX_CMD and COUNT_CLEAR read as 0. A transfer takes several hclk
 cycles because it crosses to the core clock; ahb_readyout is low until it completes.
 
 .. list-table::
@@ -513,23 +521,26 @@ Context access
 ~~~~~~~~~~~~~~
 
 A CTX_CMD write completes only after the context access is done, so a read of CTX_HI and CTX_LO after it returns
-the context read. The access takes a core cycle in which no header record is in flight in the tracker. A context
-write to a session whose update is in flight waits until that update is written, so the register write lands
-last. A context read sees every update whose frame arrived before the access.
+the context read. A pending access holds back new header records and waits until every record in flight has
+written its update, then takes one cycle of the context RAM, so an access waits at most six core cycles and
+cannot be starved. A context write therefore lands after the update of every frame that arrived before it, and a
+context read sees those updates. The context at index i is in RAM i[9:8] at address i[7:0].
 
 Timestamp
 ---------
 
 ts_value counts up by one each ts_clk cycle. The block registers it, Gray codes it and synchronises it into the
-core clock. A step other than +1 is counted in TS_JUMPS, and the core then ignores the timestamp for four ts_clk
-cycles. After ts_rst_n the timestamp is invalid until a value has crossed (STATUS[0]). While it is invalid no
+core clock. A step other than +1 is counted in TS_JUMPS, and the timestamp is then invalid until four clean +1
+steps have crossed. A further odd step inside that window is not counted again. The first value after ts_rst_n is
+not a step. After ts_rst_n the timestamp is invalid until a value has crossed (STATUS[0]). While it is invalid no
 grant retires as missing.
 
 Resets
 ------
 
 Each clock domain has its own active-low reset, synchronised in the domain and applied synchronously. A reset must
-stay low for at least the length below. Resets can be asserted and released in any order and at any time.
+stay low for at least the length below. Resets can be asserted and released in any order and at any time. A reset
+takes effect, and ends, three cycles of its domain's clock after the port changes, at the synchroniser's output.
 
 .. list-table::
    :header-rows: 1
@@ -554,14 +565,19 @@ stay low for at least the length below. Resets can be asserted and released in a
 MAC crossing. A reset of one side holds that side's pointer. The core side then discards the rest of the FIFO up
 to the write pointer, ending a partial frame with an error beat that is counted in MAC_ERRORS, and acknowledges
 the flush across the crossing. The MAC side accepts frames again from the first start of frame after the
-acknowledgement. Frames that arrive while it is stopped are dropped whole and counted in MAC_RESET_DROPS. Both
-pointers are cleared only while both sides are in reset, which they must share for at least 32 cycles of the
-slower clock.
+acknowledgement. Frames that start after a MAC reset ends and before the flush handshake closes are dropped whole
+and counted in MAC_RESET_DROPS. Frames during the MAC reset itself are not counted, because the counting logic is
+in reset, and the complete frames that the flush discards are not counted either. A beat that finds the FIFO full
+cuts its frame short, which counts in MAC_RESET_DROPS and in MAC_ERRORS, and the rest of that frame is dropped. The
+beat that ends a cut frame has eop, error, EMPTY 15 and zero data. Both pointers are cleared only while both sides
+are in reset, which they must share for at least 32 cycles of the slower clock.
 
-Registers. On leaving reset, each side of the register crossing takes its toggle from the other side's
-synchronised toggle, so a reset never creates a request or an acknowledgement. While the core is in reset every
-AHB access gets ERROR. After an hclk reset, a request that the core had already taken completes, and its read data
-is discarded.
+Registers. The register crossing is a four-phase handshake of a request level and an acknowledge level, so a reset
+of one side never creates a request or an acknowledgement. While the core is in reset every AHB access gets ERROR,
+and a transfer that was waiting ends with ERROR, or with OKAY if the core had finished it. The ERROR window ends
+at most three core cycles plus three hclk cycles after core_rst_n rises. After an hclk reset, a request that had
+reached the core is carried out once and its read data is discarded. HREADYOUT is high during an hclk reset, and
+the slave takes transfers from the fourth hclk edge after hresetn rises.
 
 No port accepts a transfer while the logic behind it is in reset: map_ready is low during a core reset, the MAC
 side drops frames during a MAC reset or a core reset, and the AHB slave answers ERROR while the core is in reset.
