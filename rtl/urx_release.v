@@ -1,0 +1,311 @@
+// Release: the queue in retirement order, merged with cut-through beats onto the reassembly link.
+module urx_release (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         cut_valid,
+    output reg          cut_ready,
+    input  wire [127:0] cut_data,
+    input  wire [31:0]  cut_desc,
+
+    input  wire         rq_valid,
+    output reg          rq_ready,
+    input  wire [1:0]   rq_kind,
+    input  wire [6:0]   rq_channel,
+    input  wire [13:0]  rq_sid,
+    input  wire [5:0]   rq_head,
+    input  wire [5:0]   rq_tail,
+    input  wire         rq_truncated,
+
+    input  wire [6:0]   query_channel,
+    output wire         query_busy,
+
+    output wire         rd_valid,
+    input  wire         rd_ready,
+    output wire [5:0]   rd_slot,
+    output wire [3:0]   rd_line,
+    input  wire [127:0] rd_data,
+
+    output wire [5:0]   meta_slot,
+    input  wire [5:0]   meta_next,
+    input  wire [3:0]   meta_lines,
+    input  wire [3:0]   meta_empty,
+
+    output wire         rel_free_valid,
+    output wire [5:0]   rel_free_slot,
+
+    output reg          rsm_valid,
+    input  wire         rsm_ready,
+    output reg  [127:0] rsm_data,
+    output reg  [31:0]  rsm_desc,
+
+    output wire         rq_empty,
+    output reg          evt_burst,
+    output reg          evt_truncated
+);
+
+    localparam KIND_BURST   = 2'd0;
+    localparam KIND_MISSING = 2'd1;
+
+    // RELEASE QUEUE
+    reg [1:0]  queue_kind      [0:7];
+    reg [6:0]  queue_channel   [0:7];
+    reg [13:0] queue_sid       [0:7];
+    reg [5:0]  queue_head      [0:7];
+    reg [5:0]  queue_tail      [0:7];
+    reg        queue_truncated [0:7];
+    reg [7:0]  queue_valid;
+    reg [2:0]  queue_write;
+    reg [2:0]  queue_read;
+    reg [3:0]  queue_count;
+
+    wire push = rq_valid & rq_ready;
+
+    // CURRENT ENTRY
+    reg        current_valid;
+    reg [1:0]  current_kind;
+    reg [6:0]  current_channel;
+    reg [13:0] current_sid;
+    reg [5:0]  current_slot;
+    reg [5:0]  current_tail;
+    reg        current_truncated;
+    reg [3:0]  current_line;
+    reg        current_first;
+
+    // READ PIPELINE
+    // Beats in flight are counted against the three-entry FIFO without credit for a pop in the same cycle,
+    // which keeps rsm_ready out of the buffer's read path.
+    reg         pending_valid;
+    reg         pending_status;
+    reg [31:0]  pending_desc;
+
+    reg [127:0] fifo_data  [0:2];
+    reg [31:0]  fifo_desc  [0:2];
+    reg [2:0]   fifo_valid;
+    reg [1:0]   fifo_write;
+    reg [1:0]   fifo_read;
+    reg [1:0]   fifo_count;
+
+    wire space = ({1'b0, fifo_count} + {2'd0, pending_valid}) < 3'd3;
+
+    wire is_burst      = current_kind == KIND_BURST;
+    wire last_in_slot  = current_line == meta_lines;
+    wire last_of_burst = last_in_slot & (current_slot == current_tail);
+
+    assign meta_slot = current_slot;
+    assign rd_slot   = current_slot;
+    assign rd_line   = current_line;
+    assign rd_valid  = current_valid & is_burst & space;
+
+    wire burst_step  = rd_valid & rd_ready;
+    wire status_step = current_valid & ~is_burst & space;
+    wire step        = burst_step | status_step;
+    wire finish      = status_step | (burst_step & last_of_burst);
+
+    assign rel_free_valid = burst_step & last_in_slot;
+    assign rel_free_slot  = current_slot;
+
+    wire pop = (queue_count != 4'd0) & (~current_valid | finish);
+
+    // DESCRIPTOR
+    wire [3:0] beat_empty = last_in_slot ? meta_empty : 4'd0;
+
+    reg [31:0] step_desc;
+    always @(*) begin
+        if (is_burst) begin
+            step_desc = {current_first, last_of_burst, 1'b0, last_of_burst & current_truncated, beat_empty,
+                         current_channel, 3'd0, current_sid};
+        end else if (current_kind == KIND_MISSING) begin
+            step_desc = {4'b1110, 4'd15, current_channel, 3'd0, current_sid};
+        end else begin
+            step_desc = {4'b0101, 4'd15, current_channel, 3'd0, current_sid};
+        end
+    end
+
+    // QUEUE AND CURRENT ENTRY
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_valid   <= 8'd0;
+            queue_write   <= 3'd0;
+            queue_read    <= 3'd0;
+            queue_count   <= 4'd0;
+            rq_ready      <= 1'b0;
+            current_valid <= 1'b0;
+        end else begin
+            queue_valid <= (queue_valid | ({7'd0, push} << queue_write)) & ~({7'd0, pop} << queue_read);
+            queue_write <= queue_write + {2'd0, push};
+            queue_read  <= queue_read + {2'd0, pop};
+            queue_count <= queue_count + {3'd0, push} - {3'd0, pop};
+            rq_ready    <= (queue_count + {3'd0, push} - {3'd0, pop}) < 4'd8;
+
+            if (pop) begin
+                current_valid <= 1'b1;
+            end else if (finish) begin
+                current_valid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push) begin
+            queue_kind[queue_write]      <= rq_kind;
+            queue_channel[queue_write]   <= rq_channel;
+            queue_sid[queue_write]       <= rq_sid;
+            queue_head[queue_write]      <= rq_head;
+            queue_tail[queue_write]      <= rq_tail;
+            queue_truncated[queue_write] <= rq_truncated;
+        end
+
+        if (pop) begin
+            current_kind      <= queue_kind[queue_read];
+            current_channel   <= queue_channel[queue_read];
+            current_sid       <= queue_sid[queue_read];
+            current_slot      <= queue_head[queue_read];
+            current_tail      <= queue_tail[queue_read];
+            current_truncated <= queue_truncated[queue_read];
+            current_line      <= 4'd0;
+            current_first     <= 1'b1;
+        end else if (burst_step) begin
+            current_first <= 1'b0;
+            if (last_in_slot) begin
+                current_slot <= meta_next;
+                current_line <= 4'd0;
+            end else begin
+                current_line <= current_line + 4'd1;
+            end
+        end
+    end
+
+    // CUT-THROUGH REGISTERS
+    reg         cut_valid_q;
+    reg [127:0] cut_data_q;
+    reg [31:0]  cut_desc_q;
+    reg         cut_spare_valid;
+    reg [127:0] cut_spare_data;
+    reg [31:0]  cut_spare_desc;
+
+    // FIFO
+    wire take_cut  = cut_valid_q;
+    wire load_out  = ~rsm_valid | rsm_ready;
+    wire fifo_pop  = load_out & ~take_cut & (fifo_count != 2'd0);
+    wire fifo_push = pending_valid;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pending_valid <= 1'b0;
+            fifo_valid    <= 3'd0;
+            fifo_write    <= 2'd0;
+            fifo_read     <= 2'd0;
+            fifo_count    <= 2'd0;
+        end else begin
+            pending_valid <= step;
+            fifo_valid    <= (fifo_valid | ({2'd0, fifo_push} << fifo_write)) & ~({2'd0, fifo_pop} << fifo_read);
+            fifo_write    <= (fifo_push & (fifo_write == 2'd2)) ? 2'd0 : fifo_write + {1'b0, fifo_push};
+            fifo_read     <= (fifo_pop & (fifo_read == 2'd2)) ? 2'd0 : fifo_read + {1'b0, fifo_pop};
+            fifo_count    <= fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (step) begin
+            pending_status <= status_step;
+            pending_desc   <= step_desc;
+        end
+        if (fifo_push) begin
+            fifo_data[fifo_write] <= pending_status ? 128'd0 : rd_data;
+            fifo_desc[fifo_write] <= pending_desc;
+        end
+    end
+
+    // CUT-THROUGH SKID
+    wire cut_take = cut_valid & cut_ready;
+    wire cut_pop  = load_out & cut_valid_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cut_valid_q     <= 1'b0;
+            cut_spare_valid <= 1'b0;
+            cut_ready       <= 1'b0;
+        end else begin
+            if (~cut_valid_q | cut_pop) begin
+                cut_valid_q     <= cut_spare_valid | cut_take;
+                cut_spare_valid <= 1'b0;
+            end else if (cut_take) begin
+                cut_spare_valid <= 1'b1;
+            end
+            cut_ready <= ~(cut_valid_q & ~cut_pop & (cut_spare_valid | cut_take));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (~cut_valid_q | cut_pop) begin
+            if (cut_spare_valid) begin
+                cut_data_q <= cut_spare_data;
+                cut_desc_q <= cut_spare_desc;
+            end else begin
+                cut_data_q <= cut_data;
+                cut_desc_q <= cut_desc;
+            end
+        end else if (cut_take) begin
+            cut_spare_data <= cut_data;
+            cut_spare_desc <= cut_desc;
+        end
+    end
+
+    // REASSEMBLY LINK
+    always @(posedge clk) begin
+        if (rst) begin
+            rsm_valid <= 1'b0;
+            rsm_desc  <= 32'd0;
+        end else if (load_out) begin
+            rsm_valid <= take_cut | (fifo_count != 2'd0);
+            if (take_cut) begin
+                rsm_desc <= cut_desc_q;
+            end else if (fifo_count != 2'd0) begin
+                rsm_desc <= fifo_desc[fifo_read];
+            end
+        end
+        if (load_out & (take_cut | (fifo_count != 2'd0))) begin
+            if (take_cut) begin
+                rsm_data <= cut_data_q;
+            end else begin
+                rsm_data <= fifo_data[fifo_read];
+            end
+        end
+    end
+
+    // CHANNEL BUSY
+    reg queue_match;
+    integer i;
+    always @(*) begin
+        queue_match = 1'b0;
+        for (i = 0; i < 8; i = i + 1) begin
+            if (queue_valid[i] & (queue_channel[i] == query_channel)) begin
+                queue_match = 1'b1;
+            end
+        end
+        for (i = 0; i < 3; i = i + 1) begin
+            if (fifo_valid[i] & (fifo_desc[i][23:17] == query_channel)) begin
+                queue_match = 1'b1;
+            end
+        end
+    end
+
+    assign query_busy = queue_match
+                      | (current_valid & (current_channel == query_channel))
+                      | (pending_valid & (pending_desc[23:17] == query_channel));
+
+    assign rq_empty = (queue_count == 4'd0) & ~current_valid;
+
+    // EVENTS
+    always @(posedge clk) begin
+        if (rst) begin
+            evt_burst     <= 1'b0;
+            evt_truncated <= 1'b0;
+        end else begin
+            evt_burst     <= rsm_valid & rsm_ready & rsm_desc[30] & ~rsm_desc[29];
+            evt_truncated <= rsm_valid & rsm_ready & rsm_desc[30] & rsm_desc[28];
+        end
+    end
+
+endmodule

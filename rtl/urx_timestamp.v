@@ -1,0 +1,80 @@
+// DOCSIS timestamp crossing from the timestamp clock to the core clock, with jump detection.
+module urx_timestamp (
+    input  wire        clk_ts,
+    input  wire        rst_ts,
+    input  wire [31:0] ts_value,
+    input  wire        clk_core,
+    input  wire        rst_core,
+    output reg  [31:0] ts_now,
+    output wire        ts_valid,
+    output reg         evt_ts_jump
+);
+
+    // TIMESTAMP CLOCK SIDE
+    // The port is Gray coded before its edge register, so the crossing starts at a flop and the
+    // conversion uses the long input budget of the slow clock.
+    reg [31:0] ts_gray;
+
+    always @(posedge clk_ts) begin
+        if (rst_ts) begin
+            ts_gray <= 32'd0;
+        end else begin
+            ts_gray <= ts_value ^ (ts_value >> 1);
+        end
+    end
+
+    // CROSSING
+    wire [31:0] gray_core;
+    wire        ts_reset_core;
+
+    urx_sync #(.WIDTH(32)) u_sync_value (
+        .clk (clk_core),
+        .d   (ts_gray),
+        .q   (gray_core)
+    );
+
+    urx_sync #(.WIDTH(1)) u_sync_reset (
+        .clk (clk_core),
+        .d   (rst_ts),
+        .q   (ts_reset_core)
+    );
+
+    // CORE SIDE
+    reg  [31:0] binary_core;
+    reg  [2:0]  settle;  // +1 steps still needed before the value is trusted
+    wire        changed;
+    wire        step;
+
+    integer bit_index;
+
+    always @(*) begin
+        binary_core[31] = gray_core[31];
+        for (bit_index = 30; bit_index >= 0; bit_index = bit_index - 1) begin
+            binary_core[bit_index] = binary_core[bit_index + 1] ^ gray_core[bit_index];
+        end
+    end
+
+    assign changed = (binary_core != ts_now);
+    assign step = (binary_core == ts_now + 32'd1);
+
+    // A multi-bit change can be sampled half way, so only the first non +1 change of a jump is
+    // counted and every such change restarts the wait for four clean steps.
+    always @(posedge clk_core) begin
+        ts_now <= binary_core;
+        if (rst_core || ts_reset_core) begin
+            settle <= 3'd4;
+            evt_ts_jump <= 1'b0;
+        end else if (changed && !step) begin
+            settle <= 3'd4;
+            evt_ts_jump <= (settle == 3'd0);
+        end else if (changed) begin
+            settle <= (settle == 3'd0) ? 3'd0 : settle - 3'd1;
+            evt_ts_jump <= 1'b0;
+        end else begin
+            evt_ts_jump <= 1'b0;
+        end
+    end
+
+    assign ts_valid = (settle == 3'd0);
+
+endmodule
