@@ -160,7 +160,8 @@ Every data port is registered at the block edge. Budgets count from the mean clo
      - north
      - scan chains 0 to 11
 
-In functional mode test_mode and scan_en are held at 0 and scan_out is 0.
+In functional mode test_mode and scan_en are held at 0. scan_out then follows the last flop of each chain and
+carries no meaning, so the chip must not use it outside test.
 
 Frame format
 ------------

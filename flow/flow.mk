@@ -99,3 +99,8 @@ flow-ci: $(ORFS_RESULTS)/3_3_place_gp.odb check-floorplan
 	  || (tail -40 $(FLOW_DIR)/report_3_3_place_gp.log; false)
 	grep -E '^report: [a-z_]+ setup' $(FLOW_DIR)/report_3_3_place_gp.log
 	$(MAKE) --no-print-directory $(EQUIV_PLACE_TARGET)
+
+# The small picture for the README, from the placed design.
+doc-picture: flow-report
+	env FLOW_STAGE=3_place PICTURE=$(FLOW_ROOT)/doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+	  flow/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/doc_picture.log; false)

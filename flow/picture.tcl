@@ -15,4 +15,10 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options $::env(FLOW_DIR)/$::env(FLOW_STAGE).png
+set picture $::env(FLOW_DIR)/$::env(FLOW_STAGE).png
+set resolution 0.25
+if {[info exists ::env(PICTURE)]} {
+  set picture $::env(PICTURE)
+  set resolution 0.55
+}
+save_image -resolution $resolution {*}$options $picture

@@ -1,0 +1,51 @@
+# Belel-URX block build
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+TOP     := belel_urx
+CONFIG  := signoff/$(TOP).toml
+BUILD   := build
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk
+-include model/model.mk
+
+.PHONY: help lint ci ci-signoff ci-early signoff
+
+help:
+	@echo "make ci        checks run on every landing (lock, design, bench, flow to global placement, early sign-off)"
+	@echo "make bench     testbench runs"
+	@echo "make model     protocol models (outside CI)"
+	@echo "make signoff   full rebuild to GDS and the whole sign-off"
+
+# LINT
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-LATCH --top-module $(TOP) rtl/*.v tb/models/*.v
+
+# CI
+ci-signoff:
+	signoff run $(CONFIG) --only lock,design,bench
+
+CI_STEPS := ci-signoff flow-ci ci-early check-occ check-occ-bad
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
+
+# OWN CHECKS
+.PHONY: check-occ check-occ-bad
+
+check-occ:
+	checks/occ/run.sh
+
+# The check must fail on the OCC gate with its test enable on scan_en.
+check-occ-bad:
+	rm -rf $(BUILD)/checks/occ_bad && mkdir -p $(BUILD)/checks/occ_bad/rtl
+	cp rtl/urx_occ.v rtl/urx_icg.v rtl/urx_sync.v $(BUILD)/checks/occ_bad/rtl/
+	patch -s -d $(BUILD)/checks/occ_bad -p1 < tests/cases/occ_gate_se_on_scan_en.patch
+	! checks/occ/run.sh $(BUILD)/checks/occ_bad/rtl > $(BUILD)/checks/occ_bad/run.log 2>&1
+	grep -c "^OCC FAIL" $(BUILD)/checks/occ_bad/run.log
+
+# The early check judges the constraints and taps on the DEF of the first global placement.
+ci-early: flow-ci
+	signoff run $(CONFIG) --early $(FLOW_DIR)/3_3_place_gp.def --out $(BUILD)/signoff/$(TOP).early
