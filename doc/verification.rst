@@ -1,0 +1,301 @@
+Belel-URX verification
+======================
+
+The block is verified by one self-checking testbench, ``belel_urx_tb`` in tb/belel_urx_tb.sv, written from the
+interface specification alone. It drives every port of one ``belel_urx`` instance (``dut``, parameters at their
+defaults) and looks at nothing inside it. The reference model of the whole block is the package ``urx_ref_pkg``
+in tb/urx_ref_pkg.sv. The bench runs in Verilator through ``make bench``, the same way the sign-off runs it, and
+in the four-state simulator through ``make bench-sim`` (see tools/).
+
+Bench structure
+---------------
+
+Each clock runs from its own process with a random start phase. The core period comes from ``+period_ns`` and
+the other periods are set by the run. Every clock reaches the design's registers through a cell (the OCCs and the
+test muxes), so the registers see an edge a few delta cycles after the port does. The bench therefore never acts
+on a clock edge. Each clock has a strobe a tenth of a period after its rising edge, and every input of ``dut`` is
+driven and every output sampled at that strobe. A level seen at a strobe is the level at the next edge, so a
+handshake is decided there: a beat that is valid at a strobe where the bench raises rsm_ready is taken at the next
+edge, and so is a MAP word driven while map_ready is high. Reset edges and other timed changes fall between 15%
+and 85% of a cycle. The bench works the same way on the RTL and on a netlist with a clock tree.
+
+Port drivers and monitors are separate processes:
+
+- The MAC driver sends queued frames beat by beat on mac_clk. Frames can run back to back, with idle cycles
+  after them, or with idle cycles inside them. Unused bytes of the last beat and idle beats carry random data.
+- The MAP driver holds each word until map_ready. It keeps at most 32 grants outstanding on a channel, counting
+  a grant as retired only once its burst or missing beat has been seen at reassembly, so the bench itself never
+  overflows a grant queue unless a run asks for it.
+- The AHB-Lite master runs one transfer at a time from a single process, which takes transfers from a queue and
+  makes their checks. Address and control are driven in the address phase only. In the data phase the master
+  returns HTRANS to IDLE and drives a random aligned HADDR and HWRITE 0, as AHB-Lite allows. After hresetn rises
+  the first transfer is driven so that the fourth hclk edge takes it, which is the first cycle after the reset
+  ends.
+- The timestamp driver counts ts_value up by one a ts_clk cycle. A run can step it, which the model counts.
+- The reassembly monitor drives rsm_ready, with random stalls in some runs, and takes every beat. Runs that
+  measure time keep the descriptor and cycle of every taken beat.
+
+Each run has its own process, and register accesses are posted to the master's queue, so no sequence is
+compiled twice into one large process. This keeps the build near one minute.
+
+Frames are built byte by byte from their fields (Ethernet, optional 802.1Q tag, IPv4 or IPv6, L2TPv3 session
+and sublayer, segments, padding). Segment data is a pattern seeded per segment, so a misplaced or reordered beat
+shows up as a data mismatch.
+
+Reference model
+---------------
+
+The model is a transaction model of the specification. It parses each frame from its bytes, checks the session
+context and the sequence number, walks the segments and matches them against per-channel grant queues and a
+64-entry early-burst table. Its output is, per channel, the list of expected items in grant order: a burst
+(its beats with full descriptors) or a missing status beat. It also keeps the twenty counters and the session
+contexts.
+
+The model is fed in the logical order of the stimulus (MAP words and frames as they are queued). Runs leave
+enough time for a grant to be appended before a frame that needs it, and give every grant either a window far
+ahead or one already past, so that the outcome does not depend on latency. Per-channel output is then the same
+whether a burst cuts through or is buffered, which is the point of the ordering rules. The split between
+CUT_THROUGH and BUFFERED depends on timing, so only their sum and a lower bound on BUFFERED are checked.
+
+Two relaxed kinds of grant are used where timing really decides:
+
+- either: the burst whole or a missing beat, for bursts sent at their grant's deadline (R5).
+- loose: the burst whole, cut short with TRUNCATED on its last beat, or missing, for frames that a reset can
+  cut (R6 and the resets run).
+
+Checker
+-------
+
+Every beat taken at reassembly is compared with the head item of its channel: descriptor exactly (SOB, EOB,
+MISSING, TRUNCATED, EMPTY, channel, reserved bits, SID) and data in the bytes that EMPTY marks as used. A status
+beat must carry rsm_data 0. Order across channels is free. The monitor also checks that rsm_valid and the beat
+stay unchanged while rsm_ready is low, that map_ready and rsm_valid are low from the eighth core cycle of a core
+reset, that no control output is unknown after reset, and that scan_out is 0 in functional mode.
+
+At the end of each run the bench waits until every expected item has been seen, moves the timestamp far ahead
+so that every grant left retires as missing, and drains again. It then reads all counters over AHB and compares
+them with the model, and reads STATUS (timestamp valid, MAC side running, free slots and early entries as the
+model has them, release queue empty). Runs that use sessions read their contexts back and compare them too.
+
+The last line of a run is BENCH PASS, or BENCH FAIL with the number of errors. Each failure is printed on its
+own BENCH FAIL line with the cycle, the stimulus and the expected and seen values. A watchdog ends every run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clocks
+     - What it checks
+     - Review case
+   * - test=workload
+     - all at their real periods
+     - Eight sessions on seven channels in four banks, IPv4 and IPv6, tagged and untagged, sequenced and not.
+       One to three bursts a frame, 16 to 3,000 bytes, some split over two frames of a session, some sent ahead
+       of an earlier grant, one grant in twelve never served. Gaps between and inside frames, counter and STATUS
+       reads beside the traffic, rsm_ready high. Gives the activity for power.
+     - S1
+   * - test=throughput
+     - mac_clk at the core period
+     - 100 minimum frames of one session between two marked frames, then nine 9,216-byte frames with two 4,579-byte
+       segments each. Prints ``bench_cycles_per_packet`` (gap between the marked frames at reassembly, less the
+       first marked frame's five beats, over 100) and ``bench_bits_per_cycle`` (bits of eight long frames over the
+       cycles between the first and the ninth). No frame may be lost.
+     - R1, S3
+   * - test=r1
+     - real periods
+     - Ten 9,216-byte frames of one session with 382 16-byte bursts each, grants streamed 16 a word. The first
+       five at line rate, the last five after reassembly has been held off for 100 MAC cycles so that the FIFO
+       is nearly full. All 3,820 bursts out whole and in grant order, no drop counted.
+     - R1
+   * - test=review
+     - ts_clk 16 ns
+     - R2 (channel 5, grants at 100, 200, 300 and 400, the first unused, bursts 300 and 200 from two sessions,
+       STATUS shows two entries and 62 free slots, then 100 missing and 200, 300, 400 released). R3 (an unused
+       grant followed by 30 bursts in a steady stream across its expiry). R4 (a 5,000-byte burst as 3,000 bytes
+       ending frame N and 2,000 bytes opening frame N+1, another session's frame on the channel between them).
+       R9 (two channels, each with a late grant and 2,048-byte bursts, release reading the buffer while the other
+       channel writes to it, at line rate with no drop). 20% stalls except in R9.
+     - R2, R3, R4, R9
+   * - test=ordering
+     - ts_clk 16 ns
+     - Case 1 (G2 split, its first segment before G1's burst, its last after). Case 2 (a three-segment burst
+       with frame 11 lost, then one with its first frame lost, both delivered with TRUNCATED). Case 3 (an
+       8,000-byte queued burst released while another channel's 4,000-byte burst cuts through). Case 4 (a
+       complete early burst released when its grant is appended to an empty queue). 25% stalls.
+     - S1, S2, S3, S5
+   * - test=expiry
+     - ts_clk 8 ns
+     - R5: 81 bursts, each sent from 40 core cycles before to 40 after the edge that makes its grant expire.
+       Each is delivered whole or its grant is missing, never both, the grant after it is always served, and
+       the outcome changes once along the sweep, within two cycles (the MAC clock phase moves arrival by one).
+       R13: 16-byte bursts back to back on channel 16 while grants of channels 17 to 23 in the same bank expire.
+       Each missing beat must appear within 640 core cycles, plus three ts_clk periods and 16 core cycles for
+       the crossing, of the expiry edge.
+     - R5, R13
+   * - test=errors
+     - ts_clk 16 ns
+     - A grant word before any header, a header for channel 64, ignored word classes. AHB sizes other than 32
+       bits and misaligned addresses (ERROR, nothing written), unused addresses, writes to read-only registers,
+       reads of CTX_CMD and COUNT_CLEAR (0). Unknown session, ID mismatch, channel beyond CHANNELS. Wrong
+       EtherType, IP version, IHL, protocol, next header, a second tag, a tagged IPv6 frame ending in its
+       header, a 60-byte frame. Sequence numbers in order, with gaps of 2 and 32,767, duplicates, late frames,
+       S clear and wrap through 0. A mac_rx_error frame, a segment past the frame end, a bad segment (LEN 5), a
+       LEN 0 header before a further segment, seven trailing bytes, and eight trailing bytes that read as a
+       header for the channel's oldest grant. Segments before the oldest grant, with the oldest minislot but
+       another SID, continuations without an entry, and on a channel with no grant. COUNT_CLEAR. A full grant
+       queue (33 grants). A full buffer (66 early bursts over three channels, STATUS shows 64 entries and no
+       free slot). An early entry freed as late. MISS_ALLOW holding off an expired window, the missing scan
+       turned off and on, two timestamp steps and an invalid timestamp.
+     - R2, S2
+   * - test=resets
+     - ts_clk 16 ns
+     - All four resets together at their minimum lengths from random inputs at the start. R6: mac_rst_n for 32
+       MAC cycles in each of the twelve beats of a frame, then a frame that starts in the first cycle after the
+       reset ends (the fourth mac_clk edge after mac_rst_n rises), which must be dropped whole and counted, so
+       MAC_RESET_DROPS must be exactly 12. Frames 150 cycles later are delivered exactly. R7: hresetn alone when
+       idle after one to four transfers, the first read in the first cycle after the reset ends, no spurious
+       access (a repeated context read or counter clear would show); hresetn in each of ten cycles of a pending
+       context write (old or new value, neighbour untouched); core_rst_n alone when idle after odd and even
+       counts (context 17 survives) and in each of eight cycles of a pending write. A 300-cycle core reset with
+       an AHB read (ERROR) and a MAP header held across it, then taken. A core reset in mid traffic, a ts reset
+       at its minimum length in traffic and a long one (STATUS[0] low, no missing while invalid), and every
+       reset together at its minimum length from random MAC inputs.
+     - R6, R7
+
+``BENCH_PLUSARGS`` at the top of tb/bench.mk lists the runs, one plusargs entry each, in the order above. The
+sign-off adds ``+period_ns=1``.
+
+Results
+-------
+
+We ran every entry on the RTL as it stands, built by ``make bench``, and again from random starts (all
+variables and memories random, two seeds), and in the four-state simulator. The build takes about 63 seconds
+at four jobs, and the eight runs take about 7 seconds together. The random starts and the four-state simulator
+gave the same verdicts as the plain runs, with the same faults in the two failing runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Seconds
+     - Figures
+   * - test=workload
+     - BENCH FAIL
+     - 3.5
+     -
+   * - test=throughput
+     - BENCH PASS
+     - 0.2
+     - bench_cycles_per_packet 4.000, bench_bits_per_cycle 128.00
+   * - test=r1
+     - BENCH PASS
+     - 0.2
+     - 3,820 bursts in grant order, no drop
+   * - test=review
+     - BENCH PASS
+     - 0.2
+     - R9: 148 cycles with a burst open and no beat on the link
+   * - test=ordering
+     - BENCH PASS
+     - 0.1
+     -
+   * - test=expiry
+     - BENCH PASS
+     - 1.1
+     - R5 delivered up to 16 cycles before the nominal expiry edge, missing from 15 before. R13 worst 81 cycles,
+       bound 680
+   * - test=errors
+     - BENCH FAIL
+     - 0.4
+     -
+   * - test=resets
+     - BENCH PASS
+     - 0.6
+     - MAC_RESET_DROPS 12 of 12
+
+Misses
+------
+
+Both failing runs stay in. Each failure is a fault of the RTL against the interface specification:
+
+- Late entry never freed (test=errors). Channel 34 has grants at minislots 1000 and 3000. An early whole burst
+  at minislot 2000 (SID 0x444) arrives first, then the bursts of 1000 and 3000. When 1000 retires, 3000 becomes
+  the oldest grant, so the entry at 2000 starts before it and must be freed and counted as late. The design
+  leaves it in the table and keeps its slot::
+
+    BENCH FAIL errors: counter LATE reads 0, model 1
+    BENCH FAIL errors: STATUS 000102fd, 1 early entries, model 0
+    BENCH FAIL errors: STATUS 000102fd, 63 free slots, model 64
+
+- First segment lost after a chain of retirements (test=workload). In one case on channel 17, grants of SID
+  0x5d sit at minislots 5396, 5560 and 5724. The complete burst of 5396 arrives early, while 5158 is the oldest.
+  The burst of 5158 then retires 5158, and 5396 retires from the table at once. Next the first segment of 5560
+  (120 bytes, F set, L clear) arrives and, in the session's next frame, its last segment (173 bytes). The
+  specification gives one 19-beat burst without TRUNCATED. The design delivers 11 beats, starting with SOB on
+  the continuation's data and ending with TRUNCATED, so the first segment was lost::
+
+    BENCH FAIL cycle 10663 channel 17 burst sid 005d minislot 5560 beat 0 of 19: want desc 8022005d ...
+      data fe9db054690a2fc0e5869bbc51721728, seen desc 8022005d ... data 8aad406306193cdff295a844610e2bc8
+    ... seen desc 5322005d (sob 0 eob 1 miss 0 trunc 1 empty 3 ch 17 sid 005d) on beat 10
+
+  Every later item of that channel then mismatches, so the error count runs into the thousands. The same
+  signature shows on channels 5, 40, 0 and 9 with other stimulus orders. In each case the lost first segment
+  arrives right after a retirement from the table, in the same frame or the next.
+
+Options
+-------
+
+These plusargs are for diagnosis and are not part of any sign-off run:
+
+- ``+stall=N`` sets the reassembly stall rate to N percent in every run.
+- ``+trace_ahb`` prints the AHB ports in every cycle of a transfer, ``+trace_model`` prints each grant and
+  segment as the model takes it.
+- ``+seed=N`` reseeds the bench's random choices.
+
+Note that the MAC bus has no ready, so reassembly stalls at line rate can overflow the MAC crossing FIFO. The
+specification does not say what happens then, and the runs that stall reassembly leave idle time on the MAC bus.
+
+Readings of the specification
+-----------------------------
+
+Where the interface note leaves a choice, the model takes the reading below. A run that depends on one of them
+names it in its failure message.
+
+- A bad segment (LEN 1 to 15) is skipped and the walk goes on after it. It is counted in DROP_SEGMENT and not in
+  SEGMENTS.
+- The segment list ends when eight bytes or fewer are left, and a frame under 64 bytes counts as ending in its
+  header (DROP_PROTOCOL).
+- Frames that arrive while the MAC side is in reset are not counted. A frame that starts after the MAC reset
+  ends and before the flush acknowledgement closes is dropped whole and counted in MAC_RESET_DROPS.
+- A reset ends three cycles of its clock after its port rises, and the first access after it is made in the
+  next cycle.
+- BURSTS counts released bursts and not missing status beats.
+- A continuation of the oldest grant's burst that arrives without its first segment starts the delivered burst
+  with SOB, and its last beat carries TRUNCATED.
+- A segment with the oldest grant's minislot and another SID is dropped.
+- A grant word of n grants before any header counts n dropped grants. The runs use n = 1 there.
+- A step of the timestamp inside the four cycles in which the core ignores it may or may not be counted, so the
+  runs space their steps by eight cycles. The first value after ts_rst_n is not a step.
+- map_ready and rsm_valid may stay high for up to seven core cycles after core_rst_n falls, while the reset
+  passes its synchroniser.
+- After a MAC reset, frames that start 150 MAC cycles or more after release must be taken.
+
+Not checked
+-----------
+
+- Scan shift, the OCC pulse counts and the four-state reset check have their own scripts.
+- The gate-level runs on a netlist were not made in this round.
+- A frame cut short by a full MAC FIFO (MAC_RESET_DROPS and MAC_ERRORS) is not provoked, because no run
+  overflows the FIFO.
+- Cycle timing inside the block (the tracker's four-cycle loop and the correlator's one-cycle compare) is seen
+  only through throughput and the R1 drop count.
+- The exact split between CUT_THROUGH and BUFFERED, and counters around a reset before the next COUNT_CLEAR.
+- AHB context accesses that meet a frame's update of the same session, and a burst whose grant expires while it
+  is partly received (both are accepted in either form that the specification allows).
+- Error frames with more than one segment. Only a segment that ends at the frame's last byte is known to be cut
+  short when the error arrives.
+- CHANNELS other than 64.

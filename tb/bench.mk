@@ -1,0 +1,46 @@
+# TESTBENCH
+BENCH_PLUSARGS := +test=workload +test=throughput +test=r1 +test=review +test=ordering +test=expiry +test=errors \
+                  +test=resets
+BENCH_DIR      := $(BUILD)/tb
+BENCH_TOP      := belel_urx_tb
+BENCH_FILES    := tb/urx_ref_pkg.sv tb/belel_urx_tb.sv
+BENCH_MODELS   := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v \
+                  tb/models/asap7_cells_l.v
+BENCH_RTL      := $(sort $(wildcard rtl/*.v))
+BENCH_BIN      := $(BENCH_DIR)/obj/$(BENCH_TOP)
+
+-include tools/sim.mk
+
+.PHONY: bench bench-sim
+
+# Same build as the sign-off bench check, with +period_ns=1 last on every run.
+$(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MODELS) \
+	  > $(BENCH_DIR)/build.log 2>&1 || (grep -A3 '%Error' $(BENCH_DIR)/build.log | head -40; false)
+
+# A run passes when its last line of its own (the simulator's report lines start with "- ") is BENCH PASS.
+define bench_judge
+	if grep -q "BENCH FAIL" $(2) || [ "$$(grep -v '^- ' $(2) | tail -1)" != "BENCH PASS" ]; then \
+	  echo "$(1) FAIL"; grep "BENCH FAIL" $(2) | head -5; false; \
+	else echo "$(1) PASS"; fi
+endef
+
+bench: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/logs
+	@status=0; for args in $(BENCH_PLUSARGS); do \
+	  run=$${args#+test=}; \
+	  start=$$(date +%s.%N); \
+	  timeout 120 $(BENCH_BIN) $$args +period_ns=1 > $(BENCH_DIR)/logs/$$run.log 2>&1; \
+	  echo "$$run: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	  $(call bench_judge,$$run,$(BENCH_DIR)/logs/$$run.log) || status=1; \
+	done; exit $$status
+
+bench-sim:
+	@mkdir -p $(BENCH_DIR)/sim-logs
+	@status=0; for args in $(BENCH_PLUSARGS); do \
+	  run=$${args#+test=}; \
+	  $(SIM_BENCH) $$args +period_ns=1 > $(BENCH_DIR)/sim-logs/$$run.log 2>&1; \
+	  $(call bench_judge,$$run,$(BENCH_DIR)/sim-logs/$$run.log) || status=1; \
+	done; exit $$status
