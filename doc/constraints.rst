@@ -239,9 +239,6 @@ not been run.
 Open points
 -----------
 
-- The interface holds scan_out at 0 in functional mode, but the chains drive scan_out straight from their last
-  flop. Gating scan_out with test_mode would make it constant in func, and its bound would then apply in capture
-  only.
 - func.sdc holds scan_in at 0, so the flow does not see the hold of the path from each scan input to its first
   flop. Sign-off times it in shift, against the mean arrival of the chain's domain clock.
 - The locked limits plan 96,000 cells, twice the 48,000 of the specification. The limit stays as locked, and

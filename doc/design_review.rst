@@ -3,8 +3,14 @@ Belel-URX design review
 
 The plan was read against the requirements by working concrete cases through it: traffic at line rate, limits,
 errors and mode changes, and the area, timing, clock and power budgets. Each row below is a fault shown by its
-failing case. The specification holds the fix, and the last column names the bench run, model or layout check
-that shows it fixed.
+failing case. Rows R1 to R13 and S1 to S5 come from the two readings of the plan, R14 to R16 from the first
+synthesis and placement, and P1 to P8 from the protocol models. The specification holds every fix, and the last
+column names the bench run, model, check or report that covers it.
+
+Bench runs are entries of the top-level testbench (``make bench``), with their results as Belel-URX
+verification, section Results, gives them. Two of them fail at present, test=errors and test=workload, on two
+faults of the correlator: a late early-burst entry is never freed, and a first segment is lost after a chain of
+retirements from the early-burst table. Both stay listed as misses.
 
 .. list-table::
    :header-rows: 1
@@ -20,10 +26,10 @@ that shows it fixed.
        read, compare and advance of two cycles fell 25 cycles behind each frame. The 128-entry FIFO overflowed in
        the seventh frame, and a second segment one cycle later compared against the old head.
      - serious
-     - The correlator holds the oldest and next grant of the channel in work in registers, refills the next one
-       from the bank and accepts one segment start a cycle.
-     - test=throughput (ten such frames back to back at line rate and from a full FIFO, no drop, 3,820 bursts in
-       grant order)
+     - The grant store keeps the oldest grants of the channel in work in look-ahead registers and refills them
+       from the bank, and the correlator accepts one segment start a cycle.
+     - test=r1 (ten such frames, the last five from a nearly full FIFO, 3,820 bursts in grant order, no drop),
+       test=throughput
    * - R2
      - Channel 5 has grants at minislots 100, 200, 300 and 400, the first unused. Bursts 300 and 200 arrive over
        two sessions in that order and were queued by arrival. Grant 200 met burst 300, retired as missing although
@@ -32,7 +38,8 @@ that shows it fixed.
      - Early bursts sit in a 64-entry early-burst table keyed by channel, SID and start minislot and searched
        whenever a grant becomes the oldest. Entries that start before the new oldest grant are freed and counted
        as late.
-     - make model (message model), test=review
+     - make model (ordering model), test=review. test=errors also checks the freeing of a late entry and fails,
+       because the design keeps that entry and its slot (LATE reads 0, model 1).
    * - R3
      - Grant 1 unused, burst 2 buffered, grant 1 missing, burst 2 releasable. Burst 3, equal to the oldest grant,
        arrived while burst 2 waited, and was either buffered where no retirement would compare it or let past
@@ -40,7 +47,7 @@ that shows it fixed.
      - serious
      - A segment of the oldest grant's burst belongs to that grant and its last segment retires it. It cuts
        through only when its channel has nothing queued, and release serves one queue in retirement order.
-     - make model (message model), test=review
+     - make model (ordering model), test=review
    * - R4
      - A 5,000-byte burst sent as a 3,000-byte segment ending frame N and a 2,000-byte segment opening frame N+1
        was dropped, as was every burst over 2,048 bytes.
@@ -55,32 +62,36 @@ that shows it fixed.
      - moderate
      - The scan never works on the channel that the correlator holds, and the correlator checks that channel's
        deadline itself.
-     - make model (pipeline model), test=review (a burst moved across three cycles either side of the expiry)
+     - make model (loops model), test=expiry (81 bursts sent from 40 core cycles before to 40 after their
+       grant's expiry)
    * - R6
      - FIFO empty at pointer 45, then mac_rst_n. The Gray write pointer went from 0x3B to 0 in one edge, and the
        core could sample a mix (0x2B) and read stale entries before the reset status arrived.
      - serious
      - A pointer never jumps. A one-sided reset freezes that side's pointer, the other side flushes to it, and
        writing resumes after the flush acknowledgement. Both pointers clear only while both sides are in reset.
-     - test=mac_reset (mac_rst_n in each mac cycle of a transfer, frames started right after release, a random
-       extra cycle in each synchroniser)
+     - test=resets (mac_rst_n in each beat of a frame, a frame in the first cycle after each reset ends),
+       unit bench urx_mac_fifo_tb
    * - R7
      - After three register transfers (both toggles at 1), hresetn alone cleared the request toggle. The core saw
        a toggle and performed an access that nobody issued, overwriting session 17's context. A core reset alone
        lost a pending write.
      - serious
-     - Each side loads its toggle from the other side's synchronised toggle on leaving reset. The AHB slave
-       answers ERROR while the core is in reset.
-     - test=resets, test=regs (each reset alone, with a request pending and idle, after odd and even transfer
-       counts, against a register scoreboard)
+     - The register crossing is a four-phase handshake of a request level and an acknowledge level, so a reset of
+       one side drives its own level low and never makes a request. Reloading each toggle from the other side was
+       tried first and still failed twice: a second request after an hclk reset during a context command, and
+       toggles chasing each other in a joint reset. The AHB slave answers ERROR while the core is in reset.
+     - test=resets (each reset alone, idle and with a context write pending, after odd and even transfer
+       counts), unit bench urx_regs_tb
    * - R8
      - A handshake glitch-free mux switching from a parked scan_clk to a functional clock gated to two pulses
        spent both pulses moving its own enables. The capture window saw no functional pulse and one scan-rate
        pulse.
      - serious
-     - The clock gate sits on the functional side with its enable on the ungated clock. The select follows
-       scan_en only while both inputs are low, and the tester sequence is stated.
-     - OCC simulation (both OCCs, scan_clk parked, pulses counted and measured at a leaf clock pin)
+     - The clock gate sits on the functional side with its enable on the ungated clock. The select moves only
+       while both inputs are low, and the tester sequence is stated.
+     - checks/occ, run by make check-occ (both OCCs, 16 capture windows each, pulses counted and measured at a
+       flop of the domain), unit bench urx_occ_tb
    * - R9
      - With a single-port buffer, release draining channel 5's 2,048-byte burst from slots 0 to 7 while channel
        9's early burst was written to slots 8 to 15 needed 256 accesses of one macro in 128 cycles. The write
@@ -88,40 +99,114 @@ that shows it fixed.
      - serious
      - Each slot's lines are striped over the four macros (line l in macro l mod 4), and every buffered beat is
        budgeted one write and one read.
-     - test=review (one late grant, then back-to-back 2,048-byte bursts at line rate, no drop, stall cycles
-       reported)
+     - test=review (two channels with late grants and 2,048-byte bursts at line rate, no drop)
    * - R10
      - With upright macros the compare register above two blocks of stacked grant pairs is 47 to 108 um from the
        banks' read pins, so a rule of every bank within 60 um could not be met.
      - moderate
-     - The rule is a wire allowance of 110 um (150 um at ten banks) inside the 650 ps refill budget. The lower
-       bank of each stacked column is flipped north to south, so that its read pins sit next to the upper bank's
-       and the farthest read pin is about 93 um of wire away.
-     - floorplan check (distance from each bank's pins to the compare register), layout scripts (placed refill
-       path at the slow corner)
+     - The rule is a wire allowance of 110 um (150 um at ten banks) inside the 650 ps refill budget. The plan
+       also flipped the lower bank of each stacked column, but the floorplan keeps every macro upright, and the
+       allowance is missed (R16).
+     - the placed report (wire from every bank's read pins to the look-ahead registers)
    * - R11
      - 8,000 um2 of cells and 14,606 um2 of macros in a 200 x 220 um core is 51.4%, not 56%. At aspect 1.0 the
        middle band (33 um) was narrower than the regfiles (33.6 um), and the scan swap adds about 730 um2.
      - moderate
      - The core is sized from the cells after the scan swap, the middle band is at least 40 um, and the height is
        set by the macro rows and the band.
-     - floorplan check (utilization, aspect ratio, band height)
+     - the floorplan check (utilization, aspect ratio, band height)
    * - R12
      - 1,728 SRAM inputs each need 50 ps of hold at the fast corner, about three buffers at zero skew and nine at
        80 ps of skew, and 5 um halos removed the rows where those buffers would go.
      - moderate
      - Halos of 2 um, every pin side facing a channel of at least 8 um with rows, SRAM clock pins on the register
        tree, and about 5,000 hold buffers in the budget.
-     - layout scripts (after the tree and hold repair, buffers per SRAM input, their distance to the pin and
-       fast-corner hold slack at every SRAM pin)
+     - the floorplan check (keep-outs, pin channels with rows). The hold buffers are not counted yet, because the
+       clock tree and hold repair have not been run.
    * - R13
      - With the correlator's reads first and MAP appends next, the missing scan could starve, and a scan bound of
        100 cycles did not hold at 80 channels.
      - moderate
      - The scan has one cycle in every eight to itself, so every channel is visited at least every
        CHANNELS x 8 cycles (640 at 80 channels).
-     - test=review (sustained small bursts on one bank with grants expiring on other channels of that bank,
-       missing status within the bound)
+     - test=expiry (16-byte bursts back to back on one bank while grants of other channels of that bank expire,
+       worst 81 cycles)
+   * - R14
+     - Records issued as early as the header allows came three cycles apart: a 64-byte untagged IPv6 frame (record
+       with its fourth beat) followed by an untagged IPv4 frame (record with its third beat). The second context
+       read met the first write on one macro.
+     - serious
+     - The record comes with the frame's fifth beat, or with its eop beat if the frame is shorter. Frames under
+       64 bytes count as ending in their header and are dropped, so accepted records are at least four cycles
+       apart, and the tracker needs no write-back forward.
+     - make model (loops model), unit bench urx_session_tb (64-byte frames back to back, one frame every four
+       cycles), test=throughput (4.000 cycles a packet)
+   * - R15
+     - The plan's core of about 195 x 214 um came from 48,000 estimated cells. Synthesis gave 57,012 cells, and
+       with the scan swap, the taps and the macros (23,921 um2) that core would be 57.3% full. At 56% the core
+       needs 42,716 um2.
+     - moderate
+     - The core is sized from the synthesized netlist after the scan swap: 197.316 x 217.35 um (aspect 1.10,
+       band 49.35 um), 55.8% at the floorplan.
+     - the floorplan check (utilization 54 to 58%), the placed report (56.2% without taps)
+   * - R16
+     - At placement the lower banks of the two east columns (banks 5 and 7) are 119 and 129 um of wire from the
+       bank-data register (u_grant_store/ahead), over the 110 um allowance. The read pins are at the south end
+       of each macro, so every register in the band is at least 114 um from bit 0 of those two banks.
+     - moderate
+     - None in the floorplan yet, and the row stays open. The RTL registers the bank data before the compare, so
+       the path keeps at least 465 ps of slack at the slow corner at placement.
+     - the placed report (grant wire of every bank, worst path of each unit). Routed timing has not been run.
+   * - P1
+     - Segments not held during the table search: an early entry is never freed and the model deadlocks
+       (STALL_ON_SEARCH false).
+     - serious
+     - A channel's segments wait while the search for its new oldest grant is pending.
+     - make model (ordering model), test=ordering (case 1)
+   * - P2
+     - Queued work counted only until release takes the burst: a burst starts inside another burst of its channel
+       (PENDING_UNTIL_EOB false).
+     - serious
+     - A channel counts as having something queued until the last beat of its queued burst has left the link.
+     - make model (ordering model). The bench has no run of this case yet.
+   * - P3
+     - Context access only in a cycle with no record in flight: the access is starved (AHB_POLICY 0).
+     - serious
+     - A pending access holds back new records until the tracker pipeline is empty and then takes the RAM, so it
+       waits at most six core cycles.
+     - make model (loops model), unit bench urx_session_tb (context reads and writes against 64-byte frames back
+       to back)
+   * - P4
+     - Context access in a free port cycle, records first: the access is starved (AHB_POLICY 1).
+     - serious
+     - As P3.
+     - make model (loops model), unit bench urx_session_tb
+   * - P5
+     - Record spacing counted from the parser's offer: a context read and write meet in one cycle
+       (TRACKER_SPACING false).
+     - serious
+     - Records are spaced from the tracker's own read (R14), and an access waits for an empty pipeline (P3), so no
+       read falls in a write's cycle.
+     - make model (loops model), unit bench urx_session_tb
+   * - P6
+     - Grant registers read only at a channel change and a retirement: a segment is compared with the wrong grant
+       (REFILL_EMPTY false).
+     - serious
+     - An empty look-ahead register of the channel in work is read whenever the queue holds its grant.
+     - make model (loops model), test=r1
+   * - P7
+     - An append filled only an empty next register: the registers no longer hold the channel's oldest grants
+       (APPEND_FILLS_EITHER false).
+     - serious
+     - An append to the channel in work fills whichever register is due, after the retirement of the same cycle.
+     - make model (loops model), test=r1
+   * - P8
+     - The scan decided without looking at the channel in work again: it retired by deadline a grant that was no
+       longer the oldest (SCAN_RECHECK false).
+     - serious
+     - The scan drops its result when the correlator has taken the channel between the scan's read and its
+       decision.
+     - make model (loops model), test=expiry
    * - S1
      - The rest of a partly buffered burst could overtake its buffered first part, through an early partial
        entry that becomes the oldest, or through an oldest burst that started in the buffer behind a queued
@@ -129,33 +214,35 @@ that shows it fixed.
      - serious
      - Once any part of the oldest grant's burst is buffered, all its segments go to the buffer, and the burst is
        queued when complete.
-     - make model (message model), test=order
+     - make model (ordering model), test=ordering. test=workload also covers it and fails, because a first
+       segment is lost after a chain of retirements from the table.
    * - S2
      - A frame lost inside a split burst gave a corrupt burst delivered as good.
      - serious
      - The tracker's gap flag travels with the frame, and a burst is marked truncated if a gap falls inside it or
        its first segment was not accepted.
-     - test=errors
+     - test=ordering (case 2)
    * - S3
      - Releasing a long buffered burst blocked cut-through until the MAC FIFO overflowed.
      - serious
      - Cut-through beats pre-empt the queue at any beat, and the descriptor, with the channel, comes with every
        beat.
-     - test=order, test=throughput
+     - test=ordering (case 3), test=throughput
    * - S4
      - SE of the OCC's own clock gate was on scan_en, so the gate was open during shift and the switch to capture
        could add a runt pulse.
      - serious
      - SE is tied low on the two OCC gates.
-     - OCC simulation (scan_en edge swept across the functional period)
+     - checks/occ, run by make check-occ (scan_en fall stepped across the functional period), and make
+       check-occ-bad, which must see the check fail with SE on scan_en
    * - S5
      - A complete early burst was reported missing when its grant was appended to an empty queue.
      - serious
      - The table is searched whenever a grant becomes the oldest of its channel, by a retirement or by a MAP
        append.
-     - make model (message model), test=order
+     - make model (ordering model), test=ordering (case 4)
 
 Checked and found sound: the session-context loop (read in cycle 0, write in cycle 3, next read in cycle 4 at the
 earliest), the macro areas, the pin counts per edge (west 138, east 162, south 154, north 63), the port budgets,
 the realignment expansion of at most 1.28 beats, the style of the crossing constraints, the chain split by
-domain, and the static IR drop with 32 mW of SRAM power.
+domain, and the IR-drop budget with 32 mW of SRAM power.

@@ -4,14 +4,14 @@ Belel-URX integration notes
 Belel-URX is one slice of the upstream receive path and is placed eight times on the chip, once per 100GbE port.
 It is a flat hard block in the ASAP7 PDK with five clocks, four resets and three test modes. These notes give what
 the chip must provide around it and what it gets back. The rules and sizes behind them are in Belel-URX
-specification, and the port list, formats and registers in Belel-URX interface.
+specification, and the port list, formats, registers and reset behaviour in Belel-URX interface.
 
 Pins and edges
 --------------
 
-Pins are on M4 on the west and east edges and on M5 on the north and south edges. Signals inside the block use M1
-to M7. M8 and M9 carry the block's supply straps, which are its VDD and VSS pins, so no chip signal can cross the
-block.
+The block is 197.316 x 217.35 um inside a pin ring of 2.16 um. Pins on the west and east edges alternate between
+M4 and M6, and pins on the north and south edges are on M5. Signals inside the block use M1 to M7. M8 and M9 carry
+the block's supply straps, which are its VDD and VSS pins, so no chip signal can cross the block.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +37,9 @@ block.
      - 63
      - the timestamp, the test controller and the PLL
 
-The MAC bus and reassembly pins lie in the middle 120 um of their edges, so the MAC and reassembly should sit
-west and east of the block.
+The MAC bus and reassembly pins lie within the middle band of their edges (49.35 um), so the MAC and reassembly
+should sit level with it, west and east of the block. On the south edge the AHB pins are west of the grant banks
+and the MAP pins next to them.
 
 Clocks
 ------
@@ -53,11 +54,11 @@ Clocks
    * - core_clk
      - 1.0 GHz
      - 
-     - the PLL output, running whenever core_rst_n is low and during capture
+     - the PLL output, running whenever core_rst_n is low and throughout test
    * - mac_clk
      - 781.25 MHz
      - asynchronous to core_clk
-     - the MAC's receive clock, running whenever mac_rst_n is low and during capture
+     - the MAC's receive clock, running whenever mac_rst_n is low and throughout test
    * - hclk
      - 250 MHz
      - asynchronous
@@ -80,9 +81,13 @@ Resets
 
 The resets are active low and asynchronous to their clocks at the pins. Each is synchronised inside the block and
 applied synchronously, so its clock must run while it is low. The chip holds each reset low for at least the
-minimum length in Belel-URX interface, section Resets. Where both core_rst_n and mac_rst_n are asserted together,
-they must overlap for at least 32 cycles of the slower clock, because the MAC FIFO pointers are cleared only while
-both sides are in reset. Resets can be released in any order.
+minimum length in Belel-URX interface, section Resets. Where core_rst_n and mac_rst_n are both asserted, they
+must overlap for at least 32 cycles of the slower clock, because the MAC FIFO pointers are cleared only while both
+sides are in reset. Resets can be asserted and released in any order.
+
+The AHB master must not start a transfer before the fourth hclk edge after hresetn rises. Software must expect
+ERROR on every transfer while the core is in reset, and shortly after it, as Belel-URX interface, section Resets,
+states.
 
 After test mode, every domain is reset before functional use. The hclk and ts_clk test muxes are plain muxes and
 can pass a short pulse when test_mode changes.
@@ -91,9 +96,9 @@ Modes and constraints
 ---------------------
 
 The hand-off holds one SDC for each mode. Each creates every clock on its port with the port's name, sets the case
-analysis of its mode, and gives the port budgets below. The only exceptions are the bounded clock-domain crossings
-(set_max_delay -ignore_clock_latency with set_false_path -hold) and the case analysis itself, each with its
-reason beside it. There are no clock groups.
+analysis of its mode, and gives the port budgets below. The case analysis is set on test_mode and scan_en and on
+the select cell of each OCC (u_core_occ/u_clock_select and u_mac_occ/u_clock_select, pins A2 and B2), because a
+flop stands between the test ports and that select. There are no clock groups.
 
 .. list-table::
    :header-rows: 1
@@ -103,18 +108,28 @@ reason beside it. There are no clock groups.
      - Clocks
      - Port budgets
    * - func
-     - test_mode 0, scan_en 0
-     - core_clk, mac_clk, hclk, ts_clk
+     - test_mode 0, scan_en 0, scan_in 0
+     - core_clk, mac_clk, hclk, ts_clk, scan_clk
      - MAC bus 560 ps input, MAP link 400 ps each way, reassembly 500 ps output and 450 ps input, AHB-Lite 2.0 ns
-       each way, ts_value 35% of the ts_clk period, test ports 3.0 ns each way
+       each way, ts_value 35% of the ts_clk period
    * - shift
-     - test_mode 1, scan_en 1
-     - scan_clk only
-     - every port 3.0 ns each way
+     - test_mode 1, scan_en 1, resets 1
+     - scan_clk, with scan_clk_core, scan_clk_mac, scan_clk_h and scan_clk_ts generated at each domain's select,
+       and core_clk and mac_clk for the OCC control flops
+     - every port 3.0 ns each way, on the generated clock of its domain
    * - capture
-     - test_mode 1, scan_en 0
+     - test_mode 1, scan_en 0, scan_in 0, resets 1
      - core_clk and mac_clk through the OCCs, scan_clk for the hclk and ts_clk domains
-     - as func
+     - as func, except AHB-Lite 2.0 ns and ts_value 3.5 ns on scan_clk
+
+The exceptions are these, each with its reason beside it in the SDC:
+
+- Every crossing between unrelated clocks is bounded at 1.0 ns (set_max_delay -ignore_clock_latency) and its
+  hold check is cut.
+- Each reset port has an input delay of 0 on its own clock and a maximum delay of 1.0 ns, and its hold check is
+  cut.
+- In func and capture, scan_out is bounded at 7 ns and its hold check is cut.
+- In shift, hold is cut between the four generated scan clocks, since no chain leaves its domain.
 
 Port budgets assume a BUFx2_ASAP7_75t_L driver and a 10 fF load at every port. Every target holds at SS, 0.63 V
 and 100 C, and hold also at FF.
@@ -122,17 +137,43 @@ and 100 C, and hold also at FF.
 Test
 ----
 
-The block has 12 scan chains (scan_in[11:0] to scan_out[11:0]). Chains 0 to 7 are on core_clk, 8 and 9 on
-mac_clk, 10 on hclk and 11 on ts_clk. The chains invert, since the PDK's scan flop has only QN. In functional mode
-the chip ties test_mode and scan_en to 0.
+The block has 12 scan chains (scan_in[11:0] to scan_out[11:0]).
 
-The chip's test controller follows Belel-URX specification, section Tester sequence. The
-points that fall on the chip are these.
+.. list-table::
+   :header-rows: 1
 
-* core_clk and mac_clk must run during capture, because each OCC issues its own launch and capture pulses at the
-  functional rate.
-* scan_clk must be parked low around every change of scan_en and test_mode.
-* The tester waits at least 20 ns after scan_en falls before the scan_clk capture pulse.
+   * - Chains
+     - Domain
+     - Length (flops)
+   * - 0 to 7
+     - core_clk
+     - 1,401 or 1,402
+   * - 8, 9
+     - mac_clk
+     - 541, 542
+   * - 10
+     - hclk
+     - 87
+   * - 11
+     - ts_clk
+     - 35
+
+The chains invert at every link, since the PDK's scan flop has only QN, and the pattern generator must count the
+inversions along each chain. The 18 control flops of the two OCCs are on no chain. In functional mode the chip
+ties test_mode and scan_en to 0. scan_out then follows the last flop of each chain and carries no meaning, so the
+chip must not use it outside test.
+
+The tester runs each pattern as follows, with core_clk and mac_clk running throughout, because each OCC issues its
+own launch and capture pulses at the functional rate.
+
+#. Enter test mode with scan_clk low, and keep scan_clk low for 20 ns.
+#. Raise scan_en, wait 20 ns, and shift on scan_clk.
+#. Park scan_clk low, wait 20 ns, and lower scan_en.
+#. Wait 20 ns, in which both OCCs give their two pulses.
+#. Give one scan_clk pulse, which captures the hclk and ts_clk domains.
+#. With scan_clk low, raise scan_en, wait 20 ns, and shift out.
+
+test_mode and scan_en must never change within 20 ns of each other.
 
 Reassembly and the MAP source
 -----------------------------
@@ -140,7 +181,8 @@ Reassembly and the MAP source
 The MAC bus has no ready, so the block must keep up with the MAC, and its FIFO holds 128 beats.
 
 * At line rate, rsm_ready may stay low for fewer than 164 core cycles, counted from an empty FIFO. A full FIFO
-  then needs 585 cycles with rsm_ready high to drain.
+  then needs 585 cycles with rsm_ready high to drain. A beat that finds the FIFO full cuts its frame short, and the
+  frame is counted in MAC_RESET_DROPS and MAC_ERRORS.
 * With 17-byte segments at line rate the block sends one beat every cycle, and rsm_ready must then stay high.
 * Beats of different channels can interleave on the reassembly link, so reassembly separates them by the
   channel in rsm_desc, which comes with every beat.
@@ -171,38 +213,31 @@ block                                   47 (estimate)
 Hand-off views
 --------------
 
-``make handoff`` builds every view into build/handoff/ from the routed database. Each view also has its own target.
+``make handoff`` builds every view from the routed database into build/handoff/.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Target
      - Content
    * - layout
      - belel_urx.gds
-     - make gds
-     - the block with the SRAM abstracts merged in
+     - the block with the SRAM layouts merged in
    * - abstract
      - belel_urx.lef
-     - make lef
-     - outline, pins on M4 and M5, obstructions on M1 to M7, supply pins on M8 and M9
+     - outline, signal pins on M4, M5 and M6, obstructions on M1 to M7, supply pins on M8 and M9
    * - timing
      - belel_urx_ss.lib, belel_urx_ff.lib
-     - make lib
-     - one view a corner, written one corner at a time from the func constraints without the driving cells
+     - one view a corner, written from the func constraints without the driving cells
    * - netlist
      - belel_urx.v
-     - make netlist
      - the routed netlist, scan stitched, with the SRAMs as instances
    * - parasitics
      - belel_urx.spef
-     - make spef
      - extracted from the routed layout
    * - constraints
      - belel_urx_func.sdc, belel_urx_shift.sdc, belel_urx_capture.sdc
-     - make sdc
      - the three-mode constraints
 
 Timing figures from views that rest on the SRAMs' typical-only models are estimates. The README's table gives the

@@ -7,11 +7,11 @@ L2TPv3 pseudowire frames from its MAC, checks each session's sequence numbers, c
 of the payload, matches every burst with the grant that the CCAP issued for it, and hands the bursts to reassembly
 in grant order. A grant whose burst never arrives is reported as missing once its window has passed.
 
-The level is ``belel_urx``, flat, in the ASAP7 PDK, with the core at 1.0 GHz. It holds about 48,000 cells and 18
-SRAM macros and is signed off in three modes (functional, scan shift and at-speed capture). Everything seen at the
-ports and registers, with the field tables, is in Belel-URX interface. The units' streams are in Belel-URX units
-and internal interfaces. This note gives the architecture, the rules behind it and the sizes and budgets that the
-implementation follows.
+The level is ``belel_urx``, flat, in the ASAP7 PDK, with the core at 1.0 GHz and 18 SRAM macros, and it is signed
+off in three modes (functional, scan shift and at-speed capture). It was planned at about 48,000 cells, and
+synthesis at 64 channels gives 57,012 (see Sizing by CHANNELS). Everything seen at the ports and registers, with
+the field tables, is in Belel-URX interface, and the units' streams are in Belel-URX units and internal
+interfaces.
 
 Units and pipeline
 ------------------
@@ -35,12 +35,12 @@ the write side of the MAC crossing, the AHB slave and the timestamp register.
      - urx_parser
      - core_clk
      - checks Ethernet II with at most one 802.1Q tag, IPv4 or IPv6 and protocol 115, and issues one header record
-       a frame
+       a frame with the payload offset (hdr_offset)
    * - session tracker
      - urx_session
      - core_clk
      - session context read-modify-write in four 256x64 macros, sequence check, gap count, channel and verdict,
-       and the payload delay of at most eight beats
+       and the payload delay (urx_payload_delay) of eight beats
    * - segment extractor
      - urx_extract
      - core_clk
@@ -52,12 +52,12 @@ the write side of the MAC crossing, the AHB slave and the timestamp register.
    * - grant store
      - urx_grant_store
      - core_clk
-     - CHANNELS/8 macros of 256x64 with 32 grants a channel, head and tail pointers in flops, port arbitration
+     - CHANNELS/8 macros of 256x64 with 32 grants a channel, head pointers and counts in flops, the look-ahead of
+       the channel in work, port arbitration
    * - correlator
      - urx_correlate
      - core_clk
-     - holds the oldest and next grant of the channel in work, matches segments, keeps the early-burst table and
-       runs the missing scan
+     - matches each segment with the oldest grant, keeps the early-burst table and runs the missing scan
    * - burst buffer
      - urx_burst_buffer
      - core_clk
@@ -73,7 +73,7 @@ the write side of the MAC crossing, the AHB slave and the timestamp register.
    * - registers
      - urx_ahb, urx_regs
      - hclk, core_clk
-     - AHB-Lite slave on hclk, settings and counters on the core clock, a toggle handshake between them
+     - AHB-Lite slave on hclk, settings and counters on the core clock, a four-phase level handshake between them
    * - clocking
      - urx_occ, urx_clock_mux
      - 
@@ -98,8 +98,9 @@ The requirement is a sustained rate of one packet every four core cycles and 128
   core side has 28% in hand.
 * A frame is at least 64 bytes, four beats. The parser issues each header record with the frame's fifth beat, or
   with its eop beat if the frame is shorter, because the longest header (tagged IPv6) ends in the fifth beat at
-  byte 65. Records are then at least four cycles apart, and the session loop below relies on it. A record issued
-  as early as the header allows would break this. A 64-byte untagged IPv6 frame (record with its fourth beat)
+  byte 65. A frame under 64 bytes counts as ending in its header and is dropped (DROP_PROTOCOL), so records of
+  accepted frames are at least four cycles apart, and the session loop below relies on it. A record issued as
+  early as the header allows would break this. A 64-byte untagged IPv6 frame (record with its fourth beat)
   followed by an untagged IPv4 frame (record with its third beat) would give records three cycles apart, and the
   second read would meet the first write on one macro.
 * A segment start needs at least 24 input bytes (an 8-byte header and 16 data bytes), 1.5 beats, so segment
@@ -113,7 +114,7 @@ The requirement is a sustained rate of one packet every four core cycles and 128
 
 We measure the rate on the core side with the FIFO never empty. The throughput run reports core cycles per frame
 over back-to-back 64-byte frames (at most 4.0) and frame bits taken from the FIFO per core cycle over frames of
-long segments (at least 128).
+long segments (at least 128). On the RTL it gives 4.000 cycles a packet and 128.00 bits a cycle.
 
 The FIFO also sets how long reassembly can hold rsm_ready low. From an empty FIFO the MAC fills its 128 entries in
 128 / 0.78125 = 164 core cycles, and a full FIFO drains at 1 - 0.78125 = 0.22 beats a cycle, in 585 cycles. The
@@ -134,30 +135,37 @@ Cycle Session tracker
 0     header record arrives, read issued to macro index[9:8] at address index[7:0]
 1     SRAM data registered
 2     new context computed (ID compare, sequence check, gap count, verdict)
-3     write issued, and the write-back register loaded with the new context and its index
+3     write issued, for an accepted frame with S set
 4     earliest read for the next record, which sees the written context
 ===== ============================================================================================
 
-The write-back register compares its index with a read issued in the same cycle as the write and forwards the new
-context to it. A register access to a context takes a core cycle in which no record is in flight. A register
-write to a session whose update is in flight waits until the update has been written, so the register write lands
-last. The verdict comes in cycle 2 and the record comes with the frame's fifth beat at the latest, so the payload
-delay holds at most eight beats.
+The tracker has no write-back forward, because no read can fall in the cycle of an earlier write.
+
+* Records of accepted frames are at least four cycles apart, since frames under 64 bytes are dropped. A record
+  with hdr_ok low reads nothing but takes the same stages, so the verdicts stay in frame order.
+* A register access to a context lowers prs_ready, which holds back new records, and waits until the three
+  stages are empty. It then takes one cycle of the macros. An access therefore waits for every update in flight,
+  not only for one of its own session, and waits at most six core cycles. A register write lands after the update
+  of every frame that arrived before it, and a register read sees those updates.
+
+The verdict comes in cycle 2 and the record comes with the frame's fifth beat at the latest, so seven beats are
+held while the verdict is made, and a payload delay of eight beats keeps its registered ready high at line rate.
 
 Oldest grant
 ~~~~~~~~~~~~
 
-When a header record names a channel, the tracker pulses chan_hint at least three cycles before the frame's first
-segment can reach the correlator (the header takes at least three beats). The correlator loads that channel's
-oldest grant and the one after it into two registers in those cycles. A segment is compared with the oldest grant
-on its 24-bit start minislot and 14-bit SID in one cycle. A retirement moves the next grant up and reads the one
-after it from the bank. That read's data goes straight into the compare of the following cycle if a segment is
-waiting. The correlator so accepts one segment start a cycle, also on one channel. A MAP append to the channel in
-work also fills an empty look-ahead register.
+When the tracker accepts a frame it pulses chan_hint with the verdict, at least four cycles before the frame's
+first segment leaves the extractor. The correlator makes that channel the channel in work, and the grant store
+reads its oldest grants from the bank into the look-ahead (u_grant_store/ahead), three registers that hold the
+channel's oldest grants in order. A segment is compared with the first of them on its 24-bit start minislot and
+14-bit SID in one cycle, which is the one-cycle read of the requirement. A retirement shifts the look-ahead, and
+an empty register is read again from the bank whenever the queue holds its grant. The correlator so accepts one
+segment start a cycle, also on one channel. A MAP append to the channel in work goes straight into the
+look-ahead when every older grant is already there, which saves the bank read.
 
-The long path is the refill, from the bank's clock through its read data, the eight-way bank select and the
-compare into the compare register. We budget 650 ps for it at the slow corner. The pieces below are estimates
-before placement.
+The bank data is registered into the look-ahead before the compare, so the compare starts from a flop. The long
+path is then the refill, from the bank's clock through its read data and the eight-way bank select into the
+look-ahead. We budget 650 ps for it at the slow corner. The pieces below are the estimates before placement.
 
 .. list-table::
    :header-rows: 1
@@ -170,19 +178,22 @@ before placement.
      - 80
    * - eight-way bank select
      - 60
-   * - 38-bit compare and its AND tree
-     - 90
-   * - steering into the oldest and compare registers
+   * - steering into the look-ahead registers
      - 50
    * - register setup
      - 30
    * - sum, against the budget of 650
-     - 550
+     - 460
 
 The cycle is 1,000 ps. Setup uncertainty takes 30 ps and skew between the bank's clock pin and the register at
-most 80 ps, which leaves 890 ps. The budget of 650 ps keeps 100 ps for the placed wire's detours and 240 ps for
-the 5% OCV derate and repair. The wire allowance is 110 um from any bank's pins to the compare register, and
-150 um at ten banks.
+most 80 ps, which leaves 890 ps. The budget of 650 ps keeps 190 ps for the placed wire's detours and 240 ps for
+the 5% OCV derate and repair. The wire
+allowance is 110 um from any bank's pins to the look-ahead registers, and 150 um at ten banks.
+
+At placement the banks' read pins are 41, 72, 51, 82, 88, 119, 98 and 129 um of wire from the look-ahead (banks 0
+to 7). Banks 5 and 7 miss the allowance, because their read pins sit at the south end of the lower macros of the
+two east columns. The refill still arrives at 482 ps, SRAM clock to output included, and keeps at least 465 ps of
+slack at the slow corner, so the allowance is left open (Belel-URX design review, row R16).
 
 Ordering and matching
 ---------------------
@@ -199,22 +210,28 @@ for a segment on channel c are these.
   in the early-burst table, which has 64 entries keyed by channel, SID and start minislot. An entry holds the
   burst's slots, its length and whether its last segment has arrived. A first segment opens an entry, and a
   continuation appends to the entry of its burst.
-* Any other segment is dropped and counted: one before the oldest grant, a continuation with no entry, or one on
-  a channel with no grant.
+* Any other segment is dropped and counted: one before the oldest grant, one with the oldest grant's start
+  minislot but another SID, a continuation with no entry, or one on a channel with no grant.
 * When a grant becomes the oldest of its channel, by a retirement or by a MAP append to an empty queue, the
-  correlator searches the table for its burst. A complete burst is queued for release and the grant retires at
-  once. A partial one becomes the oldest grant's buffered burst and takes the rest of its segments through the
-  first rule. Entries of c that start before the new oldest grant are freed and counted as late.
+  correlator searches the table for its burst. A complete burst is queued for release, the grant retires at once,
+  and the search runs again for the next grant. A partial one becomes the oldest grant's buffered burst and takes
+  the rest of its segments through the first rule. Entries of c that start before the new oldest grant are freed
+  and counted as late.
 * A burst is marked truncated when a part of it was lost. That is when its first segment was not accepted, when
   a frame of its session was lost before one of its continuations (the tracker's gap flag travels with the frame),
-  or when one of its segments was cut short.
-* A full buffer or a full table drops the segment, frees its burst's entry and counts it. Its grant later retires
-  as missing.
+  or when one of its segments was cut short. A continuation that arrives without its first segment starts the
+  delivered burst with SOB, and its last beat carries TRUNCATED.
+* A full buffer or a full table drops the segment, frees the slots and the entry of its burst and counts it. A
+  later segment of the oldest grant's burst is still taken as the grant's own, and the burst leaves truncated.
+  The grant retires as missing only if no such segment comes. The same holds when the first segment of an early
+  burst was dropped and its grant becomes the oldest before the continuation arrives.
 * A channel counts as having something queued from the moment a burst or status beat of it enters the release
   queue until the last beat of that burst has left on the link.
 * While the table search for a channel's new oldest grant is pending, a segment of that channel waits. A channel
   with no entry in the table has no search pending, so in-order traffic, with a segment start in consecutive
   cycles on one channel, never waits.
+* An early entry of a channel whose grant queue is empty stays, with its slots, until that channel's next append
+  frees it as late or matches it. A channel that gets no more grants keeps such entries until a core reset.
 
 Minislot order is modular over 24 bits, as Belel-URX interface, section MAP word, states. A cut-through burst has
 no length limit beyond its segments' 14-bit length.
@@ -226,7 +243,9 @@ Release serves one queue in retirement order, which holds buffered bursts and st
 beats with it. Cut-through beats pre-empt the queue at any beat, not only between bursts. Otherwise a long buffered
 burst would block cut-through until the MAC FIFO overflowed. Beats of two channels can then interleave on the link,
 so the descriptor, with the channel, comes with every beat. Per-channel order holds because a burst cuts through
-only while its channel has nothing queued.
+only while its channel has nothing queued. The truncated status beat of a partly cut-through burst is queued like a
+missing status beat, and it cannot overtake anything, because nothing else of its channel is queued while the
+burst cuts through.
 
 Missing grants
 ~~~~~~~~~~~~~~
@@ -242,9 +261,11 @@ The window end and MISS_ALLOW are in units of 16 timestamp counts, 1.5625 us at 
 modulo 2^22. The timestamp has passed a limit e when (ts_now[25:4] - e) mod 2^22 lies between 1 and 2^21 - 1.
 While the timestamp is invalid (after a timestamp reset or a jump) no grant retires as missing.
 
-Grant banks are single port. The correlator's read comes first, then a MAP append, then the scan, which also has
-one cycle in every eight to itself. Every channel's oldest grant is then visited at least once every CHANNELS x 8
-core cycles, 512 cycles at 64 channels and 640 at 80. That is less than half a window unit.
+Grant banks are single port. Every eighth cycle belongs to the scan, even against the correlator, whose read then
+waits a cycle. In the other cycles the correlator's read comes first, then a MAP append, then the scan. Every
+channel's oldest grant is then visited at least once every CHANNELS x 8 core cycles, 512 cycles at 64 channels
+and 640 at 80. That is less than half a window unit. The scan drops its result when the correlator has taken the
+channel between the scan's read and its decision.
 
 Burst buffer
 ~~~~~~~~~~~~
@@ -256,22 +277,39 @@ goes first and the read waits a cycle.
 Protocol models
 ---------------
 
-The matching and release rules and the two loops are model-checked in Murphi before the correlator, buffer and
-release RTL is written. ``make model`` runs both models outside CI. A model that runs past five minutes is cut
-down, and Belel-URX protocol models says what it leaves out.
+The matching and release rules and the two loops are model-checked in Murphi. ``make model`` runs both models
+outside CI, and Belel-URX protocol models gives their sizes, results and what each leaves out.
 
-* The message model holds grants, segments, buffer slots, the early-burst table and release at the smallest size
-  at which requests collide. That is two channels, two sessions, three grants a channel over the run, a grant
-  queue of two, three buffer slots, a table of two entries and a release queue of three. It covers reordered,
-  split, truncated and missing bursts, and a message that a state does not expect is an error. It checks that
-  every slot has one owner, that every burst is delivered whole or marked, that each channel's bursts leave in
-  grant order, and that the model never deadlocks.
-* The pipeline model runs cycle by cycle. It holds the session context with its register access, and the grant
-  head with its look-ahead register, MAP append and missing scan, with only the stalls and bypasses named in
-  this note.
+* The ordering model follows grants, segments, buffer slots, the early-burst table and release as messages, at
+  the smallest size at which requests collide: two channels, two sessions, up to three grants a channel, three
+  buffer slots, two table entries and three release queue entries, in three start states. A message that a state
+  does not expect is an error. It checks ownership of every slot, data and the truncated flag, per-channel order,
+  and deadlock.
+* The loops model runs the session context and the grant head cycle by cycle, with their registers, pipeline
+  stages and port arbitration and only the stalls and bypasses named here. It holds two sessions in one context
+  macro and two channels in one grant bank.
 
-The last two rules of Ordering and matching were decided in writing the message model. Each of them has a switch
-in the model that brings back the rejected variant, so that its counterexample can be reproduced.
+Both run without error and reach every cover point, as that note's Results record. The rules of this note that
+the models decided are these.
+
+* A channel's segments wait while its table search is pending.
+* A channel counts as having something queued until the last beat of its queued burst has left the link.
+* A full-buffer drop frees the burst's slots, and a later segment of the oldest grant's burst is still taken.
+* A complete burst found by the search retires its grant, and the search runs again.
+* The scan's cycle in eight wins even against the correlator, and the scan drops its result when the correlator
+  has taken the channel in between.
+* An empty look-ahead register of the channel in work is read whenever the queue holds its grant, and an append
+  to that channel fills whichever register is due.
+* Early entries of a channel with an empty queue wait for its next append. No timeout frees them, and this stays
+  an open point.
+
+Each rejected variant gave a counterexample, and Belel-URX design review lists them as rows P1 to P8.
+
+The loops model is not the RTL in two places. For the context access it takes the RAM before a waiting record,
+which bounds the wait at three cycles, while the RTL holds back new records until the pipeline is empty, which
+bounds it at six and needs no further rule. For the grant head it holds two registers whose bank data goes
+straight into the compare, while the RTL registers the bank data into a look-ahead of three. Neither RTL choice
+has been model-checked.
 
 The five cases below were found in a second reading of the plan and are fixed in the rules above. The test or
 run that covers each is named in Belel-URX design review.
@@ -281,8 +319,6 @@ run that covers each is named in Belel-URX design review.
 * A long buffered burst at release blocked cut-through until the MAC FIFO overflowed.
 * The OCC's own clock gate was open during shift (see Clocks and modes).
 * A complete early burst was reported missing when its grant was appended to an empty queue.
-
-The models' results and the choices their writer made are recorded in Belel-URX protocol models.
 
 Clocks and modes
 ----------------
@@ -321,9 +357,10 @@ Clocks and modes
      - tester
      - every domain in shift
 
-Every constraint clock is created on its port with the port's name. A generated clock, where one is needed, is
-named after its master with a suffix (core_clk_occ, scan_clk_core), so a clock derived from scan_clk never carries
-a functional clock's name.
+Every constraint clock is created on its port with the port's name. The only generated clocks are the four scan
+clocks of shift mode (scan_clk_core, scan_clk_mac, scan_clk_h, scan_clk_ts), one on the output of each domain's
+clock select and named after their master, so a clock derived from scan_clk never carries a functional clock's
+name.
 
 .. list-table::
    :header-rows: 1
@@ -335,62 +372,61 @@ a functional clock's name.
    * - functional
      - func
      - test_mode 0, scan_en 0
-     - core_clk, mac_clk, hclk, ts_clk
+     - core_clk, mac_clk, hclk, ts_clk, and scan_clk, which clocks no register
    * - scan shift
      - shift
      - test_mode 1, scan_en 1
-     - scan_clk only
+     - scan_clk through every domain's select, and core_clk and mac_clk for the OCC control flops
    * - at-speed capture
      - capture
      - test_mode 1, scan_en 0
      - core_clk and mac_clk through the OCCs, scan_clk for the hclk and ts_clk domains
 
-Case analysis on test_mode and scan_en, and on the select's own pin where a flop stands in its path, picks one
-clock at every mux, so no clock groups are needed.
+Case analysis picks one clock at every select, so no clock groups are needed. The OCC select is driven by a flop,
+so the case analysis of each OCC goes on the two select inputs of its cell (u_clock_select, A2 for the functional
+clock and B2 for scan_clk). The test muxes follow test_mode. The per-mode port budgets and held pins are in
+Belel-URX timing constraints.
 
 On-chip clock controllers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each OCC gates its functional clock with a clock gate whose enable comes from flops on the ungated functional
-clock, and then selects between the gated clock and scan_clk.
+Each OCC gates its functional clock with a clock gate whose enable comes from a flop on the ungated functional
+clock, and then selects between the gated clock and scan_clk in an AO22 cell.
 
-* In test mode the select follows scan_en. It changes only while both of its inputs are low, because the tester
-  parks scan_clk low around every scan_en change and the gate is closed then.
+* In test mode the gate is closed and the select follows the synchronised scan_en. It changes only while both of
+  its inputs are low, because the tester parks scan_clk low around every scan_en change and the gate is closed
+  then.
 * When scan_en falls, the OCC synchronises the fall into its functional clock and opens the gate for exactly two
   functional cycles, the launch and the capture pulse.
-* A change of test_mode first closes the gate through a synchroniser and then moves the select, so entering and
-  leaving test mode is free of glitches too.
-* The OCC's own control flops are not on the scan chains.
+* On a rise of test_mode the gate closes first and the select moves one functional cycle later. On a fall the
+  select moves first and the gate opens one cycle later.
+* The OCC's five control flops and two synchronisers have no reset, since the OCC clocks its own domain's reset
+  synchroniser. They settle within four functional cycles and are on no scan chain.
 * SE of the OCC's own clock gate is tied low. With SE on scan_en the gate would be open during shift, and the
-  switch to capture could pass a runt pulse.
+  switch to capture could pass a runt pulse. These two gates are the only clock gates in the block.
 
-The hclk and ts_clk muxes select scan_clk whenever test_mode is 1. They are plain muxes, so those two domains are
-reset before functional use after test mode.
+The OCC needs its functional clock in every mode, so core_clk and mac_clk must run throughout test. The hclk and
+ts_clk muxes select scan_clk whenever test_mode is 1. They are plain muxes, so those two domains are reset before
+functional use after test mode.
 
-The OCC simulation checks each OCC with scan_clk parked. It counts exactly two functional-rate pulses per capture
-window at a leaf clock pin of the domain, none during shift, and none narrower than half a functional period. It
-sweeps the scan_en edge across the functional period.
+The OCC check (``make check-occ``) runs both OCCs with scan_clk parked, through 16 capture windows with the
+scan_en fall stepped across the functional period. It counts exactly two functional-rate pulses per window at a
+flop of the domain, none during shift, and none narrower than half a functional period, and it passes. ``make
+check-occ-bad`` applies SE on scan_en to a copy and must see the check fail.
 
 Tester sequence
 ~~~~~~~~~~~~~~~
 
-The tester runs capture as follows, with core_clk and mac_clk running throughout.
-
-#. Shift with test_mode 1 and scan_en 1 on scan_clk.
-#. Park scan_clk low for at least 10 ns.
-#. Lower scan_en.
-#. Wait at least 20 ns. Both OCCs' synchronisers and their two pulses take about eight mac_clk cycles (10.2 ns).
-#. Give one scan_clk pulse, which captures the hclk and ts_clk domains.
-#. Park scan_clk low and raise scan_en.
-#. Wait at least 20 ns and shift again.
-
-After a change of test_mode the tester waits at least 20 ns with scan_clk low before the first scan_clk edge.
+The tester sequence is given in Belel-URX integration notes, section Test. A scan_en change takes up to three
+cycles to cross the OCC's synchroniser and one more to reach the select, and the two pulses follow two and three
+cycles after that. At mac_clk the capture window therefore ends within about 8 ns of the scan_en fall, and the
+sequence leaves 20 ns, two scan_clk periods, at every step.
 
 Crossings
 ---------
 
-Every crossing has a bounded delay (set_max_delay -ignore_clock_latency with set_false_path -hold). There are no
-clock groups.
+Every crossing has a bounded delay of 1.0 ns (set_max_delay -ignore_clock_latency with set_false_path -hold),
+which is the shortest period on either side of every crossing. There are no clock groups.
 
 .. list-table::
    :header-rows: 1
@@ -405,18 +441,22 @@ clock groups.
      - held data, qualified by the synchronised write pointer
    * - MAC-side drop count
      - Gray-coded count, synchronised, one strobe a frame on the core side
+   * - MAC stop request and flush acknowledgement
+     - four-phase level handshake
    * - AHB to core and back
-     - request toggle and acknowledge toggle, address and data held until acknowledged, each side's reset status
-       synchronised to the other
+     - four-phase handshake of a request level and an acknowledge level, address and data held by the slave while
+       the request is high, read data held by the core while the acknowledge is high, the core's reset status
+       synchronised to the slave
    * - timestamp
      - binary to Gray in ts_clk, two-flop synchronisers, Gray to binary in core_clk
    * - reset status between mac and core
-     - level synchronisers and a flush acknowledgement
+     - level synchronisers
    * - resets
      - one synchroniser in each domain
 
-The bound on each crossing is one period of the faster of its two clocks. No scan chain ends on a synchroniser's
-first stage.
+We use levels on the register crossing rather than toggles because a toggle cannot be withdrawn. With toggles an
+hclk reset during a context command gave the core a second request, and a joint reset left the toggles chasing
+each other. With levels each reset drives its own side low. No scan chain ends on a synchroniser's first stage.
 
 Resets
 ------
@@ -437,8 +477,8 @@ The minimum lengths follow from the longest chain that each reset must cover whi
      - Chain length
      - Minimum
    * - core_rst_n
-     - its own synchroniser (3 core cycles), then the hclk side learning of it so that the AHB slave answers ERROR
-       (two hclk flops and up to one hclk period of phase, 12 core cycles)
+     - its own synchroniser (3 core cycles), then the AHB slave learning of it through its own synchroniser and
+       dropping its request (3 hclk cycles, 12 core cycles)
      - 15 core cycles
      - 32 core_clk cycles
    * - mac_rst_n
@@ -447,48 +487,53 @@ The minimum lengths follow from the longest chain that each reset must cover whi
      - 6 mac cycles
      - 32 mac_clk cycles
    * - hresetn
-     - its own synchroniser (3 hclk cycles), then a valid copy of the core's acknowledge toggle to load
-       (2 hclk cycles)
-     - 5 hclk cycles
+     - its own synchroniser (3 hclk cycles), then the core seeing the request level low (two core flops and one
+       core period, under one hclk cycle)
+     - 4 hclk cycles
      - 8 hclk cycles
    * - ts_rst_n
      - its own synchroniser (3 ts cycles), then the core marking the timestamp invalid (well within one ts cycle)
      - 4 ts cycles
      - 4 ts_clk cycles
 
-The core and MAC minimums are at least twice their chains. Both FIFO pointers are cleared only while both sides are
-in reset, and the two resets must then overlap for at least 32 cycles of the slower clock (41 ns). The resets can
-be asserted and released in any order and at any time. Each is tested alone and with the others, at its minimum
-length, in mid-traffic, from a random start state, in each cycle of a transfer between clocks, and with an access
-in the first cycle after it ends.
+Every minimum is at least its chain, and the core, MAC and hclk minimums are at least twice theirs. A reset ends
+at the synchroniser's release, three cycles of its clock after the port rises, and the first access is taken at
+the fourth edge. Both FIFO pointers are cleared only while both sides are in reset, and the two resets must then
+overlap for at least 32 cycles of the slower clock (41 ns). The resets can be asserted and released in any order
+and at any time. The resets run of the testbench and the unit benches of the MAC crossing and the registers apply
+each reset alone and with the others, at its minimum length, in mid-traffic, from a random start state, in each
+cycle of a transfer between clocks, and with an access in the first cycle after it ends.
 
 Test and scan
 -------------
 
-The design has 12 scan chains, each in one capture domain, with lengths within 10% inside a domain. The lengths
-below are estimates from about 10,000 flops and are set again at the first synthesis.
+The design has 12 scan chains, each in one capture domain, with lengths within 10% inside a domain. Synthesis gives
+12,434 registers. The 18 control flops of the two OCCs stay plain and are on no chain, and the other 12,416 are
+split by domain.
 
-===== ========= ============ ==================================================
-Chain Domain    Flops, each  Main contents
-===== ========= ============ ==================================================
-0-7   core_clk  about 1,090  every core-clock unit, stitched by region
-8-9   mac_clk   about 540    MAC edge registers, sideband array, write pointer
-10    hclk      about 100    AHB slave
-11    ts_clk    about 70     timestamp register and Gray code
-===== ========= ============ ==================================================
+===== ========= ============== ==================================================
+Chain Domain    Flops, each    Main contents
+===== ========= ============== ==================================================
+0-7   core_clk  1,401 or 1,402 every core-clock unit, stitched by region
+8-9   mac_clk   541, 542       MAC edge registers, sideband array, write pointer
+10    hclk      87             AHB slave
+11    ts_clk    35             timestamp register and Gray code
+===== ========= ============== ==================================================
 
-A shift of the longest chain takes about 1,100 scan_clk cycles, 11 us. Flops are swapped to the scan flops
-(SDFHx*) after the floorplan and stitched by location after the first global placement, so a chain stays inside
-its region. The PDK's scan flop has only QN, so chains invert, and the scan test accounts for it. Clock gates are
-ICGx* cells behind urx_icg with SE on scan_en, except the OCCs' own gates. The scan shift simulation shifts a
-pattern through every chain and checks it at scan_out.
+A shift of the longest chain takes 1,402 scan_clk cycles, 14 us. The hclk and ts_clk chains are far shorter than
+the core chains, and they stay apart because every chain holds one capture domain only. Flops are swapped from
+DFFHQNxN to the scan flops SDFHxN of the same threshold voltage after the floorplan, and stitched by location
+after the first global placement, so a chain stays inside its region. A synchroniser's first stage is always
+followed on its chain by its own second stage. The PDK's scan flop has only QN, so every link of a chain
+inverts, and the scan test counts the inversions. In functional mode scan_out follows the last flop of each
+chain. The scan shift simulation shifts a pattern through every chain and checks it at scan_out.
 
 Ports by edge
 -------------
 
 Every data port is registered at the block edge. Input and output budgets count from the mean clock arrival at
-the edge registers. Pins on the west and east edges are on M4, and pins on the north and south edges on M5. The
-port list is in Belel-URX interface, section Ports.
+the edge registers. Pins on the west and east edges alternate between M4 and M6, and pins on the north and south
+edges are on M5. The port list is in Belel-URX interface, section Ports.
 
 .. list-table::
    :header-rows: 1
@@ -520,10 +565,13 @@ port list is in Belel-URX interface, section Ports.
    * - north
      - test (scan_in, scan_out, scan_en, test_mode), scan_clk, core_clk, core_rst_n
      - 29
-     - 3.0 ns each way
+     - 3.0 ns each way in shift
 
-The MAC bus and reassembly pins are spread over the middle 120 um of their edges, centred on the middle band. Port
-drivers are BUFx2_ASAP7_75t_L and loads are 10 fF.
+The MAC bus and reassembly pins are spread over the middle band of their edges. The 162 reassembly pins stand
+0.28 um apart there, so each of M4 and M6 has a pin every 0.56 um. On the south edge the AHB pins lie west of the
+grant banks, under the register block, and the MAP pins next to the banks. The north pins lie between the session
+contexts and the burst buffer. In func and capture scan_in is held at 0 and scan_out is bounded at 7 ns, the
+room that shift leaves the same path. Port drivers are BUFx2_ASAP7_75t_L and loads are 10 fF.
 
 Floorplan
 ---------
@@ -562,17 +610,41 @@ The macros are the 18 SRAMs of the requirements.
      - 14,606.6
      - 
 
-Synthesis is estimated at 48,000 cells and 8,000 um2, of which about 10,000 flops. The scan swap adds 0.073 um2 a
-flop (DFFHQNx1 to SDFHx1), about 730 um2, for 8,730 um2 of standard cells. Cells and macros then cover
-23,337 um2, and at 56% utilization the core is 41,670 um2.
+The plan estimated 48,000 cells and 8,000 um2, of which about 10,000 flops, and a core of about 195 x 214 um.
+Synthesis at 64 channels gives 57,012 cells, 12,434 of them registers, so the core is sized from the synthesized
+netlist after the scan swap. The swap adds 0.073 um2 a register (DFFHQNx1 to SDFHx1), about 905 um2 in all.
 
-The core height is set by the macro rows. The north and south rows are 84 um high and the middle band between
-them must be at least 40 um, so the core must be at least 208 um high. With the estimates we take a core of about
-195 x 214 um (41,730 um2, aspect 1.10, 55.9% utilization), snapped to the row and site grid. The middle band is
-then 214 - 2 x 84 = 46 um between the macro rows, 42 um outside their halos. The first synthesis fixes the core,
-so that the cells after the scan swap and the macros fill 56% of it. Note that the estimates in a core of
-192 x 211 um would give 57.6%. Hold buffers (about 5,000 of 0.073 um2) and the clock tree come later
-and raise it to about 57%.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - logic cells
+     - 44,813
+     - 4,583
+   * - registers after the scan swap
+     - 12,416
+     - 4,526
+   * - OCC control registers
+     - 18
+     - 5
+   * - tap cells
+     - 6,853
+     - 200
+   * - macros
+     - 18
+     - 14,607
+   * - total
+     - 
+     - 23,921
+
+At 56% the core needs 42,716 um2. The core height is set by the macro rows. The north and south rows are 84 um
+high and the middle band between them must be at least 40 um, so the core must be at least 208 um high. The
+flow's core is 3,654 sites by 805 rows, 197.316 x 217.35 um (42,887 um2, aspect 1.10), with a middle band of
+49.35 um and 55.8% utilization at the floorplan. The plan's 195 x 214 um would have been 57.3% full. The placed
+block has 61,539 cells in 9,511 um2 and fills 56.2% of the core without the taps. Hold buffers (about 5,000 of
+0.073 um2) and the clock tree come later and raise it to about 57%.
 
 Placement
 ~~~~~~~~~
@@ -592,32 +664,35 @@ Placement
    +-------------------------------------------------------------+
              south: map_*, ahb_*, hclk, hresetn
 
-Macros stand upright with their pins on the side that faces the logic, in R0 for pins to the west and MY for pins
-to the east. Every SRAM has all its pins on one long edge (M4), with the read data in the southern 18 um of a
-256x64 and the address, enables and clock at its north end.
+Every macro stands upright with its pins on the side that faces the logic, in R0 for pins to the west and MY for
+pins to the east. Every SRAM has all its pins on one long edge (M4), with the read data at its south end and the
+address, enables and clock at its north end. The floorplan script finds the macros by master and instance path
+and places them in index order.
 
-* The north and south macro rows sit against the core edges. A column pair is two columns of macros, mirrored to
-  face one shared channel, at least 16.72 + 2 + 8 + 2 + 16.72 = 45.4 um wide.
-* North-west, the session contexts as one column pair of two stacked 256x64 macros each (S0 over S1, S2 over S3),
-  with the tracker beside and below them.
-* North-east, the burst buffer as two column pairs of one 84 um macro each (B0 facing B1, B2 facing B3), at least
-  94.9 um with 4 um between the pairs' backs.
-* South-east, the grant banks as two column pairs of two stacked macros each (G0 over G1 facing G2 over G3, and
-  G4 to G7 alike), at least 94.9 um wide, with the correlator above them in the middle band. The lower macro of each
-  column is flipped north to south (MX for pins to the west, R180 for pins to the east), so that its read data
-  pins sit next to those of the macro above it. Upright, the lower macro's first read pin would lie 86 um below
-  the band and 31 um to the side of the compare register, 117 um of wire, over the 110 um allowance. Flipped, the farthest read pin is 62 um below the band, 93 um of wire. The
-  floorplan script reports this distance for every bank.
-* West, the FIFO's two regfiles side by side in the middle band, both upright (R0) with their pins to the west,
-  toward the MAC edge registers. Each faces its own pin channel, and the one west of F0 also holds the edge
-  registers. With their halos they are 37.6 um high, in the 46 um band. The mac_clk region surrounds them.
+* The north and south macro rows sit flush with the core edges, so all the spare height goes to the middle band.
+  A column pair is two columns of macros, mirrored to face one shared channel.
+* North-west, the session contexts as two stacked pairs (S0 over S1, S2 over S3) across a 12 um channel, with the
+  tracker below them at the head of the band.
+* North-east, the burst buffer as two column pairs of one 84 um macro each (B0 facing B1, B2 facing B3), each
+  across a 10 um channel and flush with the east core edge.
+* South-east, the grant banks as four columns of stacked pairs in the same four columns as the burst buffer, so
+  that their channels line up across the band, with the correlator above them. Column k holds bank 2k over bank
+  2k + 1, so the first bank of a column is the one nearer the band.
+* West, the FIFO's two regfiles side by side at the west end of the band, both R0 with their pins toward the MAC
+  edge registers, each facing its own 10 um channel. The mac_clk region surrounds them.
 * The 128-bit west-to-east path runs in the middle band, which holds no macro but the FIFO.
+
+The plan flipped the lower grant bank of each column north to south, so that its read pins would sit next to
+those of the bank above it. The flow keeps every macro upright, and the lower banks of the two east columns miss
+the wire allowance (see Oldest grant). At 48 or 80 channels the flow makes three or five grant columns, and an odd
+last column gets a channel of its own toward the core edge.
 
 Macro halos are 2 um. Every pin side faces a channel at least 8 um wide with placement rows. The rows hold the
 hold buffers that the SRAM inputs need, since every SRAM input has 50 ps of hold at every corner, about three
 buffers an input at the fast corner with the SRAM on its register tree. There are 1,728 SRAM inputs, so we budget
 about 5,000 hold buffers. A 42 um column of an 8 um channel has 336 um2 of rows for the 148 inputs of two facing
-256x64 macros, about 32 um2 of buffers. Signals route on M1 to M7.
+256x64 macros, about 32 um2 of buffers. Signals route on M2 to M7, and M1 carries only cell pins and rails, which
+keeps to the M1 to M7 of the requirements.
 
 The SRAMs' clock pins hang on the register tree of their domain, not on a separate macro tree, so their clock
 arrives with the flops' and the hold buffers stay few.
@@ -627,7 +702,8 @@ Power grid and IR drop
 
 The supplies are VDD and VSS. M1 and M2 carry the rails along every row, M5 to M7 carry the straps, and the
 block's supply pins are straps on M8 and M9, which signals never use. M5 straps cross the SRAMs' M4 supply pins in
-a macro grid. The strap pitches are set in the power grid script and checked by the static IR-drop run.
+a macro grid. The strap widths and pitches are given in Belel-URX floorplan, power grid and scan, section Power
+grid, and are to be checked by the static IR-drop run, which has not been made yet.
 
 The SRAM powers are those of the requirements. They are estimates, since the macros have only typical models.
 
@@ -640,8 +716,8 @@ fakeregfile_128x64 2     1.0 (estimate)      2
 SRAMs              18                        32
 ================== ===== =================== ==========
 
-We estimate the standard cells at about 15 mW at the slow corner. The clock tree and 10,000 flop clock pins (about
-10 pF at 0.63 V and 1 GHz) give about 4 mW, the logic about 5 mW, leakage about 1.3 mW, and we round up for the
+We estimate the standard cells at about 15 mW at the slow corner. The clock tree and 12,434 flop clock pins (about
+12 pF at 0.63 V and 1 GHz) give about 5 mW, the logic about 5 mW, leakage about 1.3 mW, and we round up for the
 128-bit datapath's activity. The power analysis takes the activity of the workload run and replaces this figure.
 
 The block then draws about 47 mW, 75 mA at 0.63 V, on average 1.1 W/mm2. The burst buffer's corner is the
@@ -673,9 +749,11 @@ All targets hold at SS, 0.63 V and 100 C, hold also at FF, in every mode, with e
    * - AHB-Lite
      - 2.0 ns input and output
    * - timestamp input delay
-     - 35% of the period, 34.18 ns
-   * - test ports, and every port in shift
+     - 35% of the capturing clock's period, 34.18 ns on ts_clk in func, 3.5 ns on scan_clk in capture
+   * - every port in shift
      - 3.0 ns input and output
+   * - scan_out in func and capture
+     - 7 ns, hold cut
    * - skew
      - 80 ps in each domain
    * - insertion delay, core_clk and mac_clk
@@ -686,77 +764,83 @@ All targets hold at SS, 0.63 V and 100 C, hold also at FF, in every mode, with e
      - 650 ps (see The two loops)
 
 The insertion delay splits into about 70 ps for the port buffer, clock gate and select of the OCC, and about
-250 ps for the tree, wired on M5 and built from strong buffers, which leaves 30 ps. LVT is the base flavour and
-SLVT is used where timing needs it.
+250 ps for the tree, wired on M5 and built from SLVT buffers (BUFx12, BUFx8 and BUFx4), which leaves 30 ps. LVT
+is the base flavour and SLVT is used where timing needs it. At placement, with ideal clocks, every clock meets
+setup at the slow corner (core_clk by 22.5 ps) and 10.5% of the cells are SLVT. The clock tree, hold repair and
+routing have not been run.
 
 Sizing by CHANNELS
 ------------------
 
 CHANNELS is a multiple of eight from 48 to 80, planned at 64. The grant banks follow it as CHANNELS/8, and channel
 c lives in bank c/8 at address {c mod 8, slot}. The channel field is seven bits wide at every size. Each channel
-adds head and tail pointers, their select and the missing scan's state, about 150 cells (25 um2). The other
-units do not change.
+adds a head pointer and a count, their select and the missing scan's state. The other units do not change.
+
+The planned 48,000 cells assumed that the channel count moves the size most. Synthesis shows that it does not.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - CHANNELS
      - 48
+     - 56
      - 64
      - 80
    * - grant banks
      - 6
+     - 7
      - 8
      - 10
-   * - cells (estimate)
-     - 45,600
-     - 48,000
-     - 50,400
-   * - standard-cell area after the scan swap (um2)
-     - 8,330
-     - 8,730
-     - 9,130
+   * - cells after synthesis
+     - 55,468
+     - 55,532
+     - 57,012
+     - not synthesized
    * - macro area (um2)
      - 13,202
+     - 13,904
      - 14,607
      - 16,011
-   * - core at 56% (um2)
-     - 38,450
-     - 41,670
-     - 44,890
-   * - core (um), height kept at 214
-     - 180 x 214
-     - 195 x 214
-     - 210 x 214
-   * - aspect ratio
-     - 1.19
-     - 1.10
-     - 1.02
    * - SRAM inputs
      - 1,580
+     - 1,654
      - 1,728
      - 1,876
    * - SRAM power (mW, estimate)
      - 29
+     - 30.5
      - 32
      - 35
-   * - wire allowance, bank to compare register (um)
+   * - wire allowance, bank to look-ahead (um)
+     - 110
      - 110
      - 110
      - 150
    * - missing scan bound (core cycles)
      - 384
+     - 448
      - 512
      - 640
 
-The core height stays at 214 um because the two macro rows and the band set it, so the width follows the area. At
-ten banks the grant row takes a third block of one stacked column and its channel, 28.7 um more, and the refill
-wire grows to 150 um, which costs about 25 ps of the refill budget's margin.
+From 48 to 64 channels the count moves by 1,544 cells, 2.7%, and 80 channels can only add to it, so no channel
+count in the allowed range brings the block to the planned 48,000 cells. The excess comes from the correlator,
+about 38% of the logic, and from the flops, 12,434 against the 10,000 of the plan. We therefore keep CHANNELS at
+64. The core height stays at about 217 um because the two macro rows and the band set it, so the width follows
+the area. At ten banks the grant row takes a fifth column with a channel of its own, and the refill wire grows
+to 150 um, which costs about 25 ps of the refill budget's margin.
 
 Open points
 -----------
 
-* The behaviour when a frame meets a full MAC FIFO is not defined at the ports. Within the reassembly conditions
-  above the FIFO cannot overflow.
-* The scan chain split and lengths are set again at the first synthesis.
-* The power of the standard cells is an estimate until the workload run gives activity.
+* The correlator misses two rules of Ordering and matching, and the errors and workload runs of the testbench
+  fail on them. An early entry that starts before a new oldest grant is not freed and counted as late, so it keeps
+  its slot, and the first segment of a burst is lost when it arrives right after a chain of retirements from the
+  early-burst table.
+* The lower grant banks of the two east columns miss the 110 um wire allowance (119 and 129 um). The refill path
+  keeps its slack at placement, and routed timing is still to confirm it.
+* Synthesis gives 57,012 cells against the planned 48,000 (see Sizing by CHANNELS).
+* Early entries of a channel whose grant queue is empty are held until its next append, with no timeout.
+* The raw core_clk and mac_clk nets load only the OCC flops and the clock gate, so the tree builder may leave them
+  without a tree. Their insertion delay and slew must be read on the first clock tree.
+* The clock tree, hold repair, routing, the static IR-drop run and the scan shift simulation have not been run.
+* The power of the standard cells is an estimate until the workload run passes and gives activity.

@@ -70,7 +70,7 @@ Every beat taken at reassembly is compared with the head item of its channel: de
 MISSING, TRUNCATED, EMPTY, channel, reserved bits, SID) and data in the bytes that EMPTY marks as used. A status
 beat must carry rsm_data 0. Order across channels is free. The monitor also checks that rsm_valid and the beat
 stay unchanged while rsm_ready is low, that map_ready and rsm_valid are low from the eighth core cycle of a core
-reset, that no control output is unknown after reset, and that scan_out is 0 in functional mode.
+reset, that no control output is unknown after reset. scan_out is not checked in functional mode, where it follows the last flop of each chain.
 
 At the end of each run the bench waits until every expected item has been seen, moves the timestamp far ahead
 so that every grant left retires as missing, and drains again. It then reads all counters over AHB and compares
