@@ -47,5 +47,6 @@ check-occ-bad:
 	grep -c "^OCC FAIL" $(BUILD)/checks/occ_bad/run.log
 
 # The early check judges the constraints and taps on the DEF of the first global placement.
-ci-early: flow-ci
+ci-early:
+	test -f $(FLOW_DIR)/3_3_place_gp.def || $(MAKE) --no-print-directory flow-ci
 	signoff run $(CONFIG) --early $(FLOW_DIR)/3_3_place_gp.def --out $(BUILD)/signoff/$(TOP).early

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack figures are at the slow corner with 5% OCV and the
+locked uncertainty, hold at the fast corner; before the clock tree the clocks are ideal. Area is standard-cell
+area without macros (14,606.6 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL state
+     - Stage reached
+     - WNS core_clk (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - syn01
+     - first full RTL
+     - synthesis
+     - +3 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,970
+     - sizing.rst
+   * - syn02
+     - CHANNELS 48, 56, 64
+     - synthesis
+     - -160, -217, -288 (estimate)
+     - see record
+     - not run
+     - not run
+     - not run
+     - see record
+     - sizing.rst
+   * - place01
+     - RTL of 17:37
+     - detailed placement
+     - +22.5
+     - 0
+     - -7.2 (no repair yet)
+     - not run
+     - not run
+     - 9,510.7
+     - place01.rst
+   * - place02
+     - RTL of commit bd64ed5
+     - global placement (CI flow)
+     - -16.2
+     - -168.1
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - place01.rst
