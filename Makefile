@@ -10,6 +10,7 @@ BUILD   := build
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
+-include checks/checks.mk
 
 .PHONY: help lint ci ci-signoff ci-early signoff
 

@@ -1,0 +1,50 @@
+# Usage: tclsh tests/cases/chains_mac_flop_in_hclk_chain.tcl NETLIST OUTPUT
+# Moves the first flop of chain 9 (mac_clk) to the head of chain 10 (hclk) and closes the gap it leaves.
+
+lassign $argv netlist output
+set handle [open $netlist r]
+set statements [split [read $handle] ";"]
+close $handle
+
+# SCAN FLOPS
+set index 0
+foreach statement $statements {
+  if {[regexp {^\s*SDFH\S+\s+(\S+)\s*\(} $statement -> name]} {
+    regexp {\.SI\(([^()]*)\)} $statement -> si
+    regexp {\.QN\(([^()]*)\)} $statement -> qn
+    set position($name) $index
+    set scan_input($name) $si
+    set by_input($si) $name
+    set flop_output($name) $qn
+  }
+  incr index
+}
+
+foreach {label net} {moved "scan_in\[9\]" head "scan_in\[10\]"} {
+  if {![info exists by_input($net)]} {
+    puts stderr "no scan flop takes $net straight from the port"
+    exit 1
+  }
+  set $label $by_input($net)
+}
+if {![info exists by_input($flop_output($moved))]} {
+  puts stderr "the flop after $moved is not on its QN net"
+  exit 1
+}
+set follower $by_input($flop_output($moved))
+
+# SPLICE
+proc set_scan_input {name net} {
+  global statements position
+  set statement [lindex $statements $position($name)]
+  regsub {\.SI\([^()]*\)} $statement ".SI($net)" statement
+  lset statements $position($name) $statement
+}
+set_scan_input $follower "scan_in\[9\]"
+set_scan_input $moved "scan_in\[10\]"
+set_scan_input $head $flop_output($moved)
+
+set handle [open $output w]
+puts -nonewline $handle [join $statements ";"]
+close $handle
+puts "moved $moved from chain 9 to the head of chain 10, before $head"
