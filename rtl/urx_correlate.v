@@ -222,12 +222,14 @@ module urx_correlate #(
     wire [13:0] s_search_sid;
     wire [23:0] s_search_minislot;
 
-    // The key is steered by d_claim, which does not wait for the head compare, so the compare of the
-    // segment with the oldest grant stays off the search path. The scan loses the unit in such a cycle.
+    // The key is steered by d_wants, which waits neither for the head compare nor for the grant store's
+    // head_ready, so both stay off the search path. The scan loses the unit in every cycle of d_wants, and
+    // the search runs only when d_claim follows.
+    wire        d_wants;
     wire        d_claim;
-    wire [6:0]  key_channel  = d_claim ? held : s_search_channel;
-    wire [13:0] key_sid      = d_claim ? d_search_sid : s_search_sid;
-    wire [23:0] key_minislot = d_claim ? d_search_minislot : s_search_minislot;
+    wire [6:0]  key_channel  = d_wants ? held : s_search_channel;
+    wire [13:0] key_sid      = d_wants ? d_search_sid : s_search_sid;
+    wire [23:0] key_minislot = d_wants ? d_search_minislot : s_search_minislot;
 
     integer e;
     always @(posedge clk) begin
@@ -305,7 +307,9 @@ module urx_correlate #(
     wire stray       = in_valid & ~in_start;
 
     wire head_settled = held_valid & head_ready & ~load_pending;
-    wire need_resolve = resolve_pending & head_valid & (held_has_entries | entry_created_prev);
+    // A head that turns valid needs its search in that same cycle, before resolve_pending can follow it.
+    wire head_fresh   = head_valid & ~head_valid_prev;
+    wire need_resolve = (resolve_pending | head_fresh) & head_valid & (held_has_entries | entry_created_prev);
     wire deadline_due = expired_q & head_stable & head_valid;
 
     reg  [1:0] scan_state;
@@ -319,7 +323,8 @@ module urx_correlate #(
     wire idle            = d_state == D_IDLE;
     wire ready_to_decide = idle & (head_settled | ~held_valid);
 
-    wire do_resolve  = ready_to_decide & held_valid & need_resolve;
+    wire pass_clear;
+    wire do_resolve  = ready_to_decide & held_valid & need_resolve & pass_clear;
     wire do_fast     = ready_to_decide & held_valid & ~need_resolve & start_held & head_match;
     wire do_slow     = ready_to_decide & held_valid & ~need_resolve & start_held & ~head_match;
     wire do_stray    = ready_to_decide & ~need_resolve & stray;
@@ -328,7 +333,8 @@ module urx_correlate #(
                      & ~scan_blocks;
 
     assign d_search          = do_resolve | do_slow;
-    assign d_claim           = ready_to_decide & held_valid & (need_resolve | start_held);
+    assign d_wants           = idle & held_valid & (need_resolve | start_held);
+    assign d_claim           = do_resolve | (ready_to_decide & held_valid & ~need_resolve & start_held);
     assign d_search_sid      = need_resolve ? head_sid : in_sid;
     assign d_search_minislot = need_resolve ? head_minislot : in_minislot;
 
@@ -511,15 +517,14 @@ module urx_correlate #(
     reg [1:0] target_mode;
     reg       target_truncated;
 
+    // The channel lookups are written as an OR of one-hot terms, so synthesis builds a tree and not a chain.
     integer i;
     always @(*) begin
         target_mode      = MODE_NONE;
         target_truncated = 1'b0;
         for (i = 0; i < CHANNELS; i = i + 1) begin
-            if (switch_target == i[6:0]) begin
-                target_mode      = mode_saved[i];
-                target_truncated = truncated_saved[i];
-            end
+            target_mode      = target_mode | ({2{switch_target == i[6:0]}} & mode_saved[i]);
+            target_truncated = target_truncated | ((switch_target == i[6:0]) & truncated_saved[i]);
         end
     end
 
@@ -543,12 +548,14 @@ module urx_correlate #(
                 hint_pending <= 1'b0;
             end
 
-            if (work_retire | (head_valid & ~head_valid_prev)) begin
+            if (work_retire | do_resolve) begin
                 resolve_pending <= 1'b1;
-            end else if (ready_to_decide & resolve_pending & ~need_resolve) begin
+            end else if (ready_to_decide & ~need_resolve) begin
                 resolve_pending <= 1'b0;
             end else if (res_act & ~(hit & hit_complete)) begin
                 resolve_pending <= 1'b0;
+            end else if (head_fresh) begin
+                resolve_pending <= 1'b1;
             end
 
             if (do_switch) begin
@@ -708,7 +715,7 @@ module urx_correlate #(
     assign scan_channel        = scan_pointer;
     assign scan_retire_channel = scan_pointer;
 
-    assign s_search          = (scan_state == S_SEARCH) & ~d_claim;
+    assign s_search          = (scan_state == S_SEARCH) & ~d_wants;
     assign s_search_channel  = scan_pointer;
     assign s_search_sid      = scan_sid;
     assign s_search_minislot = scan_minislot;
@@ -717,9 +724,7 @@ module urx_correlate #(
     always @(*) begin
         saved_mode_here = MODE_NONE;
         for (i = 0; i < CHANNELS; i = i + 1) begin
-            if (scan_pointer == i[6:0]) begin
-                saved_mode_here = mode_saved[i];
-            end
+            saved_mode_here = saved_mode_here | ({2{scan_pointer == i[6:0]}} & mode_saved[i]);
         end
     end
 
@@ -793,35 +798,111 @@ module urx_correlate #(
         end
     end
 
-    // LATE SWEEP
-    // One entry a cycle is checked against the oldest grant of the held channel.
-    reg [5:0]  sweep_pointer;
-    reg [5:0]  sweep_entry;
-    reg [6:0]  sweep_channel;
-    reg [23:0] sweep_minislot;
-    reg        sweep_loaded;
-    reg        sweep_was_valid;
+    // LATE PASS
+    // Each table search for a new oldest grant starts a pass over the table, eight entries a cycle, that frees
+    // the entries of its channel that start before the grant. The pass keeps its own channel and minislot, so
+    // its outcome does not depend on later retirements or channel changes. A search of another channel waits
+    // for the pass to end, and a search of the same channel restarts it with the later grant.
+    reg        pass_busy;
+    reg [6:0]  pass_channel;
+    reg [23:0] pass_minislot;
+    reg [7:0]  pass_select;       // one-hot group in view
+    reg [2:0]  pass_left;
 
-    wire [23:0] sweep_distance = head_minislot - sweep_minislot;
-    wire        sweep_late     = sweep_loaded
-                               & sweep_was_valid
-                               & entry_valid[sweep_entry]
-                               & held_valid & head_ready & head_valid & ~load_pending
-                               & (sweep_channel == held)
-                               & (sweep_distance != 24'd0) & ~sweep_distance[23];
+    wire [7:0] lane_late;
+
+    // Lane k looks at entries k, k + 8, ... k + 56, so each lane reads through an eight-way mux.
+    genvar lane;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : late_check
+            reg        valid;
+            reg [6:0]  channel;
+            reg [23:0] minislot;
+
+            integer g;
+            always @(*) begin
+                valid    = 1'b0;
+                channel  = 7'd0;
+                minislot = 24'd0;
+                for (g = 0; g < 8; g = g + 1) begin
+                    valid    = valid | (pass_select[g] & entry_valid[8 * g + lane]);
+                    channel  = channel | ({7{pass_select[g]}} & entry_channel[8 * g + lane]);
+                    minislot = minislot | ({24{pass_select[g]}} & entry_minislot[8 * g + lane]);
+                end
+            end
+
+            wire [23:0] distance = pass_minislot - minislot;
+
+            assign lane_late[lane] = pass_busy
+                                   & valid
+                                   & (channel == pass_channel)
+                                   & (distance != 24'd0) & ~distance[23];
+        end
+    endgenerate
+
+    // The late entries of a group are registered and then freed one a cycle, and the next group is looked at
+    // when the last of them goes. A late entry stays valid until it is freed, because nothing else can match,
+    // cut short or write it, so the registered bits cannot go stale.
+    reg [7:0] late_pending;
+    reg [2:0] late_group;
+
+    wire [7:0] late_lowest = late_pending & (~late_pending + 8'd1);
+    wire       pass_late   = late_pending != 8'd0;
+    wire       pass_load   = (late_pending & ~late_lowest) == 8'd0;
+
+    reg [2:0] late_lane;
+    reg [2:0] select_group;
+    integer k;
+    always @(*) begin
+        late_lane    = 3'd0;
+        select_group = 3'd0;
+        for (k = 0; k < 8; k = k + 1) begin
+            if (late_lowest[k]) begin
+                late_lane = late_lane | k[2:0];
+            end
+            if (pass_select[k]) begin
+                select_group = select_group | k[2:0];
+            end
+        end
+    end
+
+    wire [5:0] late_index = {late_group, late_lane};
+
+    assign pass_clear = ~pass_busy | (pass_channel == held);
 
     always @(posedge clk) begin
         if (rst) begin
-            sweep_pointer <= 6'd0;
-            sweep_loaded  <= 1'b0;
+            pass_busy    <= 1'b0;
+            pass_select  <= 8'd1;
+            late_pending <= 8'd0;
         end else begin
-            sweep_pointer <= sweep_pointer + 6'd1;
-            sweep_loaded  <= 1'b1;
+            if (do_resolve) begin
+                pass_busy <= 1'b1;
+            end else if (pass_load & (pass_left == 3'd0)) begin
+                pass_busy <= 1'b0;
+            end
+            if (pass_load & pass_busy) begin
+                pass_select <= {pass_select[6:0], pass_select[7]};
+            end
+            if (pass_load) begin
+                late_pending <= lane_late;
+            end else begin
+                late_pending <= late_pending & ~late_lowest;
+            end
         end
-        sweep_entry     <= sweep_pointer;
-        sweep_was_valid <= entry_valid[sweep_pointer];
-        sweep_channel  <= entry_channel[sweep_pointer];
-        sweep_minislot <= entry_minislot[sweep_pointer];
+    end
+
+    always @(posedge clk) begin
+        if (do_resolve) begin
+            pass_channel  <= held;
+            pass_minislot <= head_minislot;
+            pass_left     <= 3'd7;
+        end else if (pass_load & pass_busy) begin
+            pass_left <= pass_left - 3'd1;
+        end
+        if (pass_load) begin
+            late_group <= select_group;
+        end
     end
 
     // TABLE UPDATES
@@ -848,7 +929,7 @@ module urx_correlate #(
                 end else if ((d_invalidate & (d_invalidate_index == e[5:0]))
                            | (s_invalidate & (hit_index == e[5:0]))) begin
                     entry_valid[e] <= 1'b0;
-                end else if ((kill_short & (short_index == e[5:0])) | (sweep_late & (sweep_entry == e[5:0]))) begin
+                end else if (kill_short & (short_index == e[5:0])) begin
                     entry_valid[e] <= 1'b0;
                     entry_dying[e] <= 1'b1;
                 end else if (beat_go & to_buffer & (beat_entry == e[5:0])) begin
@@ -860,6 +941,13 @@ module urx_correlate #(
                     end else if (start_beat) begin
                         entry_truncated[e] <= entry_truncated[e] | beat_truncated;
                     end
+                end
+
+                // A late entry is valid and neither created, matched, cut short nor written, so the late free
+                // stays out of the chain above and off its paths.
+                if (pass_late & (late_index == e[5:0])) begin
+                    entry_valid[e] <= 1'b0;
+                    entry_dying[e] <= 1'b1;
                 end
 
                 if (chain_pick & (chain_index == e[5:0])) begin
@@ -915,7 +1003,7 @@ module urx_correlate #(
                          - {6'd0, d_freed}
                          - {6'd0, s_invalidate}
                          - {6'd0, kill_short}
-                         - {6'd0, sweep_late};
+                         - {6'd0, pass_late};
 
     // EVENTS
     always @(posedge clk) begin
@@ -935,7 +1023,7 @@ module urx_correlate #(
             evt_buffered     <= start_beat & beat_go & (start_route == ROUTE_BUF) & ~slot_short;
             evt_drop_segment <= start_beat & beat_go & start_drop_rule;
             evt_buffer_full  <= short_drop;
-            evt_late         <= sweep_late;
+            evt_late         <= pass_late;
             evt_missing      <= do_deadline | (s_push & s_missing);
         end
     end

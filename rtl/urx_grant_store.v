@@ -49,18 +49,12 @@ module urx_grant_store #(
         scan_head  = 5'd0;
         scan_count = 6'd0;
         for (i = 0; i < CHANNELS; i = i + 1) begin
-            if (app_channel == i[6:0]) begin
-                app_head  = head[i];
-                app_count = count[i];
-            end
-            if (work_channel == i[6:0]) begin
-                work_head  = head[i];
-                work_count = count[i];
-            end
-            if (scan_channel == i[6:0]) begin
-                scan_head  = head[i];
-                scan_count = count[i];
-            end
+            app_head   = app_head | ({5{app_channel == i[6:0]}} & head[i]);
+            app_count  = app_count | ({6{app_channel == i[6:0]}} & count[i]);
+            work_head  = work_head | ({5{work_channel == i[6:0]}} & head[i]);
+            work_count = work_count | ({6{work_channel == i[6:0]}} & count[i]);
+            scan_head  = scan_head | ({5{scan_channel == i[6:0]}} & head[i]);
+            scan_count = scan_count | ({6{scan_channel == i[6:0]}} & count[i]);
         end
     end
 
@@ -241,10 +235,8 @@ module urx_grant_store #(
         retire_head  = 5'd0;
         retire_count = 6'd0;
         for (i = 0; i < CHANNELS; i = i + 1) begin
-            if (scan_retire_channel == i[6:0]) begin
-                retire_head  = head[i];
-                retire_count = count[i];
-            end
+            retire_head  = retire_head | ({5{scan_retire_channel == i[6:0]}} & head[i]);
+            retire_count = retire_count | ({6{scan_retire_channel == i[6:0]}} & count[i]);
         end
     end
 

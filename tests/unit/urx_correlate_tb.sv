@@ -388,10 +388,16 @@ module urx_correlate_tb;
         idle(2);
     endtask
 
+    // Waits until release has drained, since a queued burst can wait behind a long cut-through burst.
     task automatic check_case(input string name);
         int bad;
         bad = 0;
-        idle(300);
+        idle(100);
+        repeat (3000) begin
+            if (rq_empty && free_slots == 7'd64 && early_used == 7'd0 && !rsm_valid) break;
+            @(negedge clk);
+        end
+        idle(50);
         for (int c = 0; c < CHANNELS; c++) begin
             if (got[c].size() != wanted[c].size()) begin
                 $error("%s: channel %0d got %0d records, expected %0d", name, c, got[c].size(), wanted[c].size());

@@ -1,0 +1,322 @@
+Correlator, burst buffer and release
+====================================
+
+The back half of the core datapath turns the extractor's segment stream and the MAP link into bursts on the
+reassembly link, in grant order for each channel. Five units share the work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Holds
+   * - urx_map
+     - the last MAP header, the word in expansion and one waiting word
+   * - urx_grant_store
+     - CHANNELS/8 grant banks, head and count of every queue, three look-ahead registers for the channel in work
+   * - urx_correlate
+     - the segment input registers, the decision, the early-burst table, the missing scan and the late pass
+   * - urx_burst_buffer
+     - four line macros, slot links, the length of every slot, the free map and the chain release
+   * - urx_release
+     - the release queue, the read FIFO, the cut-through skid and the rsm_* registers
+
+Segment path
+------------
+
+Segments enter a pair of registers, so seg_ready comes from a flop. The decision takes the first beat of a
+segment in the cycle after it arrives and compares it with the oldest grant of the channel in work, which the grant
+store holds in a register. The compare is exact on the 24-bit start minislot and the 14-bit SID, in one cycle.
+A segment of the oldest grant is routed in that same cycle.
+
+* Cut-through beats go to a two-entry skid in release and reach rsm_* two cycles later.
+* Buffered beats go to the buffer's write register and into the macro in the next cycle.
+* Dropped beats are discarded.
+
+The route of a segment's first beat holds for its other beats. The end beat of a segment with L set retires
+the grant, unless the burst has been dropped. Retiring on the end beat rather than the first beat means that a
+buffer which fills in the middle of the last segment leaves the grant in place, and it later retires as missing.
+
+Segments that do not match the oldest grant take a slow path of two cycles: a search of the early-burst table
+with the segment's key, then the action. The table search is a 45-bit compare against all 64 entries into a
+registered match vector. The key is selected by whether the decision wants the unit (d_wants: a search is
+pending, or a segment start of the channel in work waits), not by whether it can act. The head compare and the
+grant store's head_ready therefore stay off the search path. They only enable the match register in the end, and
+the missing scan loses the unit in every cycle of d_wants.
+
+Look-ahead
+~~~~~~~~~~
+
+The grant store keeps the oldest three grants of the channel in work. A retirement shifts them down, and a bank
+read for the next one is issued in the following cycle. Its data is written straight into whichever register it
+belongs to after any shift in the same cycle. With three registers the decision can retire a grant in every
+cycle. An append to the channel in work is written to the bank and, when every older grant is already loaded,
+also into the look-ahead register, which saves the read.
+
+Note that on the bank of the channel in work each grant costs a write and, unless it is taken by the look-ahead
+in this way, a read. A channel whose queue is long can therefore retire about one grant every two cycles at most.
+The unit bench measured 384 one-beat bursts in 422 cycles with the grants streamed in over the MAP link while the
+bursts arrived.
+
+Channel in work
+~~~~~~~~~~~~~~~
+
+A segment on another channel, or chan_hint while no segment is waiting, moves the channel in work. The store
+then reloads its look-ahead, which takes about four cycles, and the table is searched for the new oldest grant
+(two more cycles) if the channel has entries. The state of a burst in progress (cut through, or dropped, with its
+truncated flag) is saved per channel. A partly buffered burst is found again by the search.
+
+The search is decided in the cycle in which head_valid rises, so a segment start presented in that cycle waits
+for it. Were it to wait for the registered request, such a segment would be taken before the search. A
+continuation would then find the saved state, which is empty for a buffered burst, and leave with SOB and
+TRUNCATED, while its buffered first part stayed in the table.
+
+Matching rules
+--------------
+
+For a segment of the oldest grant the decision depends on what has arrived of the burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State of the oldest grant's burst
+     - Segment
+   * - nothing arrived
+     - cut through if release holds nothing of the channel (query_busy low), otherwise buffered in a new entry.
+       A first arriving segment without F marks the burst truncated.
+   * - cut through
+     - cut through, truncated if the segment has the gap flag and no F
+   * - buffered
+     - appended to the burst's entry, truncated if the segment has the gap flag and no F
+   * - dropped by a full buffer
+     - dropped and counted in DROP_SEGMENT; the grant retires as missing
+
+query_busy covers the release queue, the entry being read, the beat in flight and the read FIFO, so a new
+cut-through burst can never pass beats of its own channel that are still inside release. The output register is
+left out because every beat leaves through it in order.
+
+Segments on the slow path are handled as follows.
+
+* A segment whose start minislot lies after the oldest grant's is early. With F it opens an entry, unless an entry
+  with the same key exists, in which case it is dropped. Without F it is appended to its entry. A continuation
+  with no entry, or for an entry that is already complete, is dropped.
+* Every other segment is dropped: one before the oldest grant, or on a channel with no grant.
+
+The seg_error flag on an end beat and the gap flag on a continuation set the burst's truncated flag, which is
+sent on the EOB beat.
+
+Early-burst table
+-----------------
+
+Entry e describes the burst whose first slot is slot e. A new entry takes its index from the slot that the buffer
+offers, so the table can never be fuller than the buffer, and a full buffer is the only way for a segment to find
+no room. An entry holds the channel, SID, start minislot, the tail slot, and the complete and truncated flags.
+
+When a grant becomes the oldest of the channel in work, after a retirement, a reload, or an append to an empty
+queue, the table is searched with its key. The search is skipped when the channel has no entries, so a run of
+cut-through bursts is not slowed down.
+
+* A complete burst is queued, its entry is freed and the grant retires. The search repeats for the next grant.
+* A partial burst becomes the oldest grant's buffered burst.
+
+Entries of a channel that start before its new oldest grant are freed as late by a pass over the table. Every
+table search for a new oldest grant starts one, and the pass keeps that grant's channel and start minislot in
+registers of its own. It looks at a group of eight entries a cycle (lane k reads entries k, k + 8, ... k + 56)
+and registers the late ones. These are freed one a cycle, and the next group is looked at when the last of them
+goes.
+
+* A pass takes nine cycles plus one for each late entry beyond the first in a group.
+* Its outcome depends only on the table and the registered grant, not on later retirements, channel changes or
+  an emptied queue. Since a channel's grants retire in increasing minislot order, an entry that starts before a
+  grant that was once the oldest is late in every case.
+* A search of the same channel restarts the pass with the later grant, which covers everything that the earlier
+  one would have freed. A search of another channel waits until the pass has ended, at most about eight cycles.
+* A late entry hands its chain to the walker and counts once in LATE.
+
+A late entry cannot take a segment before it is freed, because such a segment lies before the oldest grant. An
+entry of a channel that is not in work is looked at when that channel is next in work, since the missing scan
+reads only the oldest grant and does not know the next one.
+
+Burst buffer
+------------
+
+The buffer has 64 slots of 16 lines. Line l of a slot is in macro l mod 4 at address {slot, l[3:2]}. Every
+buffered segment starts a new slot, because a segment's last beat can be partly filled and the buffer keeps only
+one length (last line and EMPTY) for each slot. A burst of many short segments therefore uses one slot per
+segment. Slot links, lengths and the free map are flops.
+
+* The free map offers one slot at a time from a registered pick of its lowest free slot, so a slot can be taken
+  in every cycle.
+* Release returns a slot when it has issued the read of the slot's last line.
+* A freed entry (late, or dropped because the buffer filled) hands its chain to a walker, which returns one slot a
+  cycle by following the links.
+* A write has the macro first. A read that meets it on the same macro waits one cycle.
+
+Release
+-------
+
+The release queue has eight entries of three kinds: a buffered burst (first and last slot, truncated flag), a
+missing status beat, and a truncated status beat. Entries are queued in retirement order, at most one a cycle.
+The correlator's own pushes come first, then the missing scan's. rq_ready is a flop and goes low when the queue is
+full, which stalls the pushing side.
+
+Buffered bursts are read one line a cycle into a three-entry FIFO together with their descriptors. Status beats
+pass through the same FIFO, so they keep their place in the order. A beat is only issued while the FIFO and the
+beat in flight leave room, without credit for a beat that leaves in the same cycle, to keep rsm_ready out of the
+macro read path. The rsm_* registers take a cut-through beat whenever one is waiting and otherwise the next FIFO
+beat, so cut-through pre-empts a queued burst at any beat. rsm_valid, rsm_data and rsm_desc are held while
+rsm_ready is low.
+
+Missing grants
+--------------
+
+The limit of a grant is its window end plus MISS_ALLOW, and it has passed when (ts_now[25:4] - limit) mod 2^22
+lies between 1 and 2^21 - 1. We register ts_now[25:4] - MISS_ALLOW each cycle and compare it with each window end.
+Nothing retires as missing while ts_valid or CTRL[0] is low, on the channel in work as on any other.
+
+* The correlator checks the oldest grant of the channel in work in every cycle in which it has no segment start
+  waiting. A segment start that is presented in the cycle of the deadline is decided first.
+* The missing scan visits the channels in turn, skips the channel in work and reads the oldest grant of each
+  other channel. It then searches the table with that grant's key. A complete burst is queued and the grant
+  retires. Otherwise a grant whose limit has passed retires as missing. The channel in work never moves to a
+  channel that the scan is working on.
+
+A grant that retires as missing queues one entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What arrived of its burst
+     - Queued
+   * - nothing, or everything dropped by a full buffer
+     - a missing status beat
+   * - a part that was cut through
+     - a truncated status beat, which closes the burst
+   * - a part that was buffered
+     - the partial burst with TRUNCATED on its last beat
+
+MISSING counts every grant that retires this way. The scan also releases a complete early burst whose grant has
+become the oldest of a channel that is not in work, for example after an append to that channel's empty queue.
+
+Grant banks
+-----------
+
+Each bank is single port. The look-ahead read of the channel in work comes first, then a MAP append, then the
+scan. In one cycle of every eight the scan comes first on the bank that it reads. Every channel is then visited
+at least once in CHANNELS x 8 cycles. The unit bench saw at most 177 cycles from a window's end to the missing
+beat on the other channels of a busy bank.
+
+MAP builder
+-----------
+
+A header word sets the channel and window end for the grant words after it. A grant word is expanded at one grant
+a cycle. One more word is taken while a word expands, and map_ready then goes low until it can move on. map_ready
+is also low during a core reset and while the bank of the append is taken by a read.
+
+* A header word whose channel is not below CHANNELS counts once in DROP_GRANT and clears the header, so the grants
+  after it are dropped too.
+* A grant word with no valid header is expanded like any other, and each of its grants counts in DROP_GRANT.
+* A grant for a full queue (32 grants) counts in DROP_GRANT.
+
+Decisions
+---------
+
+Where the rules leave a choice, we took the following.
+
+* A table search is due whenever a grant becomes the oldest of the channel in work, by a retirement, by a
+  reload at a channel change, or by an append to an empty queue. It runs only when the channel has an entry or
+  one was opened in the cycle before. The segments of the channel wait for it, and so do a channel change and a
+  deadline.
+* A complete burst found by the search retires its grant and the search runs again, so a chain of early bursts
+  is queued one per two cycles.
+* Late entries are freed by the pass of the search, not when a segment finds them, so STATUS reaches its idle
+  figures without further traffic.
+* The scan searches only in cycles without d_wants. It waits at most a segment start or one pass.
+* A late entry of a channel that is not in work waits for that channel to be taken into work. Until then it
+  holds its slots.
+
+Counters
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strobe
+     - One pulse for
+   * - evt_segment
+     - every segment decided, dropped ones included
+   * - evt_cut, evt_buffered
+     - a segment routed to cut-through or to the buffer, at its first beat
+   * - evt_drop_segment
+     - a segment dropped by the matching rules
+   * - evt_buffer_full
+     - a segment that found no slot, at its first beat or later (such a segment is also counted as buffered)
+   * - evt_late
+     - an entry freed as late
+   * - evt_missing
+     - a grant retired as missing
+   * - evt_burst
+     - an EOB beat without MISSING taken by reassembly
+   * - evt_truncated
+     - an EOB beat with TRUNCATED taken by reassembly, truncated status beats included
+
+Reset
+-----
+
+A core reset clears the grant queues, the look-ahead, the header, the table, the free map, the release queue and
+every pipeline register that holds a valid flag. map_ready and rsm_valid are low while it lasts, and seg_ready,
+cut_ready and rq_ready are low in the reset cycles. The slot links and lengths, the table's key fields and the
+data registers have no reset, because nothing reads them before they are written.
+
+Unit bench
+----------
+
+tests/unit/urx_correlate_tb.sv connects the five units and drives the segment stream, the MAP link and the
+timestamp directly. It checks, for every channel, the sequence of bursts and status beats against the expected
+list (SID, start minislot, beats in order, TRUNCATED, MISSING), that rsm_* is held while rsm_ready is low, and
+that every slot and entry is free at the end. Some cases run twice, the second time with rsm_ready low in a
+quarter of the cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Covers
+   * - basic
+     - four bursts of one channel cut through in order
+   * - r2
+     - plan review R2: grants 100, 200, 300, 400, the first unused, bursts 300 and 200 in that order, and a burst
+       at 250 without a grant that is freed as late
+   * - r3
+     - plan review R3: one unused grant followed by a steady stream on the channel
+   * - split_early
+     - the rest of a partly buffered burst does not overtake its buffered part
+   * - lost_frame
+     - a lost frame inside a split burst marks it truncated, and so does a lost first segment
+   * - preempt
+     - a cut-through burst of one channel finishes while a 120-beat queued burst of another is released
+   * - append_empty
+     - a complete early burst is released when its grant is appended to an empty queue, on the channel in work
+       and on another one
+   * - r5
+     - plan review R5: a burst presented from six cycles before to three cycles after its grant's deadline gets
+       exactly one outcome, and the next grant is not skipped
+   * - r9
+     - plan review R9: one late grant, then 2,048-byte bursts buffered and released with no drop
+   * - full
+     - 70 early bursts behind an unused grant: 64 buffered, 6 dropped as buffer full, their grants missing
+   * - drops
+     - a segment on a channel with no grant, one before the oldest grant, a continuation with no entry
+   * - r13
+     - plan review R13: sustained one-beat bursts on channel 24 while grants expire on channels 25 to 31
+   * - rate
+     - 384 one-beat bursts on one channel with the grants streamed over the MAP link
+   * - reset
+     - a core reset in mid-burst, then a clean burst
+   * - map
+     - grant word before a header, header with a bad channel, full queue
+   * - r4
+     - plan review R4: a 313-beat burst split over two segments with another burst of the channel between them,
+       buffered on one channel and cut through on another
+   * - partial
+     - missing grants with a partly cut-through and a partly buffered burst, on the channel in work and through
+       the scan
