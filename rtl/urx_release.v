@@ -48,16 +48,20 @@ module urx_release (
     localparam KIND_MISSING = 2'd1;
 
     // RELEASE QUEUE
-    reg [1:0]  queue_kind      [0:7];
-    reg [6:0]  queue_channel   [0:7];
-    reg [13:0] queue_sid       [0:7];
-    reg [5:0]  queue_head      [0:7];
-    reg [5:0]  queue_tail      [0:7];
-    reg        queue_truncated [0:7];
-    reg [7:0]  queue_valid;
-    reg [2:0]  queue_write;
-    reg [2:0]  queue_read;
-    reg [3:0]  queue_count;
+    // Thirty-two entries let a chain of early bursts retire while earlier bursts drain, so the correlator does
+    // not stall long enough for the MAC crossing to overflow.
+    localparam QUEUE_DEPTH = 32;
+
+    reg [1:0]  queue_kind      [0:QUEUE_DEPTH-1];
+    reg [6:0]  queue_channel   [0:QUEUE_DEPTH-1];
+    reg [13:0] queue_sid       [0:QUEUE_DEPTH-1];
+    reg [5:0]  queue_head      [0:QUEUE_DEPTH-1];
+    reg [5:0]  queue_tail      [0:QUEUE_DEPTH-1];
+    reg        queue_truncated [0:QUEUE_DEPTH-1];
+    reg [31:0] queue_valid;
+    reg [4:0]  queue_write;
+    reg [4:0]  queue_read;
+    reg [5:0]  queue_count;
 
     wire push = rq_valid & rq_ready;
 
@@ -105,7 +109,7 @@ module urx_release (
     assign rel_free_valid = burst_step & last_in_slot;
     assign rel_free_slot  = current_slot;
 
-    wire pop = (queue_count != 4'd0) & (~current_valid | finish);
+    wire pop = (queue_count != 6'd0) & (~current_valid | finish);
 
     // DESCRIPTOR
     wire [3:0] beat_empty = last_in_slot ? meta_empty : 4'd0;
@@ -125,18 +129,18 @@ module urx_release (
     // QUEUE AND CURRENT ENTRY
     always @(posedge clk) begin
         if (rst) begin
-            queue_valid   <= 8'd0;
-            queue_write   <= 3'd0;
-            queue_read    <= 3'd0;
-            queue_count   <= 4'd0;
+            queue_valid   <= 32'd0;
+            queue_write   <= 5'd0;
+            queue_read    <= 5'd0;
+            queue_count   <= 6'd0;
             rq_ready      <= 1'b0;
             current_valid <= 1'b0;
         end else begin
-            queue_valid <= (queue_valid | ({7'd0, push} << queue_write)) & ~({7'd0, pop} << queue_read);
-            queue_write <= queue_write + {2'd0, push};
-            queue_read  <= queue_read + {2'd0, pop};
-            queue_count <= queue_count + {3'd0, push} - {3'd0, pop};
-            rq_ready    <= (queue_count + {3'd0, push} - {3'd0, pop}) < 4'd8;
+            queue_valid <= (queue_valid | ({31'd0, push} << queue_write)) & ~({31'd0, pop} << queue_read);
+            queue_write <= queue_write + {4'd0, push};
+            queue_read  <= queue_read + {4'd0, pop};
+            queue_count <= queue_count + {5'd0, push} - {5'd0, pop};
+            rq_ready    <= (queue_count + {5'd0, push} - {5'd0, pop}) < 6'd32;
 
             if (pop) begin
                 current_valid <= 1'b1;
@@ -279,7 +283,7 @@ module urx_release (
     integer i;
     always @(*) begin
         queue_match = 1'b0;
-        for (i = 0; i < 8; i = i + 1) begin
+        for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
             if (queue_valid[i] & (queue_channel[i] == query_channel)) begin
                 queue_match = 1'b1;
             end
@@ -295,7 +299,7 @@ module urx_release (
                       | (current_valid & (current_channel == query_channel))
                       | (pending_valid & (pending_desc[23:17] == query_channel));
 
-    assign rq_empty = (queue_count == 4'd0) & ~current_valid;
+    assign rq_empty = (queue_count == 6'd0) & ~current_valid;
 
     // EVENTS
     always @(posedge clk) begin
