@@ -102,8 +102,8 @@ Runs
    * - test=throughput
      - mac_clk at the core period
      - 100 minimum frames of one session between two marked frames, then nine 9,216-byte frames with two 4,579-byte
-       segments each. Prints ``bench_cycles_per_packet`` (gap between the marked frames at reassembly, less the
-       first marked frame's five beats, over 100) and ``bench_bits_per_cycle`` (bits of eight long frames over the
+       segments each. Prints ``FIGURE cycles_per_packet`` (the figure bench_cycles_per_packet) (gap between the marked frames at reassembly, less the
+       first marked frame's five beats, over 100) and ``FIGURE bits_per_cycle`` (bits of eight long frames over the
        cycles between the first and the ninth). No frame may be lost.
      - R1, S3
    * - test=r1
