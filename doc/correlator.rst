@@ -90,9 +90,9 @@ For a segment of the oldest grant the decision depends on what has arrived of th
    * - dropped by a full buffer
      - dropped and counted in DROP_SEGMENT; the grant retires as missing
 
-query_busy covers the release queue, the entry being read, the beat in flight and the read FIFO, so a new
-cut-through burst can never pass beats of its own channel that are still inside release. The output register is
-left out because every beat leaves through it in order.
+query_busy covers everything that release holds of the channel, from the push until the EOB beat has been
+taken by reassembly, so a new cut-through burst can never pass beats of its own channel that are still inside
+release.
 
 Segments on the slow path are handled as follows.
 
@@ -154,10 +154,28 @@ segment. Slot links, lengths and the free map are flops.
 Release
 -------
 
-The release queue has eight entries of three kinds: a buffered burst (first and last slot, truncated flag), a
+The release queue has 64 entries of three kinds: a buffered burst (first and last slot, truncated flag), a
 missing status beat, and a truncated status beat. Entries are queued in retirement order, at most one a cycle.
 The correlator's own pushes come first, then the missing scan's. rq_ready is a flop and goes low when the queue is
 full, which stalls the pushing side.
+
+Every buffered burst holds at least one of the 64 buffer slots until release has issued the read of its last
+line, so the queue always has room for every buffered burst. Status entries share the queue, and only they can
+fill it beyond that. While rq_ready is low the following waits.
+
+* A burst that closes on the oldest grant keeps its last beat in the input registers, and the segment stream
+  stalls behind it.
+* A complete burst found by the search stays in the table, and the search repeats until the queue has room.
+  Segments of that channel wait meanwhile.
+* The missing scan repeats its search of the same channel until the queue has room.
+* The deadline of the channel in work is not taken. The correlator goes on deciding segment starts and channel
+  changes, so a segment start of that channel can still take the grant whose limit has passed, and a grant left
+  behind by a channel change is retired later by the scan.
+
+Release keeps a count of queued items for each channel, raised when the item is pushed and lowered when its EOB
+beat is taken by reassembly. A 7-bit count covers the 64 entries, the entry being read, the beat in flight, the
+FIFO and the output register. A flag per channel is registered with the count, and query_busy is the flag of
+query_channel. A push or a departure therefore shows in query_busy in the next cycle, as the queue itself does.
 
 Buffered bursts are read one line a cycle into a three-entry FIFO together with their descriptors. Status beats
 pass through the same FIFO, so they keep their place in the order. A beat is only issued while the FIFO and the

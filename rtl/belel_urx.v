@@ -565,7 +565,9 @@ module belel_urx #(
   wire evt_burst;
   wire evt_truncated;
 
-  urx_release u_release (
+  urx_release #(
+    .CHANNELS (CHANNELS)
+  ) u_release (
     .clk            (clk_core),
     .rst            (core_rst),
     .cut_valid      (cut_valid),

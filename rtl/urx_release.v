@@ -1,5 +1,7 @@
 // Release: the queue in retirement order, merged with cut-through beats onto the reassembly link.
-module urx_release (
+module urx_release #(
+    parameter CHANNELS = 64
+) (
     input  wire         clk,
     input  wire         rst,
 
@@ -48,9 +50,9 @@ module urx_release (
     localparam KIND_MISSING = 2'd1;
 
     // RELEASE QUEUE
-    // Thirty-two entries let a chain of early bursts retire while earlier bursts drain, so the correlator does
-    // not stall long enough for the MAC crossing to overflow.
-    localparam QUEUE_DEPTH = 32;
+    // Every buffered burst holds at least one of the 64 buffer slots, so 64 entries always leave room for the
+    // bursts. Status entries share them and wait at rq_ready when the queue is full.
+    localparam QUEUE_DEPTH = 64;
 
     reg [1:0]  queue_kind      [0:QUEUE_DEPTH-1];
     reg [6:0]  queue_channel   [0:QUEUE_DEPTH-1];
@@ -58,10 +60,9 @@ module urx_release (
     reg [5:0]  queue_head      [0:QUEUE_DEPTH-1];
     reg [5:0]  queue_tail      [0:QUEUE_DEPTH-1];
     reg        queue_truncated [0:QUEUE_DEPTH-1];
-    reg [31:0] queue_valid;
-    reg [4:0]  queue_write;
-    reg [4:0]  queue_read;
-    reg [5:0]  queue_count;
+    reg [5:0]  queue_write;
+    reg [5:0]  queue_read;
+    reg [6:0]  queue_count;
 
     wire push = rq_valid & rq_ready;
 
@@ -85,7 +86,6 @@ module urx_release (
 
     reg [127:0] fifo_data  [0:2];
     reg [31:0]  fifo_desc  [0:2];
-    reg [2:0]   fifo_valid;
     reg [1:0]   fifo_write;
     reg [1:0]   fifo_read;
     reg [1:0]   fifo_count;
@@ -109,7 +109,7 @@ module urx_release (
     assign rel_free_valid = burst_step & last_in_slot;
     assign rel_free_slot  = current_slot;
 
-    wire pop = (queue_count != 6'd0) & (~current_valid | finish);
+    wire pop = (queue_count != 7'd0) & (~current_valid | finish);
 
     // DESCRIPTOR
     wire [3:0] beat_empty = last_in_slot ? meta_empty : 4'd0;
@@ -129,18 +129,16 @@ module urx_release (
     // QUEUE AND CURRENT ENTRY
     always @(posedge clk) begin
         if (rst) begin
-            queue_valid   <= 32'd0;
-            queue_write   <= 5'd0;
-            queue_read    <= 5'd0;
-            queue_count   <= 6'd0;
+            queue_write   <= 6'd0;
+            queue_read    <= 6'd0;
+            queue_count   <= 7'd0;
             rq_ready      <= 1'b0;
             current_valid <= 1'b0;
         end else begin
-            queue_valid <= (queue_valid | ({31'd0, push} << queue_write)) & ~({31'd0, pop} << queue_read);
-            queue_write <= queue_write + {4'd0, push};
-            queue_read  <= queue_read + {4'd0, pop};
-            queue_count <= queue_count + {5'd0, push} - {5'd0, pop};
-            rq_ready    <= (queue_count + {5'd0, push} - {5'd0, pop}) < 6'd32;
+            queue_write <= queue_write + {5'd0, push};
+            queue_read  <= queue_read + {5'd0, pop};
+            queue_count <= queue_count + {6'd0, push} - {6'd0, pop};
+            rq_ready    <= (queue_count + {6'd0, push} - {6'd0, pop}) < 7'd64;
 
             if (pop) begin
                 current_valid <= 1'b1;
@@ -197,13 +195,11 @@ module urx_release (
     always @(posedge clk) begin
         if (rst) begin
             pending_valid <= 1'b0;
-            fifo_valid    <= 3'd0;
             fifo_write    <= 2'd0;
             fifo_read     <= 2'd0;
             fifo_count    <= 2'd0;
         end else begin
             pending_valid <= step;
-            fifo_valid    <= (fifo_valid | ({2'd0, fifo_push} << fifo_write)) & ~({2'd0, fifo_pop} << fifo_read);
             fifo_write    <= (fifo_push & (fifo_write == 2'd2)) ? 2'd0 : fifo_write + {1'b0, fifo_push};
             fifo_read     <= (fifo_pop & (fifo_read == 2'd2)) ? 2'd0 : fifo_read + {1'b0, fifo_pop};
             fifo_count    <= fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
@@ -257,12 +253,16 @@ module urx_release (
     end
 
     // REASSEMBLY LINK
+    reg rsm_queued;                                 // output beat came from the queue
+
     always @(posedge clk) begin
         if (rst) begin
-            rsm_valid <= 1'b0;
-            rsm_desc  <= 32'd0;
+            rsm_valid  <= 1'b0;
+            rsm_queued <= 1'b0;
+            rsm_desc   <= 32'd0;
         end else if (load_out) begin
-            rsm_valid <= take_cut | (fifo_count != 2'd0);
+            rsm_valid  <= take_cut | (fifo_count != 2'd0);
+            rsm_queued <= ~take_cut;
             if (take_cut) begin
                 rsm_desc <= cut_desc_q;
             end else if (fifo_count != 2'd0) begin
@@ -279,27 +279,61 @@ module urx_release (
     end
 
     // CHANNEL BUSY
-    reg queue_match;
-    integer i;
-    always @(*) begin
-        queue_match = 1'b0;
-        for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
-            if (queue_valid[i] & (queue_channel[i] == query_channel)) begin
-                queue_match = 1'b1;
-            end
+    // Each channel counts its items from the push until the EOB beat of the item has left the link. The count
+    // takes pushes and departures one cycle late, to keep the correlator's push decision and rsm_ready off its
+    // adder. The flag adds the events of the current cycle to the updated count, so query_busy still changes
+    // in the cycle after the event.
+    wire       leave         = rsm_valid & rsm_ready & rsm_queued & rsm_desc[30];
+    wire [6:0] leave_channel = rsm_desc[23:17];
+
+    reg       push_q;
+    reg [6:0] push_channel_q;
+    reg       leave_q;
+    reg [6:0] leave_channel_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            push_q  <= 1'b0;
+            leave_q <= 1'b0;
+        end else begin
+            push_q  <= push;
+            leave_q <= leave;
         end
-        for (i = 0; i < 3; i = i + 1) begin
-            if (fifo_valid[i] & (fifo_desc[i][23:17] == query_channel)) begin
-                queue_match = 1'b1;
-            end
-        end
+        push_channel_q  <= rq_channel;
+        leave_channel_q <= leave_channel;
     end
 
-    assign query_busy = queue_match
-                      | (current_valid & (current_channel == query_channel))
-                      | (pending_valid & (pending_desc[23:17] == query_channel));
+    reg [CHANNELS-1:0] channel_busy;
 
-    assign rq_empty = (queue_count == 6'd0) & ~current_valid;
+    genvar c;
+    generate
+        for (c = 0; c < CHANNELS; c = c + 1) begin : g_channel
+            localparam [6:0] CHANNEL = c;
+
+            reg  [6:0] items;
+            wire       arrive   = push & (rq_channel == CHANNEL);
+            wire       depart   = leave & (leave_channel == CHANNEL);
+            wire       counted  = push_q & (push_channel_q == CHANNEL);
+            wire       departed = leave_q & (leave_channel_q == CHANNEL);
+            wire [6:0] updated  = items + {6'd0, counted} - {6'd0, departed};
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    items           <= 7'd0;
+                    channel_busy[c] <= 1'b0;
+                end else begin
+                    items           <= updated;
+                    channel_busy[c] <= arrive | (updated > {6'd0, depart});
+                end
+            end
+        end
+    endgenerate
+
+    wire [127:0] busy_by_channel = {{(128 - CHANNELS){1'b0}}, channel_busy};
+
+    assign query_busy = busy_by_channel[query_channel];
+
+    assign rq_empty = (queue_count == 7'd0) & ~current_valid;
 
     // EVENTS
     always @(posedge clk) begin
