@@ -26,9 +26,9 @@ lint:
 
 # CI
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,goals -j 8
 
-CI_STEPS := ci-signoff flow-ci ci-early check-occ check-occ-bad
+CI_STEPS := ci-signoff flow-ci ci-early check-chains check-xprop check-xprop-bad check-occ check-occ-bad
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
