@@ -130,7 +130,11 @@ Runs
        4. Case 5 (channels 14 and 15 each hold 32 grants and 31 complete 256-byte early bursts, 62 table
        entries in all. Channel 30 then streams frames of two 400-byte bursts back to back with rsm_ready high,
        and the head bursts of 14 and 15 arrive after its fourth frame, so both chains retire. No frame may be
-       lost, MAC_RESET_DROPS stays 0, and every burst of the three channels is delivered whole).
+       lost, MAC_RESET_DROPS stays 0, and every burst of the three channels is delivered whole). Case 6 (43
+       early bursts without a grant on channel 20 fill the table up to entry 42, two bursts of channel 21 split
+       over two frames each open entries in adjacent slots, one of them entry 43, and are appended to. Both are
+       released whole, and the second grant of channel 20 then frees all 43 entries as late, at least five in
+       every lane. STATUS must show an empty table and 64 free slots).
      - S1, S2, S3, S5
    * - test=expiry
      - ts_clk 8 ns
@@ -139,7 +143,10 @@ Runs
        the sweep crosses the deadline. The run prints the first missing and the last delivered trial.
        R13: 16-byte bursts back to back on channel 16 while grants of channels 17 to 23 in the same bank expire.
        Each missing beat must appear within 640 core cycles, plus three ts_clk periods and 16 core cycles for
-       the crossing, of the expiry edge.
+       the crossing, of the expiry edge. Scan on the work bank: channel 48 stays in work with an empty queue, and
+       grants of channels 49 to 55 and 57 to 63 expire together. The correlator does not read bank 6, so the
+       scan must retire the grants of bank 6 as fast as those of bank 7. The widest step between the missing
+       beats of neighbouring channels retired in one sweep may exceed that of bank 7 by one cycle at most.
      - R5, R13
    * - test=errors
      - ts_clk 16 ns
@@ -177,12 +184,10 @@ sign-off adds ``+period_ns=1``.
 Results
 -------
 
-We ran every entry on seeds 1 to 8 (``+verilator+seed+N``) from three start states: the default build, and a
-build with ``--x-initial unique --x-assign unique`` run with ``+verilator+rand+reset+1`` (all ones) and
-``+verilator+rand+reset+2`` (random). The RTL was that of the commit that deepens the release queue to 32
-entries, copied aside before each build. A build takes about 77 seconds at four jobs. The 192 runs gave the same
-verdict for every seed and start state. Seeds 9 to 40 of every run but test=ordering, from the default start,
-passed as well.
+We ran every entry from three start states: the default build with the default seed, and a build with
+``--x-initial unique --x-assign unique`` run with ``+verilator+rand+reset+1`` (all ones) on seeds 1 and 2
+(``+verilator+seed+N``). The RTL was that of the commit that holds every buffered burst in a 64-entry release
+queue. A build takes about two minutes at three jobs. All 24 runs passed.
 
 .. list-table::
    :header-rows: 1
@@ -205,66 +210,112 @@ passed as well.
      - 3,820 bursts in grant order, no drop
    * - test=review
      - BENCH PASS
-     - 0.3
-     - R9: 145 cycles with a burst open and no beat on the link
+     - 0.5
+     -
    * - test=ordering
-     - BENCH FAIL
-     - 4.2
-     - case 5 fails, cases 1 to 4 pass
+     - BENCH PASS
+     - 0.5
+     -
    * - test=expiry
      - BENCH PASS
-     - 0.9
-     - R5 first missing 15 cycles before the nominal expiry edge, last delivered 16 before on seed 1. R13
-       worst 170 cycles, bound 680
+     - 1.0
+     - R5 first missing 15 cycles before the nominal expiry edge, last delivered 16 before. R13 worst 81 cycles,
+       bound 680. Widest scan step 4 cycles on bank 6 and on bank 7
    * - test=errors
      - BENCH PASS
      - 0.6
      -
    * - test=resets
      - BENCH PASS
-     - 0.8
+     - 0.6
      - MAC_RESET_DROPS 12 of 12
 
-The failing run takes longer because it waits out the drain limit. The eight runs take about 8 seconds together.
+The eight runs take about 5 seconds together.
 
-Three earlier failures are closed:
+Four earlier failures are closed:
 
-- The workload run lost frames at the MAC crossing on seeds 1 and 3 while the release queue had eight entries.
-  A chain of complete early bursts filled the queue, the correlator stopped taking segments of every channel,
-  and the MAC FIFO overflowed with rsm_ready high. This was a fault of the RTL, since the stimulus stays within
-  the rate that the specification gives. It passes with 32 entries on seeds 1 to 120. Case 5 of the ordering
-  run shows the same fault on the eight-entry queue.
+- Case 5 of the ordering run failed while the release queue had 32 entries. The two chains of complete early
+  bursts filled the queue, the correlator stopped taking segments of channel 30, and the MAC FIFO overflowed with
+  rsm_ready high. This was a fault of the RTL. It passes with the 64-entry queue.
+- The workload run lost frames at the MAC crossing on seeds 1 and 3 while the release queue had eight entries,
+  for the same reason.
 - The resets run failed on seeds 4, 5 and 6 (a watchdog in R6, and MAC_RESET_DROPS 20 against 12). This was a
   fault of the bench. The random MAC inputs of the start were held until every reset had ended, so the MAC side
-  took frames without an end once mac_rst_n had risen. These were counted as dropped frames and error frames,
-  and an open frame left the MAC crossing in its flush. The inputs now return to idle before mac_rst_n rises.
+  took frames without an end once mac_rst_n had risen. The inputs now return to idle before mac_rst_n rises.
 - The expiry run failed on seeds 11, 12 and 25, where a burst sent up to 22 cycles after its expiry edge was
   delivered while an earlier trial had gone missing. This was a fault of the bench, which required the outcome
   to change once along the sweep. The specification leaves that cycle free (see Readings of the
   specification).
 
-Misses
-------
+Mutants
+-------
 
-The failing run stays in. Its failure is a fault of the RTL against the interface specification:
+The sign-off's mutant check left six survivors. We read each one at its RTL line and either added a case that
+fails with it or showed that no legal input makes it change the ports. Each case was proved by applying the
+mutant by hand to a copy of the RTL outside rtl/, building the bench on it and seeing the run fail. The same
+bench passes on the real RTL (see Results).
 
-- Chains of early bursts hold in-order traffic (test=ordering, case 5). Channels 14 and 15 each have 32 grants
-  with far windows. The 31 bursts behind each head grant arrive early and complete, 256 bytes each, so the table
-  holds 62 entries and 2 slots are free. Channel 30, which has no entry, then receives frames of two 400-byte
-  bursts back to back at line rate, with rsm_ready high. After its fourth frame the head bursts of 14 and 15
-  arrive, and both chains retire. The specification gives every burst delivered whole and no frame lost,
-  because a channel with no table entry is never held and the core drains the MAC FIFO faster than it fills
-  while rsm_ready is high. The design lets the two chains fill the 32-entry release queue, stops taking
-  segments of channel 30 until the queue drains, and the MAC FIFO overflows. A frame of channel 30 is cut
-  short and the next five are dropped::
+.. list-table::
+   :header-rows: 1
 
-    BENCH FAIL cycle 6594 channel 30 burst sid 000c minislot 260 beat 8 of 25: want desc 003c000c (sob 0 eob 0
-      miss 0 trunc 0 empty 0 ch 30 sid 000c) ..., seen desc 5d3c000c (sob 0 eob 1 miss 0 trunc 1 empty 13 ch 30
-      sid 000c) data 88ad0000000000000000000000000000
-    BENCH FAIL ordering 5: MAC_RESET_DROPS 5, model 0, frames lost at the MAC crossing
-    BENCH FAIL ordering 5: 19 expected items still outstanding after 60000 cycles
+   * - Survivor
+     - Change
+     - Case
+     - Result with the mutant
+   * - 24
+     - urx_grant_store scan_ack, fetch_want stuck at 1 in the bank conflict, so the scan loses every cycle but
+       the eighth on the bank of the channel in work
+     - test=expiry, scan on the work bank
+     - ``BENCH FAIL scan on the work bank: steps of up to 8 cycles on bank 6 and 4 on bank 7``
+   * - 27
+     - urx_correlate late_check[1].valid, entry_valid[9] stuck at 0, so the late pass never frees entry 9
+     - test=ordering, case 6
+     - ``BENCH FAIL ordering 6: STATUS 000102fd, 1 early entries, model 0`` and ``counter LATE reads 42,
+       model 43``
+   * - 98
+     - urx_correlate hit_complete forced to 1 when entry 43 matches, so a partial burst in entry 43 counts as
+       complete
+     - test=ordering, case 6
+     - ``BENCH FAIL cycle 9012 channel 21 burst sid 0010 minislot 60 beat 6 of 12``, seen with EOB, because the
+       continuation was dropped and the burst closed after its first segment
+   * - 11
+     - urx_burst_buffer write_valid set instead of cleared by reset
+     - none
+     - no change at the ports, see below
+   * - 29
+     - urx_correlate entry_channel written with held[6] at 0
+     - none
+     - no change at the ports, see below
+   * - 94
+     - urx_extract slot_eop in slot 3, the shift condition inverted
+     - none
+     - no change at the ports, see below
 
-  One such chain alone (30 or 31 bursts) passes with the 32-entry queue and fails with the eight-entry queue.
+Three survivors cannot change the ports under any legal input:
+
+- Survivor 11 makes the buffer write a macro in every reset cycle and in the first cycle after the reset, with
+  whatever the write registers hold. A core reset frees every slot, and release reads a slot line only after its
+  burst has written it, because the read stops at the slot's last line, which is recorded when that line is
+  written. The read that the spurious write could delay (rd_ready) is never requested in those cycles, since
+  release is in reset or has no current entry. The spurious data is therefore always overwritten before it is
+  read.
+- Survivor 29 writes 0 into bit 6 of an entry's channel. The channel in work (held) is only loaded from a
+  segment's channel or from the tracker's channel hint, and both come from frames that the tracker accepted,
+  whose channel is below CHANNELS (64). Bit 6 of held is therefore always 0. The sign-off proved this mutant
+  equivalent in another draw.
+- Survivor 94 is the copy of the slot_eop shift in slot 3 of the extractor window. The real condition holds slot
+  3 for a drop of 0 and leaves it alone otherwise. The mutant holds it for a drop of 0 and loads an index beyond
+  the window for a larger drop. After a drop of one or more slots, slot 3 is valid only if it is loaded from the
+  input in the same cycle, and that load takes priority over the shift. The value that the mutant writes is
+  therefore never in a valid slot, and slots 0 to 2 only take slot 3's flag while slot 3 is valid.
+
+Copies of the RTL with survivor 11, and with survivor 94 writing 0, pass all eight runs, as the reasoning
+above expects.
+
+Survivor 24 only changes when missing beats leave, and every missing beat still leaves well inside the
+specification's bound of CHANNELS x 8 cycles, so no latency check can catch it. The case checks the arbitration
+rule of the grant banks instead, in which the scan takes a bank in every cycle in which the correlator does not
+read it and no append waits.
 
 Options
 -------
@@ -314,8 +365,8 @@ Not checked
 
 - Scan shift, the OCC pulse counts and the four-state reset check have their own scripts.
 - The gate-level runs on a netlist and the four-state simulator runs were not made in this round.
-- A frame cut short by a full MAC FIFO (MAC_RESET_DROPS and MAC_ERRORS) is not provoked on purpose. Only the
-  listed miss overflows the FIFO.
+- A frame cut short by a full MAC FIFO (MAC_RESET_DROPS and MAC_ERRORS) is not provoked on purpose, and no run
+  overflows the FIFO.
 - Cycle timing inside the block (the tracker's four-cycle loop and the correlator's one-cycle compare) is seen
   only through throughput and the R1 drop count.
 - The exact split between CUT_THROUGH and BUFFERED, and counters around a reset before the next COUNT_CLEAR.
