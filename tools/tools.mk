@@ -6,7 +6,14 @@ SYNTH_RUN      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # PLACE AND ROUTE
 PNR_EXE       := /usr/local/bin/laypnr
 PNR_RUN        = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
-ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+# The tree builder spends skew on setup slack unless it is bounded, and the bound is an option of its own,
+# so the whole argument list of the tree step is given here.
+PNR_CTS_ARGS   = -sink_clustering_enable -repair_clock_nets -buf_list {$(FLOW_CTS_CELLS)} -max_skew 60
+
+# The router's own mending step runs on whatever markers detailed routing leaves.
+PNR_ROUTE_HOOKS = tools/route_finish.tcl
+ORFS_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS='$(PNR_CTS_ARGS)' \
+	POST_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/tools/route_finish.tcl
 
 # EQUIVALENCE
 EQUIV_TOOL    := eqcheck
