@@ -50,7 +50,8 @@ the floorplan database, after the scan swap.
 At 56% the core needs 42,716 um2. The height is set by the two macro rows and the band between them. The south
 row is a stack of two grant banks (84 um), the north row a burst buffer macro (84 um), and the band must be at
 least 40 um, so the core is at least 208 um high. We take 3,654 sites by 805 rows, 197.316 x 217.35 um
-(42,887 um2, aspect 1.10), which leaves a band of 49.35 um and gives 55.8% at the floorplan. A ring of
+(42,887 um2, aspect 1.10), which leaves a band of 49.15 um between the stacked macros (they stand 0.096 um
+apart, as the macro placement explains) and gives 55.8% at the floorplan. A ring of
 2.16 um (40 sites, 8 rows) around the core holds the pins.
 
 Note that the scan swap alone adds about 905 um2 (0.073 um2 for each of 12,416 registers), which is 2.1 points
@@ -108,6 +109,15 @@ the two outer lower banks, and only a register inside the grant block's channels
 path still has at least 465 ps of slack at the slow corner (482 ps arrival, SRAM clock to output included),
 because the RTL registers the bank data before the compare, so we leave the registers where the placer puts
 them.
+
+Every macro stands on the M4 track grid, whose pitch (0.048 um) divides all three SRAM heights, so its y is
+rounded down to a whole number of pitches. Stacked macros are 0.096 um apart, because the router cannot reach
+the lowest pin of the upper macro within the spacing to the obstruction of the lower one when they abut.
+
+The register files need one more rule. Their M4 obstruction ends 0.1 um short of the pin edge, and their
+supply rails start 48 nm in, so the router tends to drop its vias into that open strip and run into the rails.
+Each register file is therefore moved east to the first site at which the nearest M5 track past its pins lies
+6 nm beyond them. A via on that track still overlaps the pin, and its M4 stays clear of the rails.
 
 Pins
 ----
@@ -298,3 +308,156 @@ We placed at three densities. At 0.62 the held-channel compare in the correlator
 (``u_correlate/held`` to ``u_correlate/match``, 25 cells deep) ended at -7.1 ps, while 0.55 and 0.70 both gave
 +22 ps, so the flow places at 0.55. Placements at 7 and 8 threads came out the same, and two runs from one
 floorplan gave the same database.
+
+Clock tree
+----------
+
+The tree is built at the slow corner with the functional constraints. Each domain has one tree, rooted at the
+output of its clock select (``u_core_occ``, ``u_mac_occ``, ``u_hclk_mux``, ``u_ts_mux``), so that the clock
+controller and its gate sit at the head of the tree and count into the insertion delay.
+
+* The tree uses SLVT buffers (BUFx12, BUFx8, BUFx4), which keeps the core tree of about 12,000 sinks under
+  300 ps. Its wires are estimated on M5, where they will be routed, rather than on the platform's mean of all
+  layers.
+* Skew is bounded at 60 ps, below the 80 ps of the specification, since the tree builder would otherwise trade
+  skew for setup slack.
+* The SRAM clock pins are taken off their nets before the tree is built. A tree of their own would clock them
+  well ahead of the registers, which costs hold buffers at every SRAM input. Afterwards each SRAM clock pin gets
+  a buffer of its own beside the nearest leaf buffer of its clock, fed from the same net. An SRAM clock pin loads
+  as much as 50 registers, and hung straight on a leaf it gave 234 ps of slew and 374 ps of insertion.
+* A clock port whose net reaches its loads without a buffer gets one (on ts_clk, in practice).
+* The constraints are read again once the tree exists, so that the port budgets count from the mean arrival at
+  the registers. Setup and hold are then repaired at both corners with a hold margin of 15 ps, and the cells are
+  legalized.
+* The functional constraints hold the scan inputs at 0, so the path from each scan input to the head of its
+  chain is timed only in shift mode, which the flow never loads. The flow's own copy of the constraints frees
+  the scan inputs and gives them a minimum input delay of 0 from the mean arrival of their chain's tree, as shift
+  mode does, so that hold repair covers them. The committed constraints are not changed.
+
+The raw core_clk and mac_clk nets drive only the clock controllers' own registers and gate. Those nine
+registers a domain arrive within 20 ps of the tree's mean, although they only talk among themselves and to the
+gate, because the tree builder balances them with the rest.
+
+Routing
+-------
+
+Global routing runs on M2 to M7 and repairs setup and hold again on its own wire estimate. Up to 14 gcell
+edges end above the adjusted capacity, all with free tracks, and detailed routing leaves no marker.
+
+Setup repair rebuilds some cones of logic right up to the input ports and takes the port buffers away, and the
+last register of a chain can drive its scan output itself. After the last repair, every input port that drives
+anything but a buffer or an inverter, and every output port driven by anything else, gets a buffer again. After
+detailed routing the router's own mending step runs on whatever markers are left. Filler cells then fill every
+row.
+
+Finish and hand-off
+-------------------
+
+``make final`` writes the final database, DEF, netlist and SPEF, and runs the static IR analysis of the flow.
+``make gds`` merges the cell layouts into the GDS. The SRAMs have no layout in the kit and stay empty cells.
+``make handoff`` writes the hand-off views into ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``belel_urx.gds``, ``belel_urx.lef``
+     - layout and abstract
+   * - ``belel_urx.v``, ``belel_urx.spef``
+     - final netlist without physical cells, and its extracted parasitics
+   * - ``belel_urx_slow.lib``, ``belel_urx_fast.lib``
+     - timing models, each written in a session of its own with one corner loaded
+   * - ``belel_urx_func.sdc``, ``belel_urx_shift.sdc``, ``belel_urx_capture.sdc``
+     - the three mode constraints without the input driving cells
+
+The timing models are written from the functional constraints without ``set_driving_cell``, because the driver
+would otherwise be counted into every arc from an input.
+
+Clock check
+-----------
+
+``scripts/check_clocks.tcl`` reads the final database and SPEF with one corner loaded, reads a mode's
+constraints as the sign-off does, and sorts every register and SRAM clock pin by the clock select it is behind.
+For each domain it reports the latest arrival from the clock port (the insertion delay, the controller
+included) and the spread of arrivals (the skew). Arrivals are the late ones, with the constraints' derates.
+``make check-clocks`` runs it in every mode at both corners and fails on a figure over its limit:
+
+* insertion delay of core_clk and mac_clk at most 350 ps, in the modes where the functional clock drives them
+* skew of every domain at most 80 ps
+
+The controllers' own registers on the raw port nets are reported apart and not judged. The constraints set no
+slew limit on clock paths, so clock slew is only reported. ``make check-clocks-bad`` moves one sink of the core
+tree onto the raw core_clk net and must see the check fail.
+
+Routed results
+--------------
+
+The figures below are those of the final layout, with extracted parasitics, 5% on-chip variation and the locked
+uncertainty, in functional mode. The RTL is that of 20:12, with 13,318 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup WNS slow (ps)
+     - Setup WNS fast (ps)
+     - Hold WNS slow (ps)
+     - Hold WNS fast (ps)
+   * - core_clk
+     - +45.9
+     - +294.3
+     - +37.6
+     - +13.2
+   * - mac_clk
+     - +495.1
+     - +583.3
+     - +35.6
+     - +10.4
+   * - hclk
+     - +1,571.7
+     - +1,713.1
+     - +31.8
+     - +10.4
+   * - ts_clk
+     - +60,361
+     - +60,447
+     - +42.9
+     - +14.6
+
+No endpoint fails, so the total negative slack is 0 at both corners. The scan inputs meet hold in shift mode
+with +4.8 ps at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Insertion slow (ps)
+     - Insertion fast (ps)
+     - Skew slow (ps)
+     - Skew fast (ps)
+   * - core_clk
+     - 297.8
+     - 199.1
+     - 35.5
+     - 34.9
+   * - mac_clk
+     - 226.5
+     - 148.6
+     - 8.8
+     - 10.1
+   * - hclk
+     - 171.1
+     - 111.5
+     - 2.0
+     - 2.6
+   * - ts_clk
+     - 104.8
+     - 64.4
+     - 0.7
+     - 0.5
+
+The layout has 75,378 cells without taps and fillers (2.3% SLVT) in 10,881 um2, 59.4% of the core with the
+macros. The core skew comes mostly from the SRAM clock pins, whose own buffers sit up to 40 um away from the
+pins. The flow's own static IR analysis gives 0.78% of drop on VDD and 0.79% on VSS at the slow corner. It
+counts no SRAM power beyond the views, which exist at one corner only, so these are estimates.

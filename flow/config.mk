@@ -21,9 +21,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core 197.316 x 217.35 um (3,654 sites by 805 rows), a 2.16 um ring for the pins.
-export CORE_AREA = 2.16 2.16 199.476 219.51
-export DIE_AREA  = 0 0 201.636 221.67
+# Core 205.2 x 225.72 um (3,800 sites by 836 rows), a 2.16 um ring for the pins: 56% with the 64-entry
+# release queue and the scan flops in.
+export CORE_AREA = 2.16 2.16 207.36 227.88
+export DIE_AREA  = 0 0 209.52 230.04
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
@@ -45,6 +46,23 @@ export TNS_END_PERCENT       = 100
 export SETUP_SLACK_MARGIN    = 0
 # Margins are in ps, the time unit of the ASAP7 libraries.
 export HOLD_SLACK_MARGIN     = 15
+
+# CLOCK TREE
+# SDC_FILE is gone by the time the tree is built, so the constraints travel under a name of their own.
+export FLOW_SDC_FILE          = $(FLOW_SDC)
+export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/grt_post.tcl
+
+# FINISH
+# The stock stages read the platform's wire values, so the hooks that need others source them.
+export PRE_FINAL_REPORT_TCL   = $(FLOW_ROOT)/flow/set_rc.tcl
+
+# test_mode selects the clocks ahead of the port budgets' reference pins, where the stock metrics never finish.
+export SKIP_REPORT_METRICS    = 1
 
 # RUN
 export NUM_CORES     = 8

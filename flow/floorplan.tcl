@@ -1,4 +1,4 @@
-global site_width
+global site_width track_pitch track_offset
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -13,6 +13,9 @@ set pin_channel     10.0   ;# faces every pin side of an SRAM
 set shared_channel  12.0   ;# the session pairs share one channel
 set fifo_margin     10.0   ;# west channel for the MAC input registers
 set site_width      0.054
+set track_pitch     0.048  ;# M4 and M5, which carry and reach every SRAM pin
+set track_offset    0.012  ;# of the M5 tracks from the die edge
+set stack_gap       0.096  ;# between stacked SRAMs, for the pins next to the other macro
 
 proc snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
@@ -31,9 +34,11 @@ proc unit_macros {master unit} {
 }
 
 # Columns start on a site. Heights are not a whole number of rows, so stacked macros abut off the row grid.
+# The SRAM pins stand on the M4 track grid only when the macro's y is a whole number of M4 pitches, so y is
+# rounded down to one. Every SRAM height is such a number, so stacked macros stay on the grid.
 proc put_macro {name x y orientation} {
   set x [format %.3f [snap $x $::site_width]]
-  set y [format %.3f $y]
+  set y [format %.3f [expr {floor($y / $::track_pitch + 1e-6) * $::track_pitch}]]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [[ord::get_db_block] findInst $name] setPlacementStatus LOCKED
   puts "floorplan: [string map {\\ ""} $name] at $x $y $orientation"
@@ -58,27 +63,42 @@ set fifo_height [expr {[[[$block findInst [lindex $fifo_rams 0]] getMaster] getH
 
 # MIDDLE BAND
 # Both macro rows sit flush with the core edges, so the band between them keeps all the rest of the height.
-set band_bottom [expr {$core_bottom + 2 * $narrow_height}]
+set band_bottom [expr {$core_bottom + 2 * $narrow_height + $stack_gap}]
 set band_top    [expr {$core_top - $tall_height}]
 puts "floorplan: middle band [format %.2f [expr {$band_top - $band_bottom}]] um high"
 
 # MAC FIFO
-# Side by side in the band, pins west toward the input registers.
+# Side by side in the band, pins west toward the input registers. The register file's M4 obstruction leaves
+# a 0.1 um strip open along its pin edge, with the supply rails 48 nm in. The router reaches these pins by a
+# via on the first M5 track past them, so each register file goes to the next site at which that track lies
+# 6 nm past the pins. The via then overlaps its pin and its M4 stays clear of the rails, while a track on
+# the pins or further in broke the rail spacing.
+proc fifo_site {x} {
+  while 1 {
+    set phase [expr {fmod($x + 0.024 + 0.006 - $::track_offset, $::track_pitch)}]
+    if {min($phase, $::track_pitch - $phase) < 0.001} {
+      return $x
+    }
+    set x [expr {$x + $::site_width}]
+  }
+}
 set fifo_y [expr {$band_bottom + ($band_top - $band_bottom - $fifo_height) / 2}]
 set x [expr {$core_left + $fifo_margin}]
 foreach name $fifo_rams {
+  set x [fifo_site [snap $x $site_width]]
   put_macro $name $x $fifo_y R0
   set x [expr {$x + $fifo_width + $pin_channel}]
 }
 
 # SESSION CONTEXTS
 # Two stacked pairs at the north-west corner, pins toward the shared channel between them.
-set context_bottom [expr {$core_top - 2 * $narrow_height}]
+set context_bottom [expr {$core_top - 2 * $narrow_height - $stack_gap}]
 set left_x  $core_left
 set right_x [expr {$left_x + $narrow_width + $shared_channel}]
-put_macro [lindex $context_rams 0] $left_x  [expr {$context_bottom + $narrow_height}] MY
+set context_upper [expr {$context_bottom + $narrow_height + $stack_gap}]
+put_macro [lindex $context_rams 0] $left_x  $context_upper MY
 put_macro [lindex $context_rams 1] $left_x  $context_bottom MY
-put_macro [lindex $context_rams 2] $right_x [expr {$context_bottom + $narrow_height}] R0
+put_macro [lindex $context_rams 2] $right_x $context_upper R0
 put_macro [lindex $context_rams 3] $right_x $context_bottom R0
 
 # BURST BUFFER
@@ -107,7 +127,7 @@ for {set column 0} {$column < $grant_columns} {incr column} {
   set upper [lindex $grant_rams [expr {2 * $column}]]
   set lower [lindex $grant_rams [expr {2 * $column + 1}]]
   set orientation [expr {$column % 2 ? "R0" : "MY"}]
-  put_macro $upper $x [expr {$core_bottom + $narrow_height}] $orientation
+  put_macro $upper $x [expr {$core_bottom + $narrow_height + $stack_gap}] $orientation
   if {$lower ne ""} {
     put_macro $lower $x $core_bottom $orientation
   }

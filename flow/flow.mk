@@ -6,6 +6,9 @@ FLOW_RTL     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.v))
 FLOW_SDC     ?= $(FLOW_ROOT)/constraints/func.sdc
 CHANNELS     ?= 64
 
+# Clock tree cells, SLVT to keep the insertion delay of the core tree (about 12,000 sinks) under its limit.
+FLOW_CTS_CELLS := BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+
 SYNTH_DIR    := $(FLOW_DIR)/syn
 FLOW_NETLIST := $(SYNTH_DIR)/belel_urx.v
 ORFS_DIR     := $(FLOW_DIR)/orfs
@@ -24,12 +27,14 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = cd $(ORFS_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(ORFS_DIR) FLOW_ROOT=$(FLOW_ROOT) \
-	FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+	CTS_BUF_LIST='$(FLOW_CTS_CELLS)' $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 export FLOW_ROOT FLOW_DIR ORFS_RESULTS FLOW_SLOW_LIBS FLOW_FAST_LIBS
 
-.PHONY: netlist synth floorplan place flow-ci flow-report check-floorplan flow-picture
+.PHONY: netlist synth floorplan place cts grt route final gds flow-ci flow-report check-floorplan flow-picture \
+	check-clocks check-clocks-bad handoff signoff
 
 # SYNTHESIS
 $(FLOW_NETLIST): $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl
@@ -66,7 +71,38 @@ $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_3_place_gp.odb flow/config.mk
 	rm -f $(ORFS_RESULTS)/3_4_* $(ORFS_RESULTS)/3_5_* $(ORFS_RESULTS)/3_place.*
 	$(ORFS) $(ORFS_RESULTS)/3_place.odb
 
+# CLOCK TREE AND ROUTING
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/set_rc.tcl
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_LOGS)/4_*
+	$(ORFS) $(ORFS_RESULTS)/4_cts.odb
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/grt_post.tcl
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_LOGS)/5_*
+	$(ORFS) $(ORFS_RESULTS)/5_1_grt.odb
+
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb $(PNR_ROUTE_HOOKS)
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_LOGS)/5_2_* $(ORFS_LOGS)/5_3_*
+	$(ORFS) $(ORFS_RESULTS)/5_route.odb
+
+# FINISH
+$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_route.odb flow/set_rc.tcl
+	rm -f $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/6_*
+	$(ORFS) $(ORFS_LOGS)/6_report.log
+
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
+	$(ORFS) $(ORFS_RESULTS)/6_final.gds
+
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+grt: $(ORFS_RESULTS)/5_1_grt.odb
+
+route: $(ORFS_RESULTS)/5_route.odb
+
+final: $(ORFS_RESULTS)/6_final.def
+
+gds: $(ORFS_RESULTS)/6_final.gds
 
 place: $(ORFS_RESULTS)/3_place.odb flow-report
 
@@ -76,6 +112,12 @@ flow-report: $(ORFS_RESULTS)/3_place.odb
 	env FLOW_STAGE=3_place $(PNR_RUN) flow/report.tcl > $(FLOW_DIR)/report_3_place.log 2>&1 \
 	  || (tail -40 $(FLOW_DIR)/report_3_place.log; false)
 	grep -E '^(report|check):' $(FLOW_DIR)/report_3_place.log
+
+# Stage reports after the tree: timing at both corners, area, and the DEF and netlist of the stage.
+$(FLOW_DIR)/report_%.log: $(ORFS_RESULTS)/%.odb flow/report.tcl
+	env FLOW_STAGE=$* $(PNR_RUN) flow/report.tcl > $@.partial 2>&1 || (tail -40 $@.partial; false)
+	mv $@.partial $@
+	grep -E '^(report|check):' $@ | grep -v 'grant wire'
 
 # The picture comes from OpenROAD itself, which draws from the DEF.
 flow-picture: flow-report
@@ -99,6 +141,58 @@ flow-ci: $(ORFS_RESULTS)/3_3_place_gp.odb check-floorplan
 	  || (tail -40 $(FLOW_DIR)/report_3_3_place_gp.log; false)
 	grep -E '^report: [a-z_]+ setup' $(FLOW_DIR)/report_3_3_place_gp.log
 	$(MAKE) --no-print-directory $(EQUIV_PLACE_TARGET)
+
+# CLOCK CHECKS
+# Insertion delay and skew of every tree on the final layout, in each mode at both corners.
+CLOCK_INPUTS = CLOCK_DB=$(ORFS_RESULTS)/6_final.odb CLOCK_SPEF=$(ORFS_RESULTS)/6_final.spef
+
+check-clocks: $(ORFS_RESULTS)/6_final.def
+	status=0; for mode in func shift capture; do for corner in slow fast; do \
+	  log=$(FLOW_DIR)/clocks_$${mode}_$${corner}.log; \
+	  env CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CLOCK_INPUTS) $(PNR_RUN) scripts/check_clocks.tcl > $$log 2>&1 \
+	    || status=1; grep -E '^clocks: [a-z]' $$log; \
+	done; done; exit $$status
+
+# The check must fail once one sink of the core tree hangs on the raw port net.
+check-clocks-bad: $(ORFS_RESULTS)/6_final.def
+	! env CHECK_CLOCKS_BAD=1 CLOCK_MODE=func CLOCK_CORNER=slow $(CLOCK_INPUTS) $(PNR_RUN) scripts/check_clocks.tcl \
+	  > $(FLOW_DIR)/clocks_bad.log 2>&1
+	grep -E '^clocks: (fail|.*moved)' $(FLOW_DIR)/clocks_bad.log
+
+# HAND-OFF VIEWS
+# The GDS, netlist and parasitics of the final layout, the three mode constraints without the input driving
+# cells, the abstract, and a timing model for each corner.
+HANDOFF_DIR := $(abspath $(BUILD)/handoff)
+
+handoff: $(ORFS_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF_DIR)/belel_urx.gds
+	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF_DIR)/belel_urx.v
+	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF_DIR)/belel_urx.spef
+	for mode in func shift capture; do \
+	  grep -v '^set_driving_cell' constraints/$$mode.sdc > $(HANDOFF_DIR)/belel_urx_$$mode.sdc; \
+	done
+	for corner in slow fast; do \
+	  env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || (tail -20 $(HANDOFF_DIR)/views_$$corner.log; false); \
+	done
+	ls $(HANDOFF_DIR)
+
+# SIGN-OFF
+# Every stage is built again from the sources, then the sign-off command and the project's own checks run.
+# The final report runs ahead of the own checks, because the scan checks take the last netlist that the flow
+# wrote.
+SIGNOFF_OUT   := $(BUILD)/signoff/full
+SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-chains check-chains-bad check-scan \
+	check-scan-bad check-xprop check-xprop-bad check-occ check-occ-bad
+
+signoff:
+	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory netlist
+	$(MAKE) --no-print-directory gds
+	status=0; signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	  $(MAKE) --no-print-directory $(FLOW_DIR)/report_6_final.log || status=1; \
+	  $(MAKE) --no-print-directory -k $(SIGNOFF_OWN) || status=1; exit $$status
 
 # The small picture for the README, from the placed design.
 doc-picture: flow-report

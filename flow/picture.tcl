@@ -19,6 +19,6 @@ set picture $::env(FLOW_DIR)/$::env(FLOW_STAGE).png
 set resolution 0.25
 if {[info exists ::env(PICTURE)]} {
   set picture $::env(PICTURE)
-  set resolution 0.55
+  set resolution 0.25
 }
 save_image -resolution $resolution {*}$options $picture

@@ -11,30 +11,59 @@ foreach lib $::env(FLOW_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $results/$stage.odb
-read_sdc $results/2_floorplan.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+source $::env(FLOW_ROOT)/flow/set_rc.tcl
+
+# Placed stages are timed on estimated wires with ideal clocks. Behind the tree the functional constraints
+# are read as the sign-off reads them, so that the port budgets count from the tree's mean arrival.
+set step [string index $stage 0]
+if {$step >= 4} {
+  set ::clock_tree_built 1
+  source $::env(FLOW_ROOT)/constraints/func.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $results/2_floorplan.sdc
+}
+if {$step <= 4} {
+  estimate_parasitics -placement
+} elseif {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
+} elseif {[file exists $results/$stage.spef]} {
+  read_spef $results/$stage.spef
+} else {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $out/$stage.spef
+  read_spef $out/$stage.spef
+}
 
 # VIEWS
 write_def $out/$stage.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/$stage.v
 
 # TIMING
-# Placed timing with ideal clocks and 5% on-chip variation, at the slow corner for setup.
+# Setup and hold at both corners, with 5% on-chip variation.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-foreach clock {core_clk mac_clk hclk ts_clk} {
-  if {[llength [get_clocks -quiet $clock]] == 0} {
-    continue
-  }
-  set worst [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1 -corner slow]
-  set tns 0.0
-  foreach path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max 0 -corner slow] {
-    set tns [expr {$tns + [get_property $path slack]}]
-  }
-  if {[llength $worst] > 0} {
-    puts [format "report: %s setup WNS %.1f ps TNS %.1f ps" $clock [get_property $worst slack] $tns]
+foreach corner {slow fast} {
+  foreach check {max min} {
+    set kind [expr {$check eq "max" ? "setup" : "hold"}]
+    foreach clock {core_clk mac_clk hclk ts_clk scan_clk} {
+      if {[llength [get_clocks -quiet $clock]] == 0} {
+        continue
+      }
+      set worst [find_timing_paths -path_group $clock -path_delay $check -sort_by_slack -group_path_count 1 -corner $corner]
+      if {[llength $worst] == 0} {
+        continue
+      }
+      set tns 0.0
+      set failing 0
+      foreach path [find_timing_paths -path_group $clock -path_delay $check -sort_by_slack -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max 0 -corner $corner] {
+        set tns [expr {$tns + [get_property $path slack]}]
+        incr failing
+      }
+      puts [format "report: %s %s %s WNS %.1f ps TNS %.1f ps, %d failing" $clock $kind $corner \
+        [get_property $worst slack] $tns $failing]
+    }
   }
 }
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
@@ -71,7 +100,7 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     incr cells
     if {[string match *_SL [$master getName]]} {

@@ -58,3 +58,73 @@ area without macros (14,606.6 um2).
      - not run
      - not recorded
      - place01.rst
+   * - cts01
+     - work tree of 18:33
+     - clock tree (global route stopped at pin access)
+     - +15.0 (tree, placement estimate)
+     - 0
+     - +14.7
+     - not run
+     - not run
+     - 10,206.6
+     - route01.rst, cts01.rst
+   * - route01a
+     - work tree of 18:38
+     - detailed route
+     - not measured
+     - not measured
+     - not measured
+     - 4 gcell edges, free tracks
+     - 399
+     - not measured
+     - route01.rst
+   * - route01b
+     - work tree of 18:45
+     - detailed route
+     - not measured
+     - not measured
+     - not measured
+     - 6 gcell edges, free tracks
+     - 3
+     - not measured
+     - route01.rst
+   * - route01c
+     - work tree of 18:45
+     - detailed route
+     - not measured
+     - not measured
+     - not measured
+     - 6 gcell edges, free tracks
+     - 1,008
+     - not measured
+     - route01.rst
+   * - route01d
+     - work tree of 19:05
+     - GDS
+     - not measured
+     - not measured
+     - not measured
+     - 4 gcell edges, free tracks
+     - 0
+     - not measured
+     - route01.rst
+   * - final01
+     - work tree of 19:36 (snapshot)
+     - GDS, whole sign-off
+     - +53.9 (extracted)
+     - 0
+     - +9.5
+     - 1 gcell edge, free tracks
+     - 0
+     - 10,340.8
+     - signoff01.rst
+   * - final02
+     - work tree of 20:12 (snapshot)
+     - GDS, whole sign-off
+     - +45.9 (extracted)
+     - 0
+     - +10.4
+     - 14 gcell edges, free tracks
+     - 0
+     - 10,880.6
+     - signoff01.rst

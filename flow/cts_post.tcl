@@ -1,0 +1,125 @@
+set block [ord::get_db_block]
+
+proc ::is_tree_cell {master} {
+  return [regexp {^(BUF|HB|INV)} [$master getName]]
+}
+
+# Nets of the tree below a net that drive register clock pins, found through the tree's buffers and inverters.
+proc ::tree_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![::is_tree_cell [$inst getMaster]]} {
+          set leaf 1
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+      if {$leaf} {
+        lappend leaves $net
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc ::center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAM CLOCK PINS
+# An SRAM clock pin loads as much as 50 registers, too much for a leaf buffer that already drives its cluster.
+# Each SRAM therefore gets a buffer of its own beside the nearest leaf buffer of its clock, fed from the same
+# net, so that it is clocked with the registers around it.
+set dbu [$block getDbUnitsPerMicron]
+set sram_index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm root_name
+  lassign [::center [$iterm getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach net [::tree_leaves [$block findNet $root_name]] {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [::center [[$driver getInst] getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [$driver getInst]
+        set best_distance $distance
+      }
+    }
+  }
+  set feed ""
+  foreach input [$best getITerms] {
+    if {[$input isInputSignal]} {
+      set feed [$input getNet]
+    }
+  }
+  $iterm connect $feed
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lassign [$best getLocation] x y
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell [[$best getMaster] getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock_buf$sram_index -net_name sram_clock$sram_index
+  incr sram_index
+  puts [format "cts: %s fed beside %s, %.1f um away" [string map {\\ ""} $pin] [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# PORT BUFFERS
+# A clock port whose net reaches its loads without a cell gets one buffer, since every switching port needs a
+# driver of its own. On core_clk and mac_clk that net feeds only the clock controller.
+foreach port {core_clk mac_clk hclk ts_clk scan_clk} {
+  set net [$block findNet $port]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[::is_tree_cell [[$iterm getInst] getMaster]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set buffer [insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_port_buf \
+      -net_name ${port}_port]
+    set_dont_touch $buffer
+    puts "cts: buffer [get_full_name $buffer] at port $port"
+  }
+}
+
+# CONSTRAINTS ON THE TREE
+# The port budgets count from the mean clock arrival at the registers, so the constraints are read again once
+# the tree is built.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# SCAN INPUTS
+# The functional constraints hold scan_in at 0, so the path from each scan input to the head of its chain is
+# timed in shift mode alone, which the flow never loads. For hold repair the scan inputs are freed here and
+# timed against the tree of their own chain's domain, from its mean arrival as in shift mode. These lines
+# travel with the flow's own constraints into the later stages.
+unset_case_analysis [get_ports scan_in*]
+foreach {clock chains} {core_clk {0 1 2 3 4 5 6 7} mac_clk {8 9} hclk {10} ts_clk {11}} {
+  set ports [get_ports [lmap chain $chains {string cat scan_in \[ $chain \]}]]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 $ports
+}
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
