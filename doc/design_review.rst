@@ -146,9 +146,10 @@ retirements from the early-burst table. Both stay listed as misses.
        with the scan swap, the taps and the macros (23,921 um2) that core would be 57.3% full. At 56% the core
        needs 42,716 um2.
      - moderate
-     - The core is sized from the synthesized netlist after the scan swap: 197.316 x 217.35 um (aspect 1.10,
-       band 49.35 um), 55.8% at the floorplan.
-     - the floorplan check (utilization 54 to 58%), the placed report (56.2% without taps)
+     - The core is sized from the synthesized netlist after the scan swap: 205.2 x 225.72 um (aspect 1.10,
+       band 57.5 um) with the 64-entry release queue, 56.1% at global placement.
+     - the floorplan check (utilization 54 to 58%, seen to fail at 60.5% on the old core), the placed report
+       (55.6% without taps)
    * - R16
      - At placement the lower banks of the two east columns (banks 5 and 7) are 119 and 129 um of wire from the
        bank-data register (u_grant_store/ahead), over the 110 um allowance. The read pins are at the south end

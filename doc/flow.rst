@@ -12,8 +12,9 @@ Core size
 ---------
 
 We size the core from the synthesized netlist so that the cells after the scan swap, the tap cells and the
-macros fill 56% of it. Synthesis of the full RTL at 64 channels gives 57,012 cells, 12,434 of them registers,
-against the 48,000 of the plan. The correlator alone is about 38% of the logic. The figures below are those of
+macros fill 56% of it. Synthesis of the first full RTL at 64 channels gave 57,012 cells, 12,434 of them
+registers, against the 48,000 of the plan, and the RTL with the 64-entry release queue gives 67,297 cells, 14,967
+of them registers. The correlator alone is about 38% of the logic. The figures below are those of
 the floorplan database, after the scan swap.
 
 .. list-table::
@@ -49,9 +50,10 @@ the floorplan database, after the scan swap.
 
 At 56% the core needs 42,716 um2. The height is set by the two macro rows and the band between them. The south
 row is a stack of two grant banks (84 um), the north row a burst buffer macro (84 um), and the band must be at
-least 40 um, so the core is at least 208 um high. We take 3,654 sites by 805 rows, 197.316 x 217.35 um
-(42,887 um2, aspect 1.10), which leaves a band of 49.15 um between the stacked macros (they stand 0.096 um
-apart, as the macro placement explains) and gives 55.8% at the floorplan. A ring of
+least 40 um, so the core is at least 208 um high. The first core, 3,654 sites by 805 rows (197.316 x 217.35 um),
+gave 55.8% at the floorplan. The 64-entry release queue then added about 1,500 flops, and the same core went to
+60.5%, so we now take 3,800 sites by 836 rows, 205.2 x 225.72 um (46,318 um2, aspect 1.10). That leaves a middle
+band of 57.5 um and gives 56.1% at global placement. A ring of
 2.16 um (40 sites, 8 rows) around the core holds the pins.
 
 Note that the scan swap alone adds about 905 um2 (0.073 um2 for each of 12,416 registers), which is 2.1 points
@@ -297,8 +299,9 @@ uncertainty.
      - +60,420
      - 0
 
-The placed block has 61,539 cells (10.5% SLVT) in 9,511 um2 of cell area, 56.2% of the core without the taps
-and 56.7% with them. The worst core paths end in the timestamp crossing (the Gray-to-binary conversion into
+The first placed block had 61,539 cells (10.5% SLVT) in 9,511 um2 of cell area, 56.2% of the core without the
+taps and 56.7% with them. With the 64-entry release queue and the larger core it has 72,407 cells (8.5% SLVT) in
+11,161 um2, 55.6% of the core without the taps, and core_clk meets with +27.5 ps. The worst core paths end in the timestamp crossing (the Gray-to-binary conversion into
 ``u_timestamp/evt_ts_jump``, +22.5 ps) and in the correlator (``u_correlate/in_word`` to
 ``u_correlate/after_q``, +30.2 ps). The flow repairs setup only after the clock tree, so these figures are
 before any timing repair. Hold is not repaired before the clock tree either, and the fast corner still shows

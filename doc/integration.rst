@@ -9,7 +9,7 @@ specification, and the port list, formats, registers and reset behaviour in Bele
 Pins and edges
 --------------
 
-The block is 197.316 x 217.35 um inside a pin ring of 2.16 um. Pins on the west and east edges alternate between
+The block is 209.52 x 230.04 um, a core of 205.2 x 225.72 um inside a pin ring of 2.16 um. Pins on the west and east edges alternate between
 M4 and M6, and pins on the north and south edges are on M5. Signals inside the block use M1 to M7. M8 and M9 carry
 the block's supply straps, which are its VDD and VSS pins, so no chip signal can cross the block.
 
@@ -37,7 +37,7 @@ the block's supply straps, which are its VDD and VSS pins, so no chip signal can
      - 63
      - the timestamp, the test controller and the PLL
 
-The MAC bus and reassembly pins lie within the middle band of their edges (49.35 um), so the MAC and reassembly
+The MAC bus and reassembly pins lie within the middle band of their edges (57.5 um), so the MAC and reassembly
 should sit level with it, west and east of the block. On the south edge the AHB pins are west of the grant banks
 and the MAP pins next to them.
 

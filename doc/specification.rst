@@ -9,7 +9,7 @@ in grant order. A grant whose burst never arrives is reported as missing once it
 
 The level is ``belel_urx``, flat, in the ASAP7 PDK, with the core at 1.0 GHz and 18 SRAM macros, and it is signed
 off in three modes (functional, scan shift and at-speed capture). It was planned at about 48,000 cells, and
-synthesis at 64 channels gives 57,012 (see Sizing by CHANNELS). Everything seen at the ports and registers, with
+synthesis at 64 channels gives 67,297 (see Sizing by CHANNELS). Everything seen at the ports and registers, with
 the field tables, is in Belel-URX interface, and the units' streams are in Belel-URX units and internal
 interfaces.
 
@@ -611,7 +611,8 @@ The macros are the 18 SRAMs of the requirements.
      - 
 
 The plan estimated 48,000 cells and 8,000 um2, of which about 10,000 flops, and a core of about 195 x 214 um.
-Synthesis at 64 channels gives 57,012 cells, 12,434 of them registers, so the core is sized from the synthesized
+Synthesis at 64 channels gave 57,012 cells, 12,434 of them registers, with the first RTL, and gives 67,297 cells,
+14,967 of them registers, since the release queue holds 64 entries, so the core is sized from the synthesized
 netlist after the scan swap. The swap adds 0.073 um2 a register (DFFHQNx1 to SDFHx1), about 905 um2 in all.
 
 .. list-table::
@@ -641,9 +642,9 @@ netlist after the scan swap. The swap adds 0.073 um2 a register (DFFHQNx1 to SDF
 
 At 56% the core needs 42,716 um2. The core height is set by the macro rows. The north and south rows are 84 um
 high and the middle band between them must be at least 40 um, so the core must be at least 208 um high. The
-flow's core is 3,654 sites by 805 rows, 197.316 x 217.35 um (42,887 um2, aspect 1.10), with a middle band of
-49.35 um and 55.8% utilization at the floorplan. The plan's 195 x 214 um would have been 57.3% full. The placed
-block has 61,539 cells in 9,511 um2 and fills 56.2% of the core without the taps. Hold buffers (about 5,000 of
+flow's core is 3,800 sites by 836 rows, 205.2 x 225.72 um (46,318 um2, aspect 1.10), with a middle band of
+57.5 um and 56.1% utilization at global placement. It grew from 197.316 x 217.35 um when the release queue went
+to 64 entries. The placed block has 72,407 cells in 11,161 um2 and fills 55.6% of the core without the taps. Hold buffers (about 5,000 of
 0.073 um2) and the clock tree come later and raise it to about 57%.
 
 Placement
@@ -838,7 +839,8 @@ Open points
   early-burst table.
 * The lower grant banks of the two east columns miss the 110 um wire allowance (119 and 129 um). The refill path
   keeps its slack at placement, and routed timing is still to confirm it.
-* Synthesis gives 57,012 cells against the planned 48,000 (see Sizing by CHANNELS).
+* Synthesis gives 67,297 cells against the planned 48,000 (see Sizing by CHANNELS). The 64-entry release queue
+  alone took about 6,400 of them; keeping its entries with the early-burst table, one per slot, would save most.
 * Early entries of a channel whose grant queue is empty are held until its next append, with no timeout.
 * The raw core_clk and mac_clk nets load only the OCC flops and the clock gate, so the tree builder may leave them
   without a tree. Their insertion delay and slew must be read on the first clock tree.

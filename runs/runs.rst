@@ -128,3 +128,23 @@ area without macros (14,606.6 um2).
      - 0
      - 10,880.6
      - signoff01.rst
+   * - place03
+     - RTL of commit 7e5bd78 (64-entry release queue), core 205.2 x 225.72 um
+     - detailed placement
+     - +27.5
+     - 0
+     - -15.8 (before the tree)
+     - not run
+     - not run
+     - 11,161.1
+     - route02.rst
+   * - final03
+     - commit cd36639
+     - GDS, flow report and clock check (no whole sign-off)
+     - +50.6 (extracted)
+     - 0
+     - +13.1 core_clk, +9.6 mac_clk
+     - 13 gcell edges, free tracks
+     - 0
+     - 12,048.0
+     - route02.rst

@@ -5,43 +5,62 @@ over IPv4 or IPv6 from one 100GbE MAC on a 128-bit bus, checks each session's se
 burst segments out of the payload, matches every burst with its channel's grant from the MAP link, and hands the
 bursts to reassembly in grant order, reporting grants whose bursts never came. It is a flat ASAP7 block at a
 1.0 GHz core clock with 64 upstream channels, eighteen SRAM macros and settings and counters behind AHB-Lite,
-signed off in functional, scan shift and at-speed capture modes.
+to be signed off in functional, scan shift and at-speed capture modes.
 
 <img src="doc/layout.png" width="330" alt="placed layout">
 
-The picture is the placed design (detailed placement, before the clock tree) from commit COMMIT.
+The picture is the placed design of the flow run in the table below: the FIFO register files west in the middle band, the
+session contexts north-west, the burst buffer north-east and the grant banks south-east.
 
 ## Targets and results
 
-Figures come from commit COMMIT: synthesis and placement from `make place`, the bench from `make bench`.
+Layout figures are from one flow run on the RTL and scripts of commit cd36639 (`make gds`, then the flow's own report and
+`make check-clocks` on the routed database, slow corner SS 0.63 V 100 C and fast corner FF, 5% OCV, locked
+uncertainty). The sign-off column comes from the last whole run of the sign-off command, final02, on an
+earlier RTL (commit 9005704, with a 32-entry release queue), recorded in runs/signoff01.rst.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C | placed WNS +22.5 ps, TNS 0 (ideal clocks, 5% OCV) | met at placement; not routed |
-| MAC clock | 781.25 MHz | placed WNS +535.7 ps | met at placement |
-| hclk, ts_clk | 250 MHz, 10.24 MHz | placed WNS +1,494.5 ps, +60,420 ps | met at placement |
-| Hold (FF) | 10 ps uncertainty | -7.2 ps before the clock tree, no repair yet | open |
-| Size | about 48,000 cells | 57,012 synthesized, 61,539 placed | 19% over, see runs/ |
-| SRAMs | 18 | 18 (4 + 8 + 4 + 2) | met |
-| SLVT share | at most 28% of cells | 10.5% placed | met at placement |
-| Starting utilization | 56%, aspect 1.0 to 1.2 | 55.8% at floorplan, core 197.3 x 217.4 um (1.10) | met |
-| Throughput | 4 cycles a packet, 128 bits a cycle | see the bench row | open |
-| Bench | every run passes | see runs/ | open |
-| Insertion delay, skew, IR drop, DRC, LVS | 350 ps, 80 ps, 3% | not run (no clock tree or routing yet) | open |
+| core_clk setup | 1.0 GHz at SS | +50.6 ps routed (flow report); sign-off final02 +56.1 ps | met |
+| mac_clk, hclk, ts_clk setup | 781.25 MHz, 250 MHz, 10.24 MHz | +493.6, +1,530.5, +60,360.8 ps routed | met |
+| Hold at FF | 10 ps uncertainty | +13.1 ps core_clk, +9.6 ps mac_clk routed; final02 +9.2 func, +12.8 shift, +3.3 capture | met |
+| Insertion delay | 350 ps on core_clk and mac_clk, OCC included | 292.0 ps and 230.5 ps at SS | met |
+| Skew | 80 ps per domain | 39.8 ps core_clk, 6.3 ps mac_clk at SS | met |
+| Port budgets | MAC 560 ps, MAP 400 ps, reassembly 500/450 ps, AHB 2.0 ns, timestamp 35% | sign-off slack and clocks checks passed in final02 | met in final02 |
+| Starting utilization, aspect | 56%, 1.0 to 1.2 | 56.1% at global placement, core 205.2 x 225.72 um (1.10) | met |
+| SLVT share | at most 28% of cells | 3.6% of 82,824 routed cells | met |
+| Size | about 48,000 cells | 67,297 synthesized (14,967 registers) | 40% over the plan, see runs/sizing.rst |
+| SRAMs | 18 | 18 (4 context, 8 grant, 4 buffer, 2 FIFO) | met |
+| Static IR drop | 3% per rail | 1.96% in final02, estimate (SRAM powers taken from the specification) | met in final02 |
+| Routing, DRC, LVS | clean, M1 to M7 for signals | 0 router markers; final02 drc and lvs passed | met in final02 |
+| Throughput | 4 cycles a packet, 128 bits a cycle | 4.000 and 128.00 (bench run throughput) | met |
+| Bench | every run passes | 8 of 8 runs pass; mutants pass their bars | met |
+| OCC pulses (requirement 8) | two functional pulses a capture window | 16 of 16 windows for each OCC (checks/occ, RTL) | met on RTL |
+| Scan chains (requirement 9) | one domain a chain, lengths within 10% | 12 chains: core 1,718 each, mac 541/542, hclk 87, ts 35 | met |
 
 ## State
 
-Closed: the specification and interface (doc/), the review table, both protocol models (`make model`), the
-full-size RTL, the three-mode constraints, and the flow through detailed placement with scan chains stitched.
-Open: the bench does not pass yet, so mutants and coverage are not in CI; the clock tree, routing, GDS and the
-whole sign-off have not been run; the grant-bank wire allowance of the plan is exceeded for two banks; the cell
-count is over the plan. signoff/pending lists every open item with its figure.
+The block is not signed off. Closed: the specification and interface (doc/), the review table, both protocol
+models (`make model`), the full-size RTL, the testbench with its reference model (all eight runs pass, also on
+other seeds and start states), the mutant check, the three-mode constraints, the flow to GDS with the hand-off
+views, and the own checks (OCC, chains, scan shift, X-propagation, clocks).
+
+Open:
+- No whole sign-off has run on the current RTL. The last one (final02) passed every layout, timing, deck and
+  power check, and failed bench, coverage, mutants and gatesim on an ordering case that the 64-entry release
+  queue has since fixed, plus goals (figure names, since fixed) and record (no runs/signoff.csv yet).
+- The cell count is well over the planned 48,000, and CHANNELS stays at 64 (runs/sizing.rst).
+- Two lower grant banks exceed the plan's 110 um wire allowance to the bank-data register (review row R16).
+- Coverage is not yet in the landing checks, and the RTL is not frozen.
+
+signoff/pending lists the open items of the sign-off with their figures.
 
 ## Use
 
-The test command is `make ci` (what `.ci/run` calls on every landing): the sign-off's lock, design and bench
-checks, the flow through global placement with its constraint, macro, supply and floorplan checks and the
-equivalence of the placed netlist, the early sign-off check on the placed DEF, and the OCC check.
+The test command is `make ci` (what `.ci/run` calls on every landing): the sign-off's lock, design, bench,
+mutants and goals checks, the flow through global placement with its constraint, macro, supply and floorplan
+checks and the equivalence of the placed netlist, the early sign-off check on the placed DEF, and the chain,
+X-propagation and OCC checks, each with its bad input.
 
 | Command | What it does |
 |---|---|
@@ -49,7 +68,10 @@ equivalence of the placed netlist, the early sign-off check on the placed DEF, a
 | `make bench` | every testbench run in Verilator |
 | `make model` | both protocol models (needs rumur) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make check-occ` | two functional pulses per capture window at each OCC |
+| `make gds` | clock tree, repair, routing, fill and GDS |
+| `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF and the three SDCs in build/handoff/ |
+| `make signoff` | rebuild to GDS, then the whole sign-off and the own checks |
+| `make check-occ`, `check-chains`, `check-scan`, `check-xprop`, `check-clocks` | the own checks |
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7 platform
 in `$FLOW_HOME`, OpenROAD, Verilator and the team's synthesis, place-and-route, simulation and equivalence
