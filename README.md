@@ -52,6 +52,7 @@ Open:
 - The cell count is well over the planned 48,000, and CHANNELS stays at 64 (runs/sizing.rst).
 - Two lower grant banks exceed the plan's 110 um wire allowance to the bank-data register (review row R16).
 - Coverage is not yet in the landing checks, and the RTL is not frozen.
+- The landing checks took 17 minutes on a clean clone of commit cd36639 (8 passed, 0 failed).
 
 signoff/pending lists the open items of the sign-off with their figures.
 
