@@ -34,7 +34,7 @@ ORFS = cd $(ORFS_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export FLOW_ROOT FLOW_DIR ORFS_RESULTS FLOW_SLOW_LIBS FLOW_FAST_LIBS
 
 .PHONY: netlist synth floorplan place cts grt route final gds flow-ci flow-report check-floorplan flow-picture \
-	check-clocks check-clocks-bad handoff signoff
+	check-clocks check-clocks-bad check-vt check-vt-bad handoff signoff
 
 # SYNTHESIS
 $(FLOW_NETLIST): $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl
@@ -159,6 +159,16 @@ check-clocks-bad: $(ORFS_RESULTS)/6_final.def
 	  > $(FLOW_DIR)/clocks_bad.log 2>&1
 	grep -E '^clocks: (fail|.*moved)' $(FLOW_DIR)/clocks_bad.log
 
+# SLVT share of the final layout, against the 28% of the specification.
+check-vt: $(ORFS_RESULTS)/6_final.def
+	env VT_DB=$(ORFS_RESULTS)/6_final.odb $(PNR_RUN) scripts/check_vt.tcl > $(FLOW_DIR)/vt.log 2>&1; \
+	  status=$$?; grep -E '^vt: ' $(FLOW_DIR)/vt.log; exit $$status
+
+# The check must fail once every buffer and inverter is counted as SLVT.
+check-vt-bad: $(ORFS_RESULTS)/6_final.def
+	! env CHECK_VT_BAD=1 VT_DB=$(ORFS_RESULTS)/6_final.odb $(PNR_RUN) scripts/check_vt.tcl > $(FLOW_DIR)/vt_bad.log 2>&1
+	grep -E '^vt: fail' $(FLOW_DIR)/vt_bad.log
+
 # HAND-OFF VIEWS
 # The GDS, netlist and parasitics of the final layout, the three mode constraints without the input driving
 # cells, the abstract, and a timing model for each corner.
@@ -183,7 +193,7 @@ handoff: $(ORFS_RESULTS)/6_final.gds
 # The final report runs ahead of the own checks, because the scan checks take the last netlist that the flow
 # wrote.
 SIGNOFF_OUT   := $(BUILD)/signoff/full
-SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-chains check-chains-bad check-scan \
+SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-vt check-vt-bad check-chains check-chains-bad check-scan \
 	check-scan-bad check-xprop check-xprop-bad check-occ check-occ-bad
 
 signoff:
