@@ -26,7 +26,7 @@ lint:
 
 # CI
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,goals -j 8
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,goals -j 8
 
 CI_STEPS := ci-signoff flow-ci ci-early check-chains check-xprop check-xprop-bad check-occ check-occ-bad
 

@@ -1,6 +1,9 @@
 include = "signoff/belel_urx.limits.toml"
 design = "design.json"
 
+# The timing audit of the functional mode at the slow corner needs more than an hour at this size.
+patience = 3
+
 [vars]
 synth = "build/flow/syn/belel_urx.v"
 final = "build/flow/orfs/results/asap7/belel_urx/base/6_final"
