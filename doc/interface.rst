@@ -472,10 +472,10 @@ cycles because it crosses to the core clock; ahb_readyout is low until it comple
      - sequence gaps
    * - 0x054
      - MAC_ERRORS
-     - frames with mac_rx_error or cut short by a MAC-side reset
+     - frames with mac_rx_error, or cut short by a MAC-side reset or a full MAC FIFO
    * - 0x058
      - MAC_RESET_DROPS
-     - frames the MAC side dropped while it was stopped
+     - frames the MAC side dropped while it was stopped, and frames cut or dropped by a full MAC FIFO
    * - 0x05C
      - SEGMENTS
      - segments taken by the correlator
@@ -570,7 +570,9 @@ acknowledgement. Frames that start after a MAC reset ends and before the flush h
 and counted in MAC_RESET_DROPS. Frames during the MAC reset itself are not counted, because the counting logic is
 in reset, and the complete frames that the flush discards are not counted either. A beat that finds the FIFO full
 cuts its frame short, which counts in MAC_RESET_DROPS and in MAC_ERRORS, and the rest of that frame is dropped. The
-beat that ends a cut frame has eop, error, EMPTY 15 and zero data. Both pointers are cleared only while both sides
+beat that ends a cut frame has eop, error, EMPTY 15 and zero data, so a burst that the cut ends carries that one
+zero byte last. A frame whose start finds the FIFO full, or finds a close beat still waiting, is dropped whole and
+counts in MAC_RESET_DROPS only. Both pointers are cleared only while both sides
 are in reset, which they must share for at least 32 cycles of the slower clock.
 
 Registers. The register crossing is a four-phase handshake of a request level and an acknowledge level, so a reset

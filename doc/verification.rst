@@ -152,16 +152,26 @@ Runs
      - ts_clk 16 ns
      - A grant word before any header, a header for channel 64, ignored word classes. AHB sizes other than 32
        bits and misaligned addresses (ERROR, nothing written), unused addresses, writes to read-only registers,
-       reads of CTX_CMD and COUNT_CLEAR (0). Unknown session, ID mismatch, channel beyond CHANNELS. Wrong
+       reads of CTX_CMD and COUNT_CLEAR (0), and back-to-back transfers whose address phase falls in the last
+       cycle of the previous data phase. Unknown session, ID mismatch, channel beyond CHANNELS. Wrong
        EtherType, IP version, IHL, protocol, next header, a second tag, a tagged IPv6 frame ending in its
        header, a 60-byte frame. Sequence numbers in order, with gaps of 2 and 32,767, duplicates, late frames,
        S clear and wrap through 0. A mac_rx_error frame, a segment past the frame end, a bad segment (LEN 5), a
        LEN 0 header before a further segment, seven trailing bytes, and eight trailing bytes that read as a
-       header for the channel's oldest grant. Segments before the oldest grant, with the oldest minislot but
-       another SID, continuations without an entry, and on a channel with no grant. COUNT_CLEAR. A full grant
-       queue (33 grants). A full buffer (66 early bursts over three channels, STATUS shows 64 entries and no
-       free slot). An early entry freed as late. MISS_ALLOW holding off an expired window, the missing scan
-       turned off and on, two timestamp steps and an invalid timestamp.
+       header for the channel's oldest grant. Bad segments (LEN 15) near the frame end at all 16 byte phases,
+       cut by the end of the frame or followed by one to eight bytes. Segments before the oldest grant, with the
+       oldest minislot but another SID, continuations without an entry, and on a channel with no grant.
+       COUNT_CLEAR. Full MAC FIFO: rsm_ready is held low while a 250-byte frame, a 6,000-byte frame and three
+       374-byte frames arrive back to back at line rate. The first comes out whole. The second must be cut, so
+       its burst matches the frame up to a 16-byte boundary of the frame and ends with TRUNCATED on one zero
+       byte, after at least 112 frame beats (128 less the first frame's 16). The other three are dropped whole
+       and their grants retire as missing. MAC_RESET_DROPS must then read exactly 4 and MAC_ERRORS exactly 1,
+       and two frames sent 150 MAC cycles after rsm_ready rises come out whole. Context writes and reads of
+       other sessions beside a stream of 64-byte frames, and the context of the streamed session after it. A full
+       grant queue (33 grants). A full buffer (66 early bursts over three channels, STATUS shows 64 entries and no
+       free slot). An early entry freed as late. MISS_ALLOW holding off an expired window, the missing scan turned
+       off and on, two timestamp steps, and an invalid timestamp, with the test grant appended only once STATUS
+       shows the timestamp invalid.
      - R2, S2
    * - test=resets
      - ts_clk 16 ns
@@ -317,6 +327,57 @@ specification's bound of CHANNELS x 8 cycles, so no latency check can catch it. 
 rule of the grant banks instead, in which the scan takes a bank in every cycle in which the correlator does not
 read it and no append waits.
 
+Coverage
+--------
+
+The sign-off's coverage check runs all eight runs on the RTL with line and branch coverage, and every landing
+runs it. No code is excluded. In the whole sign-off run full03 (runs/signoff02.rst) the runs reached 97.8% of
+the lines (1,234 of 1,262) and 97.3% of the branches (661 of 679), against a bar of 90% for both. The unreached
+arms then included the cut of a frame by a full MAC FIFO, so the errors run gained the full FIFO case, back-to-back
+AHB transfers, bad segments at every byte phase near a frame's end and context accesses beside a stream. With
+them the check reads 98.5% of the lines (1,243 of 1,262) and 98.4% of the branches (668 of 679). The arms that
+no run reaches are listed below as the check gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Arm
+     - Code
+   * - urx_correlate.v:363
+     - if
+     - ``if (hit) begin``
+   * - urx_correlate.v:397
+     - case
+     - ``default: begin``
+   * - urx_correlate.v:486
+     - cond_then
+     - ``d_sid = start_beat ? in_sid : seg_sid_q;``
+   * - urx_correlate.v:582
+     - else
+     - ``end else if (start_route == ROUTE_BUF) begin``
+   * - urx_correlate.v:589
+     - if
+     - ``if (short_drop & beat_oldest) begin``
+   * - urx_correlate.v:661
+     - if
+     - ``if (slot_short) begin``
+   * - urx_correlate.v:779
+     - if
+     - ``if (~search_by_scan | (s_push_want & ~s_push)) begin``
+   * - urx_correlate.v:932
+     - elsif
+     - ``end else if (kill_short & (short_index == e[5:0])) begin``
+   * - urx_extract.v:234
+     - else
+     - ``if (end_slot != 2'd2) begin``
+   * - urx_regs.v:172
+     - if
+     - ``if (ctx_req_q && !request_sync) begin``
+   * - urx_release.v:122
+     - else
+     - ``end else if (current_kind == KIND_MISSING) begin``
+
 Options
 -------
 
@@ -327,9 +388,10 @@ These plusargs are for diagnosis and are not part of any sign-off run:
   segment as the model takes it.
 - ``+seed=N`` reseeds the bench's random choices.
 
-Note that the MAC bus has no ready, so reassembly stalls at line rate can overflow the MAC crossing FIFO. The
-specification does not say what happens then, and the runs that stall reassembly leave idle time on the MAC bus.
-Case 5 of the ordering run and the workload run keep rsm_ready high wherever they send at line rate.
+Note that the MAC bus has no ready, so reassembly stalls at line rate can overflow the MAC crossing FIFO. Only
+the full FIFO case of the errors run does this on purpose. The other runs that stall reassembly leave idle time
+on the MAC bus, and case 5 of the ordering run and the workload run keep rsm_ready high wherever they send at
+line rate.
 
 Readings of the specification
 -----------------------------
@@ -365,8 +427,12 @@ Not checked
 
 - Scan shift, the OCC pulse counts and the four-state reset check have their own scripts.
 - The gate-level runs on a netlist and the four-state simulator runs were not made in this round.
-- A frame cut short by a full MAC FIFO (MAC_RESET_DROPS and MAC_ERRORS) is not provoked on purpose, and no run
-  overflows the FIFO.
+- The full MAC FIFO is provoked once, with rsm_ready held low. Where the frame is cut depends on the depth of
+  the core pipeline, so the run checks a lower bound on the cut point and reports it (134 of 375 beats). A cut
+  inside a frame's header, a start of frame that meets a pending close beat, and a FIFO that fills with
+  rsm_ready high are not provoked.
+- An hclk reset while a context access waits behind frames in the tracker (the access request falls before the
+  tracker answers) is not provoked.
 - Cycle timing inside the block (the tracker's four-cycle loop and the correlator's one-cycle compare) is seen
   only through throughput and the R1 drop count.
 - The exact split between CUT_THROUGH and BUFFERED, and counters around a reset before the next COUNT_CLEAR.
