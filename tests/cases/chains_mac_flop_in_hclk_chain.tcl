@@ -7,10 +7,16 @@ set statements [split [read $handle] ";"]
 close $handle
 
 # SCAN FLOPS
+# Port buffers and hold buffers may stand between a scan input and the head of its chain.
 set index 0
 foreach statement $statements {
+  if {[regexp {^\s*(BUF|HB)\S+\s+\S+\s*\(} $statement] && [regexp {\.A\(([^()]*)\)} $statement -> a] \
+    && [regexp {\.Y\(([^()]*)\)} $statement -> y]} {
+    set buffered([string trim $a]) [string trim $y]
+  }
   if {[regexp {^\s*SDFH\S+\s+(\S+)\s*\(} $statement -> name]} {
     regexp {\.SI\(([^()]*)\)} $statement -> si
+    set si [string trim $si]
     regexp {\.QN\(([^()]*)\)} $statement -> qn
     set position($name) $index
     set scan_input($name) $si
@@ -20,18 +26,27 @@ foreach statement $statements {
   incr index
 }
 
-foreach {label net} {moved "scan_in\[9\]" head "scan_in\[10\]"} {
+foreach {label port} {moved "scan_in\[9\]" head "scan_in\[10\]"} {
+  set net $port
+  while {![info exists by_input($net)] && [info exists buffered($net)]} {
+    set net $buffered($net)
+  }
   if {![info exists by_input($net)]} {
-    puts stderr "no scan flop takes $net straight from the port"
+    puts stderr "no scan flop takes $port from the port or through buffers"
     exit 1
   }
   set $label $by_input($net)
+  set chain_input($label) $net
 }
-if {![info exists by_input($flop_output($moved))]} {
-  puts stderr "the flop after $moved is not on its QN net"
+set net $flop_output($moved)
+while {![info exists by_input($net)] && [info exists buffered($net)]} {
+  set net $buffered($net)
+}
+if {![info exists by_input($net)]} {
+  puts stderr "the flop after $moved is not on its QN net or behind buffers on it"
   exit 1
 }
-set follower $by_input($flop_output($moved))
+set follower $by_input($net)
 
 # SPLICE
 proc set_scan_input {name net} {
@@ -40,8 +55,8 @@ proc set_scan_input {name net} {
   regsub {\.SI\([^()]*\)} $statement ".SI($net)" statement
   lset statements $position($name) $statement
 }
-set_scan_input $follower "scan_in\[9\]"
-set_scan_input $moved "scan_in\[10\]"
+set_scan_input $follower $chain_input(moved)
+set_scan_input $moved $chain_input(head)
 set_scan_input $head $flop_output($moved)
 
 set handle [open $output w]
