@@ -139,8 +139,8 @@ area without macros (14,606.6 um2).
      - 11,161.1
      - route02.rst
    * - final03
-     - commit cd36639
-     - GDS, flow report and clock check (no whole sign-off)
+     - commit cd36639 (frozen RTL of 7e5bd78)
+     - GDS, flow report and clock check
      - +50.6 (extracted)
      - 0
      - +13.1 core_clk, +9.6 mac_clk
@@ -148,3 +148,13 @@ area without macros (14,606.6 um2).
      - 0
      - 12,048.0
      - route02.rst
+   * - full03
+     - database of final03
+     - whole sign-off
+     - +69.9 (sign-off)
+     - 0
+     - +7.0 (capture FF)
+     - not measured
+     - 0 judged
+     - 12,048
+     - signoff02.rst

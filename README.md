@@ -14,52 +14,61 @@ session contexts north-west, the burst buffer north-east and the grant banks sou
 
 ## Targets and results
 
-Layout figures are from one flow run on the RTL and scripts of commit cd36639 (`make gds`, then the flow's own report and
-`make check-clocks` on the routed database, slow corner SS 0.63 V 100 C and fast corner FF, 5% OCV, locked
-uncertainty). The sign-off column comes from the last whole run of the sign-off command, final02, on an
-earlier RTL (commit 9005704, with a 32-entry release queue), recorded in runs/signoff01.rst.
+Layout figures are from flow run final03 on the RTL and scripts of commit cd36639 (`make gds`, then the flow's
+own report and `make check-clocks` on the routed database, slow corner SS 0.63 V 100 C and fast corner FF, 5% OCV,
+locked uncertainty). The sign-off figures come from the whole sign-off run full03 on that routed database, with
+the timing audit run again as full03t and the bench-dependent checks as full03b after the bench gained cases
+(runs/signoff02.rst). The RTL of all these runs is the frozen RTL below.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core_clk setup | 1.0 GHz at SS | +50.6 ps routed (flow report); sign-off final02 +56.1 ps | met |
-| mac_clk, hclk, ts_clk setup | 781.25 MHz, 250 MHz, 10.24 MHz | +493.6, +1,530.5, +60,360.8 ps routed | met |
-| Hold at FF | 10 ps uncertainty | +13.1 ps core_clk, +9.6 ps mac_clk routed; final02 +9.2 func, +12.8 shift, +3.3 capture | met |
-| Insertion delay | 350 ps on core_clk and mac_clk, OCC included | 292.0 ps and 230.5 ps at SS | met |
-| Skew | 80 ps per domain | 39.8 ps core_clk, 6.3 ps mac_clk at SS | met |
-| Port budgets | MAC 560 ps, MAP 400 ps, reassembly 500/450 ps, AHB 2.0 ns, timestamp 35% | sign-off slack and clocks checks passed in final02 | met in final02 |
+| core_clk setup | 1.0 GHz at SS | +69.9 ps sign-off (full03), +50.6 ps flow report | met |
+| mac_clk, hclk, ts_clk setup | 781.25 MHz, 250 MHz, 10.24 MHz | +493.6, +1,530.5, +60,360.8 ps flow report | met |
+| Hold at FF | 10 ps uncertainty | sign-off +11.1 ps func, +12.7 ps shift, +7.0 ps capture | met |
+| Insertion delay | 350 ps on core_clk and mac_clk, OCC included | 292.0 ps and 230.5 ps at SS (check-clocks) | met |
+| Skew | 80 ps per domain | 39.8 ps core_clk, 6.3 ps mac_clk at SS (check-clocks) | met |
+| Port budgets, exceptions | MAC 560 ps, MAP 400 ps, reassembly 500/450 ps, AHB 2.0 ns, timestamp 35% | slack passed 54 of 54 items in full03; clocks, sdc, constrained and exceptions passed in full03t, port skew at most 6.1 ps | met |
 | Starting utilization, aspect | 56%, 1.0 to 1.2 | 56.1% at global placement, core 205.2 x 225.72 um (1.10) | met |
-| SLVT share | at most 28% of cells | 3.6% of 82,824 routed cells | met |
-| Size | about 48,000 cells | 67,297 synthesized (14,967 registers) | 40% over the plan, see runs/sizing.rst |
+| SLVT share | at most 28% of cells | 3.6% of 82,824 routed cells (check-vt) | met |
+| Size | about 48,000 cells | 67,279 synthesized in full03 (14,967 registers) | 40% over the plan, see runs/sizing.rst |
 | SRAMs | 18 | 18 (4 context, 8 grant, 4 buffer, 2 FIFO) | met |
-| Static IR drop | 3% per rail | 1.96% in final02, estimate (SRAM powers taken from the specification) | met in final02 |
-| Routing, DRC, LVS | clean, M1 to M7 for signals | 0 router markers; final02 drc and lvs passed | met in final02 |
+| Static IR drop | 3% per rail | 1.92% VDD, 1.98% VSS in full03, estimate (SRAM powers from the specification) | met |
+| Routing, DRC, LVS | clean, M1 to M7 for signals | 0 router violations, 0 DRC markers judged, LVS passed (full03) | met |
 | Throughput | 4 cycles a packet, 128 bits a cycle | 4.000 and 128.00 (bench run throughput) | met |
-| Bench | every run passes | 8 of 8 runs pass; mutants pass their bars | met |
-| OCC pulses (requirement 8) | two functional pulses a capture window | 16 of 16 windows for each OCC (checks/occ, RTL) | met on RTL |
-| Scan chains (requirement 9) | one domain a chain, lengths within 10% | 12 chains: core 1,718 each, mac 541/542, hclk 87, ts 35 | met |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | 8 of 8 runs on RTL and both netlists; 98.5% lines, 98.4% branches; 28 of 30 and 19 of 20 mutants (full03b) | met |
+| OCC pulses (requirement 8) | two functional pulses a capture window | 16 of 16 windows for each OCC (check-occ, RTL) | met on RTL |
+| Scan chains (requirement 9) | one domain a chain, lengths within 10% | 12 chains: core 1,718 each, mac 541/542, hclk 87, ts 35; every chain shifts clean on the final netlist | met |
 
 ## State
 
-The block is not signed off. Closed: the specification and interface (doc/), the review table, both protocol
-models (`make model`), the full-size RTL, the testbench with its reference model (all eight runs pass, also on
-other seeds and start states), the mutant check, the three-mode constraints, the flow to GDS with the hand-off
-views, and the own checks (OCC, chains, scan shift, X-propagation, clocks).
+The block is not signed off. Every check of the sign-off has passed on the routed database of final03, but
+spread over three runs: full03 stopped its timing audit at the time limit, so the audit ran again alone
+(full03t), and the bench-dependent checks ran again after the bench gained cases (full03b). No single whole run
+has yet ended in SIGNOFF PASS.
+
+The RTL is frozen at the RTL of commit 7e5bd78, which the whole sign-off judged. A later change to rtl/ needs a
+reason from a report, a review row or a failing test, named in its commit message. The testbench, constraints and
+scripts may still change.
+
+Closed: the specification and interface (doc/), the review table, both protocol models (`make model`), the
+full-size RTL, the testbench with its reference model, mutants and coverage in the landing checks, the
+three-mode constraints, the flow to GDS with the hand-off views, and the own checks (OCC, chains, scan shift,
+X-propagation, clocks, SLVT share), each seen to fail on its bad input.
 
 Open:
-- No whole sign-off has run on the current RTL. The last one (final02) passed every layout, timing, deck and
-  power check, and failed bench, coverage, mutants and gatesim on an ordering case that the 64-entry release
-  queue has since fixed, plus goals (figure names, since fixed) and record (no runs/signoff.csv yet).
+- One whole sign-off run that ends in SIGNOFF PASS.
 - The cell count is well over the planned 48,000, and CHANNELS stays at 64 (runs/sizing.rst).
 - Two lower grant banks exceed the plan's 110 um wire allowance to the bank-data register (review row R16).
-- Coverage is not yet in the landing checks, and the RTL is not frozen.
-- The landing checks took 17 minutes on a clean clone of commit cd36639 (8 passed, 0 failed).
+- `make signoff` has not yet run from a clean checkout. The whole sign-off judged the database that `make gds`
+  built on cd36639, whose RTL and flow scripts are those of the current commit.
 
-signoff/pending lists the open items of the sign-off with their figures.
+signoff/pending lists the open items of the sign-off with their figures. The landing checks took 18 minutes on
+a clean clone of commit 113bef8 (8 passed, 0 failed).
 
 ## Use
 
 The test command is `make ci` (what `.ci/run` calls on every landing): the sign-off's lock, design, bench,
-mutants and goals checks, the flow through global placement with its constraint, macro, supply and floorplan
+mutants, coverage and goals checks, the flow through global placement with its constraint, macro, supply and floorplan
 checks and the equivalence of the placed netlist, the early sign-off check on the placed DEF, and the chain,
 X-propagation and OCC checks, each with its bad input.
 
@@ -72,7 +81,7 @@ X-propagation and OCC checks, each with its bad input.
 | `make gds` | clock tree, repair, routing, fill and GDS |
 | `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF and the three SDCs in build/handoff/ |
 | `make signoff` | rebuild to GDS, then the whole sign-off and the own checks |
-| `make check-occ`, `check-chains`, `check-scan`, `check-xprop`, `check-clocks` | the own checks |
+| `make check-occ`, `check-chains`, `check-scan`, `check-xprop`, `check-clocks`, `check-vt` | the own checks |
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7 platform
 in `$FLOW_HOME`, OpenROAD, Verilator and the team's synthesis, place-and-route, simulation and equivalence
