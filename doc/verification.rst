@@ -426,7 +426,14 @@ Not checked
 -----------
 
 - Scan shift, the OCC pulse counts and the four-state reset check have their own scripts.
-- The gate-level runs on a netlist and the four-state simulator runs were not made in this round.
+- The sign-off's gatesim runs all eight runs two-state on the synthesized and the final netlist, from three
+  random starts and from all ones, and they pass. In the four-state simulator all eight pass on the RTL
+  (``make bench-sim``), but on the final netlist (``make bench-sim-gate``) only five do. Workload, throughput and
+  r1 run ts_clk at its real period, so the core leaves reset about 200 ns before the timestamp reset has crossed.
+  The core-side synchronizer of that reset has no reset of its own and is still unknown, and the unknown passes
+  through the timestamp's settle count into the correlator's scan pointer, which keeps it until map_ready or
+  rsm_valid turns unknown near cycle 1,260. The RTL's if statements hide it there. This is an open item of
+  signoff/pending (bench_sim_gate).
 - The full MAC FIFO is provoked once, with rsm_ready held low. Where the frame is cut depends on the depth of
   the core pipeline, so the run checks a lower bound on the cut point and reports it (134 of 375 beats). A cut
   inside a frame's header, a start of frame that meets a pending close beat, and a FIFO that fills with

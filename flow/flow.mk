@@ -193,7 +193,7 @@ handoff: $(ORFS_RESULTS)/6_final.gds
 # The final report runs ahead of the own checks, because the scan checks take the last netlist that the flow
 # wrote.
 SIGNOFF_OUT   := $(BUILD)/signoff/full
-SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-vt check-vt-bad check-chains check-chains-bad check-scan \
+SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-vt check-vt-bad bench-sim-gate check-chains check-chains-bad check-scan \
 	check-scan-bad check-xprop check-xprop-bad check-occ check-occ-bad
 
 signoff:

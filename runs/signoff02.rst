@@ -155,9 +155,37 @@ commit that touched rtl/ and the RTL that final03 and full03 were built from. Th
 found no fault in it. A later change to rtl/ needs a reason from a report, a review row or a failing test, named
 in its commit message.
 
+Four-state runs on the final netlist
+------------------------------------
+
+Beside the sign-off, we ran the eight bench runs in the four-state simulator, on the RTL (all pass in 6 s) and on
+the final netlist of final03 (``make bench-sim-gate``, about 15 minutes with a fresh build). On the netlist, five pass and three fail::
+
+    workload FAIL
+    BENCH FAIL cycle 1962 map_ready or rsm_valid unknown
+    throughput FAIL
+    BENCH FAIL cycle 1263 map_ready or rsm_valid unknown
+    r1 FAIL
+    BENCH FAIL cycle 1258 map_ready or rsm_valid unknown
+
+We traced the unknown back through a waveform of the throughput run. core_rst_n rises at 46 ns, while ts_rst_n
+is still held for its four ts_clk cycles of 97.7 ns. The core-side synchronizer of the timestamp reset has no
+reset, so it is unknown until the reset crosses, and the timestamp's settle count is unknown from 49.7 ns to
+241.7 ns. ts_live in the correlator follows it, and the scan pointer takes the unknown through its update
+logic. The settle count recovers when the reset crosses, but the scan pointer has no reset after that and keeps
+the unknown, which reaches map_ready or rsm_valid near cycle 1,260. The runs that pass use a ts_clk of 8 or
+16 ns, so that window is short or absent there. We did not trace them. In the RTL the if statements take the
+unknown as false, and two-state runs from random starts always see a known value, so neither shows it.
+
+In silicon the synchronizer holds 0 or 1, so the settle count stays above zero until four clean steps have
+arrived, ts_live stays low and the scan pointer stays known. By this reasoning the window causes no functional
+fault, but no run shows it. The RTL is frozen, so we leave the design as it is
+and list the item in signoff/pending (bench_sim_gate). A fix would keep the scan pointer independent of an
+unknown timestamp, for example by clearing it whenever the timestamp is invalid.
+
 Not run
 -------
 
 - ``make signoff`` from a clean checkout. full03 judged the database of ``make gds`` on cd36639, whose flow
   scripts and RTL equal those of the commit that records this run.
-- A four-state run of the whole bench on the final netlist, and a capture-mode simulation on the final netlist.
+- A capture-mode simulation on the final netlist.

@@ -44,3 +44,25 @@ bench-sim:
 	  $(SIM_BENCH) $$args +period_ns=1 > $(BENCH_DIR)/sim-logs/$$run.log 2>&1; \
 	  $(call bench_judge,$$run,$(BENCH_DIR)/sim-logs/$$run.log) || status=1; \
 	done; exit $$status
+
+# FOUR-STATE RUNS ON THE FINAL NETLIST
+# The kit's Verilog models are RVT only, so they are copied under the LVT and SLVT names of the netlist.
+BENCH_GATE_DIR     := $(BENCH_DIR)/gate
+BENCH_GATE_NETLIST ?= $(lastword $(sort $(wildcard $(or $(FLOW_DIR),$(BUILD)/flow)/6_final.v)))
+BENCH_GATE_MACROS  := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
+
+.PHONY: bench-sim-gate
+
+bench-sim-gate:
+	@test -s "$(BENCH_GATE_NETLIST)" || (echo "bench-sim-gate FAIL: no final netlist"; false)
+	@rm -rf $(BENCH_GATE_DIR)/logs && mkdir -p $(BENCH_GATE_DIR)/logs
+	@set -o pipefail; ls $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v | wc -l | grep -qx 5 \
+	  || (echo "bench-sim-gate FAIL: expected five RVT model files in the kit"; false)
+	@for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v; done > $(BENCH_GATE_DIR)/cells.v
+	@status=0; for args in $(BENCH_PLUSARGS); do \
+	  run=$${args#+test=}; \
+	  timeout 1800 $(SIM_BENCH_GATE) $(abspath $(BENCH_GATE_NETLIST)) $(BENCH_GATE_DIR)/cells.v $(BENCH_GATE_MACROS) \
+	    $$args +period_ns=1 > $(BENCH_GATE_DIR)/logs/$$run.log 2>&1; \
+	  $(call bench_judge,$$run,$(BENCH_GATE_DIR)/logs/$$run.log) || status=1; \
+	done; exit $$status

@@ -57,6 +57,9 @@ X-propagation, clocks, SLVT share), each seen to fail on its bad input.
 
 Open:
 - One whole sign-off run that ends in SIGNOFF PASS.
+- The four-state bench on the final netlist (`make bench-sim-gate`) passes 5 of 8 runs. In the other three the
+  core leaves reset before the timestamp reset has crossed, and an unknown from that reset's synchronizer reaches
+  the correlator's scan pointer (doc/verification.rst, Not checked). The two-state netlist runs pass.
 - The cell count is well over the planned 48,000, and CHANNELS stays at 64 (runs/sizing.rst).
 - Two lower grant banks exceed the plan's 110 um wire allowance to the bank-data register (review row R16).
 - `make signoff` has not yet run from a clean checkout. The whole sign-off judged the database that `make gds`
@@ -76,6 +79,7 @@ X-propagation and OCC checks, each with its bad input.
 |---|---|
 | `make ci` | landing checks |
 | `make bench` | every testbench run in Verilator |
+| `make bench-sim`, `make bench-sim-gate` | every run in the four-state simulator, on the RTL and on the final netlist |
 | `make model` | both protocol models (needs rumur) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | clock tree, repair, routing, fill and GDS |
