@@ -158,3 +158,13 @@ area without macros (14,606.6 um2).
      - 0 judged
      - 12,048
      - signoff02.rst
+   * - full04
+     - database of final03, commit 82c70b0
+     - whole sign-off, SIGNOFF PASS
+     - +69.9 (sign-off)
+     - 0
+     - +7.0 (capture FF)
+     - not measured
+     - 0 judged
+     - 12,048
+     - signoff02.rst

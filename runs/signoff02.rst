@@ -108,6 +108,19 @@ mutants and gatesim again on the same netlists:
      - 16 of 16
      - 16 of 16
 
+full04: one whole run on commit 82c70b0
+---------------------------------------
+
+With the longer limit and the new bench cases committed, we ran the whole sign-off once more on the same
+database, with 8 cores and ``--record`` (run full04, 94 minutes)::
+
+    SIGNOFF PASS belel_urx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of full03, full03t and full03b (setup +69.9 ps, hold +7.0 ps, IR drop 1.98%, coverage
+98.5% and 98.4%, mutants 28 of 30 and 19 of 20), and runs/signoff.csv holds them. The project's own definition
+of signed off also needs ``make signoff`` from a clean checkout with every own check passing. That has not run,
+and one own check, bench-sim-gate, fails (below).
+
 Own checks
 ----------
 
@@ -158,8 +171,9 @@ in its commit message.
 Four-state runs on the final netlist
 ------------------------------------
 
-Beside the sign-off, we ran the eight bench runs in the four-state simulator, on the RTL (all pass in 6 s) and on
-the final netlist of final03 (``make bench-sim-gate``, about 15 minutes with a fresh build). On the netlist, five pass and three fail::
+Beside the sign-off, we ran the eight bench runs in the four-state simulator, on the RTL (all pass in 6 s) and
+on the final netlist of final03 (``make bench-sim-gate``, about 15 minutes with a fresh build). On the netlist,
+five pass and three fail::
 
     workload FAIL
     BENCH FAIL cycle 1962 map_ready or rsm_valid unknown
