@@ -74,8 +74,9 @@ set_input_delay {*}$ts_arrival -max [expr {0.35 * 97656.25}] [get_ports ts_value
 set_input_delay {*}$ts_arrival -min 0 [get_ports ts_value*]
 
 # RESETS
-# Each reset port is asynchronous and feeds only its urx_reset_sync. The input delay gives the port a clock,
-# the maximum delay of one core period replaces its setup check, and hold is not checked.
+# Each reset port is asynchronous and feeds only its domain's urx_reset_sync, and ts_rst_n the core's as well.
+# The input delay gives the port a clock, the maximum delay of one core period replaces its setup check, and
+# hold is not checked.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock mac_clk 0 [get_ports mac_rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]

@@ -97,6 +97,7 @@ module belel_urx #(
   wire mac_rst;
   wire h_rst;
   wire ts_rst;
+  wire ts_rst_core;
 
   urx_reset_sync u_core_rst_sync (
     .clk      (clk_core),
@@ -120,6 +121,14 @@ module belel_urx #(
     .clk      (clk_ts),
     .rst_n_in (ts_rst_n),
     .rst_out  (ts_rst)
+  );
+
+  // The core takes the timestamp reset from the port, not from the ts_clk side, so that its view of the
+  // timestamp is known from the core's own reset on, whatever state the slow clock's flops are in.
+  urx_reset_sync u_ts_rst_core_sync (
+    .clk      (clk_core),
+    .rst_n_in (ts_rst_n),
+    .rst_out  (ts_rst_core)
   );
 
   // MAC CROSSING TO PARSER
@@ -321,6 +330,7 @@ module belel_urx #(
     .ts_value    (ts_value),
     .clk_core    (clk_core),
     .rst_core    (core_rst),
+    .rst_ts_core (ts_rst_core),
     .ts_now      (ts_now),
     .ts_valid    (ts_valid),
     .evt_ts_jump (evt_ts_jump)

@@ -5,6 +5,7 @@ module urx_timestamp (
     input  wire [31:0] ts_value,
     input  wire        clk_core,
     input  wire        rst_core,
+    input  wire        rst_ts_core,  // timestamp reset, synchronised to clk_core
     output reg  [31:0] ts_now,
     output wire        ts_valid,
     output reg         evt_ts_jump
@@ -25,18 +26,11 @@ module urx_timestamp (
 
     // CROSSING
     wire [31:0] gray_core;
-    wire        ts_reset_core;
 
     urx_sync #(.WIDTH(32)) u_sync_value (
         .clk (clk_core),
         .d   (ts_gray),
         .q   (gray_core)
-    );
-
-    urx_sync #(.WIDTH(1)) u_sync_reset (
-        .clk (clk_core),
-        .d   (rst_ts),
-        .q   (ts_reset_core)
     );
 
     // CORE SIDE
@@ -61,7 +55,7 @@ module urx_timestamp (
     // counted and every such change restarts the wait for four clean steps.
     always @(posedge clk_core) begin
         ts_now <= binary_core;
-        if (rst_core || ts_reset_core) begin
+        if (rst_core || rst_ts_core) begin
             settle <= 3'd4;
             evt_ts_jump <= 1'b0;
         end else if (changed && !step) begin

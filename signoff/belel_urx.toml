@@ -93,11 +93,11 @@ reason = "request address, direction and write data are held from the request un
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_rst_sync/rst_out", "u_mac_rst_sync/rst_out", "u_ts_rst_sync/rst_out"]
-reason = "the synchronised reset of one domain tells the other side that its partner is in reset, through a two-flop urx_sync"
+from = ["u_core_rst_sync/rst_out", "u_mac_rst_sync/rst_out"]
+reason = "the synchronised core or MAC reset tells the other side of the MAC crossing that its partner is in reset, through a two-flop urx_sync"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "mac_rst_n", "hresetn", "ts_rst_n"]
 modes = ["func"]
-reason = "each reset port enters its own domain through a three-flop urx_reset_sync"
+reason = "each reset port enters its own domain through a three-flop urx_reset_sync, and ts_rst_n also enters the core domain through one of its own"

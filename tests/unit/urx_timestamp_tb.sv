@@ -17,6 +17,7 @@ module urx_timestamp_tb;
 
     wire        rst_ts;
     wire        rst_core;
+    wire        rst_ts_core;
     reg  [31:0] ts_value = 32'd0;
     wire [31:0] ts_now;
     wire        ts_valid;
@@ -24,6 +25,7 @@ module urx_timestamp_tb;
 
     urx_reset_sync u_ts_reset (.clk (clk_ts), .rst_n_in (ts_rst_n), .rst_out (rst_ts));
     urx_reset_sync u_core_reset (.clk (clk_core), .rst_n_in (core_rst_n), .rst_out (rst_core));
+    urx_reset_sync u_ts_core_reset (.clk (clk_core), .rst_n_in (ts_rst_n), .rst_out (rst_ts_core));
 
     urx_timestamp dut (.*);
 
