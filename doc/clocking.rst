@@ -112,6 +112,47 @@ pulse of step 5 is not seen, and that no pulse is narrower than half a functiona
 mode is entered and left. All 512 checks pass. It was also run with the select moved together with
 the gate on a test_mode rise, and it then reported a pulse of zero width, as expected.
 
+Reset synchronisers
+-------------------
+
+Each reset port enters its domain through a ``urx_reset_sync`` of three flops on the domain net, so the internal
+reset is asserted and released three cycles of that clock after the port changes. ts_rst_n has a second one on
+the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Port
+     - Domain net
+     - Reset
+   * - u_core_rst_sync
+     - core_rst_n
+     - clk_core
+     - core_rst
+   * - u_mac_rst_sync
+     - mac_rst_n
+     - clk_mac
+     - mac_rst
+   * - u_h_rst_sync
+     - hresetn
+     - clk_h
+     - h_rst
+   * - u_ts_rst_sync
+     - ts_rst_n
+     - clk_ts
+     - ts_rst
+   * - u_ts_rst_core_sync
+     - ts_rst_n
+     - clk_core
+     - ts_rst_core
+
+The timestamp unit takes its core-side reset from the port (ts_rst_core) rather than from ts_rst through a
+``urx_sync``. At the real ts_clk period the core can leave its own reset long before ts_rst has reached the core
+side, and in a four-state run of the netlist the unknown in that ``urx_sync`` went on into the correlator's scan
+pointer (Belel-URX design review, row R17). From the port, the core's view of the timestamp reset is known from
+the core's own reset on.
+
 Register crossing
 -----------------
 

@@ -182,18 +182,19 @@ for the hclk and ts_clk domains, so the same bounds are written between scan_clk
      - ts_clk
      - core_clk
      - Gray code, urx_sync
-   * - reset status (core to MAC and AHB, MAC to core, ts to core)
+   * - reset status (core to MAC and AHB, MAC to core)
      - synchronised reset
      - other domain
      - level, urx_sync
    * - reset ports
      - outside
-     - own domain
+     - own domain, and the core domain for ts_rst_n
      - urx_reset_sync
 
 The reset ports have an input delay of 0 on their own clock only, so that the timer gives them a clock. A maximum
-delay of one core period from each port replaces the setup check, and hold is cut. test_mode and scan_en are held
-in every mode, so their synchronisers in the OCCs never see a timed path.
+delay of one core period from each port replaces the setup check, and hold is cut. The same bound covers the path
+from ts_rst_n to its synchroniser on the core clock. test_mode and scan_en are held in every mode, so their
+synchronisers in the OCCs never see a timed path.
 
 Exceptions
 ----------

@@ -4,13 +4,12 @@ Belel-URX design review
 The plan was read against the requirements by working concrete cases through it: traffic at line rate, limits,
 errors and mode changes, and the area, timing, clock and power budgets. Each row below is a fault shown by its
 failing case. Rows R1 to R13 and S1 to S5 come from the two readings of the plan, R14 to R16 from the first
-synthesis and placement, and P1 to P8 from the protocol models. The specification holds every fix, and the last
-column names the bench run, model, check or report that covers it.
+synthesis and placement, R17 from a four-state run of the testbench on the final netlist, and P1 to P8 from the
+protocol models. The specification holds every fix, and the last column names the bench run, model, check or
+report that covers it.
 
 Bench runs are entries of the top-level testbench (``make bench``), with their results as Belel-URX
-verification, section Results, gives them. Two of them fail at present, test=errors and test=workload, on two
-faults of the correlator: a late early-burst entry is never freed, and a first segment is lost after a chain of
-retirements from the early-burst table. Both stay listed as misses.
+verification, section Results, gives them. A run that fails stays listed there as a miss.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +37,7 @@ retirements from the early-burst table. Both stay listed as misses.
      - Early bursts sit in a 64-entry early-burst table keyed by channel, SID and start minislot and searched
        whenever a grant becomes the oldest. Entries that start before the new oldest grant are freed and counted
        as late.
-     - make model (ordering model), test=review. test=errors also checks the freeing of a late entry and fails,
-       because the design keeps that entry and its slot (LATE reads 0, model 1).
+     - make model (ordering model), test=review, test=errors (an early entry freed as late)
    * - R3
      - Grant 1 unused, burst 2 buffered, grant 1 missing, burst 2 releasable. Burst 3, equal to the oldest grant,
        arrived while burst 2 waited, and was either buffered where no retirement would compare it or let past
@@ -128,7 +126,7 @@ retirements from the early-burst table. Both stay listed as misses.
        100 cycles did not hold at 80 channels.
      - moderate
      - The scan has one cycle in every eight to itself, so every channel is visited at least every
-       CHANNELS x 8 cycles (640 at 80 channels).
+       CHANNELS x 8 cycles (384 at 48 channels, 640 at 80).
      - test=expiry (16-byte bursts back to back on one bank while grants of other channels of that bank expire,
        worst 81 cycles)
    * - R14
@@ -146,18 +144,31 @@ retirements from the early-burst table. Both stay listed as misses.
        with the scan swap, the taps and the macros (23,921 um2) that core would be 57.3% full. At 56% the core
        needs 42,716 um2.
      - moderate
-     - The core is sized from the synthesized netlist after the scan swap: 205.2 x 225.72 um (aspect 1.10,
-       band 57.5 um) with the 64-entry release queue, 56.1% at global placement.
-     - the floorplan check (utilization 54 to 58%, seen to fail at 60.5% on the old core), the placed report
-       (55.6% without taps)
+     - The core is sized from the synthesized netlist after the scan swap. At 48 channels it is 191.7 x 225.72 um
+       (aspect 1.18, band 57.5 um). The 64-channel core, 205.2 x 225.72 um, gave 56.1% at global placement.
+     - the floorplan check (utilization 54 to 58%, seen to fail at 60.5% on an older 64-channel core), the placed
+       report (55.6% without taps in the 64-channel run place03). Not yet run at 48 channels.
    * - R16
-     - At placement the lower banks of the two east columns (banks 5 and 7) are 119 and 129 um of wire from the
-       bank-data register (u_grant_store/ahead), over the 110 um allowance. The read pins are at the south end
-       of each macro, so every register in the band is at least 114 um from bit 0 of those two banks.
+     - In the first 64-channel placement (run place01) the lower banks of the two east columns (banks 5 and 7)
+       were 119 and 129 um of wire from the bank-data register (u_grant_store/ahead), over the 110 um allowance.
+       The read pins are at the south end of each macro, so every register in the band was at least 114 um from
+       bit 0 of those two banks.
      - moderate
      - None in the floorplan yet, and the row stays open. The RTL registers the bank data before the compare, so
-       the path keeps at least 465 ps of slack at the slow corner at placement.
-     - the placed report (grant wire of every bank, worst path of each unit). Routed timing has not been run.
+       the path kept at least 465 ps of slack at the slow corner at that placement. At 48 channels the six banks
+       stand in three columns, and their distances are to be measured.
+     - the placed report (grant wire of every bank, worst path of each unit)
+   * - R17
+     - In a four-state run of the bench on the final netlist, with ts_clk at its real period, the core left its
+       reset about 200 ns before the ts_clk side had seen its own. The two-flop synchroniser that took the ts_clk
+       side's reset into the core still held an unknown, the timestamp's settle count went unknown, and the
+       correlator's scan pointer kept it. map_ready or rsm_valid turned unknown from about cycle 1,260 in three of
+       eight runs (workload, throughput, r1).
+     - moderate
+     - The core takes ts_rst_n through a reset synchroniser of its own on the core clock (u_ts_rst_core_sync) in
+       place of that synchroniser, so its view of the timestamp is known from its own reset on.
+     - make bench-sim-gate (the four-state bench on the final netlist), test=resets (a ts reset at its minimum
+       length in traffic and a long one). Not yet run on a netlist with the fix.
    * - P1
      - Segments not held during the table search: an early entry is never freed and the model deadlocks
        (STALL_ON_SEARCH false).
@@ -215,8 +226,7 @@ retirements from the early-burst table. Both stay listed as misses.
      - serious
      - Once any part of the oldest grant's burst is buffered, all its segments go to the buffer, and the burst is
        queued when complete.
-     - make model (ordering model), test=ordering. test=workload also covers it and fails, because a first
-       segment is lost after a chain of retirements from the table.
+     - make model (ordering model), test=ordering, test=workload
    * - S2
      - A frame lost inside a split burst gave a corrupt burst delivered as good.
      - serious

@@ -1,21 +1,19 @@
 Belel-URX floorplan, power grid and scan
 ========================================
 
-Belel-URX is laid out flat in ASAP7 with 18 SRAMs. The 128-bit datapath runs from the MAC crossing on the west
-edge to release on the east edge, so the floorplan is built around a middle band that carries it, with one row
-of macros along the north edge and one along the south edge. This note derives the sizes and explains the
-placement of macros, pins, power straps and scan chains. The scripts that implement it are
-``flow/floorplan.tcl``, ``flow/pins.tcl``, ``flow/pdn.tcl``, ``flow/scan_swap.tcl`` and
-``flow/scan_stitch.tcl``, run as hooks of OpenROAD-flow-scripts from ``flow/config.mk``.
+Belel-URX is laid out flat in ASAP7 with 16 SRAMs at 48 channels. The 128-bit datapath runs from the MAC crossing
+on the west edge to release on the east edge, so the floorplan is built around a middle band that carries it, with
+one row of macros along the north edge and one along the south edge. This note derives the sizes and explains the
+placement of macros, pins, power straps and scan chains. The scripts that implement it are ``flow/floorplan.tcl``,
+``flow/pins.tcl``, ``flow/pdn.tcl``, ``flow/scan_swap.tcl`` and ``flow/scan_stitch.tcl``, run as hooks of
+OpenROAD-flow-scripts from ``flow/config.mk``.
 
 Core size
 ---------
 
 We size the core from the synthesized netlist so that the cells after the scan swap, the tap cells and the
-macros fill 56% of it. Synthesis of the first full RTL at 64 channels gave 57,012 cells, 12,434 of them
-registers, against the 48,000 of the plan, and the RTL with the 64-entry release queue gives 67,297 cells, 14,967
-of them registers. The correlator alone is about 38% of the logic. The figures below are those of
-the floorplan database, after the scan swap.
+macros fill 56% of it. Synthesis at 48 channels gives 64,801 cells, 14,616 of them registers, and 22,254.9 um2
+with the macros, against the 48,000 cells of the plan. The correlator alone is about 38% of the logic.
 
 .. list-table::
    :header-rows: 1
@@ -23,41 +21,39 @@ the floorplan database, after the scan swap.
    * - Item
      - Count
      - Area (um2)
-   * - logic cells after synthesis
-     - 44,813
-     - 4,583
-   * - registers after the scan swap (SDFH)
-     - 12,416
-     - 4,526
-   * - OCC control registers (plain)
-     - 18
-     - 5
-   * - tap cells
-     - 6,853
-     - 200
+   * - standard cells after synthesis
+     - 
+     - 9,052.8
+   * - scan swap (SDFH for DFFHQN)
+     - 14,598
+     - 1,065.7
+   * - tap cells and floorplan buffers, as at 64 channels
+     - 
+     - about 925
    * - fakeram_256x64 (16.72 x 42.0 um)
-     - 12
-     - 8,427
+     - 10
+     - 7,022.4
    * - fakeram_256x128 (16.72 x 84.0 um)
      - 4
-     - 5,618
+     - 5,617.9
    * - fakeregfile_128x64 (8.36 x 33.6 um)
      - 2
-     - 562
+     - 561.8
    * - total
      -
-     - 23,921
+     - about 24,246
 
-At 56% the core needs 42,716 um2. The height is set by the two macro rows and the band between them. The south
-row is a stack of two grant banks (84 um), the north row a burst buffer macro (84 um), and the band must be at
-least 40 um, so the core is at least 208 um high. The first core, 3,654 sites by 805 rows (197.316 x 217.35 um),
-gave 55.8% at the floorplan. The 64-entry release queue then added about 1,500 flops, and the same core went to
-60.5%, so we now take 3,800 sites by 836 rows, 205.2 x 225.72 um (46,318 um2, aspect 1.10). That leaves a middle
-band of 57.5 um and gives 56.1% at global placement. A ring of
-2.16 um (40 sites, 8 rows) around the core holds the pins.
+The share of the taps and floorplan buffers comes from the 64-channel core, where the same flow gave 56.1% at
+global placement on 46,318 um2. At 56% the core needs about 43,300 um2. The height is set by the two macro rows
+and the band between them. The south row is a stack of two grant banks (84 um), the north row a burst buffer
+macro (84 um), and the band must be at least 40 um, so the core is at least 208 um high. We keep the 836 rows of
+the 64-channel core and take 3,550 sites, 191.7 x 225.72 um (43,270 um2, aspect 1.18). That leaves a middle band
+of 57.5 um. A ring of 2.16 um (40 sites, 8 rows) around the core holds the pins, so the die is 196.02 x 230.04 um.
+The utilization at global placement is to be measured. The 64-channel core was 3,800 sites by 836 rows,
+205.2 x 225.72 um.
 
-Note that the scan swap alone adds about 905 um2 (0.073 um2 for each of 12,416 registers), which is 2.1 points
-of utilization. The swap runs before the taps and the grid, so the figure above already contains it.
+Note that the scan swap alone adds 0.073 um2 for each register, about 2.5 points of utilization. The swap runs
+before the taps and the grid, so the figure above already contains it.
 
 Macro placement
 ---------------
@@ -92,25 +88,26 @@ by master name and instance path (``u_mac_fifo/*``, ``u_session/*``, ``u_grant_s
      - MY, R0, MY, R0
      - the extractor writes and release reads from the band below
    * - grant banks
-     - 8 fakeram_256x64
-     - south-east corner, four columns of stacked pairs, two 10 um channels
-     - MY, R0, MY, R0
+     - 6 fakeram_256x64
+     - south-east corner, three columns of stacked pairs, a 10 um channel between the first two and one along the
+       east core edge
+     - MY, R0, MY
      - the correlator sits in the band above them
 
-The burst buffer and the grant banks share the same four columns, so their channels line up with each other
-across the band. The columns are flush with the east core edge and the macro rows are flush with the north and
-south edges, which keeps all the spare height in the band. The grant columns follow the bank count: at 48 or 80
-channels (six or ten banks) the script makes three or five columns, and an odd last column gets a channel of
-its own toward the core edge.
+The burst buffer and the grant banks are flush with the east core edge, and the macro rows are flush with the
+north and south edges, which keeps all the spare height in the band. The grant columns follow the bank count, half
+of it rounded up, and an odd last column faces east onto a channel of its own along the core edge. At 48 channels
+the grant block is 74.2 um wide and the buffer 90.9 um, so their channels do not line up across the band. At 64
+channels both had four columns and lined up.
 
 The refill from a grant bank ends in the look-ahead registers (``u_grant_store/ahead``). Their distance from the
-read data pins is reported by ``flow/report.tcl`` for every bank. At placement the lower banks of the two east
-columns (banks 5 and 7) are 119 and 129 um from those registers, over the 110 um allowance of the plan. The
-read data pins sit at the bottom of each macro, so any register in the band is at least 114 um from bit 0 of
-the two outer lower banks, and only a register inside the grant block's channels could meet the allowance. The
-path still has at least 465 ps of slack at the slow corner (482 ps arrival, SRAM clock to output included),
-because the RTL registers the bank data before the compare, so we leave the registers where the placer puts
-them.
+read data pins is reported by ``flow/report.tcl`` for every bank. In the first 64-channel placement (run place01)
+the lower banks of the two east columns (banks 5 and 7) were 119 and 129 um from those registers, over the 110 um
+allowance of the plan. The read data pins sit at the bottom of each macro, so any register in the band was at
+least 114 um from bit 0 of the two outer lower banks, and only a register inside the grant block's channels could
+have met the allowance. The path still had at least 465 ps of slack at the slow corner (482 ps arrival, SRAM clock
+to output included), because the RTL registers the bank data before the compare, so we leave the registers where
+the placer puts them. The distances of the six banks at 48 channels are to be measured.
 
 Every macro stands on the M4 track grid, whose pitch (0.048 um) divides all three SRAM heights, so its y is
 rounded down to a whole number of pitches. Stacked macros are 0.096 um apart, because the router cannot reach
@@ -220,8 +217,8 @@ chains, so that each chain covers one region.
      - Length
    * - 0 to 7
      - core_clk
-     - 11,211
-     - 1,401 or 1,402
+     - 13,393
+     - 1,674 or 1,675
    * - 8, 9
      - mac_clk
      - 1,083
@@ -240,8 +237,9 @@ followed on its chain by its own second stage. A chain therefore never ends on a
 stage still drives a single register. ASAP7's scan flop has only QN, so every link of a chain inverts, and the
 scan test must count the inversions along each chain.
 
-The hclk and ts_clk chains are far shorter than the core chains. We keep them apart because every chain must hold
-one capture domain only.
+The core figures follow from the 14,616 registers of the 48-channel synthesis, since only the core domain
+depends on CHANNELS. The chain check reads the stitched lengths on the layout. The hclk and ts_clk chains are far
+shorter than the core chains. We keep them apart because every chain must hold one capture domain only.
 
 Checks
 ------
@@ -277,8 +275,9 @@ targets below. It fails on the floorplan database, whose registers are not stitc
 Placed results
 --------------
 
-Timing at placement is taken at the slow corner with ideal clocks, 5% on-chip variation and the locked
-uncertainty.
+The placements so far are of the 64-channel RTL, and the 48-channel figures are to be measured. Timing at
+placement is taken at the slow corner with ideal clocks, 5% on-chip variation and the locked uncertainty. The
+table is that of the first placement (run place01).
 
 .. list-table::
    :header-rows: 1
@@ -300,12 +299,12 @@ uncertainty.
      - 0
 
 The first placed block had 61,539 cells (10.5% SLVT) in 9,511 um2 of cell area, 56.2% of the core without the
-taps and 56.7% with them. With the 64-entry release queue and the larger core it has 72,407 cells (8.5% SLVT) in
-11,161 um2, 55.6% of the core without the taps, and core_clk meets with +27.5 ps. The worst core paths end in the timestamp crossing (the Gray-to-binary conversion into
-``u_timestamp/evt_ts_jump``, +22.5 ps) and in the correlator (``u_correlate/in_word`` to
+taps and 56.7% with them. Its worst core paths ended in the timestamp crossing (the Gray-to-binary conversion
+into ``u_timestamp/evt_ts_jump``, +22.5 ps) and in the correlator (``u_correlate/in_word`` to
 ``u_correlate/after_q``, +30.2 ps). The flow repairs setup only after the clock tree, so these figures are
-before any timing repair. Hold is not repaired before the clock tree either, and the fast corner still shows
--7.2 ps.
+before any timing repair. Hold is not repaired before the clock tree either, and the fast corner showed -7.2 ps.
+With the 64-entry release queue and the 64-channel core of 205.2 x 225.72 um (run place03) the block had 72,407
+cells (8.5% SLVT) in 11,161 um2, 55.6% of the core without the taps, and core_clk met with +27.5 ps.
 
 We placed at three densities. At 0.62 the held-channel compare in the correlator
 (``u_correlate/held`` to ``u_correlate/match``, 25 cells deep) ended at -7.1 ps, while 0.55 and 0.70 both gave
@@ -396,8 +395,9 @@ tree onto the raw core_clk net and must see the check fail.
 Routed results
 --------------
 
-The figures below are those of the final layout, with extracted parasitics, 5% on-chip variation and the locked
-uncertainty, in functional mode. The RTL is that of 20:12, with 13,318 registers.
+The figures below are those of the 64-channel layout of run final02, with extracted parasitics, 5% on-chip
+variation and the locked uncertainty, in functional mode. The RTL is that of 20:12, with 13,318 registers. The
+48-channel layout is to be measured.
 
 .. list-table::
    :header-rows: 1

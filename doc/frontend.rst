@@ -241,14 +241,15 @@ Timestamp
 ---------
 
 ts_value is Gray coded in front of its edge register on clk_ts, so the crossing starts at a flop and the XOR uses
-the long input budget of the timestamp clock. The core synchronises the 32 bits and the ts reset, turns the Gray
-value back to binary and registers it in ts_now every cycle.
+the long input budget of the timestamp clock. The core synchronises the 32 bits, turns the Gray value back to
+binary and registers it in ts_now every cycle.
 
 A change other than +1 restarts a count of four clean +1 steps, and ts_valid is high only when that count has run
-out. A ts reset, a core reset and a jump all restart it. A jump is counted in evt_ts_jump only when ts_valid was
-high, because a multi-bit change can be sampled half way and then shows as two changes. A second jump inside the
-four steps is therefore not counted. After a reset ts_valid rises on the fourth +1 step after the first value has
-crossed, about five ts_clk cycles after the reset ends.
+out. A ts reset, a core reset and a jump all restart it. The core takes the ts reset as rst_ts_core, synchronised
+from ts_rst_n on clk_core at the top, so ts_valid falls three core cycles after ts_rst_n falls. A jump is counted
+in evt_ts_jump only when ts_valid was high, because a multi-bit change can be sampled half way and then shows as
+two changes. A second jump inside the four steps is therefore not counted. After a ts reset ts_valid rises on the
+fourth +1 step after the timestamp register has left its reset, about five ts_clk cycles after the reset ends.
 
 Wrappers and macro models
 -------------------------
@@ -311,7 +312,8 @@ model of its own and prints PASS or FAIL.
      - PASS on seeds 1 to 10, and on seeds 1 to 16 from a random start state
    * - urx_timestamp_tb
      - counting, 21 jumps of both kinds, a second jump inside the ignore window, ts reset alone, core reset alone
-     - PASS, 21 jumps counted, also from 10 random start states
+     - PASS, 21 jumps counted, also from 10 random start states (seeds 1 to 10), with rst_ts_core from a
+       urx_reset_sync of ts_rst_n on the core clock as the top connects it
 
 A random start state here means Verilator's random initial values for every flop and memory word, with the
 checks started once each reset has been applied for eight cycles.

@@ -2,16 +2,30 @@ Belel-URX integration notes
 ===========================
 
 Belel-URX is one slice of the upstream receive path and is placed eight times on the chip, once per 100GbE port.
-It is a flat hard block in the ASAP7 PDK with five clocks, four resets and three test modes. These notes give what
-the chip must provide around it and what it gets back. The rules and sizes behind them are in Belel-URX
-specification, and the port list, formats, registers and reset behaviour in Belel-URX interface.
+It is a flat hard block in the ASAP7 PDK with five clocks, four resets and three test modes, and it serves 48
+upstream channels. These notes give what the chip must provide around it and what it gets back. The rules and
+sizes behind them are in Belel-URX specification, and the port list, formats, registers and reset behaviour in
+Belel-URX interface.
+
+Channel count
+-------------
+
+Each slice serves 48 channels (CHANNELS = 48), so the eight slices serve 384. The chip plan has 64 channels a
+slice, 512 in all. The accepted range is 48 to 80 channels a slice, and we took its low end because synthesis
+there comes nearest the planned size of 48,000 cells, although no count in the range reaches it. The channel count
+is an open point for the chip. A larger count means a new synthesis and floorplan of the block, with one grant
+bank for every eight channels.
+
+The MAP source and software number the channels from 0 to 47. A MAP header word with a channel of 48 or more, and
+a frame whose session context names such a channel, are dropped and counted, as Belel-URX interface states.
 
 Pins and edges
 --------------
 
-The block is 209.52 x 230.04 um, a core of 205.2 x 225.72 um inside a pin ring of 2.16 um. Pins on the west and east edges alternate between
-M4 and M6, and pins on the north and south edges are on M5. Signals inside the block use M1 to M7. M8 and M9 carry
-the block's supply straps, which are its VDD and VSS pins, so no chip signal can cross the block.
+The block is 196.02 x 230.04 um, a core of 191.7 x 225.72 um inside a pin ring of 2.16 um. Pins on the west and
+east edges alternate between M4 and M6, and pins on the north and south edges are on M5. Signals inside the block
+use M1 to M7. M8 and M9 carry the block's supply straps, which are its VDD and VSS pins, so no chip signal can
+cross the block.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +68,7 @@ Clocks
    * - core_clk
      - 1.0 GHz
      - 
-     - the PLL output, running whenever core_rst_n is low and throughout test
+     - the PLL output, running whenever core_rst_n or ts_rst_n is low and throughout test
    * - mac_clk
      - 781.25 MHz
      - asynchronous to core_clk
@@ -83,7 +97,8 @@ The resets are active low and asynchronous to their clocks at the pins. Each is 
 applied synchronously, so its clock must run while it is low. The chip holds each reset low for at least the
 minimum length in Belel-URX interface, section Resets. Where core_rst_n and mac_rst_n are both asserted, they
 must overlap for at least 32 cycles of the slower clock, because the MAC FIFO pointers are cleared only while both
-sides are in reset. Resets can be asserted and released in any order.
+sides are in reset. Resets can be asserted and released in any order. ts_rst_n is also synchronised on core_clk,
+and the core marks the timestamp invalid three core cycles after the pin falls.
 
 The AHB master must not start a transfer before the fourth hclk edge after hresetn rises. Software must expect
 ERROR on every transfer while the core is in reset, and shortly after it, as Belel-URX interface, section Resets,
@@ -147,7 +162,7 @@ The block has 12 scan chains (scan_in[11:0] to scan_out[11:0]).
      - Length (flops)
    * - 0 to 7
      - core_clk
-     - 1,401 or 1,402
+     - 1,674 or 1,675
    * - 8, 9
      - mac_clk
      - 541, 542
@@ -158,10 +173,11 @@ The block has 12 scan chains (scan_in[11:0] to scan_out[11:0]).
      - ts_clk
      - 35
 
-The chains invert at every link, since the PDK's scan flop has only QN, and the pattern generator must count the
-inversions along each chain. The 18 control flops of the two OCCs are on no chain. In functional mode the chip
-ties test_mode and scan_en to 0. scan_out then follows the last flop of each chain and carries no meaning, so the
-chip must not use it outside test.
+The core chain lengths follow from the synthesized register count at 48 channels and are to be confirmed on the
+stitched layout. The chains invert at every link, since the PDK's scan flop has only QN, and the pattern generator
+must count the inversions along each chain. The 18 control flops of the two OCCs are on no chain. In functional
+mode the chip ties test_mode and scan_en to 0. scan_out then follows the last flop of each chain and carries no
+meaning, so the chip must not use it outside test.
 
 The tester runs each pattern as follows, with core_clk and mac_clk running throughout, because each OCC issues its
 own launch and capture pulses at the functional rate.
@@ -203,11 +219,11 @@ standard-cell figure is an estimate until the power analysis of the workload run
 ================== ===== ============== ==========
 Macro              Count Each (mW)      Total (mW)
 ================== ===== ============== ==========
-fakeram_256x64     12    1.5 (estimate) 18
+fakeram_256x64     10    1.5 (estimate) 15
 fakeram_256x128    4     3.0 (estimate) 12
 fakeregfile_128x64 2     1.0 (estimate) 2
 standard cells                          15 (estimate)
-block                                   47 (estimate)
+block                                   44 (estimate)
 ================== ===== ============== ==========
 
 Hand-off views

@@ -533,8 +533,9 @@ Timestamp
 ts_value counts up by one each ts_clk cycle. The block registers it, Gray codes it and synchronises it into the
 core clock. A step other than +1 is counted in TS_JUMPS, and the timestamp is then invalid until four clean +1
 steps have crossed. A further odd step inside that window is not counted again. The first value after ts_rst_n is
-not a step. After ts_rst_n the timestamp is invalid until a value has crossed (STATUS[0]). While it is invalid no
-grant retires as missing.
+not a step. The core takes ts_rst_n through a synchroniser of its own on the core clock, so the timestamp turns
+invalid three core cycles after the port falls, and stays invalid until four clean +1 steps have crossed after the
+timestamp register has left its reset (STATUS[0]). While it is invalid no grant retires as missing.
 
 Resets
 ------
@@ -561,7 +562,7 @@ takes effect, and ends, three cycles of its domain's clock after the port change
      - the AHB slave
    * - ts_rst_n
      - 4 ts_clk cycles
-     - the timestamp register; the core marks the timestamp invalid
+     - the timestamp register. The core marks the timestamp invalid three core cycles after the port falls
 
 MAC crossing. A reset of one side holds that side's pointer. The core side then discards the rest of the FIFO up
 to the write pointer, ending a partial frame with an error beat that is counted in MAC_ERRORS, and acknowledges

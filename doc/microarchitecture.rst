@@ -4,7 +4,8 @@ Belel-URX units and internal interfaces
 The datapath runs one 128-bit beat a cycle from the MAC crossing on the west to release on the east. All units
 below run on the core clock unless a clock is named. Every stream is valid/ready: a beat moves when both are high,
 and a held beat stays unchanged. Internal resets are active high, synchronous, and come from urx_reset_sync in
-each domain (core_rst, mac_rst, h_rst, ts_rst).
+each domain (core_rst, mac_rst, h_rst, ts_rst). The timestamp reset also has one on clk_core (ts_rst_core, from
+u_ts_rst_core_sync), which only the timestamp unit uses.
 
 Clocks at the top
 -----------------
@@ -110,11 +111,11 @@ MAP builder, urx_map (u_map)
   evt_grant, evt_drop_grant.
 
 Grant store, urx_grant_store (u_grant_store)
-  CHANNELS/8 `urx_ram_256x64`, 32 grants a channel, head pointers and counts in flops. Channel c is in bank c/8 at
-  address {c mod 8, slot}. The look-ahead (``ahead``, three registers) holds the oldest grants of the channel in
-  work. Bank data is registered into it before the compare, and an empty register is read again whenever the
-  queue holds its grant. An append to the channel in work goes straight into the look-ahead when every older grant
-  is already there. To the correlator:
+  CHANNELS/8 `urx_ram_256x64` (six at 48 channels), 32 grants a channel, head pointers and counts in flops. Channel
+  c is in bank c/8 at address {c mod 8, slot}. The look-ahead (``ahead``, three registers) holds the oldest grants
+  of the channel in work. Bank data is registered into it before the compare, and an empty register is read again
+  whenever the queue holds its grant. An append to the channel in work goes straight into the look-ahead when every
+  older grant is already there. To the correlator:
 
   ``work_channel[6:0], work_load, work_retire, head_ready, head_valid, head_entry[63:0]``
 
@@ -136,8 +137,10 @@ Release, urx_release (u_release)
 
 Timestamp, urx_timestamp (u_timestamp)
   ts_value Gray coded and registered on clk_ts, synchronised, and turned back to binary on clk_core:
-  ``ts_now[31:0], ts_valid``. ts_valid falls on a step other than +1 and rises after four clean +1 steps. Event:
-  evt_ts_jump, for the first odd step only.
+  ``ts_now[31:0], ts_valid``. ts_valid falls on a step other than +1 and rises after four clean +1 steps. Resets:
+  rst_ts (ts_rst) clears the timestamp register on clk_ts, and rst_core (core_rst) and rst_ts_core (ts_rst_core)
+  hold ts_valid low on clk_core. The unit takes no reset across the crossing. Event: evt_ts_jump, for the first odd
+  step only.
 
 Registers, urx_ahb (u_ahb) and urx_regs (u_regs)
   urx_ahb is the AHB-Lite slave on clk_h. It holds one access (request_write, request_address[9:0],

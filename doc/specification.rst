@@ -2,14 +2,15 @@ Belel-URX specification
 =======================
 
 Belel-URX is the upstream pseudowire receiver and burst correlator of one slice of the remote-PHY cable core chip.
-The chip has eight slices, one per 100GbE port, and each slice serves 64 upstream channels. The block takes
-L2TPv3 pseudowire frames from its MAC, checks each session's sequence numbers, cuts the DOCSIS burst segments out
-of the payload, matches every burst with the grant that the CCAP issued for it, and hands the bursts to reassembly
-in grant order. A grant whose burst never arrives is reported as missing once its window has passed.
+The chip plan has eight slices, one per 100GbE port, with 64 upstream channels a slice. This block serves 48
+channels, the low end of the accepted range of 48 to 80 (see Sizing by CHANNELS). The block takes L2TPv3 pseudowire
+frames from its MAC, checks each session's sequence numbers, cuts the DOCSIS burst segments out of the payload,
+matches every burst with the grant that the CCAP issued for it, and hands the bursts to reassembly in grant order.
+A grant whose burst never arrives is reported as missing once its window has passed.
 
-The level is ``belel_urx``, flat, in the ASAP7 PDK, with the core at 1.0 GHz and 18 SRAM macros, and it is signed
+The level is ``belel_urx``, flat, in the ASAP7 PDK, with the core at 1.0 GHz and 16 SRAM macros, and it is signed
 off in three modes (functional, scan shift and at-speed capture). It was planned at about 48,000 cells, and
-synthesis at 64 channels gives 67,297 (see Sizing by CHANNELS). Everything seen at the ports and registers, with
+synthesis at 48 channels gives 64,801 (see Sizing by CHANNELS). Everything seen at the ports and registers, with
 the field tables, is in Belel-URX interface, and the units' streams are in Belel-URX units and internal
 interfaces.
 
@@ -52,8 +53,8 @@ the write side of the MAC crossing, the AHB slave and the timestamp register.
    * - grant store
      - urx_grant_store
      - core_clk
-     - CHANNELS/8 macros of 256x64 with 32 grants a channel, head pointers and counts in flops, the look-ahead of
-       the channel in work, port arbitration
+     - CHANNELS/8 macros of 256x64 (six at 48 channels) with 32 grants a channel, head pointers and counts in
+       flops, the look-ahead of the channel in work, port arbitration
    * - correlator
      - urx_correlate
      - core_clk
@@ -164,8 +165,9 @@ segment start a cycle, also on one channel. A MAP append to the channel in work 
 look-ahead when every older grant is already there, which saves the bank read.
 
 The bank data is registered into the look-ahead before the compare, so the compare starts from a flop. The long
-path is then the refill, from the bank's clock through its read data and the eight-way bank select into the
-look-ahead. We budget 650 ps for it at the slow corner. The pieces below are the estimates before placement.
+path is then the refill, from the bank's clock through its read data and the bank select (six-way at 48 channels)
+into the look-ahead. We budget 650 ps for it at the slow corner. The pieces below are the estimates before
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +178,7 @@ look-ahead. We budget 650 ps for it at the slow corner. The pieces below are the
      - 240
    * - wire from the farthest bank's pins, at most 110 um, one repeater
      - 80
-   * - eight-way bank select
+   * - bank select, six-way at 48 channels and up to ten-way
      - 60
    * - steering into the look-ahead registers
      - 50
@@ -190,10 +192,12 @@ most 80 ps, which leaves 890 ps. The budget of 650 ps keeps 190 ps for the place
 the 5% OCV derate and repair. The wire
 allowance is 110 um from any bank's pins to the look-ahead registers, and 150 um at ten banks.
 
-At placement the banks' read pins are 41, 72, 51, 82, 88, 119, 98 and 129 um of wire from the look-ahead (banks 0
-to 7). Banks 5 and 7 miss the allowance, because their read pins sit at the south end of the lower macros of the
-two east columns. The refill still arrives at 482 ps, SRAM clock to output included, and keeps at least 465 ps of
-slack at the slow corner, so the allowance is left open (Belel-URX design review, row R16).
+In the first placement of the 64-channel layout (run place01) the banks' read pins were 41, 72, 51, 82, 88, 119,
+98 and 129 um of wire from the look-ahead (banks 0 to 7). Banks 5 and 7 missed the allowance, because their read
+pins sit at the south end of the lower macros of the two east columns. The refill still arrived at 482 ps, SRAM
+clock to output included, and kept at least 465 ps of slack at the slow corner, so the allowance is left open
+(Belel-URX design review, row R16). At 48 channels the six banks stand in three columns, and their distances are
+to be measured on the placed layout.
 
 Ordering and matching
 ---------------------
@@ -263,7 +267,7 @@ While the timestamp is invalid (after a timestamp reset or a jump) no grant reti
 
 Grant banks are single port. Every eighth cycle belongs to the scan, even against the correlator, whose read then
 waits a cycle. In the other cycles the correlator's read comes first, then a MAP append, then the scan. Every
-channel's oldest grant is then visited at least once every CHANNELS x 8 core cycles, 512 cycles at 64 channels
+channel's oldest grant is then visited at least once every CHANNELS x 8 core cycles, 384 cycles at 48 channels
 and 640 at 80. That is less than half a window unit. The scan drops its result when the correlator has taken the
 channel between the scan's read and its decision.
 
@@ -452,7 +456,7 @@ which is the shortest period on either side of every crossing. There are no cloc
    * - reset status between mac and core
      - level synchronisers
    * - resets
-     - one synchroniser in each domain
+     - one synchroniser in each domain, and a second one for ts_rst_n on the core clock
 
 We use levels on the register crossing rather than toggles because a toggle cannot be withdrawn. With toggles an
 hclk reset during a context command gave the core a second request, and a joint reset left the toggles chasing
@@ -466,6 +470,13 @@ its domain by three flops and used as a synchronous reset, because the PDK's sca
 domain's clock must therefore run while its reset is low. What each reset alone clears, and the behaviour at the
 MAC crossing and the register crossing, are in Belel-URX interface, section Resets. No port accepts a transfer
 while the logic behind it is in reset.
+
+ts_rst_n also enters the core through a synchroniser of its own on the core clock (u_ts_rst_core_sync), which
+marks the timestamp invalid three core cycles after the port falls. We take the port rather than the ts_clk
+side's synchronised reset, so that the core's view of the timestamp is known from the core's own reset on. When
+the core took the ts_clk side's reset through a two-flop synchroniser, a four-state run of the netlist saw the core
+leave its reset about 200 ns before the ts_clk side had seen its own, and the unknown in that synchroniser reached
+the correlator's scan pointer (Belel-URX design review, row R17).
 
 The minimum lengths follow from the longest chain that each reset must cover while it is still low.
 
@@ -492,7 +503,8 @@ The minimum lengths follow from the longest chain that each reset must cover whi
      - 4 hclk cycles
      - 8 hclk cycles
    * - ts_rst_n
-     - its own synchroniser (3 ts cycles), then the core marking the timestamp invalid (well within one ts cycle)
+     - its own synchroniser (3 ts cycles), and a second synchroniser on the core clock that marks the timestamp
+       invalid (3 core cycles)
      - 4 ts cycles
      - 4 ts_clk cycles
 
@@ -507,20 +519,21 @@ cycle of a transfer between clocks, and with an access in the first cycle after 
 Test and scan
 -------------
 
-The design has 12 scan chains, each in one capture domain, with lengths within 10% inside a domain. Synthesis gives
-12,434 registers. The 18 control flops of the two OCCs stay plain and are on no chain, and the other 12,416 are
-split by domain.
+The design has 12 scan chains, each in one capture domain, with lengths within 10% inside a domain. Synthesis at
+48 channels gives 14,616 registers. The 18 control flops of the two OCCs stay plain and are on no chain, and the
+other 14,598 are split by domain. Only the core chains depend on CHANNELS. Their lengths below follow from the
+synthesized count, and the chain check reads the stitched lengths on the layout.
 
 ===== ========= ============== ==================================================
 Chain Domain    Flops, each    Main contents
 ===== ========= ============== ==================================================
-0-7   core_clk  1,401 or 1,402 every core-clock unit, stitched by region
+0-7   core_clk  1,674 or 1,675 every core-clock unit, stitched by region
 8-9   mac_clk   541, 542       MAC edge registers, sideband array, write pointer
 10    hclk      87             AHB slave
 11    ts_clk    35             timestamp register and Gray code
 ===== ========= ============== ==================================================
 
-A shift of the longest chain takes 1,402 scan_clk cycles, 14 us. The hclk and ts_clk chains are far shorter than
+A shift of the longest chain takes 1,675 scan_clk cycles, 16.8 us. The hclk and ts_clk chains are far shorter than
 the core chains, and they stay apart because every chain holds one capture domain only. Flops are swapped from
 DFFHQNxN to the scan flops SDFHxN of the same threshold voltage after the floorplan, and stitched by location
 after the first global placement, so a chain stays inside its region. A synchroniser's first stage is always
@@ -579,7 +592,8 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-The macros are the 18 SRAMs of the requirements.
+At 48 channels the block has 16 SRAMs. The 18 of the requirements assume 64 channels, and the grant banks
+follow CHANNELS/8.
 
 .. list-table::
    :header-rows: 1
@@ -590,10 +604,10 @@ The macros are the 18 SRAMs of the requirements.
      - Area (um2)
      - Use
    * - fakeram_256x64
-     - 12
+     - 10
      - 16.72 x 42.0
-     - 8,426.9
-     - session contexts S0 to S3, grant banks G0 to G7
+     - 7,022.4
+     - session contexts S0 to S3, grant banks G0 to G5
    * - fakeram_256x128
      - 4
      - 16.72 x 84.0
@@ -605,47 +619,41 @@ The macros are the 18 SRAMs of the requirements.
      - 561.8
      - MAC FIFO F0 and F1, 64 bits of the beat each
    * - total
-     - 18
+     - 16
      - 
-     - 14,606.6
+     - 13,202.1
      - 
 
 The plan estimated 48,000 cells and 8,000 um2, of which about 10,000 flops, and a core of about 195 x 214 um.
-Synthesis at 64 channels gave 57,012 cells, 12,434 of them registers, with the first RTL, and gives 67,297 cells,
-14,967 of them registers, since the release queue holds 64 entries, so the core is sized from the synthesized
-netlist after the scan swap. The swap adds 0.073 um2 a register (DFFHQNx1 to SDFHx1), about 905 um2 in all.
+Synthesis at 48 channels gives 64,801 cells, 14,616 of them registers, and 22,254.9 um2 with the macros, so the
+core is sized from the synthesized netlist. The scan swap adds 0.073 um2 a register (DFFHQNx1 to SDFHx1). At 64
+channels the same flow gave 56.1% at global placement on a core of 46,318 um2, which leaves about 925 um2 for the
+tap cells and the buffers of the floorplan repair beyond the synthesized area and the swap. We take the same
+figure at 48 channels.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Count
      - Area (um2)
-   * - logic cells
-     - 44,813
-     - 4,583
-   * - registers after the scan swap
-     - 12,416
-     - 4,526
-   * - OCC control registers
-     - 18
-     - 5
-   * - tap cells
-     - 6,853
-     - 200
+   * - standard cells after synthesis
+     - 9,052.8
+   * - scan swap, 14,598 registers
+     - 1,065.7
+   * - tap cells and floorplan buffers, as at 64 channels
+     - about 925
    * - macros
-     - 18
-     - 14,607
+     - 13,202.1
    * - total
-     - 
-     - 23,921
+     - about 24,246
 
-At 56% the core needs 42,716 um2. The core height is set by the macro rows. The north and south rows are 84 um
-high and the middle band between them must be at least 40 um, so the core must be at least 208 um high. The
-flow's core is 3,800 sites by 836 rows, 205.2 x 225.72 um (46,318 um2, aspect 1.10), with a middle band of
-57.5 um and 56.1% utilization at global placement. It grew from 197.316 x 217.35 um when the release queue went
-to 64 entries. The placed block has 72,407 cells in 11,161 um2 and fills 55.6% of the core without the taps. Hold buffers (about 5,000 of
-0.073 um2) and the clock tree come later and raise it to about 57%.
+At 56% the core needs about 43,300 um2. The core height is set by the macro rows. The north and south rows are
+84 um high and the middle band between them must be at least 40 um, so the core must be at least 208 um high. The
+flow keeps the 836 rows of the 64-channel core (225.72 um), so the middle band stays at 57.5 um, and takes 3,550
+sites. The core is 191.7 x 225.72 um (43,270 um2, aspect 1.18), and the die with its 2.16 um pin ring is
+196.02 x 230.04 um. The utilization at global placement is to be measured. The 64-channel core was
+205.2 x 225.72 um. Hold buffers (about 5,000 of 0.073 um2) and the clock tree come after placement and add about
+one point.
 
 Placement
 ~~~~~~~~~
@@ -660,8 +668,8 @@ Placement
  W | [F0|  |F1] parser -> extract -------------------> release   | E
    |  MAC FIFO                       correlator                  |
    |-------------------------------------------------------------|
-   | ahb, regs   map builder   [G0 G1|  |G2 G3] [G4 G5|  |G6 G7]  |
-   |                            grant banks                      |
+   | ahb, regs   map builder        [G0 G1|  |G2 G3] [G4 G5|  ]  |
+   |                                   grant banks               |
    +-------------------------------------------------------------+
              south: map_*, ahb_*, hclk, hresetn
 
@@ -676,24 +684,27 @@ and places them in index order.
   tracker below them at the head of the band.
 * North-east, the burst buffer as two column pairs of one 84 um macro each (B0 facing B1, B2 facing B3), each
   across a 10 um channel and flush with the east core edge.
-* South-east, the grant banks as four columns of stacked pairs in the same four columns as the burst buffer, so
-  that their channels line up across the band, with the correlator above them. Column k holds bank 2k over bank
-  2k + 1, so the first bank of a column is the one nearer the band.
+* South-east, the grant banks as three columns of stacked pairs flush with the east core edge, with the
+  correlator above them. Column k holds bank 2k over bank 2k + 1, so the first bank of a column is the one nearer
+  the band. The first two columns face each other across a 10 um pin channel, and the third faces east onto a
+  10 um channel of its own along the core edge. The grant block is 74.2 um wide and the burst buffer 90.9 um, so
+  their channels do not line up across the band.
 * West, the FIFO's two regfiles side by side at the west end of the band, both R0 with their pins toward the MAC
   edge registers, each facing its own 10 um channel. The mac_clk region surrounds them.
 * The 128-bit west-to-east path runs in the middle band, which holds no macro but the FIFO.
 
 The plan flipped the lower grant bank of each column north to south, so that its read pins would sit next to
-those of the bank above it. The flow keeps every macro upright, and the lower banks of the two east columns miss
-the wire allowance (see Oldest grant). At 48 or 80 channels the flow makes three or five grant columns, and an odd
-last column gets a channel of its own toward the core edge.
+those of the bank above it. The flow keeps every macro upright, and in the 64-channel placement the lower banks of
+the two east columns missed the wire allowance (see Oldest grant). The number of grant columns is half the bank
+count, rounded up, and an odd last column gets a channel of its own toward the core edge. At 64 channels the four
+grant columns lined up with the burst buffer's.
 
 Macro halos are 2 um. Every pin side faces a channel at least 8 um wide with placement rows. The rows hold the
 hold buffers that the SRAM inputs need, since every SRAM input has 50 ps of hold at every corner, about three
-buffers an input at the fast corner with the SRAM on its register tree. There are 1,728 SRAM inputs, so we budget
-about 5,000 hold buffers. A 42 um column of an 8 um channel has 336 um2 of rows for the 148 inputs of two facing
-256x64 macros, about 32 um2 of buffers. Signals route on M2 to M7, and M1 carries only cell pins and rails, which
-keeps to the M1 to M7 of the requirements.
+buffers an input at the fast corner with the SRAM on its register tree. There are 1,580 SRAM inputs at 48
+channels, so we budget about 5,000 hold buffers. A 42 um column of an 8 um channel has 336 um2 of rows for the
+148 inputs of two facing 256x64 macros, about 32 um2 of buffers. Signals route on M2 to M7, and M1 carries only
+cell pins and rails, which keeps to the M1 to M7 of the requirements.
 
 The SRAMs' clock pins hang on the register tree of their domain, not on a separate macro tree, so their clock
 arrives with the flops' and the hold buffers stay few.
@@ -704,28 +715,29 @@ Power grid and IR drop
 The supplies are VDD and VSS. M1 and M2 carry the rails along every row, M5 to M7 carry the straps, and the
 block's supply pins are straps on M8 and M9, which signals never use. M5 straps cross the SRAMs' M4 supply pins in
 a macro grid. The strap widths and pitches are given in Belel-URX floorplan, power grid and scan, section Power
-grid, and are to be checked by the static IR-drop run, which has not been made yet.
+grid. The static IR-drop run gave 1.92% on VDD and 1.98% on VSS on the 64-channel layout of run final03 (an
+estimate), and is to be repeated at 48 channels.
 
 The SRAM powers are those of the requirements. They are estimates, since the macros have only typical models.
 
 ================== ===== =================== ==========
 Macro              Count Power each (mW)     Total (mW)
 ================== ===== =================== ==========
-fakeram_256x64     12    1.5 (estimate)      18
+fakeram_256x64     10    1.5 (estimate)      15
 fakeram_256x128    4     3.0 (estimate)      12
 fakeregfile_128x64 2     1.0 (estimate)      2
-SRAMs              18                        32
+SRAMs              16                        29
 ================== ===== =================== ==========
 
-We estimate the standard cells at about 15 mW at the slow corner. The clock tree and 12,434 flop clock pins (about
-12 pF at 0.63 V and 1 GHz) give about 5 mW, the logic about 5 mW, leakage about 1.3 mW, and we round up for the
+We estimate the standard cells at about 15 mW at the slow corner. The clock tree and 14,616 flop clock pins (about
+15 pF at 0.63 V and 1 GHz) give about 6 mW, the logic about 5 mW, leakage about 1.3 mW, and we round up for the
 128-bit datapath's activity. The power analysis takes the activity of the workload run and replaces this figure.
 
-The block then draws about 47 mW, 75 mA at 0.63 V, on average 1.1 W/mm2. The burst buffer's corner is the
-densest, at 12 mW over 5,618 um2 of macros, about 2.1 W/mm2. The limit is 3% of 0.63 V, 18.9 mV on each rail,
-measured from the block's M8 and M9 supply pins at the slow corner. We give half of it to the rails and vias up
-to M5 and half to the straps. The chip's own drop down to those pins comes on top of the block's and must be
-budgeted at the chip level.
+The block then draws about 44 mW, 70 mA at 0.63 V, on average 1.0 W/mm2 of the core. The burst buffer's corner is
+the densest, at 12 mW over 5,618 um2 of macros, about 2.1 W/mm2. The limit is 3% of 0.63 V, 18.9 mV on each rail,
+measured from the block's M8 and M9 supply pins at the slow corner. We give half of it to the rails and vias up to
+M5 and half to the straps. The chip's own drop down to those pins comes on top of the block's and must be budgeted
+at the chip level.
 
 Timing budgets
 --------------
@@ -766,18 +778,22 @@ All targets hold at SS, 0.63 V and 100 C, hold also at FF, in every mode, with e
 
 The insertion delay splits into about 70 ps for the port buffer, clock gate and select of the OCC, and about
 250 ps for the tree, wired on M5 and built from SLVT buffers (BUFx12, BUFx8 and BUFx4), which leaves 30 ps. LVT
-is the base flavour and SLVT is used where timing needs it. At placement, with ideal clocks, every clock meets
-setup at the slow corner (core_clk by 22.5 ps) and 10.5% of the cells are SLVT. The clock tree, hold repair and
-routing have not been run.
+is the base flavour and SLVT is used where timing needs it. The routed 64-channel layout of run final03 met setup
+at the slow corner (core_clk by 50.6 ps, extracted) with 3.6% of its cells SLVT. Synthesis at 48 channels
+estimates -220 ps of worst slack with ideal clocks and before repair, against -286 ps at 64 channels. The placed
+and routed figures at 48 channels are to be measured.
 
 Sizing by CHANNELS
 ------------------
 
-CHANNELS is a multiple of eight from 48 to 80, planned at 64. The grant banks follow it as CHANNELS/8, and channel
-c lives in bank c/8 at address {c mod 8, slot}. The channel field is seven bits wide at every size. Each channel
-adds a head pointer and a count, their select and the missing scan's state. The other units do not change.
+CHANNELS is a multiple of eight from 48 to 80, planned at 64, and set to 48. The grant banks follow it as
+CHANNELS/8, and channel c lives in bank c/8 at address {c mod 8, slot}. The channel field is seven bits wide at
+every size. Each channel adds a head pointer and a count, their select and the missing scan's state. The other
+units do not change.
 
 The planned 48,000 cells assumed that the channel count moves the size most. Synthesis shows that it does not.
+The flow takes the channel count whose synthesis comes nearest the planned 48,000 cells. The figures below are at
+the slow corner with LVT and SLVT cells, and the slack is an estimate with ideal clocks, before repair.
 
 .. list-table::
    :header-rows: 1
@@ -792,7 +808,32 @@ The planned 48,000 cells assumed that the channel count moves the size most. Syn
      - 7
      - 8
      - 10
+   * - SRAMs
+     - 16
+     - 17
+     - 18
+     - 20
    * - cells after synthesis
+     - 64,801
+     - not synthesized
+     - 67,297
+     - not synthesized
+   * - registers after synthesis
+     - 14,616
+     - not synthesized
+     - 14,967
+     - not synthesized
+   * - area with macros after synthesis (um2)
+     - 22,254.9
+     - not synthesized
+     - 23,967.5
+     - not synthesized
+   * - worst slack after synthesis (ps, estimate)
+     - -220
+     - not synthesized
+     - -286
+     - not synthesized
+   * - cells after synthesis, earlier RTL
      - 55,468
      - 55,532
      - 57,012
@@ -823,26 +864,30 @@ The planned 48,000 cells assumed that the channel count moves the size most. Syn
      - 512
      - 640
 
-From 48 to 64 channels the count moves by 1,544 cells, 2.7%, and 80 channels can only add to it, so no channel
-count in the allowed range brings the block to the planned 48,000 cells. The excess comes from the correlator,
-about 38% of the logic, and from the flops, 12,434 against the 10,000 of the plan. We therefore keep CHANNELS at
-64. The core height stays at about 217 um because the two macro rows and the band set it, so the width follows
-the area. At ten banks the grant row takes a fifth column with a channel of its own, and the refill wire grows
-to 150 um, which costs about 25 ps of the refill budget's margin.
+From 48 to 64 channels the current RTL moves by 2,496 cells (3.7%), and an earlier RTL moved by 1,544 (2.7%).
+No channel count in the allowed range reaches the planned 48,000 cells, and 48 comes nearest, so CHANNELS is 48,
+the default of the top and of the flow. The ID register then reads 0x55523001. The excess comes from the
+correlator, about 38% of the logic, from the 64-entry release queue, and from the flops, 14,616 against the 10,000
+of the plan. Eight slices of 48 channels serve 384 channels, where the chip plan has 64 a slice, and Belel-URX
+integration notes states this for the chip.
+
+The core height stays at 225.72 um because the two macro rows and the band set it, so the width follows the
+area. At ten banks the grant row takes a fifth column with a channel of its own, and the refill wire grows to
+150 um, which costs about 25 ps of the refill budget's margin.
 
 Open points
 -----------
 
-* The correlator misses two rules of Ordering and matching, and the errors and workload runs of the testbench
-  fail on them. An early entry that starts before a new oldest grant is not freed and counted as late, so it keeps
-  its slot, and the first segment of a burst is lost when it arrives right after a chain of retirements from the
-  early-burst table.
-* The lower grant banks of the two east columns miss the 110 um wire allowance (119 and 129 um). The refill path
-  keeps its slack at placement, and routed timing is still to confirm it.
-* Synthesis gives 67,297 cells against the planned 48,000 (see Sizing by CHANNELS). The 64-entry release queue
-  alone took about 6,400 of them; keeping its entries with the early-burst table, one per slot, would save most.
+* The block serves 48 channels, the low end of the accepted range, and the chip plan has 64 a slice. The channel
+  count is open for the chip.
+* In the 64-channel placement the lower grant banks of the two east columns missed the 110 um wire allowance (119
+  and 129 um) and kept their slack. The distances of the six banks at 48 channels are to be measured.
+* Synthesis at 48 channels gives 64,801 cells against the planned 48,000 (see Sizing by CHANNELS). The 64-entry
+  release queue alone took about 6,400 of them, and keeping its entries with the early-burst table, one per slot,
+  would save most.
 * Early entries of a channel whose grant queue is empty are held until its next append, with no timeout.
 * The raw core_clk and mac_clk nets load only the OCC flops and the clock gate, so the tree builder may leave them
   without a tree. Their insertion delay and slew must be read on the first clock tree.
-* The clock tree, hold repair, routing, the static IR-drop run and the scan shift simulation have not been run.
+* The 48-channel layout has not been placed, routed or signed off yet. Layout figures in this note are those of
+  the 64-channel runs named beside them.
 * The power of the standard cells is an estimate until the workload run passes and gives activity.

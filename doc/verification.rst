@@ -94,10 +94,10 @@ Runs
      - Review case
    * - test=workload
      - all at their real periods
-     - Eight sessions on seven channels in four banks, IPv4 and IPv6, tagged and untagged, sequenced and not.
-       One to three bursts a frame, 16 to 3,000 bytes, some split over two frames of a session, some sent ahead
-       of an earlier grant, one grant in twelve never served. Gaps between and inside frames, counter and STATUS
-       reads beside the traffic, rsm_ready high. Gives the activity for power.
+     - Eight sessions on seven channels in five banks, the last channel among them, IPv4 and IPv6, tagged and
+       untagged, sequenced and not. One to three bursts a frame, 16 to 3,000 bytes, some split over two frames
+       of a session, some sent ahead of an earlier grant, one grant in twelve never served. Gaps between and
+       inside frames, counter and STATUS reads beside the traffic, rsm_ready high. Gives the activity for power.
      - S1
    * - test=throughput
      - mac_clk at the core period
@@ -142,18 +142,20 @@ Runs
        Each is delivered whole or its grant is missing, never both, the grant after it is always served, and
        the sweep crosses the deadline. The run prints the first missing and the last delivered trial.
        R13: 16-byte bursts back to back on channel 16 while grants of channels 17 to 23 in the same bank expire.
-       Each missing beat must appear within 640 core cycles, plus three ts_clk periods and 16 core cycles for
-       the crossing, of the expiry edge. Scan on the work bank: channel 48 stays in work with an empty queue, and
-       grants of channels 49 to 55 and 57 to 63 expire together. The correlator does not read bank 6, so the
-       scan must retire the grants of bank 6 as fast as those of bank 7. The widest step between the missing
-       beats of neighbouring channels retired in one sweep may exceed that of bank 7 by one cycle at most.
+       Each missing beat must appear within CHANNELS x 8 core cycles (384), plus three ts_clk periods and 16
+       core cycles for the crossing, of the expiry edge. Scan on the work bank: the first channel of the second
+       bank from the top (channel 32 in bank 4) stays in work with an empty queue, and grants of channels 33 to
+       39 and 41 to 47 expire together. The correlator does not read bank 4, so the scan must retire the grants
+       of bank 4 as fast as those of bank 5. The widest step between the missing beats of neighbouring channels
+       retired in one sweep may exceed that of bank 5 by one cycle at most.
      - R5, R13
    * - test=errors
      - ts_clk 16 ns
-     - A grant word before any header, a header for channel 64, ignored word classes. AHB sizes other than 32
-       bits and misaligned addresses (ERROR, nothing written), unused addresses, writes to read-only registers,
+     - A grant word before any header, headers for channels 48 (CHANNELS) and 64 and a grant word after them,
+       which still finds no header, and ignored word classes. AHB sizes other than 32 bits and misaligned
+       addresses (ERROR, nothing written), unused addresses, writes to read-only registers,
        reads of CTX_CMD and COUNT_CLEAR (0), and back-to-back transfers whose address phase falls in the last
-       cycle of the previous data phase. Unknown session, ID mismatch, channel beyond CHANNELS. Wrong
+       cycle of the previous data phase. Unknown session, ID mismatch, contexts naming channels 48 and 70. Wrong
        EtherType, IP version, IHL, protocol, next header, a second tag, a tagged IPv6 frame ending in its
        header, a 60-byte frame. Sequence numbers in order, with gaps of 2 and 32,767, duplicates, late frames,
        S clear and wrap through 0. A mac_rx_error frame, a segment past the frame end, a bad segment (LEN 5), a
@@ -170,11 +172,11 @@ Runs
        other sessions beside a stream of 64-byte frames, and the context of the streamed session after it. A full
        grant queue (33 grants). A full buffer (66 early bursts over three channels, STATUS shows 64 entries and no
        free slot). An early entry freed as late. MISS_ALLOW holding off an expired window, the missing scan turned
-       off and on, two timestamp steps, and an invalid timestamp, with the test grant appended only once STATUS
-       shows the timestamp invalid.
+       off and on, two timestamp steps, and a ts reset. Its expired test grant is taken from the fourth core edge
+       after ts_rst_n falls, where the first STATUS read must already show the timestamp invalid.
      - R2, S2
    * - test=resets
-     - ts_clk 16 ns
+     - ts_clk 16 ns, 48 ns in the long ts reset
      - All four resets together at their minimum lengths from random inputs at the start. R6: mac_rst_n for 32
        MAC cycles in each of the twelve beats of a frame, then a frame that starts in the first cycle after the
        reset ends (the fourth mac_clk edge after mac_rst_n rises), which must be dropped whole and counted, so
@@ -184,8 +186,12 @@ Runs
        context write (old or new value, neighbour untouched); core_rst_n alone when idle after odd and even
        counts (context 17 survives) and in each of eight cycles of a pending write. A 300-cycle core reset with
        an AHB read (ERROR) and a MAP header held across it, then taken. A core reset in mid traffic, a ts reset
-       at its minimum length in traffic and a long one (STATUS[0] low, no missing while invalid), and every
-       reset together at its minimum length from random MAC inputs.
+       at its minimum length in traffic, and a long one. In the long one an expired grant of the channel in work
+       is taken from the fourth core edge after ts_rst_n falls and must not retire while the timestamp is
+       invalid. STATUS[0] must read 0 from that edge on, still 0 in a read that starts four core cycles after
+       the third +1 step and ends before the fourth, and 1 in a read that starts four core cycles after the
+       fourth step and ends before the fifth. The steps count from the register's first value, at the fourth
+       ts_clk edge after ts_rst_n rises. Every reset together at its minimum length from random MAC inputs.
      - R6, R7
 
 ``BENCH_PLUSARGS`` at the top of tb/bench.mk lists the runs, one plusargs entry each, in the order above. The
@@ -311,7 +317,7 @@ Three survivors cannot change the ports under any legal input:
   read.
 - Survivor 29 writes 0 into bit 6 of an entry's channel. The channel in work (held) is only loaded from a
   segment's channel or from the tracker's channel hint, and both come from frames that the tracker accepted,
-  whose channel is below CHANNELS (64). Bit 6 of held is therefore always 0. The sign-off proved this mutant
+  whose channel is below CHANNELS (48). Bit 6 of held is therefore always 0. The sign-off proved this mutant
   equivalent in another draw.
 - Survivor 94 is the copy of the slot_eop shift in slot 3 of the extractor window. The real condition holds slot
   3 for a drop of 0 and leaves it alone otherwise. The mutant holds it for a drop of 0 and loads an index beyond
@@ -428,12 +434,13 @@ Not checked
 - Scan shift, the OCC pulse counts and the four-state reset check have their own scripts.
 - The sign-off's gatesim runs all eight runs two-state on the synthesized and the final netlist, from three
   random starts and from all ones, and they pass. In the four-state simulator all eight pass on the RTL
-  (``make bench-sim``), but on the final netlist (``make bench-sim-gate``) only five do. Workload, throughput and
-  r1 run ts_clk at its real period, so the core leaves reset about 200 ns before the timestamp reset has crossed.
-  The core-side synchronizer of that reset has no reset of its own and is still unknown, and the unknown passes
-  through the timestamp's settle count into the correlator's scan pointer, which keeps it until map_ready or
-  rsm_valid turns unknown near cycle 1,260. The RTL's if statements hide it there. This is an open item of
-  signoff/pending (bench_sim_gate).
+  (``make bench-sim``), but on the final netlist of the 64-channel build (``make bench-sim-gate``) only five
+  did. Workload, throughput and r1 run ts_clk at its real period, so the core left reset about 200 ns before
+  the timestamp reset had crossed. The core-side synchronizer then took the reset from the ts_clk side and was
+  still unknown, and the unknown passed through the timestamp's settle count into the correlator's scan
+  pointer, which kept it until map_ready or rsm_valid turned unknown near cycle 1,260. The RTL's if statements
+  hid it there. The core now takes ts_rst_n from the port through its own synchroniser, but no netlist of that
+  RTL has been run, so this stays an open item of signoff/pending (bench_sim_gate).
 - The full MAC FIFO is provoked once, with rsm_ready held low. Where the frame is cut depends on the depth of
   the core pipeline, so the run checks a lower bound on the cut point and reports it (134 of 375 beats). A cut
   inside a frame's header, a start of frame that meets a pending close beat, and a FIFO that fills with
@@ -449,4 +456,7 @@ Not checked
   specification does not say what they do, so the bench never drives them.
 - Error frames with more than one segment. Only a segment that ends at the frame's last byte is known to be cut
   short when the error arrives.
-- CHANNELS other than 64.
+- That the timestamp stays valid until the third core edge after ts_rst_n falls. An AHB read cannot be placed
+  against the core edge at which STATUS is sampled, so only the latest edge at which it turns invalid is
+  checked.
+- CHANNELS other than 48.

@@ -21,10 +21,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core 205.2 x 225.72 um (3,800 sites by 836 rows), a 2.16 um ring for the pins: 56% with the 64-entry
-# release queue and the scan flops in.
-export CORE_AREA = 2.16 2.16 207.36 227.88
-export DIE_AREA  = 0 0 209.52 230.04
+# Core 191.7 x 225.72 um (3,550 sites by 836 rows), a 2.16 um ring for the pins: 56% at 48 channels with
+# the scan flops in.
+export CORE_AREA = 2.16 2.16 193.86 227.88
+export DIE_AREA  = 0 0 196.02 230.04
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2

@@ -4,7 +4,7 @@ FLOW_DIR     ?= $(abspath $(BUILD)/flow)
 FLOW_THREADS := 8
 FLOW_RTL     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.v))
 FLOW_SDC     ?= $(FLOW_ROOT)/constraints/func.sdc
-CHANNELS     ?= 64
+CHANNELS     ?= 48
 
 # Clock tree cells, SLVT to keep the insertion delay of the core tree (about 12,000 sinks) under its limit.
 FLOW_CTS_CELLS := BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL

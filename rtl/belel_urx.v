@@ -1,6 +1,6 @@
 // Upstream pseudowire receiver and burst correlator for one 100GbE port of the remote-PHY core.
 module belel_urx #(
-  parameter CHANNELS = 64
+  parameter CHANNELS = 48
 ) (
   // CORE CLOCK AND RESET
   input  wire         core_clk,

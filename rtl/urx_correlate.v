@@ -1,6 +1,6 @@
 // Correlator: matches segments with the oldest grant, keeps the early-burst table and runs the missing scan.
 module urx_correlate #(
-    parameter CHANNELS = 64
+    parameter CHANNELS = 48
 ) (
     input  wire         clk,
     input  wire         rst,

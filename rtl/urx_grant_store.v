@@ -1,6 +1,6 @@
 // Grant store: per-channel grant queues in the grant banks, with the look-ahead of the channel in work.
 module urx_grant_store #(
-    parameter CHANNELS = 64
+    parameter CHANNELS = 48
 ) (
     input  wire        clk,
     input  wire        rst,

@@ -1,6 +1,6 @@
 // MAP builder: takes MAP words and appends one grant a cycle to the channel queues.
 module urx_map #(
-    parameter CHANNELS = 64
+    parameter CHANNELS = 48
 ) (
     input  wire        clk,
     input  wire        rst,

@@ -1,6 +1,6 @@
 // Settings, status and event counters on the core clock, reached through the register crossing.
 module urx_regs #(
-  parameter CHANNELS = 64
+  parameter CHANNELS = 48
 ) (
   input  wire        clk,              // clk_core
   input  wire        rst,              // core_rst

@@ -1,6 +1,6 @@
 // Release: the queue in retirement order, merged with cut-through beats onto the reassembly link.
 module urx_release #(
-    parameter CHANNELS = 64
+    parameter CHANNELS = 48
 ) (
     input  wire         clk,
     input  wire         rst,

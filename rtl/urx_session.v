@@ -1,6 +1,6 @@
 // Session tracker that checks sequence numbers against the session context and gives each frame its verdict.
 module urx_session #(
-    parameter CHANNELS = 64
+    parameter CHANNELS = 48
 ) (
     input  wire         clk,
     input  wire         rst,
