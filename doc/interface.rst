@@ -274,7 +274,8 @@ grant words that follow it. A grant word gives one or more consecutive grants of
 Grant i of a grant word starts at minislot start + i x length (modulo 2^24). Each grant is appended to the queue
 of the channel of the last header word, with that header's window end. Words with bits 63:62 = 0x are ignored. A
 grant word before any header word since reset, a header word whose channel is not below CHANNELS, or a grant for
-a queue that already holds 32 grants is dropped and counted. map_ready is low while a grant word is being
+a queue that already holds 32 grants is dropped and counted. A grant word after a dropped header word counts as
+one before any header. map_ready is low while a grant word is being
 expanded (one grant a cycle), while the channel's bank is busy, and while the core is in reset.
 
 Minislot order is modular: minislot a lies after minislot b when (a - b) mod 2^24 is between 1 and 2^23 - 1.
@@ -302,7 +303,8 @@ channel c is compared with c's oldest grant on start minislot and SID.
 - A grant whose window end plus the MISS_ALLOW setting has passed the timestamp retires as missing (the limit e
   has passed when (timestamp bits [25:4] - e) mod 2^22 lies between 1 and 2^21 - 1), and a missing
   status beat is queued for it. A burst of it that was partly cut through is closed by a truncated status beat,
-  and a partly buffered one is queued with the truncated flag on its last beat.
+  and a partly buffered one is queued with the truncated flag on its last beat. Such a burst counts in MISSING,
+  TRUNCATED and BURSTS.
 - A burst is marked truncated when a part of it was lost: its first segment was not accepted, a sequence gap
   came before one of its continuations, or one of its segments was cut short. A continuation that arrives without
   its first segment starts with SOB and ends with TRUNCATED.

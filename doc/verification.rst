@@ -134,7 +134,12 @@ Runs
        early bursts without a grant on channel 20 fill the table up to entry 42, two bursts of channel 21 split
        over two frames each open entries in adjacent slots, one of them entry 43, and are appended to. Both are
        released whole, and the second grant of channel 20 then frees all 43 entries as late, at least five in
-       every lane. STATUS must show an empty table and 64 free slots).
+       every lane. STATUS must show an empty table and 64 free slots). Case 7 (channel 42 cuts through the first
+       segment of a burst and channel 18 a continuation whose first frame was lost. Channels 5, 40 and 16 are
+       then taken into work before both bursts end in later frames of their sessions. Each must leave as one
+       burst, that of channel 18 with TRUNCATED, and the bursts of channels 40 and 16 must start with SOB. Then
+       the grants of channels 42 and 22 expire after a first segment has cut through, while channel 5 is in
+       work, and each must be closed by a truncated status beat).
      - S1, S2, S3, S5
    * - test=expiry
      - ts_clk 8 ns
@@ -266,10 +271,16 @@ Four earlier failures are closed:
 Mutants
 -------
 
-The sign-off's mutant check left six survivors. We read each one at its RTL line and either added a case that
-fails with it or showed that no legal input makes it change the ports. Each case was proved by applying the
-mutant by hand to a copy of the RTL outside rtl/, building the bench on it and seeing the run fail. The same
-bench passes on the real RTL (see Results).
+The sign-off's mutant check draws 30 mutants over all modules ("all") and 20 more in the control logic
+("control"), and asks for 26 and 14 of them to be caught. In the present draw the bench caught 28 of 30 and 19
+of 20 before case 7 of the ordering run was added. With it the check catches 29 of 30 and 19 of 20, and it names
+test=ordering as the run that catches survivor 29.
+
+We read each survivor at its RTL line and either added a case that fails with it or showed that no legal input
+makes it change the ports. A case is proved by applying the mutant by hand to a copy of the RTL outside rtl/,
+building the bench on it and seeing the run fail. The same bench passes on the real RTL (see Results). Cases
+written for survivors of earlier draws stay in the runs (the scan on the work bank in the expiry run, case 6 of
+the ordering run).
 
 .. list-table::
    :header-rows: 1
@@ -278,60 +289,47 @@ bench passes on the real RTL (see Results).
      - Change
      - Case
      - Result with the mutant
-   * - 24
-     - urx_grant_store scan_ack, fetch_want stuck at 1 in the bank conflict, so the scan loses every cycle but
-       the eighth on the bank of the channel in work
-     - test=expiry, scan on the work bank
-     - ``BENCH FAIL scan on the work bank: steps of up to 8 cycles on bank 6 and 4 on bank 7``
-   * - 27
-     - urx_correlate late_check[1].valid, entry_valid[9] stuck at 0, so the late pass never frees entry 9
-     - test=ordering, case 6
-     - ``BENCH FAIL ordering 6: STATUS 000102fd, 1 early entries, model 0`` and ``counter LATE reads 42,
-       model 43``
-   * - 98
-     - urx_correlate hit_complete forced to 1 when entry 43 matches, so a partial burst in entry 43 counts as
-       complete
-     - test=ordering, case 6
-     - ``BENCH FAIL cycle 9012 channel 21 burst sid 0010 minislot 60 beat 6 of 12``, seen with EOB, because the
-       continuation was dropped and the burst closed after its first segment
-   * - 11
+   * - 29 (all)
+     - urx_correlate mode_saved, held[1] stuck at 0 in the compare with channel 42, so the state of a burst in
+       progress on channel 42 is not saved when the channel in work moves away
+     - test=ordering, case 7
+     - ``BENCH FAIL cycle 10206 channel 42 burst sid 0011 minislot 0 beat 19 of 32``, the continuation seen
+       with SOB, and ``BENCH FAIL cycle 13057 channel 42 burst sid 0016 minislot 51 expired after 13 beats``,
+       closed by a missing beat instead of a truncated status beat
+   * - 12 (all)
      - urx_burst_buffer write_valid set instead of cleared by reset
      - none
      - no change at the ports, see below
-   * - 29
-     - urx_correlate entry_channel written with held[6] at 0
-     - none
-     - no change at the ports, see below
-   * - 94
-     - urx_extract slot_eop in slot 3, the shift condition inverted
+   * - 94 (control)
+     - urx_extract slot_eop of slot 3, the shift condition inverted
      - none
      - no change at the ports, see below
 
-Three survivors cannot change the ports under any legal input:
+The compare of survivor 29 is one of the 48 that decide which channel's saved state a channel change writes.
+Before case 7, no run continued a cut-through burst on channel 42 across a channel change, so the mutant
+survived. We also built a copy with held[1] forced to 0 in every one of these compares, which stores the state
+of each channel with bit 1 set under the channel with bit 1 cleared. It fails the ordering run on channels 40 and
+16, whose first beats lose SOB (and channel 16 takes the TRUNCATED of channel 18), and on channels 42, 18 and 22.
+It also fails the workload run on channel 47.
 
-- Survivor 11 makes the buffer write a macro in every reset cycle and in the first cycle after the reset, with
+Two survivors cannot change the ports under any legal input:
+
+- Survivor 12 makes the buffer write a macro in every reset cycle and in the first cycle after the reset, with
   whatever the write registers hold. A core reset frees every slot, and release reads a slot line only after its
   burst has written it, because the read stops at the slot's last line, which is recorded when that line is
   written. The read that the spurious write could delay (rd_ready) is never requested in those cycles, since
-  release is in reset or has no current entry. The spurious data is therefore always overwritten before it is
-  read.
-- Survivor 29 writes 0 into bit 6 of an entry's channel. The channel in work (held) is only loaded from a
-  segment's channel or from the tracker's channel hint, and both come from frames that the tracker accepted,
-  whose channel is below CHANNELS (48). Bit 6 of held is therefore always 0. The sign-off proved this mutant
-  equivalent in another draw.
-- Survivor 94 is the copy of the slot_eop shift in slot 3 of the extractor window. The real condition holds slot
-  3 for a drop of 0 and leaves it alone otherwise. The mutant holds it for a drop of 0 and loads an index beyond
-  the window for a larger drop. After a drop of one or more slots, slot 3 is valid only if it is loaded from the
-  input in the same cycle, and that load takes priority over the shift. The value that the mutant writes is
-  therefore never in a valid slot, and slots 0 to 2 only take slot 3's flag while slot 3 is valid.
+  release has no current entry until it pops one from its queue, which is empty after the reset. The spurious
+  data is therefore always overwritten before it is read.
+- Survivor 94 changes slot_eop of slot 3 only. The other fields and slots keep the real condition. The real
+  condition holds slot 3 for a drop of 0 and leaves it alone otherwise. The mutant holds it for a drop of 0 and
+  loads an index beyond the window for a larger drop. After a drop of one or more slots, slot 3 is valid only if
+  it is loaded from the input in the same cycle, and that load takes priority over the shift. A slot below it
+  that takes slot 3's flag in a shift is valid afterwards only if it is loaded from the input in that cycle, too.
+  Every read of slot_eop outside the shift is qualified by slot_valid, so the value that the mutant writes is
+  never seen.
 
-Copies of the RTL with survivor 11, and with survivor 94 writing 0, pass all eight runs, as the reasoning
-above expects.
-
-Survivor 24 only changes when missing beats leave, and every missing beat still leaves well inside the
-specification's bound of CHANNELS x 8 cycles, so no latency check can catch it. The case checks the arbitration
-rule of the grant banks instead, in which the scan takes a bank in every cycle in which the correlator does not
-read it and no append waits.
+Copies of the RTL with survivor 12, and with survivor 94 writing 1 into slot 3's flag, pass all eight runs, as
+the reasoning above expects.
 
 Coverage
 --------
@@ -341,8 +339,10 @@ runs it. No code is excluded. In the whole sign-off run full03 (runs/signoff02.r
 the lines (1,234 of 1,262) and 97.3% of the branches (661 of 679), against a bar of 90% for both. The unreached
 arms then included the cut of a frame by a full MAC FIFO, so the errors run gained the full FIFO case, back-to-back
 AHB transfers, bad segments at every byte phase near a frame's end and context accesses beside a stream. With
-them the check reads 98.5% of the lines (1,243 of 1,262) and 98.4% of the branches (668 of 679). The arms that
-no run reaches are listed below as the check gives them.
+them the check read 98.5% of the lines (1,243 of 1,262) and 98.4% of the branches (668 of 679). Case 7 of the
+ordering run, written to kill a surviving mutant, also reaches the truncated close of a missing grant in release,
+and at 48 channels the check reads 98.7% of the lines (1,245 of 1,262) and 98.5% of the branches (669 of 679).
+The arms that no run reaches are listed below as the check gives them.
 
 .. list-table::
    :header-rows: 1
@@ -380,9 +380,6 @@ no run reaches are listed below as the check gives them.
    * - urx_regs.v:172
      - if
      - ``if (ctx_req_q && !request_sync) begin``
-   * - urx_release.v:122
-     - else
-     - ``end else if (current_kind == KIND_MISSING) begin``
 
 Options
 -------
@@ -416,10 +413,19 @@ names it in its failure message.
 - BURSTS counts released bursts and not missing status beats.
 - A continuation of the oldest grant's burst that arrives without its first segment starts the delivered burst
   with SOB, and its last beat carries TRUNCATED.
+- A grant that retires as missing after part of its burst has arrived closes that burst with TRUNCATED, by a
+  truncated status beat (SOB 0, EOB 1, EMPTY 15, zero data) after a part that was cut through, or by the flag
+  on the last beat of a buffered part. Either way the burst counts in BURSTS and TRUNCATED, and the grant in
+  MISSING. A missing status beat is accepted there only for the relaxed kinds of grant (see Reference model)
+  and for bursts cut by a full MAC FIFO, where a reset, the FIFO or a deadline race decides.
 - A segment with the oldest grant's minislot and another SID is dropped.
 - A grant word of n grants before any header counts n dropped grants. The runs use n = 1 there.
+- A header word dropped for its channel leaves no header, so a grant word after it is treated as one before any
+  header. It is dropped and counted in DROP_GRANT.
 - A step of the timestamp inside the four cycles in which the core ignores it may or may not be counted, so the
   runs space their steps by eight cycles. The first value after ts_rst_n is not a step.
+- The timestamp is invalid three core cycles after ts_rst_n falls. Because the fall lies between two core edges,
+  the runs check it from the fourth core edge after the fall.
 - map_ready and rsm_valid may stay high for up to seven core cycles after core_rst_n falls, while the reset
   passes its synchroniser.
 - After a MAC reset, frames that start 150 MAC cycles or more after release must be taken.
@@ -450,8 +456,10 @@ Not checked
 - Cycle timing inside the block (the tracker's four-cycle loop and the correlator's one-cycle compare) is seen
   only through throughput and the R1 drop count.
 - The exact split between CUT_THROUGH and BUFFERED, and counters around a reset before the next COUNT_CLEAR.
-- AHB context accesses that meet a frame's update of the same session, and a burst whose grant expires while it
-  is partly received (both are accepted in either form that the specification allows).
+- AHB context accesses that meet a frame's update of the same session (accepted in either form that the
+  specification allows). A burst whose grant expires while it is partly received is checked only where the part
+  arrived well before the deadline, as in case 7 of the ordering run. A segment that meets the deadline in the
+  middle of a burst is not provoked.
 - MAC bus protocol errors, such as a start of frame inside a frame or a frame without an end. The
   specification does not say what they do, so the bench never drives them.
 - Error frames with more than one segment. Only a segment that ends at the frame's last byte is known to be cut
