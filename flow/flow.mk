@@ -193,6 +193,8 @@ handoff: $(ORFS_RESULTS)/6_final.gds
 # The final report runs ahead of the own checks, because the scan checks take the last netlist that the flow
 # wrote.
 SIGNOFF_OUT   := $(BUILD)/signoff/full
+# A run of record adds SIGNOFF_ARGS=--record, which writes its figures to runs/signoff.csv.
+SIGNOFF_ARGS  ?=
 SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-vt check-vt-bad bench-sim-gate check-chains check-chains-bad check-scan \
 	check-scan-bad check-xprop check-xprop-bad check-occ check-occ-bad
 
@@ -200,7 +202,7 @@ signoff:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory netlist
 	$(MAKE) --no-print-directory gds
-	status=0; signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	status=0; signoff run $(CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory $(FLOW_DIR)/report_6_final.log || status=1; \
 	  $(MAKE) --no-print-directory -k $(SIGNOFF_OWN) || status=1; exit $$status
 
