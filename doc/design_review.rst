@@ -147,7 +147,7 @@ verification, section Results, gives them. A run that fails stays listed there a
      - The core is sized from the synthesized netlist after the scan swap. At 48 channels it is 191.7 x 225.72 um
        (aspect 1.18, band 57.5 um). The 64-channel core, 205.2 x 225.72 um, gave 56.1% at global placement.
      - the floorplan check (utilization 54 to 58%, seen to fail at 60.5% on an older 64-channel core), the placed
-       report (55.6% without taps in the 64-channel run place03). Not yet run at 48 channels.
+       report (55.6% without taps in the 64-channel run place03). At 48 channels the check reads 56.0% (run final04).
    * - R16
      - In the first 64-channel placement (run place01) the lower banks of the two east columns (banks 5 and 7)
        were 119 and 129 um of wire from the bank-data register (u_grant_store/ahead), over the 110 um allowance.
@@ -156,7 +156,8 @@ verification, section Results, gives them. A run that fails stays listed there a
      - moderate
      - None in the floorplan yet, and the row stays open. The RTL registers the bank data before the compare, so
        the path kept at least 465 ps of slack at the slow corner at that placement. At 48 channels the six banks
-       stand in three columns, and their distances are to be measured.
+       stand in three columns. In the routed layout of run final04 bank 5, the lower macro of the east column, is
+       110.1 um from the look-ahead, 0.1 um over, and the grant store's worst path keeps +67.0 ps.
      - the placed report (grant wire of every bank, worst path of each unit)
    * - R17
      - In a four-state run of the bench on the final netlist, with ts_clk at its real period, the core left its
@@ -168,7 +169,7 @@ verification, section Results, gives them. A run that fails stays listed there a
      - The core takes ts_rst_n through a reset synchroniser of its own on the core clock (u_ts_rst_core_sync) in
        place of that synchroniser, so its view of the timestamp is known from its own reset on.
      - make bench-sim-gate (the four-state bench on the final netlist), test=resets (a ts reset at its minimum
-       length in traffic and a long one). Not yet run on a netlist with the fix.
+       length in traffic and a long one). All eight runs pass four-state on the final netlist of run final04.
    * - P1
      - Segments not held during the table search: an early entry is never freed and the model deadlocks
        (STALL_ON_SEARCH false).

@@ -49,8 +49,8 @@ and the band between them. The south row is a stack of two grant banks (84 um), 
 macro (84 um), and the band must be at least 40 um, so the core is at least 208 um high. We keep the 836 rows of
 the 64-channel core and take 3,550 sites, 191.7 x 225.72 um (43,270 um2, aspect 1.18). That leaves a middle band
 of 57.5 um. A ring of 2.16 um (40 sites, 8 rows) around the core holds the pins, so the die is 196.02 x 230.04 um.
-The utilization at global placement is to be measured. The 64-channel core was 3,800 sites by 836 rows,
-205.2 x 225.72 um.
+The floorplan check reads 56.0% at global placement (run final04). The 64-channel core was 3,800 sites by 836
+rows, 205.2 x 225.72 um.
 
 Note that the scan swap alone adds 0.073 um2 for each register, about 2.5 points of utilization. The swap runs
 before the taps and the grid, so the figure above already contains it.
@@ -107,7 +107,9 @@ allowance of the plan. The read data pins sit at the bottom of each macro, so an
 least 114 um from bit 0 of the two outer lower banks, and only a register inside the grant block's channels could
 have met the allowance. The path still had at least 465 ps of slack at the slow corner (482 ps arrival, SRAM clock
 to output included), because the RTL registers the bank data before the compare, so we leave the registers where
-the placer puts them. The distances of the six banks at 48 channels are to be measured.
+the placer puts them. In the routed 48-channel layout (run final04) the six banks are 48, 63, 58, 73, 96 and
+110.1 um from those registers, so bank 5, the lower macro of the east column, misses the allowance by 0.1 um.
+The grant store's worst path there keeps +67.0 ps.
 
 Every macro stands on the M4 track grid, whose pitch (0.048 um) divides all three SRAM heights, so its y is
 rounded down to a whole number of pitches. Stacked macros are 0.096 um apart, because the router cannot reach
@@ -275,9 +277,8 @@ targets below. It fails on the floorplan database, whose registers are not stitc
 Placed results
 --------------
 
-The placements so far are of the 64-channel RTL, and the 48-channel figures are to be measured. Timing at
-placement is taken at the slow corner with ideal clocks, 5% on-chip variation and the locked uncertainty. The
-table is that of the first placement (run place01).
+Timing at placement is taken at the slow corner with ideal clocks, 5% on-chip variation and the locked
+uncertainty. The table is that of the 48-channel placement of run final04, before any timing repair.
 
 .. list-table::
    :header-rows: 1
@@ -286,25 +287,27 @@ table is that of the first placement (run place01).
      - WNS (ps)
      - TNS (ps)
    * - core_clk
-     - +22.5
-     - 0
+     - -32.6
+     - -67.9
    * - mac_clk
-     - +535.7
+     - +538.7
      - 0
    * - hclk
-     - +1,494.5
+     - +1,458.6
      - 0
    * - ts_clk
-     - +60,420
+     - +60,424
      - 0
 
-The first placed block had 61,539 cells (10.5% SLVT) in 9,511 um2 of cell area, 56.2% of the core without the
-taps and 56.7% with them. Its worst core paths ended in the timestamp crossing (the Gray-to-binary conversion
-into ``u_timestamp/evt_ts_jump``, +22.5 ps) and in the correlator (``u_correlate/in_word`` to
-``u_correlate/after_q``, +30.2 ps). The flow repairs setup only after the clock tree, so these figures are
-before any timing repair. Hold is not repaired before the clock tree either, and the fast corner showed -7.2 ps.
-With the 64-entry release queue and the 64-channel core of 205.2 x 225.72 um (run place03) the block had 72,407
-cells (8.5% SLVT) in 11,161 um2, 55.6% of the core without the taps, and core_clk met with +27.5 ps.
+The placed block has 69,391 cells (7.2% SLVT) in 10,811 um2 of cell area, 55.5% of the core, and the floorplan
+check reads 56.0% at global placement. Seven core endpoints miss, within the 50 ps that the repair after the
+tree is trusted to recover. The worst path runs from the correlator's state (``u_correlate/d_state``) to the
+address of grant bank 5, the lower macro of the east column, and the next from ``u_correlate/in_valid`` to
+``u_correlate/held_truncated`` (-8.4 ps). Hold is not repaired before the tree, and the fast corner shows
+-6.5 ps on core_clk and -6.3 ps on mac_clk.
+
+The first 64-channel placement (run place01) met core_clk by +22.5 ps with 61,539 cells, and the 64-channel
+core of 205.2 x 225.72 um with the 64-entry release queue (run place03) by +27.5 ps with 72,407 cells.
 
 We placed at three densities. At 0.62 the held-channel compare in the correlator
 (``u_correlate/held`` to ``u_correlate/match``, 25 cells deep) ended at -7.1 ps, while 0.55 and 0.70 both gave
@@ -318,7 +321,7 @@ The tree is built at the slow corner with the functional constraints. Each domai
 output of its clock select (``u_core_occ``, ``u_mac_occ``, ``u_hclk_mux``, ``u_ts_mux``), so that the clock
 controller and its gate sit at the head of the tree and count into the insertion delay.
 
-* The tree uses SLVT buffers (BUFx12, BUFx8, BUFx4), which keeps the core tree of about 12,000 sinks under
+* The tree uses SLVT buffers (BUFx12, BUFx8, BUFx4), which keeps the core tree of 13,409 sinks under
   300 ps. Its wires are estimated on M5, where they will be routed, rather than on the platform's mean of all
   layers.
 * Skew is bounded at 60 ps, below the 80 ps of the specification, since the tree builder would otherwise trade
@@ -395,9 +398,8 @@ tree onto the raw core_clk net and must see the check fail.
 Routed results
 --------------
 
-The figures below are those of the 64-channel layout of run final02, with extracted parasitics, 5% on-chip
-variation and the locked uncertainty, in functional mode. The RTL is that of 20:12, with 13,318 registers. The
-48-channel layout is to be measured.
+The figures below are those of the 48-channel layout of run final04, with extracted parasitics, 5% on-chip
+variation and the locked uncertainty, in functional mode. The RTL has 14,616 registers.
 
 .. list-table::
    :header-rows: 1
@@ -408,28 +410,29 @@ variation and the locked uncertainty, in functional mode. The RTL is that of 20:
      - Hold WNS slow (ps)
      - Hold WNS fast (ps)
    * - core_clk
-     - +45.9
-     - +294.3
-     - +37.6
-     - +13.2
+     - +37.7
+     - +276.5
+     - +36.1
+     - +10.6
    * - mac_clk
-     - +495.1
-     - +583.3
-     - +35.6
-     - +10.4
+     - +507.4
+     - +589.5
+     - +31.7
+     - +9.2
    * - hclk
-     - +1,571.7
-     - +1,713.1
-     - +31.8
-     - +10.4
+     - +1,512.1
+     - +1,678.0
+     - +35.3
+     - +9.4
    * - ts_clk
-     - +60,361
-     - +60,447
-     - +42.9
-     - +14.6
+     - +60,364
+     - +60,448
+     - +42.5
+     - +14.8
 
-No endpoint fails, so the total negative slack is 0 at both corners. The scan inputs meet hold in shift mode
-with +4.8 ps at the fast corner.
+No endpoint fails, so the total negative slack is 0 at both corners. The worst core path after routing runs
+into a counter of the register block (``u_regs/event_q`` to ``u_regs/counter``, +37.7 ps), and the grant
+store's worst, from the MAP builder's header channel into a queue count, has +67.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -440,27 +443,27 @@ with +4.8 ps at the fast corner.
      - Skew slow (ps)
      - Skew fast (ps)
    * - core_clk
-     - 297.8
-     - 199.1
-     - 35.5
-     - 34.9
+     - 276.9
+     - 181.6
+     - 28.8
+     - 25.0
    * - mac_clk
-     - 226.5
-     - 148.6
-     - 8.8
-     - 10.1
+     - 221.0
+     - 144.7
+     - 4.8
+     - 6.7
    * - hclk
-     - 171.1
-     - 111.5
+     - 161.9
+     - 104.9
+     - 2.1
      - 2.0
-     - 2.6
    * - ts_clk
-     - 104.8
-     - 64.4
-     - 0.7
+     - 103.3
+     - 63.5
+     - 0.4
      - 0.5
 
-The layout has 75,378 cells without taps and fillers (2.3% SLVT) in 10,881 um2, 59.4% of the core with the
-macros. The core skew comes mostly from the SRAM clock pins, whose own buffers sit up to 40 um away from the
-pins. The flow's own static IR analysis gives 0.78% of drop on VDD and 0.79% on VSS at the slow corner. It
-counts no SRAM power beyond the views, which exist at one corner only, so these are estimates.
+The layout has 79,579 cells (2.3% SLVT) in 11,649 um2, 57.4% of the core with the macros. The flow's own static
+IR analysis gives 0.76% of drop on VDD and 0.77% on VSS at the slow corner. It counts no SRAM power beyond the
+views, which exist at one corner only, so these are estimates. The 64-channel layout of run final03 met core_clk
+by +50.6 ps with 82,824 cells.

@@ -196,8 +196,9 @@ In the first placement of the 64-channel layout (run place01) the banks' read pi
 98 and 129 um of wire from the look-ahead (banks 0 to 7). Banks 5 and 7 missed the allowance, because their read
 pins sit at the south end of the lower macros of the two east columns. The refill still arrived at 482 ps, SRAM
 clock to output included, and kept at least 465 ps of slack at the slow corner, so the allowance is left open
-(Belel-URX design review, row R16). At 48 channels the six banks stand in three columns, and their distances are
-to be measured on the placed layout.
+(Belel-URX design review, row R16). At 48 channels the six banks stand in three columns, and in the routed
+layout of run final04 they are 48, 63, 58, 73, 96 and 110.1 um from the look-ahead (banks 0 to 5). Bank 5 misses
+the allowance by 0.1 um, and the grant store's worst path keeps +67.0 ps at the slow corner.
 
 Ordering and matching
 ---------------------
@@ -651,7 +652,7 @@ At 56% the core needs about 43,300 um2. The core height is set by the macro rows
 84 um high and the middle band between them must be at least 40 um, so the core must be at least 208 um high. The
 flow keeps the 836 rows of the 64-channel core (225.72 um), so the middle band stays at 57.5 um, and takes 3,550
 sites. The core is 191.7 x 225.72 um (43,270 um2, aspect 1.18), and the die with its 2.16 um pin ring is
-196.02 x 230.04 um. The utilization at global placement is to be measured. The 64-channel core was
+196.02 x 230.04 um. The utilization at global placement is 56.0% (run final04). The 64-channel core was
 205.2 x 225.72 um. Hold buffers (about 5,000 of 0.073 um2) and the clock tree come after placement and add about
 one point.
 
@@ -780,8 +781,8 @@ The insertion delay splits into about 70 ps for the port buffer, clock gate and 
 250 ps for the tree, wired on M5 and built from SLVT buffers (BUFx12, BUFx8 and BUFx4), which leaves 30 ps. LVT
 is the base flavour and SLVT is used where timing needs it. The routed 64-channel layout of run final03 met setup
 at the slow corner (core_clk by 50.6 ps, extracted) with 3.6% of its cells SLVT. Synthesis at 48 channels
-estimates -220 ps of worst slack with ideal clocks and before repair, against -286 ps at 64 channels. The placed
-and routed figures at 48 channels are to be measured.
+estimates -220 ps of worst slack with ideal clocks and before repair, against -286 ps at 64 channels. The
+routed 48-channel layout of run final04 meets core_clk by 37.7 ps, extracted, with 2.3% of its cells SLVT.
 
 Sizing by CHANNELS
 ------------------
@@ -881,7 +882,7 @@ Open points
 * The block serves 48 channels, the low end of the accepted range, and the chip plan has 64 a slice. The channel
   count is open for the chip.
 * In the 64-channel placement the lower grant banks of the two east columns missed the 110 um wire allowance (119
-  and 129 um) and kept their slack. The distances of the six banks at 48 channels are to be measured.
+  and 129 um) and kept their slack. At 48 channels bank 5 is 110.1 um away in the routed layout, 0.1 um over.
 * Synthesis at 48 channels gives 64,801 cells against the planned 48,000 (see Sizing by CHANNELS). The 64-entry
   release queue alone took about 6,400 of them, and keeping its entries with the early-burst table, one per slot,
   would save most.

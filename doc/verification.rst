@@ -207,8 +207,8 @@ Results
 
 We ran every entry from three start states: the default build with the default seed, and a build with
 ``--x-initial unique --x-assign unique`` run with ``+verilator+rand+reset+1`` (all ones) on seeds 1 and 2
-(``+verilator+seed+N``). The RTL was that of the commit that holds every buffered burst in a 64-entry release
-queue. A build takes about two minutes at three jobs. All 24 runs passed.
+(``+verilator+seed+N``). The RTL was that of the 48-channel build (commit 787d20e) and the bench that of commit
+073cf3b. All 24 runs passed. The times below are those of ``make bench`` on that commit.
 
 .. list-table::
    :header-rows: 1
@@ -219,37 +219,37 @@ queue. A build takes about two minutes at three jobs. All 24 runs passed.
      - Figures
    * - test=workload
      - BENCH PASS
-     - 0.5
+     - 0.4
      -
    * - test=throughput
      - BENCH PASS
-     - 0.3
+     - 0.2
      - bench_cycles_per_packet 4.000, bench_bits_per_cycle 128.00
    * - test=r1
      - BENCH PASS
-     - 0.4
+     - 0.3
      - 3,820 bursts in grant order, no drop
    * - test=review
      - BENCH PASS
-     - 0.5
+     - 0.3
      -
    * - test=ordering
      - BENCH PASS
-     - 0.5
+     - 0.4
      -
    * - test=expiry
      - BENCH PASS
-     - 1.0
-     - R5 first missing 15 cycles before the nominal expiry edge, last delivered 16 before. R13 worst 81 cycles,
-       bound 680. Widest scan step 4 cycles on bank 6 and on bank 7
+     - 0.7
+     - R5 first missing 15 cycles before the nominal expiry edge, last delivered 16 before. R13 worst 140 cycles,
+       bound 424. Widest scan step 4 cycles on bank 4 and on bank 5
    * - test=errors
      - BENCH PASS
-     - 0.6
-     -
+     - 0.5
+     - full MAC FIFO: a frame of 375 beats cut after 134, three frames dropped whole
    * - test=resets
      - BENCH PASS
-     - 0.6
-     - MAC_RESET_DROPS 12 of 12
+     - 0.7
+     - long ts reset: STATUS reads 9.6 ns after steps 3 and 4
 
 The eight runs take about 5 seconds together.
 
@@ -440,13 +440,11 @@ Not checked
 - Scan shift, the OCC pulse counts and the four-state reset check have their own scripts.
 - The sign-off's gatesim runs all eight runs two-state on the synthesized and the final netlist, from three
   random starts and from all ones, and they pass. In the four-state simulator all eight pass on the RTL
-  (``make bench-sim``), but on the final netlist of the 64-channel build (``make bench-sim-gate``) only five
-  did. Workload, throughput and r1 run ts_clk at its real period, so the core left reset about 200 ns before
-  the timestamp reset had crossed. The core-side synchronizer then took the reset from the ts_clk side and was
-  still unknown, and the unknown passed through the timestamp's settle count into the correlator's scan
-  pointer, which kept it until map_ready or rsm_valid turned unknown near cycle 1,260. The RTL's if statements
-  hid it there. The core now takes ts_rst_n from the port through its own synchroniser, but no netlist of that
-  RTL has been run, so this stays an open item of signoff/pending (bench_sim_gate).
+  (``make bench-sim``) and on the final netlist of the 48-channel build of run final04 (``make bench-sim-gate``,
+  with the bench before ordering case 7). On the 64-channel build only five had passed, because the core left
+  reset before the timestamp reset had crossed and the core-side synchronizer of that reset was still unknown
+  (review row R17). Note that the RTL's if statements hid that unknown, so only a netlist run can show such a
+  fault.
 - The full MAC FIFO is provoked once, with rsm_ready held low. Where the frame is cut depends on the depth of
   the core pipeline, so the run checks a lower bound on the cut point and reports it (134 of 375 beats). A cut
   inside a frame's header, a start of frame that meets a pending close beat, and a FIFO that fills with

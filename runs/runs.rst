@@ -168,3 +168,33 @@ area without macros (14,606.6 um2).
      - 0 judged
      - 12,048
      - signoff02.rst
+   * - syn03
+     - commit 787d20e, CHANNELS 48 and 64
+     - synthesis
+     - -220.5 at 48, -286.0 at 64 (estimate)
+     - see record
+     - not run
+     - not run
+     - not run
+     - 9,052.8 at 48 (22,254.9 with macros)
+     - sizing.rst
+   * - final04
+     - commit 787d20e (CHANNELS 48, timestamp reset from its port), core 191.7 x 225.72 um
+     - GDS, flow report, clock, SLVT and floorplan checks
+     - -32.6 placed, +32.2 global route, +37.7 extracted
+     - 0 after the tree
+     - +9.2 mac_clk, +10.6 core_clk (FF)
+     - 1 gcell edge, free tracks
+     - 0
+     - 11,649.0
+     - final04.rst
+   * - phys04
+     - database of final04
+     - sign-off, layout, timing, deck and power groups only
+     - +43.3 (sign-off)
+     - 0
+     - +1.1 (capture FF)
+     - not measured
+     - 0 judged
+     - 11,649
+     - final04.rst
