@@ -28,7 +28,8 @@ lint:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,goals -j 8
 
-CI_STEPS := ci-signoff flow-ci ci-early check-chains check-xprop check-xprop-bad check-occ check-occ-bad
+CI_STEPS := ci-signoff flow-ci ci-early check-chains check-xprop check-xprop-bad check-occ check-occ-bad \
+	check-occ-gate check-occ-gate-bad
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

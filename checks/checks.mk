@@ -46,3 +46,18 @@ check-xprop-bad:
 	! SIM_CHECK='$(SIM_CHECK)' checks/xprop/run.sh $(abspath $(CHECK_DIR)/xprop_bad/rtl) \
 	  $(abspath $(CHECK_DIR)/xprop_bad/run) > $(CHECK_DIR)/xprop_bad/run.log 2>&1
 	grep -m3 "^XPROP FAIL: rsm_valid unknown" $(CHECK_DIR)/xprop_bad/run.log
+
+# OCC PULSES AT THE FLOPS
+.PHONY: check-occ-gate check-occ-gate-bad
+
+check-occ-gate:
+	SIM_CHECK_GATE='$(SIM_CHECK_GATE)' checks/occ/gate.sh "$(CHECK_NETLIST)" $(abspath $(CHECK_DIR)/occ_gate)
+
+# The check must fail on the core_clk controller's clock gate with its test enable on scan_en.
+check-occ-gate-bad:
+	rm -rf $(CHECK_DIR)/occ_gate_bad && mkdir -p $(CHECK_DIR)/occ_gate_bad
+	tclsh tests/cases/occ_netlist_se_on_scan_en.tcl "$(CHECK_NETLIST)" $(CHECK_DIR)/occ_gate_bad/netlist.v
+	! SIM_CHECK_GATE='$(SIM_CHECK_GATE)' checks/occ/gate.sh $(CHECK_DIR)/occ_gate_bad/netlist.v \
+	  $(abspath $(CHECK_DIR)/occ_gate_bad/run) > $(CHECK_DIR)/occ_gate_bad/run.log 2>&1
+	grep -m3 -E "^OCC-GATE FAIL: core \S+/CLK: functional-rate pulse of [0-9]+ ps during shift" \
+	  $(CHECK_DIR)/occ_gate_bad/run.log

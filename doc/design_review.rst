@@ -89,7 +89,8 @@ verification, section Results, gives them. A run that fails stays listed there a
      - The clock gate sits on the functional side with its enable on the ungated clock. The select moves only
        while both inputs are low, and the tester sequence is stated.
      - checks/occ, run by make check-occ (both OCCs, 16 capture windows each, pulses counted and measured at a
-       flop of the domain), unit bench urx_occ_tb
+       flop of the domain) and by make check-occ-gate on the final netlist (flops of every unit behind the
+       tree), unit bench urx_occ_tb
    * - R9
      - With a single-port buffer, release draining channel 5's 2,048-byte burst from slots 0 to 7 while channel
        9's early burst was written to slots 8 to 15 needed 256 accesses of one macro in 128 cycles. The write

@@ -419,6 +419,12 @@ scan_en fall stepped across the functional period. It counts exactly two functio
 flop of the domain, none during shift, and none narrower than half a functional period, and it passes. ``make
 check-occ-bad`` applies SE on scan_en to a copy and must see the check fail.
 
+The same count is taken on the netlist behind the clock tree (``make check-occ-gate``). The netlist runs
+zero-delay in the four-state simulator through 12 capture windows at 12 phases of each clock, and the pulses are
+counted at both OCC outputs and at flops of every unit of each domain, each on a leaf net of its own (12 core
+and 6 mac flops on the routed netlist of run final04). ``make check-occ-gate-bad`` ties the core clock gate's
+SE pin to scan_en in a copy of the netlist and must see the check fail.
+
 Tester sequence
 ~~~~~~~~~~~~~~~
 

@@ -196,7 +196,7 @@ SIGNOFF_OUT   := $(BUILD)/signoff/full
 # A run of record adds SIGNOFF_ARGS=--record, which writes its figures to runs/signoff.csv.
 SIGNOFF_ARGS  ?=
 SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-vt check-vt-bad bench-sim-gate check-chains check-chains-bad check-scan \
-	check-scan-bad check-xprop check-xprop-bad check-occ check-occ-bad
+	check-scan-bad check-xprop check-xprop-bad check-occ check-occ-bad check-occ-gate check-occ-gate-bad
 
 signoff:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
