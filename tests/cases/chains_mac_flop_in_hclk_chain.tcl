@@ -7,10 +7,10 @@ set statements [split [read $handle] ";"]
 close $handle
 
 # SCAN FLOPS
-# Port buffers and hold buffers may stand between a scan input and the head of its chain.
+# Port buffers, repair inverters and hold buffers may stand between a scan input and the head of its chain.
 set index 0
 foreach statement $statements {
-  if {[regexp {^\s*(BUF|HB)\S+\s+\S+\s*\(} $statement] && [regexp {\.A\(([^()]*)\)} $statement -> a] \
+  if {[regexp {^\s*(BUF|HB|INV|CKINV)\S+\s+\S+\s*\(} $statement] && [regexp {\.A\(([^()]*)\)} $statement -> a] \
     && [regexp {\.Y\(([^()]*)\)} $statement -> y]} {
     set buffered([string trim $a]) [string trim $y]
   }

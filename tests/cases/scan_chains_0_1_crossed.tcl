@@ -7,9 +7,9 @@ set text [read $handle]
 close $handle
 
 # CHAIN INPUTS
-# Port buffers and hold buffers may stand between a scan input and the head of its chain.
+# Port buffers, repair inverters and hold buffers may stand between a scan input and the head of its chain.
 foreach statement [split $text ";"] {
-  if {[regexp {^\s*(BUF|HB)\S+\s+\S+\s*\(} $statement] && [regexp {\.A\(([^()]*)\)} $statement -> a] \
+  if {[regexp {^\s*(BUF|HB|INV|CKINV)\S+\s+\S+\s*\(} $statement] && [regexp {\.A\(([^()]*)\)} $statement -> a] \
     && [regexp {\.Y\(([^()]*)\)} $statement -> y]} {
     set buffered([string trim $a]) [string trim $y]
   }
