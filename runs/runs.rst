@@ -198,3 +198,13 @@ area without macros (14,606.6 um2).
      - 0 judged
      - 11,649
      - final04.rst
+   * - full05
+     - clean checkout of commit 59a244c (RTL of 787d20e), same database as final04
+     - make signoff, SIGNOFF PASS; two bad-input generators failed, fixed and run again (full05b)
+     - +43.3 (sign-off)
+     - 0
+     - +1.1 (capture FF)
+     - not measured
+     - 0 judged
+     - 11,649
+     - signoff03.rst
