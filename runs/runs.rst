@@ -208,3 +208,13 @@ area without macros (14,606.6 um2).
      - 0 judged
      - 11,649
      - signoff03.rst
+   * - full06
+     - clean checkout of commit 1eba5b5, same database as final04
+     - make signoff, SIGNOFF PASS, every own check passed
+     - +43.3 (sign-off)
+     - 0
+     - +1.1 (capture FF)
+     - not measured
+     - 0 judged
+     - 11,649
+     - signoff03.rst

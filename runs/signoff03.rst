@@ -1,5 +1,5 @@
-Whole sign-off from a clean checkout (runs full05 and full05b)
-===============================================================
+Whole sign-off from a clean checkout (runs full05, full05b and full06)
+========================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit 59a244c, with the RTL of 787d20e at 48
 channels: synthesis, the flow to GDS at eight threads, the sign-off command with eight cores, the flow's final
@@ -93,4 +93,14 @@ We then ran the whole list of own checks again on the same database in the clone
    * - check-occ-gate, check-occ-gate-bad
      - 20 pins (13 core, 7 mac), 12 of 12 windows each; fails with functional-rate pulses during shift
 
-A whole ``make signoff`` on a clean clone of commit 1eba5b5, which holds both fixes, is run full06.
+Run full06
+----------
+
+``make signoff SIGNOFF_ARGS=--record`` then ran on a clean clone of commit 1eba5b5, which holds both fixes
+(113 minutes, exit 0). It rebuilt the same routed DEF as final04 and full05, and ended with the same figures::
+
+    SIGNOFF PASS belel_urx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed in the same run, among them the four-state bench on the final netlist (8 of 8), the
+chain and scan checks with their bad inputs, and check-occ-gate (20 pins, 12 capture windows) with its bad
+input.

@@ -44,8 +44,10 @@ final04 (runs/final04.rst), which gives the flow's own figures. Slow corner SS 0
 Run full05 of `make signoff` from a clean checkout ended in SIGNOFF PASS with 27 checks passed at the RTL of
 commit 787d20e. Two of its own checks, the bad inputs of the chain and scan checks, failed in their generators
 before judging anything, because the repair had put inverters on three scan inputs. With the generators fixed
-(commit 1eba5b5), every own check passed on the same database (run full05b, runs/signoff03.rst).
-Power and IR drop are estimates, because the SRAM views are typical only.
+(commit 1eba5b5), every own check passed on the same database (run full05b, runs/signoff03.rst). A second
+whole `make signoff` on a clean checkout of 1eba5b5 (run full06, 113 minutes) rebuilt the same routed DEF, ended
+in SIGNOFF PASS with the same figures, and passed every own check, so the block is signed off by the project's
+rule at that commit. Power and IR drop are estimates, because the SRAM views are typical only.
 
 CHANNELS is 48, the channel count whose synthesis comes nearest the planned 48,000 cells (runs/sizing.rst). The
 chip plan has 64 channels a slice, so eight slices of this block serve 384, and the integration notes say so.
