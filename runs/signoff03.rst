@@ -1,5 +1,5 @@
 Whole sign-off from a clean checkout (runs full05, full05b and full06)
-========================================================================
+======================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit 59a244c, with the RTL of 787d20e at 48
 channels: synthesis, the flow to GDS at eight threads, the sign-off command with eight cores, the flow's final
