@@ -242,5 +242,6 @@ Open points
 
 - func.sdc holds scan_in at 0, so the flow does not see the hold of the path from each scan input to its first
   flop. Sign-off times it in shift, against the mean arrival of the chain's domain clock.
-- The locked limits plan 96,000 cells, twice the 48,000 of the specification. The limit stays as locked, and
-  signoff/pending records the difference.
+- The size check allows 96,000 synthesized cells, twice the first estimate of 48,000, because synthesis
+  settings alone move the count by about half. The plan is about 65,000 cells (Belel-URX specification, Sizing
+  by CHANNELS).

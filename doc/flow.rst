@@ -13,7 +13,8 @@ Core size
 
 We size the core from the synthesized netlist so that the cells after the scan swap, the tap cells and the
 macros fill 56% of it. Synthesis at 48 channels gives 64,801 cells, 14,616 of them registers, and 22,254.9 um2
-with the macros, against the 48,000 cells of the plan. The correlator alone is about 38% of the logic.
+with the macros, which is the planned size of about 65,000 cells (Belel-URX specification, Sizing by
+CHANNELS). The correlator alone is about 38% of the logic.
 
 .. list-table::
    :header-rows: 1

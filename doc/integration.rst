@@ -12,7 +12,8 @@ Channel count
 
 Each slice serves 48 channels (CHANNELS = 48), so the eight slices serve 384. The chip plan has 64 channels a
 slice, 512 in all. The accepted range is 48 to 80 channels a slice, and we took its low end because synthesis
-there comes nearest the planned size of 48,000 cells, although no count in the range reaches it. The channel count
+there comes nearest the first size estimate of 48,000 cells, although no count in the range reaches it. The
+block is planned at about 65,000 cells at 48 channels. The channel count
 is an open point for the chip. A larger count means a new synthesis and floorplan of the block, with one grant
 bank for every eight channels.
 

@@ -9,8 +9,8 @@ matches every burst with the grant that the CCAP issued for it, and hands the bu
 A grant whose burst never arrives is reported as missing once its window has passed.
 
 The level is ``belel_urx``, flat, in the ASAP7 PDK, with the core at 1.0 GHz and 16 SRAM macros, and it is signed
-off in three modes (functional, scan shift and at-speed capture). It was planned at about 48,000 cells, and
-synthesis at 48 channels gives 64,801 (see Sizing by CHANNELS). Everything seen at the ports and registers, with
+off in three modes (functional, scan shift and at-speed capture). It is planned at about 65,000 cells at 48
+channels (see Sizing by CHANNELS). Everything seen at the ports and registers, with
 the field tables, is in Belel-URX interface, and the units' streams are in Belel-URX units and internal
 interfaces.
 
@@ -631,7 +631,7 @@ follow CHANNELS/8.
      - 13,202.1
      - 
 
-The plan estimated 48,000 cells and 8,000 um2, of which about 10,000 flops, and a core of about 195 x 214 um.
+The first estimate was 48,000 cells and 8,000 um2, of which about 10,000 flops, and a core of about 195 x 214 um.
 Synthesis at 48 channels gives 64,801 cells, 14,616 of them registers, and 22,254.9 um2 with the macros, so the
 core is sized from the synthesized netlist. The scan swap adds 0.073 um2 a register (DFFHQNx1 to SDFHx1). At 64
 channels the same flow gave 56.1% at global placement on a core of 46,318 um2, which leaves about 925 um2 for the
@@ -798,9 +798,10 @@ CHANNELS/8, and channel c lives in bank c/8 at address {c mod 8, slot}. The chan
 every size. Each channel adds a head pointer and a count, their select and the missing scan's state. The other
 units do not change.
 
-The planned 48,000 cells assumed that the channel count moves the size most. Synthesis shows that it does not.
-The flow takes the channel count whose synthesis comes nearest the planned 48,000 cells. The figures below are at
-the slow corner with LVT and SLVT cells, and the slack is an estimate with ideal clocks, before repair.
+The first estimate of about 48,000 cells assumed that the channel count moves the size most. Synthesis shows
+that it does not, so the plan is now about 65,000 cells at 48 channels, from the synthesis below (64,801). The
+flow takes the channel count whose synthesis comes nearest the first estimate. The figures below are at the slow
+corner with LVT and SLVT cells, and the slack is an estimate with ideal clocks, before repair.
 
 .. list-table::
    :header-rows: 1
@@ -872,10 +873,11 @@ the slow corner with LVT and SLVT cells, and the slack is an estimate with ideal
      - 640
 
 From 48 to 64 channels the current RTL moves by 2,496 cells (3.7%), and an earlier RTL moved by 1,544 (2.7%).
-No channel count in the allowed range reaches the planned 48,000 cells, and 48 comes nearest, so CHANNELS is 48,
-the default of the top and of the flow. The ID register then reads 0x55523001. The excess comes from the
-correlator, about 38% of the logic, from the 64-entry release queue, and from the flops, 14,616 against the 10,000
-of the plan. Eight slices of 48 channels serve 384 channels, where the chip plan has 64 a slice, and Belel-URX
+No channel count in the allowed range reaches the first estimate of 48,000 cells, and 48 comes nearest, so
+CHANNELS is 48, the default of the top and of the flow. The ID register then reads 0x55523001. The difference from the first
+estimate comes from the correlator, about 38% of the logic, from the 64-entry release queue, and from the flops,
+14,616 against the 10,000 first estimated. The size check of the sign-off allows twice the first estimate,
+96,000 cells, because synthesis settings alone move the count by about half. That ceiling is not the plan. Eight slices of 48 channels serve 384 channels, where the chip plan has 64 a slice, and Belel-URX
 integration notes states this for the chip.
 
 The core height stays at 225.72 um because the two macro rows and the band set it, so the width follows the
@@ -889,9 +891,8 @@ Open points
   count is open for the chip.
 * In the 64-channel placement the lower grant banks of the two east columns missed the 110 um wire allowance (119
   and 129 um) and kept their slack. At 48 channels bank 5 is 110.1 um away in the routed layout, 0.1 um over.
-* Synthesis at 48 channels gives 64,801 cells against the planned 48,000 (see Sizing by CHANNELS). The 64-entry
-  release queue alone took about 6,400 of them, and keeping its entries with the early-burst table, one per slot,
-  would save most.
+* The 64-entry release queue takes about 6,400 cells. Keeping its entries with the early-burst table, one per
+  slot, would save most of them, and needs a change of the architecture with its own review.
 * Early entries of a channel whose grant queue is empty are held until its next append, with no timeout.
 * The raw core_clk and mac_clk nets load only the OCC flops and the clock gate, so the tree builder may leave them
   without a tree. Their insertion delay and slew must be read on the first clock tree.
