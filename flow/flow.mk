@@ -206,7 +206,7 @@ signoff:
 	  $(MAKE) --no-print-directory $(FLOW_DIR)/report_6_final.log || status=1; \
 	  $(MAKE) --no-print-directory -k $(SIGNOFF_OWN) || status=1; exit $$status
 
-# The small picture for the README, from the placed design.
-doc-picture: flow-report
-	env FLOW_STAGE=3_place PICTURE=$(FLOW_ROOT)/doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+# The small picture for the README, from the routed design.
+doc-picture: $(FLOW_DIR)/report_6_final.log
+	env FLOW_STAGE=6_final PICTURE=$(FLOW_ROOT)/doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
 	  flow/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/doc_picture.log; false)
