@@ -7,10 +7,11 @@ bursts to reassembly in grant order, reporting grants whose bursts never came. I
 1.0 GHz core clock with 48 upstream channels, sixteen SRAM macros and settings and counters behind AHB-Lite,
 signed off in functional, scan shift and at-speed capture modes.
 
-<img src="doc/layout.png" width="330" alt="placed layout">
+<img src="doc/layout.png" width="330" alt="routed layout">
 
-The picture is the placed design of run final04: the FIFO register files west in the middle band, the session
-contexts north-west, the burst buffer north-east and the six grant banks south-east.
+The picture is the routed layout of run final04, with its M3 and M4 wires over the cells: the FIFO register files
+west in the middle band, the session contexts north-west, the burst buffer north-east and the six grant banks
+south-east.
 
 ## Targets and results
 
