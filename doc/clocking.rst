@@ -72,8 +72,8 @@ A change of test_mode is handled in the same way:
 - On a fall the select moves first, and the gate opens one cycle later.
 
 The gate's own test enable (SE) is tied low. With SE on scan_en the gate would pass the free-running
-clock during shift, and the change to capture could then cut a runt pulse. Clock gates elsewhere
-in the block have SE on scan_en.
+clock during shift, and the change to capture could then cut a runt pulse. The block has no other
+clock gates.
 
 Note that the OCC needs its functional clock to run during test. The core and MAC clocks must
 therefore be running whenever test_mode or scan_en changes and throughout the capture window.

@@ -191,12 +191,13 @@ Power grid
 The SRAMs bring VDD and VSS as M4 rails across the whole macro. The M5 straps of the core grid run over them,
 and a macro grid for the three SRAM masters drops vias from M5 onto every rail that a strap crosses. A strap that
 ends within a fraction of a micron of a macro edge cannot take a via there, which the grid builder reports as a
-warning (PDN-0110) for about 110 places. The other straps over the same macros join them, and the grid check
+warning for about 110 places. The other straps over the same macros join them, and the grid check
 finds every supply pin connected.
 
 The via arrays above M6 are given a cut pitch by hand (0.078 um between M6 and M7, 0.114 um above), because the
-stock arrays break the cut spacing rules of the kit there. The grid has not been through DRC yet. M8 and M9
-carry no signals. The M8 and M9 straps stand 1.0 um apart, the least that straps of the full core length need.
+stock arrays break the cut spacing rules of the kit there. The grid passed the grid and DRC checks of sign-off
+run full06, whose DRC deck ran on 96 of the die's 480 windows. M8 and M9 carry no signals. The M8 and M9 straps
+stand 1.0 um apart, the least that straps of the full core length need.
 
 Scan
 ----
@@ -241,8 +242,9 @@ stage still drives a single register. ASAP7's scan flop has only QN, so every li
 scan test must count the inversions along each chain.
 
 The core figures follow from the 14,616 registers of the 48-channel synthesis, since only the core domain
-depends on CHANNELS. The chain check reads the stitched lengths on the layout. The hclk and ts_clk chains are far
-shorter than the core chains. We keep them apart because every chain must hold one capture domain only.
+depends on CHANNELS. The chain check of run full06 read the same lengths on the layout of run final04. The hclk
+and ts_clk chains are far shorter than the core chains. We keep them apart because every chain must hold one
+capture domain only.
 
 Checks
 ------
@@ -466,5 +468,6 @@ store's worst, from the MAP builder's header channel into a queue count, has +67
 
 The layout has 79,579 cells (2.3% SLVT) in 11,649 um2, 57.4% of the core with the macros. The flow's own static
 IR analysis gives 0.76% of drop on VDD and 0.77% on VSS at the slow corner. It counts no SRAM power beyond the
-views, which exist at one corner only, so these are estimates. The 64-channel layout of run final03 met core_clk
+views, which exist at one corner only, so these are estimates. The sign-off figures, with the requirements' SRAM
+power added, are in Belel-URX specification, section IR drop. The 64-channel layout of run final03 met core_clk
 by +50.6 ps with 82,824 cells.
