@@ -528,8 +528,9 @@ Test and scan
 
 The design has 12 scan chains, each in one capture domain, with lengths within 10% inside a domain. Synthesis at
 48 channels gives 14,616 registers. The 18 control flops of the two OCCs stay plain and are on no chain, and the
-other 14,598 are split by domain. Only the core chains depend on CHANNELS. Their lengths below follow from the
-synthesized count, and the chain check reads the stitched lengths on the layout.
+other 14,598 are split by domain. Only the core chains depend on CHANNELS. The lengths below are those stitched
+in the layout of run final04, as the chain check read them in run full06. Belel-URX integration notes, section
+Test, gives the inversions of each chain.
 
 ===== ========= ============== ==================================================
 Chain Domain    Flops, each    Main contents
@@ -722,29 +723,137 @@ Power grid and IR drop
 The supplies are VDD and VSS. M1 and M2 carry the rails along every row, M5 to M7 carry the straps, and the
 block's supply pins are straps on M8 and M9, which signals never use. M5 straps cross the SRAMs' M4 supply pins in
 a macro grid. The strap widths and pitches are given in Belel-URX floorplan, power grid and scan, section Power
-grid. The static IR-drop run gave 1.92% on VDD and 1.98% on VSS on the 64-channel layout of run final03 (an
-estimate), and is to be repeated at 48 channels.
+grid.
 
-The SRAM powers are those of the requirements. They are estimates, since the macros have only typical models.
+Power
+~~~~~
 
-================== ===== =================== ==========
-Macro              Count Power each (mW)     Total (mW)
-================== ===== =================== ==========
-fakeram_256x64     10    1.5 (estimate)      15
-fakeram_256x128    4     3.0 (estimate)      12
-fakeregfile_128x64 2     1.0 (estimate)      2
-SRAMs              16                        29
-================== ===== =================== ==========
+Sign-off takes the power of the routed netlist with extracted parasitics at the slow corner in functional mode,
+with the activity of the testbench's workload run. The table gives run full06 on the layout of run final04. The
+activity comes from a simulation without cell delays, so glitches are not counted.
 
-We estimate the standard cells at about 15 mW at the slow corner. The clock tree and 14,616 flop clock pins (about
-15 pF at 0.63 V and 1 GHz) give about 6 mW, the logic about 5 mW, leakage about 1.3 mW, and we round up for the
-128-bit datapath's activity. The power analysis takes the activity of the workload run and replaces this figure.
+.. list-table::
+   :header-rows: 1
 
-The block then draws about 44 mW, 70 mA at 0.63 V, on average 1.0 W/mm2 of the core. The burst buffer's corner is
-the densest, at 12 mW over 5,618 um2 of macros, about 2.1 W/mm2. The limit is 3% of 0.63 V, 18.9 mV on each rail,
-measured from the block's M8 and M9 supply pins at the slow corner. We give half of it to the rails and vias up to
-M5 and half to the straps. The chip's own drop down to those pins comes on top of the block's and must be budgeted
-at the chip level.
+   * - Group
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - clock network (tree buffers, SRAM clock buffers, OCC gates and selects)
+     - 530
+     - 2.47
+     - 4.01
+     - 0.08
+     - 6.57
+   * - registers
+     - 14,616
+     - 14.82
+     - 0.24
+     - 0.33
+     - 15.39
+   * - combinational logic
+     - 64,433
+     - 1.31
+     - 1.89
+     - 0.65
+     - 3.85
+   * - SRAMs, their Liberty views (estimate)
+     - 16
+     - 47.27
+     - 0.05
+     - 2.06
+     - 49.38
+   * - SRAMs, the requirements' figures added (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 29.00
+   * - block (estimate)
+     - 
+     - 65.88
+     - 6.19
+     - 3.12
+     - 104.19
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Liberty, each (mW)
+     - Requirements, each (mW)
+     - Total (mW)
+   * - fakeram_256x64
+     - 10
+     - 2.82
+     - 1.5
+     - 43.2
+   * - fakeram_256x128
+     - 4
+     - 2.82
+     - 3.0
+     - 23.3
+   * - fakeregfile_128x64
+     - 2
+     - 4.94
+     - 1.0
+     - 11.9
+   * - SRAMs
+     - 16
+     - 49.4 in all
+     - 29.0 in all
+     - 78.4
+
+Every SRAM figure is an estimate. The Liberty views belong to the kit's abstract SRAM model and are characterized
+at one typical corner (0.7 V, 25 C), which the slow-corner analysis takes as it stands. Sign-off adds the
+requirements' figure for each macro (1.5 mW a 256x64, 3 mW a 256x128 and 1 mW a two-clock macro) to the Liberty
+power of every instance, so the total of 104.2 mW counts the SRAMs twice. The standard cells (25.8 mW) rest on
+the kit's slow-corner libraries and the workload's activity. Without the added figures the block draws 75.2 mW,
+and with the requirements' figures in place of the Liberty power it would draw 54.8 mW.
+
+The plan estimated 44 mW, made of the requirements' 29 mW for the SRAMs and about 15 mW for the standard cells.
+The SRAMs' own Liberty power was not in it. The standard cells draw 25.8 mW rather than 15 mW because the plan
+counted the clock tree and the register clock pins as switched capacitance only, about 6 mW, and left out the
+internal power of the registers. A register draws 1.04 uW of internal power at 1 GHz even when its output never
+changes (the mean, scaled to 1 GHz, of the 7,686 SDFHx1 registers whose output stayed still through the
+workload), so the registers alone take 15.4 mW.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of 0.63 V, 18.9 mV on each rail, measured from the block's supply pins at the slow corner. We give
+half of it to the rails and vias up to M5 and half to the straps. Sign-off takes the static drop at the full
+104.2 mW, with each rail fed at its nine M9 pin shapes from an ideal supply. The drop therefore covers the
+requirements' SRAM figures with the Liberty power on top, and it is an estimate too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop (mV)
+     - Share of 0.63 V
+     - Limit
+     - Place
+   * - VDD
+     - 12.1
+     - 1.93%
+     - 18.9 mV (3%)
+     - lower MAC FIFO register file (u_mac_fifo/u_ram_low)
+   * - VSS
+     - 12.6
+     - 1.99%
+     - 18.9 mV (3%)
+     - lower MAC FIFO register file (u_mac_fifo/u_ram_low)
+
+The figures are those of run full06. The block draws 165 mA at 0.63 V, on average 2.4 W/mm2 of the core. The MAC
+FIFO is the densest place. Each of its register files draws 5.9 mW (4.94 mW from Liberty and 1 mW added) over
+281 um2, about 21 W/mm2, and the worst drop of both rails lies at the lower one. The burst buffer draws 23.3 mW
+over its 5,618 um2 of macros, about 4.1 W/mm2. The run reports the whole drop only, not its split between the
+rails and the straps. The chip's own drop down to the block's pins comes on top of the block's and must be
+budgeted at the chip level (Belel-URX integration notes, section Power).
 
 Timing budgets
 --------------
@@ -785,10 +894,11 @@ All targets hold at SS, 0.63 V and 100 C, hold also at FF, in every mode, with e
 
 The insertion delay splits into about 70 ps for the port buffer, clock gate and select of the OCC, and about
 250 ps for the tree, wired on M5 and built from SLVT buffers (BUFx12, BUFx8 and BUFx4), which leaves 30 ps. LVT
-is the base flavour and SLVT is used where timing needs it. The routed 64-channel layout of run final03 met setup
-at the slow corner (core_clk by 50.6 ps, extracted) with 3.6% of its cells SLVT. Synthesis at 48 channels
-estimates -220 ps of worst slack with ideal clocks and before repair, against -286 ps at 64 channels. The
-routed 48-channel layout of run final04 meets core_clk by 37.7 ps, extracted, with 2.3% of its cells SLVT.
+is the base flavour and SLVT is used where timing needs it. Sign-off run full06 and the project's own checks
+found every target of the table but the last met on the layout of run final04. No check measures the refill path
+against its 650 ps, and it is timed against the whole cycle only, where the grant store's worst path keeps
++67.0 ps (run final04). The measured clock figures are in Belel-URX integration notes, section Clocks, and the
+slack in the table of runs.
 
 Sizing by CHANNELS
 ------------------
@@ -889,13 +999,17 @@ Open points
 
 * The block serves 48 channels, the low end of the accepted range, and the chip plan has 64 a slice. The channel
   count is open for the chip.
-* In the 64-channel placement the lower grant banks of the two east columns missed the 110 um wire allowance (119
-  and 129 um) and kept their slack. At 48 channels bank 5 is 110.1 um away in the routed layout, 0.1 um over.
+* Grant bank 5 is 110.1 um of wire from the look-ahead registers in the layout of run final04, 0.1 um over the
+  allowance, and its path keeps its slack (see Oldest grant).
 * The 64-entry release queue takes about 6,400 cells. Keeping its entries with the early-burst table, one per
   slot, would save most of them, and needs a change of the architecture with its own review.
 * Early entries of a channel whose grant queue is empty are held until its next append, with no timeout.
-* The raw core_clk and mac_clk nets load only the OCC flops and the clock gate, so the tree builder may leave them
-  without a tree. Their insertion delay and slew must be read on the first clock tree.
-* The 48-channel layout has not been placed, routed or signed off yet. Layout figures in this note are those of
-  the 64-channel runs named beside them.
-* The power of the standard cells is an estimate until the workload run passes and gives activity.
+* The block has no functional clock gating, since the two OCC gates are its only clock gates. In the workload
+  run of full06 a register's output changes in 2.7% of its clock cycles on average. The registers draw 14.5 mW
+  of internal power that their clock alone causes (see Power), and the 458 leaf buffers of the clock tree with
+  their nets draw 5.8 mW. Ideal gating, which stops each register's clock in every
+  cycle in which its output stays the same, would save 14.1 mW and 5.4 mW of these, 19.5 mW in all. That is
+  18.7% of the 104.2 mW, and 76% of the 25.8 mW of the standard cells. Gating only the 12,630 registers to which
+  synthesis gave a load enable would save 16.9 mW (16.3%). Both figures are upper bounds, because a gate opens for
+  its whole group whenever one register of it loads, and the gates and their enable logic are not counted. The
+  MAC bus carried a beat in 65% of its cycles in that run.
