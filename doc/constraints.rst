@@ -8,7 +8,7 @@ design.json and the sign-off figures are in ns.
 
 Each file is laid out in the same order: clocks, the mode's case analysis, drivers and loads, derates, port
 budgets by interface, and the bounds on crossings. The port budgets come after the case analysis and the loads
-because they are written against the mean clock arrival, which the helper that sign-off installs
+because they are written against the mean clock arrival, which the procedure that sign-off installs
 (/opt/signoff/sdc.tcl) measures on the layout.
 
 Clocks

@@ -372,15 +372,22 @@ Finish and hand-off
      - Contents
    * - ``belel_urx.gds``, ``belel_urx.lef``
      - layout and abstract
-   * - ``belel_urx.v``, ``belel_urx.spef``
-     - final netlist without physical cells, and its extracted parasitics
-   * - ``belel_urx_slow.lib``, ``belel_urx_fast.lib``
-     - timing models, each written in a session of its own with one corner loaded
+   * - ``belel_urx.v``
+     - final netlist without physical cells
+   * - ``belel_urx_rcmax.spef``, ``belel_urx_rcmin.spef``
+     - one extraction of the final layout with the platform's rules, under the names of both corners
    * - ``belel_urx_func.sdc``, ``belel_urx_shift.sdc``, ``belel_urx_capture.sdc``
-     - the three mode constraints without the input driving cells
+     - the three mode constraints, written from a timing session of the final layout
+   * - ``belel_urx_MODE_slow.lib``, ``belel_urx_MODE_fast.lib``
+     - a timing model for each mode and corner, each written in a session of its own with one corner loaded
+   * - ``belel_urx_power.csv``
+     - the SRAM power estimates beside the power that the sign-off measured
 
-The timing models are written from the functional constraints without ``set_driving_cell``, because the driver
-would otherwise be counted into every arc from an input.
+The constraints are written by ``write_sdc`` once the committed ones have been read on the final layout, so every
+port budget stands with its clock, reference pin and number and needs no procedure of the sign-off command. The timing models are
+written from those constraints without ``set_driving_cell``, because the driver would otherwise be counted into
+every arc from an input. ``make check-handoff`` reads the views back and compares their worst slacks with the
+sign-off report. Belel-URX integration notes, section Hand-off views, describes the views and the check.
 
 Clock check
 -----------

@@ -5,108 +5,221 @@ Belel-URX is one slice of the upstream receive path and is placed eight times on
 It is a flat hard block in the ASAP7 PDK with five clocks, four resets and three test modes, and it serves 48
 upstream channels. These notes give what the chip must provide around it and what it gets back. The rules and
 sizes behind them are in Belel-URX specification, and the port list, formats, registers and reset behaviour in
-Belel-URX interface.
+Belel-URX interface. Measured figures are those of the layout of run final04 and of its sign-off, run full06.
 
-Channel count
+Ports by edge
 -------------
-
-Each slice serves 48 channels (CHANNELS = 48), so the eight slices serve 384. The chip plan has 64 channels a
-slice, 512 in all. The accepted range is 48 to 80 channels a slice, and we took its low end because synthesis
-there comes nearest the first size estimate of 48,000 cells, although no count in the range reaches it. The
-block is planned at about 65,000 cells at 48 channels. The channel count
-is an open point for the chip. A larger count means a new synthesis and floorplan of the block, with one grant
-bank for every eight channels.
-
-The MAP source and software number the channels from 0 to 47. A MAP header word with a channel of 48 or more, and
-a frame whose session context names such a channel, are dropped and counted, as Belel-URX interface states.
-
-Pins and edges
---------------
 
 The block is 196.02 x 230.04 um, a core of 191.7 x 225.72 um inside a pin ring of 2.16 um. Pins on the west and
 east edges alternate between M4 and M6, and pins on the north and south edges are on M5. Signals inside the block
 use M1 to M7. M8 and M9 carry the block's supply straps, which are its VDD and VSS pins, so no chip signal can
 cross the block.
 
+Every data port is registered at the block edge. An input budget is the latest arrival at the pin after the
+reference clock's edge, and an output budget is the time that the chip needs after the pin. Both count from the
+mean clock arrival at the block's port registers (see Clocks), with a minimum of 0. The table gives the functional
+budgets, and Modes and constraints gives those of the test modes.
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Ports
      - Pins
-     - Count
+     - Reference clock
+     - Budget in func
      - Faces
    * - west
-     - mac_rx_*, mac_clk, mac_rst_n
-     - 138
+     - mac_rx_valid, mac_rx_sop, mac_rx_eop, mac_rx_empty, mac_rx_error, mac_rx_data (in)
+     - 136
+     - mac_clk
+     - 560 ps input
+     - the MAC
+   * - west
+     - mac_clk, mac_rst_n
+     - 2
+     - 
+     - 
      - the MAC
    * - east
-     - rsm_*
-     - 162
+     - rsm_valid, rsm_data, rsm_desc (out)
+     - 161
+     - core_clk
+     - 500 ps output
+     - reassembly
+   * - east
+     - rsm_ready (in)
+     - 1
+     - core_clk
+     - 450 ps input
      - reassembly
    * - south
-     - map_*, ahb_*, hclk, hresetn
-     - 154
-     - the MAP source and the AHB fabric
+     - map_valid, map_data (in), map_ready (out)
+     - 66
+     - core_clk
+     - 400 ps each way
+     - the MAP source
+   * - south
+     - ahb_sel, ahb_addr, ahb_trans, ahb_write, ahb_size, ahb_wdata, ahb_ready (in), ahb_readyout, ahb_rdata,
+       ahb_resp (out)
+     - 86
+     - hclk
+     - 2.0 ns each way
+     - the AHB fabric
+   * - south
+     - hclk, hresetn
+     - 2
+     - 
+     - 
+     - the AHB fabric
    * - north
-     - ts_value, ts_clk, ts_rst_n, scan_*, test_mode, scan_clk, core_clk, core_rst_n
-     - 63
-     - the timestamp, the test controller and the PLL
+     - ts_value (in)
+     - 32
+     - ts_clk
+     - 34.18 ns input, 35% of the period
+     - the timestamp source
+   * - north
+     - ts_clk, ts_rst_n
+     - 2
+     - 
+     - 
+     - the timestamp source
+   * - north
+     - scan_in, scan_out, scan_en, test_mode
+     - 26
+     - scan_clk
+     - scan_out 7 ns output, the inputs held
+     - the test controller
+   * - north
+     - core_clk, core_rst_n, scan_clk
+     - 3
+     - 
+     - 
+     - the PLL and the tester
 
-The MAC bus and reassembly pins lie within the middle band of their edges (57.5 um), so the MAC and reassembly
-should sit level with it, west and east of the block. On the south edge the AHB pins are west of the grant banks
-and the MAP pins next to them.
+The edges hold 138 pins on the west, 162 on the east, 154 on the south and 63 on the north. The MAC bus and
+reassembly pins lie within the middle band of their edges (57.5 um), so the MAC and reassembly should sit level
+with it, west and east of the block. On the south edge the AHB pins are west of the grant banks and the MAP pins
+next to them. The reset ports are timed as crossings (see Modes and constraints).
 
 Clocks
 ------
+
+Each functional clock reaches its registers through one clock select, an OCC for core_clk and mac_clk and a plain
+test mux for hclk and ts_clk. The insertion delay runs from the clock port to the register and SRAM clock pins,
+the select included, and the skew is the spread of those arrivals. The last column is the mean arrival at the
+port registers, from which the port budgets count. The figures are late arrivals with the constraints' derates in
+func mode, from the clock check and the sign-off of run full06.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Frequency
-     - Relation
-     - The chip provides
+     - Source
+     - Through
+     - Clock pins
+     - Insertion, SS / FF (ps)
+     - Skew, SS / FF (ps)
+     - Port registers, SS / FF (ps)
    * - core_clk
      - 1.0 GHz
-     - 
-     - the PLL output, running whenever core_rst_n or ts_rst_n is low and throughout test
+     - the chip PLL
+     - u_core_occ
+     - 13,409
+     - 276.9 / 181.6
+     - 28.8 / 25.0
+     - 238.5 / 152.4
    * - mac_clk
      - 781.25 MHz
-     - asynchronous to core_clk
-     - the MAC's receive clock, running whenever mac_rst_n is low and throughout test
+     - the MAC's receive clock, asynchronous
+     - u_mac_occ
+     - 1,083
+     - 221.0 / 144.7
+     - 4.8 / 6.7
+     - 204.7 / 133.5
    * - hclk
      - 250 MHz
-     - asynchronous
-     - the fabric clock, running whenever hresetn is low
+     - the fabric clock, asynchronous
+     - u_hclk_mux
+     - 87
+     - 161.9 / 104.9
+     - 2.1 / 2.0
+     - 152.5 / 98.5
    * - ts_clk
      - 10.24 MHz
-     - asynchronous
-     - the DOCSIS master clock, running whenever ts_rst_n is low
+     - the DOCSIS master clock, asynchronous
+     - u_ts_mux
+     - 35
+     - 103.3 / 63.5
+     - 0.4 / 0.5
+     - 95.7 / 58.8
    * - scan_clk
      - 100 MHz
-     - test only
-     - the tester's clock, parked low in functional mode
+     - the tester, test only
+     - every select
+     - every domain
+     - 235.7 to 252.3 / 144.6 to 167.9, in shift
+     - as its domain
+     - 217.1 to 233.3 / 136.4 to 146.0, in shift
 
-The block's Liberty views carry its own clock insertion delay (350 ps at most on core_clk and mac_clk, OCC
-included), and the chip balances its registers on the same clocks against it. Port budgets count from the mean
-clock arrival at the block's edge registers. Clock jitter must fit in the setup uncertainty of 3% of each period.
+The limits are 350 ps of insertion on core_clk and mac_clk and 80 ps of skew in every domain. The nine OCC control
+flops of each domain hang on the raw port net ahead of the tree and arrive at 277.7 ps on core_clk and 225.8 ps on
+mac_clk at the slow corner. Every port register lies within 6.5 ps of its clock's mean arrival in every mode and
+corner. The block's Liberty views carry its clock insertion delay, and the chip balances its registers on the
+same clocks against it. Clock jitter must fit in the setup uncertainty of 3% of each period.
+
+The chip must keep each clock running as follows.
+
+* core_clk whenever core_rst_n or ts_rst_n is low, and throughout test
+* mac_clk whenever mac_rst_n is low, and throughout test
+* hclk whenever hresetn is low
+* ts_clk whenever ts_rst_n is low
+* scan_clk parked low in functional mode
 
 Resets
 ------
 
-The resets are active low and asynchronous to their clocks at the pins. Each is synchronised inside the block and
-applied synchronously, so its clock must run while it is low. The chip holds each reset low for at least the
-minimum length in Belel-URX interface, section Resets. Where core_rst_n and mac_rst_n are both asserted, they
-must overlap for at least 32 cycles of the slower clock, because the MAC FIFO pointers are cleared only while both
-sides are in reset. Resets can be asserted and released in any order. ts_rst_n is also synchronised on core_clk,
-and the core marks the timestamp invalid three core cycles after the pin falls.
+The resets are active low and asynchronous at the pins. Each is synchronised inside the block by three flops on
+its domain's clock and applied synchronously, so that clock must run while the reset is low. A reset takes effect,
+and ends, three cycles of its clock after the pin changes. The chip holds each reset low for at least the minimum
+below.
 
-The AHB master must not start a transfer before the fourth hclk edge after hresetn rises. Software must expect
-ERROR on every transfer while the core is in reset, and shortly after it, as Belel-URX interface, section Resets,
-states.
+.. list-table::
+   :header-rows: 1
 
-After test mode, every domain is reset before functional use. The hclk and ts_clk test muxes are plain muxes and
-can pass a short pulse when test_mode changes.
+   * - Reset
+     - Clocks that must run
+     - Minimum length
+     - What it does alone
+   * - core_rst_n
+     - core_clk
+     - 32 core_clk cycles (32 ns)
+     - Clears the grant queues, the MAP builder, the early-burst table, the buffer free list, the release queue,
+       the parser, the tracker pipeline, the counters and the settings. The session contexts keep their contents.
+       map_ready and rsm_valid stay low, the MAC side drops frames, and every AHB transfer ends with ERROR until
+       at most three core and three hclk cycles after the pin rises.
+   * - mac_rst_n
+     - mac_clk
+     - 32 mac_clk cycles (41 ns)
+     - Clears the MAC-side write logic. The core side flushes the FIFO up to the write pointer and ends a partial
+       frame with an error beat. Frames are taken again from the first start of frame after the flush handshake.
+   * - hresetn
+     - hclk
+     - 8 hclk cycles (32 ns)
+     - Clears the AHB slave, with HREADYOUT high. A request that had reached the core is carried out once, and
+       its read data is discarded.
+   * - ts_rst_n
+     - ts_clk and core_clk
+     - 4 ts_clk cycles (391 ns)
+     - Clears the timestamp register. The core marks the timestamp invalid three core cycles after the pin falls,
+       and no grant retires as missing until four clean steps of the timestamp have crossed.
+
+Where core_rst_n and mac_rst_n are both asserted, they must overlap for at least 32 cycles of the slower clock
+(41 ns), because the MAC FIFO pointers are cleared only while both sides are in reset. Resets can be asserted and
+released in any order. The AHB master must not start a transfer before the fourth hclk edge after hresetn rises.
+After test mode every domain is reset before functional use, because the hclk and ts_clk test muxes are plain
+muxes and can pass a short pulse when test_mode changes.
 
 Modes and constraints
 ---------------------
@@ -126,8 +239,7 @@ flop stands between the test ports and that select. There are no clock groups.
    * - func
      - test_mode 0, scan_en 0, scan_in 0
      - core_clk, mac_clk, hclk, ts_clk, scan_clk
-     - MAC bus 560 ps input, MAP link 400 ps each way, reassembly 500 ps output and 450 ps input, AHB-Lite 2.0 ns
-       each way, ts_value 35% of the ts_clk period
+     - as in Ports by edge
    * - shift
      - test_mode 1, scan_en 1, resets 1
      - scan_clk, with scan_clk_core, scan_clk_mac, scan_clk_h and scan_clk_ts generated at each domain's select,
@@ -153,32 +265,99 @@ and 100 C, and hold also at FF.
 Test
 ----
 
-The block has 12 scan chains (scan_in[11:0] to scan_out[11:0]).
+The block has 12 scan chains from scan_in[11:0] to scan_out[11:0], and each holds the flops of one capture domain.
+The 18 control flops of the two OCCs are on no chain. The PDK's scan flop drives only QN, so every link inverts,
+and the repair put inverters on some links as well. A bit leaves a chain inverted when the chain's inversion count
+is odd. The table gives the chains stitched in the layout of run final04, as the chain check of run full06 read
+them from the final netlist. The scan check of that run shifted 96 bits past each length through every chain with
+no error. A new layout restitches the chains, so the pattern generator must take lengths and inversions from the
+hand-off netlist.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Domain
+     - Captures on
      - Length (flops)
-   * - 0 to 7
+     - Inversions
+     - Bit at scan_out
+   * - 0
      - core_clk
-     - 1,674 or 1,675
-   * - 8, 9
+     - core_clk, through u_core_occ
+     - 1,674
+     - 1,680
+     - as shifted in
+   * - 1
+     - core_clk
+     - core_clk, through u_core_occ
+     - 1,674
+     - 1,682
+     - as shifted in
+   * - 2
+     - core_clk
+     - core_clk, through u_core_occ
+     - 1,674
+     - 1,680
+     - as shifted in
+   * - 3
+     - core_clk
+     - core_clk, through u_core_occ
+     - 1,674
+     - 1,702
+     - as shifted in
+   * - 4
+     - core_clk
+     - core_clk, through u_core_occ
+     - 1,674
+     - 1,676
+     - as shifted in
+   * - 5
+     - core_clk
+     - core_clk, through u_core_occ
+     - 1,674
+     - 1,680
+     - as shifted in
+   * - 6
+     - core_clk
+     - core_clk, through u_core_occ
+     - 1,674
+     - 1,676
+     - as shifted in
+   * - 7
+     - core_clk
+     - core_clk, through u_core_occ
+     - 1,675
+     - 1,685
+     - inverted
+   * - 8
      - mac_clk
-     - 541, 542
+     - mac_clk, through u_mac_occ
+     - 541
+     - 551
+     - inverted
+   * - 9
+     - mac_clk
+     - mac_clk, through u_mac_occ
+     - 542
+     - 544
+     - as shifted in
    * - 10
      - hclk
+     - scan_clk
      - 87
+     - 89
+     - inverted
    * - 11
      - ts_clk
+     - scan_clk
      - 35
+     - 35
+     - inverted
 
-The core chain lengths follow from the synthesized register count at 48 channels and are to be confirmed on the
-stitched layout. The chains invert at every link, since the PDK's scan flop has only QN, and the pattern generator
-must count the inversions along each chain. The 18 control flops of the two OCCs are on no chain. In functional
-mode the chip ties test_mode and scan_en to 0. scan_out then follows the last flop of each chain and carries no
-meaning, so the chip must not use it outside test.
+A shift of the longest chain takes 1,675 scan_clk cycles, 16.75 us. In functional mode the chip ties test_mode and
+scan_en to 0. scan_out then follows the last flop of each chain and carries no meaning, so the chip must not use it
+outside test.
 
 The tester runs each pattern as follows, with core_clk and mac_clk running throughout, because each OCC issues its
 own launch and capture pulses at the functional rate.
@@ -191,6 +370,12 @@ own launch and capture pulses at the functional rate.
 #. With scan_clk low, raise scan_en, wait 20 ns, and shift out.
 
 test_mode and scan_en must never change within 20 ns of each other.
+
+Each OCC synchronises the fall of scan_en into its functional clock and then opens its gate for exactly two
+functional cycles, the launch and the capture pulse. Its select moves only while both of its inputs are low,
+which is why scan_clk is parked low around every scan_en change. At mac_clk the two pulses end within about 8 ns
+of the scan_en fall. The OCC check of run full06 counted exactly two functional-rate pulses in each of 12 capture
+windows at 20 clock pins of the final netlist (both OCC outputs and 18 flops), and none during shift.
 
 Reassembly and the MAP source
 -----------------------------
@@ -206,31 +391,80 @@ The MAC bus has no ready, so the block must keep up with the MAC, and its FIFO h
 * The MAP source issues each channel's grants in increasing minislot order and holds map_valid and map_data
   until map_ready.
 * Software writes a session's context before the session's first frame.
+* The MAP source and software number the channels from 0 to 47. A MAP header word with a channel of 48 or more,
+  and a frame whose session context names such a channel, are dropped and counted, as Belel-URX interface
+  states.
 
 Power
 -----
 
-The supplies are VDD and VSS. The block's own static IR drop is held to 3% on each rail at the slow corner
-(0.63 V), measured from its M8 and M9 supply pins. The chip's drop down to those pins comes on top and must be
-budgeted in the chip grid.
+The supplies are VDD and VSS, 0.63 V at the slow corner. Their pins are the block's straps on M8 and M9, and
+sign-off fed each rail over its nine pin shapes on M9, which is how the chip connects to them. The figures below
+are those of run full06 at the slow corner, with the activity of the testbench's workload run. Every figure that
+includes the SRAMs is an estimate, because the SRAM views are typical only and come from an abstract model.
+Sign-off adds the requirements' figure for each SRAM to its own Liberty power, so the block's total counts the
+SRAMs twice and errs high. Belel-URX specification, section Power, gives the power by group and by macro.
 
-The SRAM figures are those of the requirements and are estimates, since the macros have only typical models. The
-standard-cell figure is an estimate until the power analysis of the workload run replaces it.
+.. list-table::
+   :header-rows: 1
 
-================== ===== ============== ==========
-Macro              Count Each (mW)      Total (mW)
-================== ===== ============== ==========
-fakeram_256x64     10    1.5 (estimate) 15
-fakeram_256x128    4     3.0 (estimate) 12
-fakeregfile_128x64 2     1.0 (estimate) 2
-standard cells                          15 (estimate)
-block                                   44 (estimate)
-================== ===== ============== ==========
+   * - Figure
+     - One slice
+     - Eight slices
+   * - standard cells
+     - 25.8 mW
+     - 206 mW
+   * - SRAMs, their Liberty views (estimate)
+     - 49.4 mW
+     - 395 mW
+   * - SRAMs, the requirements' figures (estimate)
+     - 29.0 mW
+     - 232 mW
+   * - block (estimate)
+     - 104.2 mW
+     - 834 mW
+   * - supply current at 0.63 V (estimate)
+     - 165 mA
+     - 1.32 A
+   * - static IR drop inside the block, VDD (estimate)
+     - 12.1 mV (1.93%)
+     - 
+   * - static IR drop inside the block, VSS (estimate)
+     - 12.6 mV (1.99%)
+     - 
+   * - IR drop limit of the block
+     - 18.9 mV (3%)
+     - 
+
+The block's drop is taken from its own pins with an ideal supply at them. The chip's grid drop down to those pins
+adds to it, so the chip must share its budget out between the two levels. With the block at its measured 12.6 mV,
+a chip that holds its cells to 3% of 0.63 V has 6.3 mV left for its own grid up to the block's pins, and with
+the block at its limit nothing is left. The worst drop of both rails lies at the MAC FIFO's lower register file,
+in the middle band near the west edge.
+
+Open points
+-----------
+
+* Each slice serves 48 channels (CHANNELS = 48), so the eight slices serve 384 where the chip plan has 64 a slice,
+  512 in all. The accepted range is 48 to 80 channels a slice. We took its low end because synthesis there comes
+  nearest the first size estimate of 48,000 cells, although no count in the range reaches it, and the block is
+  planned at about 65,000 cells at 48 channels. A larger count means a new synthesis and floorplan of the block,
+  with one grant bank for every eight channels.
+* Power and IR drop stay estimates until SRAM views with power of their own at the slow corner replace the
+  abstract model and the requirements' figures.
+* ts_value keeps 1.1 ps of hold slack in capture mode at the fast corner (run full06), counted with a minimum
+  input delay of 0 from the mean arrival of scan_clk at the port registers. The chip must not let ts_value
+  change earlier than that after a scan_clk edge.
+* The block has no functional clock gating. Belel-URX specification, section Open points, gives what gating would
+  save.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database into build/handoff/.
+``make handoff`` writes the views of the routed layout into build/handoff/. Besides the final database it reads
+the sign-off report of the same layout (SIGNOFF_REPORT, by default build/signoff/full/report.json) for the
+measured power. ``make signoff`` builds the views once the sign-off command has run, and its own checks then read
+them back.
 
 .. list-table::
    :header-rows: 1
@@ -240,22 +474,109 @@ Hand-off views
      - Content
    * - layout
      - belel_urx.gds
-     - the block with the SRAM layouts merged in
+     - the block with the standard-cell layouts merged in, the SRAMs as empty cells, since the PDK has no layout
+       for them
    * - abstract
      - belel_urx.lef
-     - outline, signal pins on M4, M5 and M6, obstructions on M1 to M7, supply pins on M8 and M9
-   * - timing
-     - belel_urx_ss.lib, belel_urx_ff.lib
-     - one view a corner, written from the func constraints without the driving cells
+     - outline, 517 signal pins (151 on M4, 217 on M5, 149 on M6), VDD and VSS pins on M8 and M9, obstructions
+       over the whole block on M1 to M9 and on the threshold-voltage layers
    * - netlist
      - belel_urx.v
-     - the routed netlist, scan stitched, with the SRAMs as instances
+     - the routed netlist without fill and tap cells, scan stitched, with the SRAMs as instances
    * - parasitics
-     - belel_urx.spef
-     - extracted from the routed layout
+     - belel_urx_rcmax.spef, belel_urx_rcmin.spef
+     - the same extraction under two names, for the slow and the fast corner
    * - constraints
      - belel_urx_func.sdc, belel_urx_shift.sdc, belel_urx_capture.sdc
-     - the three-mode constraints
+     - each mode's constraints as read on the routed layout, in plain SDC
+   * - timing models
+     - belel_urx_MODE_slow.lib and belel_urx_MODE_fast.lib for func, shift and capture
+     - one model for each mode and corner
+   * - power
+     - belel_urx_power.csv
+     - the SRAM figures, marked as estimates, beside the block power that the sign-off measured
+
+The ASAP7 platform has one set of extraction rules with a single corner, and the sign-off times its slow and its
+fast corner on that one extraction too. We therefore extract once with those rules and write the result under both
+names, so belel_urx_rcmax.spef and belel_urx_rcmin.spef are the same file and no maximum or minimum RC corner of
+the process. A chip that needs real RC corners must extract them itself. The extraction is the router's, and it
+reads the worst setup path of the layout 5.5 ps slower than the sign-off's own extraction does.
+
+The committed constraints in constraints/ take each port budget's reference from a procedure of the sign-off
+command, which chip integration does not have. The hand-off SDCs are written from a timing session of the routed
+layout at the slow corner, so every budget is a plain set_input_delay or set_output_delay with its clock, its
+number and a reference pin. That pin is the clock pin of the register whose clock arrival in its domain is nearest
+the mean at the slow corner. Expressions are resolved to numbers, and every clock is propagated. Times are in ps
+and capacitances in fF, the units of the ASAP7 libraries, and the files do not set units. Note that the reference
+pins and the case analysis name cells of this netlist, so the SDCs hold only with it.
+
+Each timing model is written in a session of its own with one corner loaded, from its mode's SDC without the
+set_driving_cell lines, because the driving cell of a clock port would otherwise be counted into every arc. The
+func models have their arcs on core_clk, mac_clk, hclk and ts_clk, the capture models on core_clk, mac_clk and
+scan_clk, and the shift models on scan_clk, with core_clk and mac_clk for the OCC control flops. The models leave
+out exceptions with -through or -to, the scan output bound of func and capture among them, so they can be tighter
+than the netlist there.
+
+belel_urx_power.csv lists each SRAM type with its count and the figure of the requirements as an estimate, then
+the Liberty power of the SRAM views (an estimate as well), the standard cells as the sign-off measured them, and
+the block total of the sign-off run. For run full06 these are 29.0, 49.38, 25.81 and 104.19 mW, as in Power.
+
+``make check-handoff`` reads the views back in a fresh OpenSTA session for each mode and corner, with the netlist,
+the SPEF of that corner and the mode's SDC. It fails when a port has no budget, apart from the scan outputs
+outside shift and the idle hclk and ts_clk ports in the test modes. It also fails when the worst setup or hold
+slack, to registers and macros or to outputs, is more than 10 ps from the sign-off figure of the same layout. The
+10 ps cover the 5.5 ps of the extraction and the reference pins, which are chosen at the slow corner only. The
+check reads the abstract too, which must have VDD and VSS pins on M8 and M9 and a signal pin for every port.
+``make check-handoff-bad`` drops the output budget of map_ready from the func SDC and must see the check fail.
+
+The table compares the views of run final04 with the sign-off of the same layout (run full06). The 12 output
+figures agree within 4.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views (ps)
+     - Setup, sign-off (ps)
+     - Hold, views (ps)
+     - Hold, sign-off (ps)
+   * - func
+     - slow
+     - 37.80
+     - 43.28
+     - 31.76
+     - 33.34
+   * - func
+     - fast
+     - 276.28
+     - 277.81
+     - 7.77
+     - 8.59
+   * - shift
+     - slow
+     - 581.04
+     - 582.32
+     - 36.05
+     - 36.02
+   * - shift
+     - fast
+     - 737.12
+     - 737.69
+     - 10.59
+     - 9.01
+   * - capture
+     - slow
+     - 37.80
+     - 43.28
+     - 25.29
+     - 26.34
+   * - capture
+     - fast
+     - 276.28
+     - 277.81
+     - 0.19
+     - 1.15
 
 Timing figures from views that rest on the SRAMs' typical-only models are estimates. The README's table gives the
 results measured on the last routed layout, and whether the block is signed off.

@@ -34,7 +34,7 @@ ORFS = cd $(ORFS_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export FLOW_ROOT FLOW_DIR ORFS_RESULTS FLOW_SLOW_LIBS FLOW_FAST_LIBS
 
 .PHONY: netlist synth floorplan place cts grt route final gds flow-ci flow-report check-floorplan flow-picture \
-	check-clocks check-clocks-bad check-vt check-vt-bad handoff signoff
+	check-clocks check-clocks-bad check-vt check-vt-bad handoff check-handoff check-handoff-bad signoff
 
 # SYNTHESIS
 $(FLOW_NETLIST): $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl
@@ -170,33 +170,69 @@ check-vt-bad: $(ORFS_RESULTS)/6_final.def
 	grep -E '^vt: fail' $(FLOW_DIR)/vt_bad.log
 
 # HAND-OFF VIEWS
-# The GDS, netlist and parasitics of the final layout, the three mode constraints without the input driving
-# cells, the abstract, and a timing model for each corner.
-HANDOFF_DIR := $(abspath $(BUILD)/handoff)
+# GDS, abstract, netlist and parasitics of the final layout, the three mode constraints with every port budget
+# written out, a timing model for each mode and corner, and the power table.
+HANDOFF_DIR      := $(abspath $(BUILD)/handoff)
+HANDOFF_WORK     := $(HANDOFF_DIR)/work
+HANDOFF_MODES    := func shift capture
+HANDOFF_RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_RUN       = env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) $(PNR_RUN) flow/handoff.tcl
+# The sign-off report of the same layout gives the measured power and the slacks that the views must reproduce.
+SIGNOFF_REPORT   ?= $(SIGNOFF_OUT)/report.json
 
 handoff: $(ORFS_RESULTS)/6_final.gds
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
 	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF_DIR)/belel_urx.gds
 	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF_DIR)/belel_urx.v
-	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF_DIR)/belel_urx.spef
-	for mode in func shift capture; do \
-	  grep -v '^set_driving_cell' constraints/$$mode.sdc > $(HANDOFF_DIR)/belel_urx_$$mode.sdc; \
+	env HANDOFF_STEP=layout $(HANDOFF_RUN) > $(HANDOFF_WORK)/layout.log 2>&1 || (tail -20 $(HANDOFF_WORK)/layout.log; false)
+	cp $(HANDOFF_DIR)/belel_urx_rcmax.spef $(HANDOFF_DIR)/belel_urx_rcmin.spef
+	for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_WORK)/sdc_$$mode.log; \
+	  env HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(HANDOFF_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
-	for corner in slow fast; do \
-	  env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || (tail -20 $(HANDOFF_DIR)/views_$$corner.log; false); \
+	for mode in $(HANDOFF_MODES); do \
+	  sdc=$(HANDOFF_WORK)/belel_urx_$${mode}_model.sdc; \
+	  grep -v '^set_driving_cell' $(HANDOFF_DIR)/belel_urx_$$mode.sdc > $$sdc; \
+	  if grep -q set_driving_cell $$sdc; then echo "handoff: driving cells left in $$sdc"; exit 1; fi; \
+	  for corner in slow fast; do \
+	    log=$(HANDOFF_WORK)/model_$${mode}_$$corner.log; \
+	    env HANDOFF_STEP=model HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_MODEL_SDC=$$sdc $(HANDOFF_RUN) \
+	      > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  done; \
 	done
-	ls $(HANDOFF_DIR)
+	tclsh flow/handoff_power.tcl $(SIGNOFF_REPORT) signoff/belel_urx.limits.toml $(HANDOFF_DIR)/belel_urx.v \
+	  > $(HANDOFF_WORK)/power.csv
+	mv $(HANDOFF_WORK)/power.csv $(HANDOFF_DIR)/belel_urx_power.csv
+	ls -l $(HANDOFF_DIR)
+
+# The views are read back in a fresh timing session for each mode and corner, and their worst slacks must agree
+# with the sign-off report of the same layout.
+HANDOFF_CHECK := $(abspath $(BUILD)/checks/handoff)
+
+check-handoff:
+	HANDOFF_THREADS=$(FLOW_THREADS) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	  checks/handoff/run.sh "$(HANDOFF_MODES)" $(HANDOFF_DIR) $(HANDOFF_DIR) $(HANDOFF_CHECK)
+
+# The check must fail on functional constraints that have lost the output budget of map_ready.
+check-handoff-bad:
+	rm -rf $(HANDOFF_CHECK)_bad && mkdir -p $(HANDOFF_CHECK)_bad/sdc
+	tclsh tests/cases/handoff_map_ready_budget_dropped.tcl $(HANDOFF_DIR)/belel_urx_func.sdc \
+	  $(HANDOFF_CHECK)_bad/sdc/belel_urx_func.sdc
+	! HANDOFF_THREADS=$(FLOW_THREADS) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	  checks/handoff/run.sh func $(HANDOFF_DIR) $(HANDOFF_CHECK)_bad/sdc $(HANDOFF_CHECK)_bad/run \
+	  > $(HANDOFF_CHECK)_bad/run.log 2>&1
+	grep -E '^handoff: fail, func (slow|fast): no budget on map_ready$$' $(HANDOFF_CHECK)_bad/run.log
 
 # SIGN-OFF
 # Every stage is built again from the sources, then the sign-off command and the project's own checks run.
-# The final report runs ahead of the own checks, because the scan checks take the last netlist that the flow
-# wrote.
+# The final report and the hand-off views are built ahead of the own checks, because the scan checks take the
+# last netlist that the flow wrote and the hand-off check reads the views.
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 # A run of record adds SIGNOFF_ARGS=--record, which writes its figures to runs/signoff.csv.
 SIGNOFF_ARGS  ?=
 SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-vt check-vt-bad bench-sim-gate check-chains check-chains-bad check-scan \
-	check-scan-bad check-xprop check-xprop-bad check-occ check-occ-bad check-occ-gate check-occ-gate-bad
+	check-scan-bad check-xprop check-xprop-bad check-occ check-occ-bad check-occ-gate check-occ-gate-bad check-handoff \
+	check-handoff-bad
 
 signoff:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
@@ -204,6 +240,7 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	status=0; signoff run $(CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory $(FLOW_DIR)/report_6_final.log || status=1; \
+	  $(MAKE) --no-print-directory handoff || status=1; \
 	  $(MAKE) --no-print-directory -k $(SIGNOFF_OWN) || status=1; exit $$status
 
 # The small picture for the README, from the routed design.

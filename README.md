@@ -92,9 +92,9 @@ X-propagation and OCC checks (the OCC on the RTL and on the placed netlist), eac
 | `make model` | both protocol models (needs rumur) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | clock tree, repair, routing, fill and GDS |
-| `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF and the three SDCs in build/handoff/ |
+| `make handoff` | GDS, LEF, netlist, SPEF, the three SDCs, Liberty for each mode and corner, and the power table in build/handoff/ |
 | `make signoff` | rebuild to GDS, then the whole sign-off and the own checks |
-| `make check-occ`, `check-occ-gate`, `check-chains`, `check-scan`, `check-xprop`, `check-clocks`, `check-vt` | the own checks |
+| `make check-occ`, `check-occ-gate`, `check-chains`, `check-scan`, `check-xprop`, `check-clocks`, `check-vt`, `check-handoff` | the own checks |
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7 platform
 in `$FLOW_HOME`, OpenROAD, Verilator and the team's synthesis, place-and-route, simulation and equivalence
