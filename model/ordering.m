@@ -10,10 +10,11 @@ const
   TABLE: 2;                 -- early-burst table entries
   RELEASE_DEPTH: 3;         -- release queue entries
 
--- Both are the rules adopted for the RTL. Setting one to false brings back the variant that the model rejected,
+-- These are the rules adopted for the RTL. Setting one to false brings back the variant that the model rejected,
 -- so that its counterexample can be reproduced.
   STALL_ON_SEARCH: true;    -- a segment of a channel waits while that channel's table search is pending
   PENDING_UNTIL_EOB: true;  -- a queued burst counts against cut-through until its last beat has left
+  EXPIRY_RECHECK: true;     -- an early entry expires only if its channel's queue is still empty when it is freed
 
 -- TYPES
 type
@@ -74,6 +75,7 @@ var
     grant: grant_t;
     data: slot_list_t;
     complete: boolean;
+    expiring: boolean;                      -- chosen to expire, freed in a later step
   end;
 
   -- burst buffer
@@ -343,6 +345,7 @@ begin
     early[space].data.count := 0;
     take_slot(s, c, g, p, early[space].data);
     early[space].complete := last;
+    early[space].expiring := false;
   else
     cover "full table drops a first segment" p = 0 & space = TABLE;
   endif;
@@ -442,6 +445,8 @@ ruleset c: channel_t do
   begin
     g := issued[c];
     issued[c] := issued[c] + 1;
+    cover "append to an empty queue finds an early entry waiting"
+      queue[c].count = 0 & exists e: table_t do early[e].valid & early[e].channel = c endexists;
     if queue[c].count = depth then
       cover "full queue drops a grant" true;
       grant_state[c][g] := DROPPED;
@@ -526,6 +531,42 @@ ruleset c: channel_t do
         enqueue(DATA, c, g, head[c].data, true);
     endswitch;
     retire(c);
+  endrule;
+endruleset;
+
+-- EARLY ENTRY EXPIRY
+-- An entry's expiry limit can pass at any moment, so the expiry may fire at any time while its channel's queue is
+-- empty. The variant splits it into a choice and a later free that does not look at the queue.
+procedure expire(e: table_t);
+var c: channel_t;
+var g: grant_t;
+begin
+  c := early[e].channel;
+  g := early[e].grant;
+  assert queue[c].count = 0 "early entry expires while its channel holds grants";
+  assert grant_state[c][g] != QUEUED "expiring entry holds a burst of a queued grant";
+  cover "early entry expires" true;
+  cover "early entry expires before its continuation arrives"
+    exists s: session_t do session[s].open & session[s].channel = c & session[s].grant = g endexists;
+  cover "complete early burst expires" early[e].complete;
+  give_back(early[e].data);
+  undefine early[e];
+  early[e].valid := false;
+end;
+
+ruleset e: table_t do
+  rule "early entry expires"
+    early[e].valid & (EXPIRY_RECHECK ? queue[early[e].channel].count = 0 : early[e].expiring)
+  ==>
+  begin
+    expire(e);
+  endrule;
+
+  rule "early entry chosen to expire"
+    !EXPIRY_RECHECK & early[e].valid & !early[e].expiring & queue[early[e].channel].count = 0
+  ==>
+  begin
+    early[e].expiring := true;
   endrule;
 endruleset;
 
@@ -665,6 +706,12 @@ invariant "one table entry per burst"
     endforall
   endforall;
 
+invariant "no table entry outlives its grant"
+  forall e: table_t do
+    early[e].valid -> (grant_state[early[e].channel][early[e].grant] != RETIRED
+                       & grant_state[early[e].channel][early[e].grant] != RELEASED)
+  endforall;
+
 invariant "queued grants in order"
   forall c: channel_t do
     forall i: 0..QUEUE_DEPTH-1 do
@@ -692,12 +739,6 @@ invariant "pending counts the channel's queued work"
   endforall;
 
 -- DRAIN
-function leftover_entry(e: table_t): boolean;
-begin
-  return queue[early[e].channel].count = 0
-         & (grant_state[early[e].channel][early[e].grant] = NEW | grant_state[early[e].channel][early[e].grant] = DROPPED);
-end;
-
 function drained(): boolean;
 begin
   if release.count > 0 then
@@ -709,7 +750,12 @@ begin
     endif;
   endfor;
   for e: table_t do
-    if early[e].valid & !leftover_entry(e) then
+    if early[e].valid then
+      return false;
+    endif;
+  endfor;
+  for s: slot_t do
+    if slot[s].used then
       return false;
     endif;
   endfor;
@@ -717,10 +763,10 @@ begin
 end;
 
 -- Every rule moves the run forward, so the state graph has no cycle and every path ends. A final state that is
--- not drained has no rule enabled and is reported as a deadlock.
+-- not drained has no rule enabled and is reported as a deadlock. Because an entry of a channel whose queue stays
+-- empty can always expire, a drained state holds no entry and no used slot.
 rule "drained"
   drained()
 ==>
 begin
-  cover "early entry waits for a later append" exists e: table_t do early[e].valid endexists;
 end;
