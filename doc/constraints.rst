@@ -241,8 +241,9 @@ corners, with 50 exceptions, each with its reason.
 Open points
 -----------
 
-- func.sdc holds scan_in at 0, so the flow does not see the hold of the path from each scan input to its first
-  flop. Sign-off times it in shift, against the mean arrival of the chain's domain clock.
+- The tree stage repairs hold with shift.sdc and capture.sdc loaded beside func.sdc, but global routing repairs
+  with func.sdc only, so the test modes can lose a few picoseconds of hold there (runs/hold01.rst). Sign-off
+  times every mode.
 - The size check allows 96,000 synthesized cells, twice the first estimate of 48,000, because synthesis
   settings alone move the count by about half. The plan is about 65,000 cells (Belel-URX specification, Sizing
   by CHANNELS).

@@ -108,9 +108,9 @@ allowance of the plan. The read data pins sit at the bottom of each macro, so an
 least 114 um from bit 0 of the two outer lower banks, and only a register inside the grant block's channels could
 have met the allowance. The path still had at least 465 ps of slack at the slow corner (482 ps arrival, SRAM clock
 to output included), because the RTL registers the bank data before the compare, so we leave the registers where
-the placer puts them. In the routed 48-channel layout (run final04) the six banks are 48, 63, 58, 73, 96 and
-110.1 um from those registers, so bank 5, the lower macro of the east column, misses the allowance by 0.1 um.
-The grant store's worst path there keeps +67.0 ps.
+the placer puts them. In the routed 48-channel layout (run final05) the six banks are 49.5, 79.4, 59.4, 89.4,
+96.9 and 126.8 um from those registers. Bank 5, the lower macro of the east column, is 16.8 um over the
+allowance, and its read into the look-ahead keeps +409.3 ps at the slow corner.
 
 Every macro stands on the M4 track grid, whose pitch (0.048 um) divides all three SRAM heights, so its y is
 rounded down to a whole number of pitches. Stacked macros are 0.096 um apart, because the router cannot reach
@@ -338,9 +338,16 @@ controller and its gate sit at the head of the tree and count into the insertion
   the registers. Setup and hold are then repaired at both corners with a hold margin of 15 ps, and the cells are
   legalized.
 * The functional constraints hold the scan inputs at 0, so the path from each scan input to the head of its
-  chain is timed only in shift mode, which the flow never loads. The flow's own copy of the constraints frees
-  the scan inputs and gives them a minimum input delay of 0 from the mean arrival of their chain's tree, as shift
-  mode does, so that hold repair covers them. The committed constraints are not changed.
+  chain is timed only in shift mode, which the stages after the tree do not load. The flow's own copy of the
+  constraints frees the scan inputs and gives them a minimum input delay of 0 from the mean arrival of their
+  chain's tree, as shift mode does, so that hold repair covers them. The committed constraints are not changed.
+* Hold is then repaired once more with the shift and capture constraints loaded beside the functional ones,
+  each mode at both corners, with the same margin of 15 ps. Some paths are clocked differently in the test
+  modes. In capture the timestamp register takes ts_value on scan_clk through its test mux, and with the
+  functional repair alone that path kept only +1.1 ps at FF in sign-off (run full06). Hold repair can spend
+  the setup slack of paths that meet, so the stage compares the worst setup slack of every mode before and
+  after this repair and fails if any mode has lost some. The stages after the tree read the functional
+  constraints alone.
 
 The raw core_clk and mac_clk nets drive only the clock controllers' own registers and gate. Those nine
 registers a domain arrive within 20 ps of the tree's mean, although they only talk among themselves and to the
@@ -349,8 +356,10 @@ gate, because the tree builder balances them with the rest.
 Routing
 -------
 
-Global routing runs on M2 to M7 and repairs setup and hold again on its own wire estimate. Up to 14 gcell
-edges end above the adjusted capacity, all with free tracks, and detailed routing leaves no marker.
+Global routing runs on M2 to M7 and repairs setup and hold again on its own wire estimate, with the functional
+constraints only. Up to 14 gcell edges end above the adjusted capacity, all with free tracks, and detailed
+routing leaves no marker. At FF the test modes keep 12.4 ps (shift) and 13.0 ps (capture) of the 15 ps hold
+margin there (run hold01).
 
 Setup repair rebuilds some cones of logic right up to the input ports and takes the port buffers away, and the
 last register of a chain can drive its scan output itself. After the last repair, every input port that drives

@@ -102,16 +102,18 @@ foreach port {core_clk mac_clk hclk ts_clk scan_clk} {
 
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the mean clock arrival at the registers, so the constraints are read again once
-# the tree is built.
+# the tree is built. They go into a mode named func, since the test modes are loaded beside it further down.
+# Naming the first mode drops the placement's constraints from the default one.
 set ::clock_tree_built 1
+set_mode func
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # SCAN INPUTS
 # The functional constraints hold scan_in at 0, so the path from each scan input to the head of its chain is
-# timed in shift mode alone, which the flow never loads. For hold repair the scan inputs are freed here and
-# timed against the tree of their own chain's domain, from its mean arrival as in shift mode. These lines
-# travel with the flow's own constraints into the later stages.
+# timed in shift mode alone, and the stages after the tree load func only. For hold repair the scan inputs are
+# freed here and timed against the tree of their own chain's domain, from its mean arrival as in shift mode.
+# These lines travel with the flow's own constraints into the later stages.
 unset_case_analysis [get_ports scan_in*]
 foreach {clock chains} {core_clk {0 1 2 3 4 5 6 7} mac_clk {8 9} hclk {10} ts_clk {11}} {
   set ports [get_ports [lmap chain $chains {string cat scan_in \[ $chain \]}]]
@@ -123,3 +125,46 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# HOLD IN THE TEST MODES
+# In capture the timestamp register takes ts_value on scan_clk through its test mux, and in shift every chain
+# runs on scan_clk, so hold is repaired once more with shift and capture loaded beside func at every corner.
+# Hold repair can still spend the setup slack of the worst paths, so the stage fails if any mode loses some.
+proc ::mode_slack {mode check} {
+  set slacks [lmap scene [get_scenes -modes $mode] {sta::worst_slack -$check -scene [get_name $scene]}]
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+set start [clock seconds]
+foreach mode {shift capture} {
+  set_mode $mode
+  foreach corner $::env(CORNERS) {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+  }
+  estimate_parasitics -placement
+  source [file join [file dirname $::env(FLOW_SDC_FILE)] $mode.sdc]
+  set_propagated_clock [all_clocks]
+}
+
+set modes {func shift capture}
+set setup_before [lmap mode $modes {::mode_slack $mode max}]
+set hold_before [lmap mode $modes {::mode_slack $mode min}]
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set worse {}
+foreach mode $modes setup $setup_before hold $hold_before {
+  set setup_after [::mode_slack $mode max]
+  puts [format "cts: %s setup %.1f ps before, %.1f ps after; hold %.1f ps before, %.1f ps after" $mode $setup \
+    $setup_after $hold [::mode_slack $mode min]]
+  if {round(10 * $setup_after) < round(10 * $setup)} {
+    lappend worse $mode
+  }
+}
+puts "cts: hold repair in the test modes took [expr {[clock seconds] - $start}] s"
+if {[llength $worse] > 0} {
+  error "cts: hold repair in the test modes cost setup slack in $worse"
+}
+set_mode func

@@ -72,7 +72,10 @@ $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_3_place_gp.odb flow/config.mk
 	$(ORFS) $(ORFS_RESULTS)/3_place.odb
 
 # CLOCK TREE AND ROUTING
-$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/set_rc.tcl
+# The tree stage also repairs hold in the test modes, whose constraints lie beside the functional ones.
+FLOW_TEST_SDC := $(addprefix $(dir $(FLOW_SDC)),shift.sdc capture.sdc)
+
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/set_rc.tcl $(FLOW_TEST_SDC)
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_LOGS)/4_*
 	$(ORFS) $(ORFS_RESULTS)/4_cts.odb
 
