@@ -109,7 +109,8 @@ Early-burst table
 
 Entry e describes the burst whose first slot is slot e. A new entry takes its index from the slot that the buffer
 offers, so the table can never be fuller than the buffer, and a full buffer is the only way for a segment to find
-no room. An entry holds the channel, SID, start minislot, the tail slot, and the complete and truncated flags.
+no room. An entry holds the channel, SID, start minislot, the tail slot, its age, and the complete and truncated
+flags.
 
 When a grant becomes the oldest of the channel in work, after a retirement, a reload, or an append to an empty
 queue, the table is searched with its key. The search is skipped when the channel has no entries, so a run of
@@ -124,17 +125,51 @@ registers of its own. It looks at a group of eight entries a cycle (lane k reads
 and registers the late ones. These are freed one a cycle, and the next group is looked at when the last of them
 goes.
 
-* A pass takes nine cycles plus one for each late entry beyond the first in a group.
-* Its outcome depends only on the table and the registered grant, not on later retirements, channel changes or
-  an emptied queue. Since a channel's grants retire in increasing minislot order, an entry that starts before a
+* A pass takes nine cycles plus one for each late or expired entry beyond the first in a group.
+* Its late outcome depends only on the table and the registered grant, not on later retirements, channel changes
+  or an emptied queue. Expiry reads the queues' empty flags at each visit of a group. Since a channel's grants retire in increasing minislot order, an entry that starts before a
   grant that was once the oldest is late in every case.
-* A search of the same channel restarts the pass with the later grant, which covers everything that the earlier
-  one would have freed. A search of another channel waits until the pass has ended, at most about eight cycles.
+* A search of the same channel restarts the pass with the later grant, from the group in view, which covers
+  everything that the earlier one would have freed. A search of another channel waits until the pass has ended,
+  at most about eight cycles, or 65 cycles when every entry of the table is freed in one pass, as when 64
+  expired entries reach age two at the same step. The MAC FIFO holds the 16 packets that arrive meanwhile.
 * A late entry hands its chain to the walker and counts once in LATE.
 
 A late entry cannot take a segment before it is freed, because such a segment lies before the oldest grant. An
 entry of a channel that is not in work is looked at when that channel is next in work, since the missing scan
 reads only the oldest grant and does not know the next one.
+
+Expiry
+~~~~~~
+
+Early entries age by one expiry timer, and the same pass frees an entry of age two whose channel has an empty
+grant queue.
+
+* The timer holds a step time (step_time, timestamp bits [25:4]). It steps when ts_limit, the registered
+  ts_now[25:4] - MISS_ALLOW of the missing grants, lies after the step time by the modular test of a grant's
+  limit, and it then loads ts_now[25:4] as the new step time. The compare is registered (step_due), and the
+  cycle of a step does not test again, because it still sees the old step time.
+* A step raises the age of every open entry by one, up to two. A free entry holds age 0, so an entry opens with
+  it even in the cycle of a step, and the age stays off the write enable that the decision drives.
+* While the timestamp is not live (ts_valid and CTRL[0], registered as for the missing grants), the timer does
+  not step and its step time follows the timestamp. While it is live the groups keep turning when no search runs.
+* A lane flags an expired entry when the upper bit of its age is set and its channel's queue is empty. The grant
+  store gives an empty flag for every queue from its counts, and each lane picks the flag of its entry's channel.
+* Expired entries wait in the group register with the late ones, are freed one a cycle, hand their chains to the
+  walker and count in LATE.
+* A group visit takes one cycle plus one for each flagged entry beyond the first, so a turn over the table takes
+  at most 64 cycles. From the timestamp that causes the second step, the age is set three cycles later, and the
+  entry is freed within one turn and eight cycles after that, about 78 cycles. Its slots return behind at most 64
+  others at the walker. In the unit bench's expire case the entry of the channel in work was freed 8 cycles
+  after the timestamp of its second step was presented.
+
+An entry that waits in the group register must not be reached by anything else before it is freed. With an empty
+queue its channel has no oldest grant, so no segment, search or scan can reach it. A grant becomes visible to the
+decision and the scan in the cycle after its append. The lane therefore does not flag an entry whose channel is
+offered an append in the cycle of the test, and an append offered later withdraws the waiting expired entries of
+its channel, for which each lane keeps its entry's channel. A timestamp that turns invalid withdraws them too. An
+entry that was freed up to the cycle of the append is gone when the grant is searched, and the grant finds no
+burst. Either way the entry is freed or taken by the grant, never both.
 
 Burst buffer
 ------------
@@ -189,7 +224,8 @@ Missing grants
 
 The limit of a grant is its window end plus MISS_ALLOW, and it has passed when (ts_now[25:4] - limit) mod 2^22
 lies between 1 and 2^21 - 1. We register ts_now[25:4] - MISS_ALLOW each cycle and compare it with each window end.
-Nothing retires as missing while ts_valid or CTRL[0] is low, on the channel in work as on any other.
+Nothing retires as missing while ts_valid or CTRL[0] is low, on the channel in work as on any other. The expiry
+timer steps against the same registered limit (see Expiry).
 
 * The correlator checks the oldest grant of the channel in work in every cycle in which it has no segment start
   waiting. A segment start that is presented in the cycle of the deadline is decided first.
@@ -250,7 +286,16 @@ Where the rules leave a choice, we took the following.
   figures without further traffic.
 * The scan searches only in cycles without d_wants. It waits at most a segment start or one pass.
 * A late entry of a channel that is not in work waits for that channel to be taken into work. Until then it
-  holds its slots.
+  holds its slots, unless the channel's queue empties and the entry expires.
+* Entries age by one shared timer instead of keeping their own arrival times, which took 22 flops an entry. Two
+  age bits an entry and one step register cost far less area, and expiry becomes coarser by one timer period.
+* Expiry is tested in the eight lanes of the late pass, which cover the whole table within 64 cycles and the
+  channel in work like any other. The missing scan skips the channel in work, and a pass of its own for each
+  empty channel would hold the searches of the channel in work.
+* An append to an empty queue keeps the entries of its channel that the expiry has not freed yet, and they wait
+  for its grant like any early burst. Freeing them later could free an entry that a search has just found.
+* An entry that lies after all grants of its channel expires once they have retired, because no later search
+  would free it.
 
 Counters
 --------
@@ -269,7 +314,7 @@ Counters
    * - evt_buffer_full
      - a segment that found no slot, at its first beat or later (such a segment is also counted as buffered)
    * - evt_late
-     - an entry freed as late
+     - an entry freed as late or expired
    * - evt_missing
      - a grant retired as missing
    * - evt_burst
@@ -321,7 +366,9 @@ quarter of the cycles.
    * - r9
      - plan review R9: one late grant, then 2,048-byte bursts buffered and released with no drop
    * - full
-     - 70 early bursts behind an unused grant: 64 buffered, 6 dropped as buffer full, their grants missing
+     - 70 early bursts behind an unused grant: 64 buffered and 6 dropped as buffer full. The timer steps twice and
+       the queue drains before the grants of the last 33 buffered bursts come, so those entries expire and every
+       later grant goes missing.
    * - drops
      - a segment on a channel with no grant, one before the oldest grant, a continuation with no entry
    * - r13
@@ -338,3 +385,13 @@ quarter of the cycles.
    * - partial
      - missing grants with a partly cut-through and a partly buffered burst, on the channel in work and through
        the scan
+   * - expire
+     - entries of an empty queue expire at the second timer step on the channel in work and on another one, a
+       continuation meanwhile is dropped, an entry of a channel with a grant waits, the timer does not step while
+       CTRL[0] or ts_valid is low, and the time spent so does not count
+   * - expire_append
+     - an append to the empty queue at 16 offsets around the second step, on the channel in work and off it,
+       gives either the released burst or LATE and a missing grant
+   * - expire_group
+     - eight entries expire from one group while the grant of the last is appended at 32 offsets, so the
+       withdrawal of waiting entries is exercised

@@ -4,9 +4,11 @@ Belel-URX design review
 The plan was read against the requirements by working concrete cases through it: traffic at line rate, limits,
 errors and mode changes, and the area, timing, clock and power budgets. Each row below is a fault shown by its
 failing case. Rows R1 to R13 and S1 to S5 come from the two readings of the plan, R14 to R16 from the first
-synthesis and placement, R17 from a four-state run of the testbench on the final netlist, and P1 to P8 from the
-protocol models. The specification holds every fix, and the last column names the bench run, model, check or
-report that covers it.
+synthesis and placement, R17 from a four-state run of the testbench on the final netlist, P1 to P8 from the
+protocol models (P1 to P8 from the models of the plan, P9 to P12 from the models of the RTL as built), and E1 to
+E9 from the change that frees early entries of channels without grants and from its own reading against the
+requirements and the changed sections of the specification and the interface. The specification holds every fix,
+and the last column names the bench run, model, check or report that covers it.
 
 Bench runs are entries of the top-level testbench (``make bench``), with their results as Belel-URX
 verification, section Results, gives them. A run that fails stays listed there as a miss.
@@ -156,11 +158,13 @@ verification, section Results, gives them. A run that fails stays listed there a
        The read pins are at the south end of each macro, so every register in the band was at least 114 um from
        bit 0 of those two banks.
      - moderate
-     - None in the floorplan yet, and the row stays open. The RTL registers the bank data before the compare, so
-       the path kept at least 465 ps of slack at the slow corner at that placement. At 48 channels the six banks
-       stand in three columns. In the routed layout of run final04 bank 5, the lower macro of the east column, is
-       110.1 um from the look-ahead, 0.1 um over, and the grant store's worst path keeps +67.0 ps.
-     - the placed report (grant wire of every bank, worst path of each unit)
+     - None in the floorplan, closed on the measured slack. The RTL registers the bank data before the compare, so
+       the wire allowance only stands for that register's budget. At 48 channels the six banks stand in three
+       columns. In the routed layout of run final05 bank 5, the lower macro of the east column, is 126.8 um from
+       the look-ahead, and its read path keeps +409.3 ps at the slow corner with the layout's parasitics (the
+       least of the six banks is +401.8 ps). Sign-off's slack check covers every such path.
+     - the final report (grant wire of every bank), a timing query of each bank's read path on the routed
+       layout (runs/final05.rst), and the sign-off slack check
    * - R17
      - In a four-state run of the bench on the final netlist, with ts_clk at its real period, the core left its
        reset about 200 ns before the ts_clk side had seen its own. The two-flop synchroniser that took the ts_clk
@@ -219,8 +223,35 @@ verification, section Results, gives them. A run that fails stays listed there a
      - The scan decided without looking at the channel in work again: it retired by deadline a grant that was no
        longer the oldest (SCAN_RECHECK false).
      - serious
-     - The scan drops its result when the correlator has taken the channel between the scan's read and its
-       decision.
+     - A channel change waits while the scan works on that channel (the plan's fix let the scan drop its result;
+       the RTL holds the change instead, see P12).
+     - make model (loops model), test=expiry
+   * - P9
+     - An expiry chosen while the queue is empty and freed later without looking again: A retires as missing
+       while a complete early burst of B waits, B is appended, and the entry is freed anyway, so B's burst is lost
+       (EXPIRY_RECHECK false, 139,301 states).
+     - serious
+     - A pending expiry is withdrawn when a grant is offered to its channel, and the lane test reads the empty
+       flags at each visit.
+     - make model (ordering model), unit bench urx_correlate_tb (expire_append, expire_group); the top-level
+       bench has no case that steps the append across the expiry cycle by cycle
+   * - P10
+     - A context access issued without holding back records takes the RAM in the cycle of a header record
+       (ACCESS_HOLDS_RECORDS false, 94 states).
+     - serious
+     - Records are held back while an access is pending.
+     - make model (loops model), test=errors (context writes and reads beside a stream of 64-byte frames)
+   * - P11
+     - A grant read that returns in the cycle in which a segment retires the first grant lands in the wrong
+       look-ahead register (RETURN_AFTER_SHIFT false, 19,059 states).
+     - serious
+     - The returning grant lands one place lower when a retirement shifts the registers in its cycle.
+     - make model (loops model); no top-level bench case aims at that cycle
+   * - P12
+     - A channel change onto the scan's channel lets the scan retire a grant of the channel in work under the
+       look-ahead (SWITCH_WAITS_FOR_SCAN false, 36,878 states).
+     - serious
+     - The channel change waits for the scan.
      - make model (loops model), test=expiry
    * - S1
      - The rest of a partly buffered burst could overtake its buffered first part, through an early partial
@@ -255,6 +286,71 @@ verification, section Results, gives them. A run that fails stays listed there a
      - The table is searched whenever a grant becomes the oldest of its channel, by a retirement or by a MAP
        append.
      - make model (ordering model), test=ordering (case 4)
+   * - E1
+     - A burst arrives early on a channel whose grants then all retire, and no grant is appended again (a channel
+       that the MAP source stops granting, or a stray segment of a misconfigured SID). Its entry and slots were
+       held until the next append, and 64 such stragglers stopped early buffering on every channel.
+     - serious
+     - An expiry timer steps every MISS_ALLOW + 1 timestamp units, every open entry counts up to two steps, and an
+       entry of age two whose channel has an empty queue is freed and counted in LATE by the turning late pass.
+       Case 4 of test=ordering (S5) now runs with MISS_ALLOW 64, so that its entry waits for the append.
+     - test=ordering (case 8: five stragglers held, then freed with LATE exact, the table and buffer free again,
+       an entry with a grant waits, nothing expires with CTRL[0] low), unit bench urx_correlate_tb (expire,
+       expire_append, expire_group), make model (ordering model)
+   * - E2
+     - A first version kept a 22-bit arrival time in every entry: 1,408 flops and about 850 um2 after synthesis,
+       and utilization at global placement rose from 56.0% to 58.2%, outside the floorplan check's range on the
+       die that the outline goal fixes.
+     - moderate
+     - One 22-bit step time for the whole table and two age bits an entry (65,893 cells after synthesis against
+       70,264, 56.4% at global placement).
+     - the floorplan check, runs/sizing.rst
+   * - E3
+     - A stray segment on a channel that keeps getting grants but is not in work opens an entry. The grants pass
+       it and retire as missing by the scan, so the entry is late, but only a search of the channel in work frees
+       late entries, and the queue never empties, so it never expires either. 64 such channels fill the table.
+     - moderate
+     - None yet. The fix is a late pass for a channel that the scan retires a grant of, with the retired grant's
+       minislot. It stays an open point of the specification.
+     - none, listed open
+   * - E4
+     - A grant appended after the first segment of its burst: a continuation that arrives while the channel has
+       no grant is dropped without marking the burst truncated, and the burst can leave with a hole. The entry's
+       age also counts from the first segment, not from the grant's window.
+     - moderate
+     - The interface requires a grant to be appended before the first segment of its burst arrives, and gives no
+       guarantee for a burst whose grant comes later. The block does not detect the case.
+     - none, the case is outside the interface
+   * - E5
+     - MISS_ALLOW above 2^21 passes the modular test two cycles after every step, so entries expire at once and
+       grants retire as missing at once.
+     - low
+     - The interface gives the legal range of MISS_ALLOW, below 2^21.
+     - none, a setting outside its range
+   * - E6
+     - The window of MISS_ALLOW + 1 to 2 x (MISS_ALLOW + 1) units did not hold across a pause of ts_valid or
+       CTRL[0], since the timer restarts from the timestamp.
+     - low
+     - The interface counts the window in live time and adds up to one step period for each pause.
+     - test=ordering (case 8, CTRL[0] low), unit bench urx_correlate_tb (expire)
+   * - E7
+     - 64 stragglers that reach age two at one step are freed in one pass of 65 cycles, and a search of another
+       channel waits for it, not about eight cycles.
+     - low
+     - The correlator note gives the figure. The MAC FIFO holds the 16 packets that arrive meanwhile.
+     - test=ordering (case 8, 64 entries refilled after the expiry)
+   * - E8
+     - A reading of the rule without the registered live bit would let an entry expire while CTRL[0] is low.
+     - low
+     - The lane test and the withdrawal of pending entries both take the registered live bit, and CTRL[0] names
+       the expiry in the register table.
+     - test=ordering (case 8, CTRL[0] low), unit bench urx_correlate_tb (expire)
+   * - E9
+     - Repeated searches of the channel in work restart the pass, which could starve the expiry of the upper
+       groups if a restart went back to group 0.
+     - low
+     - A restart continues from the group in view, so every group is visited within eight group loads.
+     - unit bench urx_correlate_tb (expire_group)
 
 Checked and found sound: the session-context loop (read in cycle 0, write in cycle 3, next read in cycle 4 at the
 earliest), the macro areas, the pin counts per edge (west 138, east 162, south 154, north 63), the port budgets,

@@ -315,7 +315,20 @@ channel c is compared with c's oldest grant on start minislot and SID.
 - While the table search for a channel's new oldest grant is pending, that channel's segments wait. A channel
   with no table entry has no search, so in-order traffic is never held.
 - A channel counts as having something queued until the last beat of its queued burst has left the link.
-- An early entry of a channel whose grant queue is empty stays until that channel's next append or a core reset.
+- Early entries age by the expiry timer. The timer holds a step time (timestamp bits [25:4]). It steps when its
+  step time plus MISS_ALLOW has passed the timestamp, by the same test as a grant's limit, and the timestamp of
+  that cycle becomes the new step time. Every step raises the age of every open entry by one, up to two, and an
+  entry opens with age 0. While ts_valid or CTRL[0] is low the timer does not step and its step time follows the
+  timestamp.
+- While its channel's grant queue is empty, an entry of age two is freed and counted in LATE, and its buffer
+  slots return to the free list, within CHANNELS x 8 + 128 core cycles. An entry of a channel with an empty queue
+  therefore expires between MISS_ALLOW + 1 and 2 x (MISS_ALLOW + 1) timestamp units (of 16 counts) after its first
+  segment, plus that bound, counting only the time in which ts_valid and CTRL[0] are high. Each time that either
+  goes low adds up to one step period. An entry of a channel with grants waits for them, and one that lies after
+  all of them expires once they retire. Nothing expires while ts_valid or CTRL[0] is low.
+- A grant must be appended before the first segment of its burst arrives. A burst whose grant comes later has no
+  guarantee: its early entry may expire first, and a continuation that arrives while its channel has no grant is
+  dropped without marking the burst truncated.
 
 Release sends one beat a cycle. Cut-through beats take priority over the queue at any beat, so beats of two
 channels can interleave on the link. Within one channel, bursts leave in grant order and the beats of a burst
@@ -408,12 +421,12 @@ cycles because it crosses to the core clock; ahb_readyout is low until it comple
      - CTRL
      - RW
      - 0x1
-     - [0] missing scan enabled
+     - [0] missing scan and expiry of early entries enabled
    * - 0x008
      - MISS_ALLOW
      - RW
      - 0
-     - [21:0] allowance after the window end, in units of 16 timestamp counts
+     - [21:0] allowance after the window end, in units of 16 timestamp counts, below 2^21
    * - 0x00C
      - STATUS
      - R
@@ -495,7 +508,7 @@ cycles because it crosses to the core clock; ahb_readyout is low until it comple
      - segments dropped because the buffer or the early-burst table was full
    * - 0x070
      - LATE
-     - early-burst entries freed as late
+     - early-burst entries freed as late, expired entries of a channel with an empty grant queue included
    * - 0x074
      - BURSTS
      - bursts whose last beat was released
@@ -616,3 +629,17 @@ Where requests meet
      - the clear wins
    * - a CTX_CMD while the previous one is in progress
      - impossible, since the AHB transfer does not complete until the access is done
+   * - expiry of an early entry and a MAP append to its channel's empty queue
+     - either the entry counts in LATE and the grant finds no burst, or the entry stays and the grant finds it as
+       any early burst, never both. An entry that has not been freed when the grant reaches the grant queue
+       stays.
+   * - expiry of an early entry and a continuation of its burst
+     - cannot meet, because the continuation finds no grant on the channel and is dropped (DROP_SEGMENT) while
+       the entry waits for its expiry
+   * - expiry of an early entry and the table search for a new oldest grant of its channel
+     - cannot meet, because the search follows an append, and an entry not freed by then stays (row above)
+   * - expiry of an early entry and a full-buffer drop of the same entry
+     - cannot meet, because a drop needs a segment written to the entry, which needs a grant on its channel. An
+       entry counts once, in LATE or in BUFFER_FULL.
+   * - expiry of an early entry and the late pass of a search on its channel
+     - the entry is freed once and counts once in LATE

@@ -197,8 +197,10 @@ In the first placement of the 64-channel layout (run place01) the banks' read pi
 pins sit at the south end of the lower macros of the two east columns. The refill still arrived at 482 ps, SRAM
 clock to output included, and kept at least 465 ps of slack at the slow corner, so the allowance is left open
 (Belel-URX design review, row R16). At 48 channels the six banks stand in three columns, and in the routed
-layout of run final04 they are 48, 63, 58, 73, 96 and 110.1 um from the look-ahead (banks 0 to 5). Bank 5 misses
-the allowance by 0.1 um, and the grant store's worst path keeps +67.0 ps at the slow corner.
+layout of run final05 they are 49.5, 79.4, 59.4, 89.4, 96.9 and 126.8 um from the look-ahead (banks 0 to 5).
+Bank 5 is 16.8 um over the allowance, and its read into the look-ahead keeps +409.3 ps at the slow corner with
+the layout's parasitics, the least of the six banks being +401.8 ps. The allowance only stood for this path's
+budget, so we close it on the measured slack and leave the registers where the placer puts them.
 
 Ordering and matching
 ---------------------
@@ -235,8 +237,14 @@ for a segment on channel c are these.
 * While the table search for a channel's new oldest grant is pending, a segment of that channel waits. A channel
   with no entry in the table has no search pending, so in-order traffic, with a segment start in consecutive
   cycles on one channel, never waits.
-* An early entry of a channel whose grant queue is empty stays, with its slots, until that channel's next append
-  frees it as late or matches it. A channel that gets no more grants keeps such entries until a core reset.
+* Early entries age by one expiry timer. The timer keeps a step time (timestamp bits [25:4]) and steps when the
+  step time plus MISS_ALLOW has passed the timestamp, by the test of a grant's limit (see Missing grants). The
+  timestamp of that cycle becomes the new step time. Every step raises the age of every open entry by one, up to
+  two, and an entry opens with age 0. While the timestamp is invalid or the missing scan is off, the timer does
+  not step and its step time follows the timestamp.
+* While c's grant queue is empty, an entry of age two is freed and counted as late, and its slots return to the
+  buffer, within CHANNELS x 8 + 128 core cycles. An entry of a channel with grants waits for them, so an entry
+  that lies after all of them expires once they have retired.
 
 Minislot order is modular over 24 bits, as Belel-URX interface, section MAP word, states. A cut-through burst has
 no length limit beyond its segments' 14-bit length.
@@ -269,8 +277,8 @@ While the timestamp is invalid (after a timestamp reset or a jump) no grant reti
 Grant banks are single port. Every eighth cycle belongs to the scan, even against the correlator, whose read then
 waits a cycle. In the other cycles the correlator's read comes first, then a MAP append, then the scan. Every
 channel's oldest grant is then visited at least once every CHANNELS x 8 core cycles, 384 cycles at 48 channels
-and 640 at 80. That is less than half a window unit. The scan drops its result when the correlator has taken the
-channel between the scan's read and its decision.
+and 640 at 80. That is less than half a window unit. A channel change waits while the scan works on the channel
+that the correlator would take, so the scan never decides on the channel in work.
 
 Burst buffer
 ~~~~~~~~~~~~
@@ -301,20 +309,21 @@ the models decided are these.
 * A channel counts as having something queued until the last beat of its queued burst has left the link.
 * A full-buffer drop frees the burst's slots, and a later segment of the oldest grant's burst is still taken.
 * A complete burst found by the search retires its grant, and the search runs again.
-* The scan's cycle in eight wins even against the correlator, and the scan drops its result when the correlator
-  has taken the channel in between.
+* The scan's cycle in eight wins even against the correlator, and a channel change waits while the scan works on
+  that channel.
 * An empty look-ahead register of the channel in work is read whenever the queue holds its grant, and an append
   to that channel fills whichever register is due.
-* Early entries of a channel with an empty queue wait for its next append. No timeout frees them, and this stays
-  an open point.
+* An early entry of a channel with an empty queue is freed as late at age two of the expiry timer. An append
+  that meets the expiry keeps the entries not yet freed for its grant. We first gave every entry a 22-bit arrival
+  time, but its 1,408 flops cost about 985 um2 and raised utilization at global placement from 56.0% to 58.2%,
+  over the floorplan's range. Two age bits an entry and one 22-bit step register do the same job, and an entry
+  now expires between one and two timer periods after it opens.
 
 Each rejected variant gave a counterexample, and Belel-URX design review lists them as rows P1 to P8.
 
-The loops model is not the RTL in two places. For the context access it takes the RAM before a waiting record,
-which bounds the wait at three cycles, while the RTL holds back new records until the pipeline is empty, which
-bounds it at six and needs no further rule. For the grant head it holds two registers whose bank data goes
-straight into the compare, while the RTL registers the bank data into a look-ahead of three. Neither RTL choice
-has been model-checked.
+The loops model follows the RTL. A context access holds back new records until the pipeline is empty and is
+acknowledged within six cycles, and the grant head registers the bank data into the look-ahead of three, which
+always holds the oldest grants of the channel in work.
 
 The five cases below were found in a second reading of the plan and are fixed in the rules above. The test or
 run that covers each is named in Belel-URX design review.
@@ -999,11 +1008,11 @@ Open points
 
 * The block serves 48 channels, the low end of the accepted range, and the chip plan has 64 a slice. The channel
   count is open for the chip.
-* Grant bank 5 is 110.1 um of wire from the look-ahead registers in the layout of run final04, 0.1 um over the
-  allowance, and its path keeps its slack (see Oldest grant).
+* A stray segment on a channel that keeps getting grants but is never taken into work again holds its entry and
+  slots: the grants pass it and retire as missing by the scan, and only a search of the channel in work frees
+  late entries (Belel-URX design review, row E3). A late pass started by the scan's retirement would free it.
 * The 64-entry release queue takes about 6,400 cells. Keeping its entries with the early-burst table, one per
   slot, would save most of them, and needs a change of the architecture with its own review.
-* Early entries of a channel whose grant queue is empty are held until its next append, with no timeout.
 * The block has no functional clock gating, since the two OCC gates are its only clock gates. In the workload
   run of full06 a register's output changes in 2.7% of its clock cycles on average. The registers draw 14.5 mW
   of internal power that their clock alone causes (see Power), and the 458 leaf buffers of the clock tree with

@@ -378,6 +378,7 @@ module belel_urx #(
   wire [63:0] scan_entry;
   wire        scan_retire;
   wire [6:0]  scan_retire_channel;
+  wire [CHANNELS-1:0] queue_empty;
 
   urx_grant_store #(
     .CHANNELS (CHANNELS)
@@ -401,7 +402,8 @@ module belel_urx #(
     .scan_rvalid         (scan_rvalid),
     .scan_entry          (scan_entry),
     .scan_retire         (scan_retire),
-    .scan_retire_channel (scan_retire_channel)
+    .scan_retire_channel (scan_retire_channel),
+    .queue_empty         (queue_empty)
   );
 
   // CORRELATOR
@@ -483,6 +485,9 @@ module belel_urx #(
     .scan_entry          (scan_entry),
     .scan_retire         (scan_retire),
     .scan_retire_channel (scan_retire_channel),
+    .queue_empty         (queue_empty),
+    .app_valid           (app_valid),
+    .app_channel         (app_channel),
     .buf_wr_valid        (buf_wr_valid),
     .buf_wr_slot         (buf_wr_slot),
     .buf_wr_line         (buf_wr_line),

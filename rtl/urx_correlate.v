@@ -42,6 +42,10 @@ module urx_correlate #(
     output wire         scan_retire,
     output wire [6:0]   scan_retire_channel,
 
+    input  wire [CHANNELS-1:0] queue_empty,
+    input  wire         app_valid,
+    input  wire [6:0]   app_channel,
+
     output wire         buf_wr_valid,
     output wire [5:0]   buf_wr_slot,
     output wire [3:0]   buf_wr_line,
@@ -180,6 +184,7 @@ module urx_correlate #(
     reg [6:0]  entry_channel  [0:63];
     reg [13:0] entry_sid      [0:63];
     reg [23:0] entry_minislot [0:63];
+    reg [1:0]  entry_age      [0:63];   // expiry steps since the entry opened, up to two
     reg [5:0]  entry_tail     [0:63];
 
     // HELD CHANNEL
@@ -276,6 +281,25 @@ module urx_correlate #(
             ts_live <= ts_valid & scan_enable;
         end
         ts_limit <= ts_now[25:4] - miss_allow;
+    end
+
+    // EXPIRY TIMER
+    // The step compare is registered, so the cycle of a step still sees the old step time and must not step again.
+    reg [21:0] step_time;
+    reg        step_due;
+
+    wire [21:0] step_overdue = ts_limit - step_time;
+    wire        timer_step   = step_due & ts_live;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            step_due <= 1'b0;
+        end else begin
+            step_due <= ts_live & ~step_due & (step_overdue != 22'd0) & ~step_overdue[21];
+        end
+        if (~ts_live | timer_step) begin
+            step_time <= ts_now[25:4];
+        end
     end
 
     // SEGMENT STATE
@@ -803,13 +827,29 @@ module urx_correlate #(
     // the entries of its channel that start before the grant. The pass keeps its own channel and minislot, so
     // its outcome does not depend on later retirements or channel changes. A search of another channel waits
     // for the pass to end, and a search of the same channel restarts it with the later grant.
+    // While the timestamp is live the groups keep turning, and the same lanes free every entry whose channel has
+    // an empty grant queue and an age of two expiry steps.
     reg        pass_busy;
     reg [6:0]  pass_channel;
     reg [23:0] pass_minislot;
     reg [7:0]  pass_select;       // one-hot group in view
     reg [2:0]  pass_left;
 
+    reg  [7:0] late_pending;
+    reg  [7:0] late_expiry;       // pending by expiry alone
+
+    wire [7:0] late_lowest = late_pending & (~late_pending + 8'd1);
+    wire       pass_late   = late_pending != 8'd0;
+    wire       pass_load   = (late_pending & ~late_lowest) == 8'd0;
+
     wire [7:0] lane_late;
+    wire [7:0] lane_before;
+    wire [7:0] lane_offered;
+
+    // Queues by channel number, so a lane can index them with any channel value
+    wire [127:0] empty_queue   = {{(128 - CHANNELS){1'b0}}, queue_empty};
+    wire [127:0] offered_queue = {127'd0, app_valid} << app_channel;
+    wire [127:0] stays_empty   = empty_queue & ~offered_queue;
 
     // Lane k looks at entries k, k + 8, ... k + 56, so each lane reads through an eight-way mux.
     genvar lane;
@@ -818,38 +858,48 @@ module urx_correlate #(
             reg        valid;
             reg [6:0]  channel;
             reg [23:0] minislot;
+            reg        aged;
+            reg [6:0]  pending_channel;
 
             integer g;
             always @(*) begin
                 valid    = 1'b0;
                 channel  = 7'd0;
                 minislot = 24'd0;
+                aged     = 1'b0;
                 for (g = 0; g < 8; g = g + 1) begin
                     valid    = valid | (pass_select[g] & entry_valid[8 * g + lane]);
                     channel  = channel | ({7{pass_select[g]}} & entry_channel[8 * g + lane]);
                     minislot = minislot | ({24{pass_select[g]}} & entry_minislot[8 * g + lane]);
+                    aged     = aged | (pass_select[g] & entry_age[8 * g + lane][1]);
                 end
             end
 
             wire [23:0] distance = pass_minislot - minislot;
+            wire        expired  = ts_live & stays_empty[channel] & aged;
 
-            assign lane_late[lane] = pass_busy
-                                   & valid
-                                   & (channel == pass_channel)
-                                   & (distance != 24'd0) & ~distance[23];
+            assign lane_before[lane] = pass_busy & (channel == pass_channel) & (distance != 24'd0) & ~distance[23];
+            assign lane_late[lane]   = valid & (lane_before[lane] | expired);
+
+            always @(posedge clk) begin
+                if (pass_load) begin
+                    pending_channel <= channel;
+                end
+            end
+
+            assign lane_offered[lane] = app_valid & (app_channel == pending_channel);
         end
     endgenerate
 
+    // A grant offered to its channel withdraws a pending expiry, and so does a timestamp that turns invalid. The
+    // grant reaches the decision and the scan only in the cycle after its append, so an entry freed up to then
+    // cannot be found by them.
+    wire [7:0] withdraw = late_expiry & (lane_offered | {8{~ts_live}});
+
     // The late entries of a group are registered and then freed one a cycle, and the next group is looked at
     // when the last of them goes. A late entry stays valid until it is freed, because nothing else can match,
-    // cut short or write it, so the registered bits cannot go stale.
-    reg [7:0] late_pending;
-    reg [2:0] late_group;
-
-    wire [7:0] late_lowest = late_pending & (~late_pending + 8'd1);
-    wire       pass_late   = late_pending != 8'd0;
-    wire       pass_load   = (late_pending & ~late_lowest) == 8'd0;
-
+    // cut short or write it, so the registered bits cannot go stale. An expired entry has the same guarantee
+    // only while its channel has no grant, which the withdrawal keeps.
     reg [2:0] late_lane;
     reg [2:0] select_group;
     integer k;
@@ -866,6 +916,7 @@ module urx_correlate #(
         end
     end
 
+    reg [2:0] late_group;
     wire [5:0] late_index = {late_group, late_lane};
 
     assign pass_clear = ~pass_busy | (pass_channel == held);
@@ -881,13 +932,13 @@ module urx_correlate #(
             end else if (pass_load & (pass_left == 3'd0)) begin
                 pass_busy <= 1'b0;
             end
-            if (pass_load & pass_busy) begin
+            if (pass_load & (pass_busy | ts_live)) begin
                 pass_select <= {pass_select[6:0], pass_select[7]};
             end
             if (pass_load) begin
                 late_pending <= lane_late;
             end else begin
-                late_pending <= late_pending & ~late_lowest;
+                late_pending <= late_pending & ~late_lowest & ~withdraw;
             end
         end
     end
@@ -901,7 +952,8 @@ module urx_correlate #(
             pass_left <= pass_left - 3'd1;
         end
         if (pass_load) begin
-            late_group <= select_group;
+            late_group  <= select_group;
+            late_expiry <= ~lane_before;
         end
     end
 
@@ -966,6 +1018,18 @@ module urx_correlate #(
             end
             if (buf_alloc_take & (beat_entry == e[5:0])) begin
                 entry_tail[e] <= buf_alloc_slot;
+            end
+        end
+    end
+
+    // A free entry holds age 0, so an entry opens with it even in the cycle of a step. This keeps the age off the
+    // write enable of the other fields, which lies at the end of the decision path.
+    always @(posedge clk) begin
+        for (e = 0; e < 64; e = e + 1) begin
+            if (~entry_valid[e]) begin
+                entry_age[e] <= 2'd0;
+            end else if (timer_step & ~entry_age[e][1]) begin
+                entry_age[e] <= entry_age[e] + 2'd1;
             end
         end
     end

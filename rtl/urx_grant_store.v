@@ -24,7 +24,9 @@ module urx_grant_store #(
     output reg         scan_rvalid,
     output wire [63:0] scan_entry,
     input  wire        scan_retire,
-    input  wire [6:0]  scan_retire_channel
+    input  wire [6:0]  scan_retire_channel,
+
+    output wire [CHANNELS-1:0] queue_empty
 );
 
     localparam BANKS = CHANNELS / 8;
@@ -59,6 +61,13 @@ module urx_grant_store #(
     end
 
     assign app_full = app_count[5];
+
+    genvar q;
+    generate
+        for (q = 0; q < CHANNELS; q = q + 1) begin : queue_state
+            assign queue_empty[q] = count[q] == 6'd0;
+        end
+    endgenerate
 
     // Bank slot 0 of the eight-cycle round belongs to the missing scan.
     reg [2:0] phase;

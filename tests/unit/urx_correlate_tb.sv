@@ -47,6 +47,7 @@ module urx_correlate_tb;
     wire         scan_req, scan_ack, scan_rvalid, scan_retire;
     wire [6:0]   scan_channel, scan_retire_channel;
     wire [63:0]  scan_entry;
+    wire [CHANNELS-1:0] queue_empty;
     wire         buf_wr_valid, buf_wr_close, buf_alloc_valid, buf_alloc_take, buf_link_valid;
     wire [5:0]   buf_wr_slot, buf_alloc_slot, buf_link_from, buf_link_to;
     wire [3:0]   buf_wr_line, buf_wr_empty;
@@ -92,7 +93,8 @@ module urx_correlate_tb;
         .work_channel (work_channel), .work_load (work_load), .work_retire (work_retire),
         .head_ready (head_ready), .head_valid (head_valid), .head_entry (head_entry),
         .scan_req (scan_req), .scan_channel (scan_channel), .scan_ack (scan_ack), .scan_rvalid (scan_rvalid),
-        .scan_entry (scan_entry), .scan_retire (scan_retire), .scan_retire_channel (scan_retire_channel)
+        .scan_entry (scan_entry), .scan_retire (scan_retire), .scan_retire_channel (scan_retire_channel),
+        .queue_empty (queue_empty)
     );
 
     urx_correlate #(.CHANNELS(CHANNELS)) u_correlate (
@@ -107,6 +109,7 @@ module urx_correlate_tb;
         .head_ready (head_ready), .head_valid (head_valid), .head_entry (head_entry),
         .scan_req (scan_req), .scan_channel (scan_channel), .scan_ack (scan_ack), .scan_rvalid (scan_rvalid),
         .scan_entry (scan_entry), .scan_retire (scan_retire), .scan_retire_channel (scan_retire_channel),
+        .queue_empty (queue_empty), .app_valid (app_valid), .app_channel (app_channel),
         .buf_wr_valid (buf_wr_valid), .buf_wr_slot (buf_wr_slot), .buf_wr_line (buf_wr_line),
         .buf_wr_data (buf_wr_data), .buf_wr_close (buf_wr_close), .buf_wr_empty (buf_wr_empty),
         .buf_alloc_valid (buf_alloc_valid), .buf_alloc_slot (buf_alloc_slot), .buf_alloc_take (buf_alloc_take),
@@ -376,7 +379,9 @@ module urx_correlate_tb;
         @(negedge clk);
         rst = 1'b1;
         ts_now = 32'd0;
+        ts_valid = 1'b1;
         miss_allow = 22'd0;
+        scan_enable = 1'b1;
         random_stall = stall_every_case;
         for (int c = 0; c < CHANNELS; c++) begin
             got[c].delete();
@@ -756,7 +761,9 @@ module urx_correlate_tb;
         check_count("r9 full", count_full, 0);
     endtask
 
-    // Buffer full: 70 early bursts of one beat behind an unused grant, their grants appended later.
+    // Buffer full: 70 early bursts of one beat behind an unused grant. The timer steps twice and the queue drains
+    // before the grants of the last 33 buffered bursts are appended, so those entries expire, and every later
+    // grant goes missing.
     task automatic case_full();
         start_case("full");
         random_stall = 1'b1;
@@ -772,20 +779,25 @@ module urx_correlate_tb;
         check_count("full early used", early_used, 64);
         pass_window(30);
         idle(400);
-        for (int g = 32; g <= 64; g++) begin
-            grant(21, 1000, 400 + g, 100 + 10 * g);
-        end
-        for (int g = 65; g <= 70; g++) begin
+        check_count("full late after one step", count_late, 0);
+        pass_window(31);
+        idle(400);
+        check_count("full late", count_late, 33);
+        for (int g = 32; g <= 63; g++) begin
             grant(21, 60, 400 + g, 100 + 10 * g);
         end
-        idle(400);
         pass_window(60);
         idle(200);
+        for (int g = 64; g <= 70; g++) begin
+            grant(21, 70, 400 + g, 100 + 10 * g);
+        end
+        pass_window(70);
+        idle(200);
         expect_missing(21, 400);
-        for (int g = 1; g <= 64; g++) begin
+        for (int g = 1; g <= 31; g++) begin
             expect_burst(21, 400 + g, 100 + 10 * g, 1);
         end
-        for (int g = 65; g <= 70; g++) begin
+        for (int g = 32; g <= 70; g++) begin
             expect_missing(21, 400 + g);
         end
         check_case("full");
@@ -910,6 +922,191 @@ module urx_correlate_tb;
         check_count("partial missing", count_missing, 3);
     endtask
 
+    // Early entries of a channel with an empty queue expire at the second step of the expiry timer, on the
+    // channel in work and on another one. An entry of a channel with grants waits. While the timestamp is invalid
+    // or the scan is off the timer does not step, and its step time follows the timestamp, so the time spent off
+    // does not count.
+    task automatic case_expire();
+        int start;
+        int waited;
+        start_case("expire");
+        miss_allow = 22'd5;
+        pass_window(9);
+
+        // channel 61 leaves work with an entry behind an unused grant
+        grant(61, 40, 1210, 100);
+        segment(61, 1211, 300, 1, 1, 2, 0);
+
+        // channel 62 keeps a grant, so its entry waits
+        grant(62, 1000, 1220, 100);
+        grant(62, 1000, 1221, 300);
+        segment(62, 1221, 300, 1, 1, 3, 0);
+
+        // channel 60 stays in work with a partial burst after its last grant
+        grant(60, 1000, 1200, 100);
+        segment(60, 1201, 300, 1, 0, 2, 0);
+        segment(60, 1200, 100, 1, 1, 2, 0);
+        segment(60, 1201, 300, 0, 1, 2, 2);
+        expect_burst(60, 1200, 100, 2);
+        idle(10);
+        check_count("expire continuation dropped", count_drop, 1);
+
+        // first step, at step time 10
+        pass_window(16);
+        idle(CHANNELS * 8 + 200);
+        check_count("expire late after one step", count_late, 0);
+
+        scan_enable = 1'b0;
+        pass_window(20);
+        idle(300);
+        scan_enable = 1'b1;
+        ts_valid = 1'b0;
+        idle(300);
+        check_count("expire late while off", count_late, 0);
+        check_count("expire entries while off", early_used, 3);
+
+        // the step time is now 21, so turning valid does not step
+        @(negedge clk);
+        ts_valid = 1'b1;
+        idle(CHANNELS * 8 + 200);
+        check_count("expire late after turning valid", count_late, 0);
+
+        // second step
+        pass_window(26);
+        start = cycle;
+        waited = 0;
+        while (count_late == 0 && waited < 2000) begin
+            @(negedge clk);
+            waited++;
+        end
+        $display("expire: entry of the channel in work freed %0d cycles after the second step's timestamp",
+                 cycle - start);
+        if (cycle - start > CHANNELS * 8 + 128) begin
+            $error("expire: entry freed later than the bound");
+            errors++;
+        end
+        idle(100);
+        check_count("expire late of the channel in work", count_late, 1);
+
+        pass_window(45);
+        idle(CHANNELS * 8 + 200);
+        expect_missing(61, 1210);
+        check_count("expire late after the missing grant", count_late, 2);
+        check_count("expire entry of a channel with grants", early_used, 1);
+
+        grant(60, 50, 1201, 300);
+        segment(62, 1220, 100, 1, 1, 2, 0);
+        expect_burst(62, 1220, 100, 2);
+        expect_burst(62, 1221, 300, 3);
+        pass_window(55);
+        expect_missing(60, 1201);
+        check_case("expire");
+        check_count("expire late", count_late, 2);
+    endtask
+
+    // The timestamp passes limit eight cycles from now, and the grant's MAP words start offset cycles from now.
+    task automatic append_near_step(input int channel, input int limit, input int offset, input int sid,
+                                    input int minislot);
+        fork
+            begin
+                idle(8);
+                pass_window(limit);
+            end
+            begin
+                idle(offset);
+                grant(channel, limit + 50, sid, minislot);
+            end
+        join
+    endtask
+
+    // An append to an empty queue meets the expiry of the channel's early entry, at offsets around the timestamp
+    // step, with the channel in work and out of it. The entry is released for the grant or freed as late, in
+    // which case the grant goes missing, and never both.
+    task automatic case_expire_append();
+        int base;
+        int late_before;
+        int released;
+        int expired;
+        start_case("expire_append");
+        released = 0;
+        expired  = 0;
+        for (int k = 0; k < 32; k++) begin
+            base = 100 * k + 10;
+            pass_window(base - 1);
+            grant(k, base + 50, 1300 + 2 * k, 100);
+            segment(k, 1301 + 2 * k, 300, 1, 1, 2, 0);
+            segment(k, 1300 + 2 * k, 100, 1, 1, 2, 0);
+            expect_burst(k, 1300 + 2 * k, 100, 2);
+            if (k >= 16) begin
+                hint(63);
+            end
+            pass_window(base);
+            idle(20);
+            late_before = count_late;
+            append_near_step(k, base + 1, k % 16, 1301 + 2 * k, 300);
+            idle(CHANNELS * 8 + 200);
+            if (count_late == late_before) begin
+                expect_burst(k, 1301 + 2 * k, 300, 2);
+                released++;
+            end else begin
+                expect_missing(k, 1301 + 2 * k);
+                expired++;
+            end
+            $display("expire_append: MAP words %0d cycles after the step's start, channel %0s work, %0s", k % 16,
+                     (k >= 16) ? "out of" : "in", (count_late == late_before) ? "released" : "late");
+            pass_window(base + 51);
+            idle(CHANNELS * 8 + 50);
+        end
+        $display("expire_append: %0d entries released for the grant, %0d freed as late", released, expired);
+        check_case("expire_append");
+        check_count("expire_append late", count_late, expired);
+    endtask
+
+    // Eight entries of the channel in work expire together from one group of the table, and the grant of the last
+    // of them is appended while they are being freed. Whatever the expiry has not freed by the append waits for
+    // the grant, so the entries before it are freed by the search's pass instead.
+    task automatic case_expire_group();
+        int base;
+        int sid;
+        int late_before;
+        int released;
+        int expired;
+        start_case("expire_group");
+        released = 0;
+        expired  = 0;
+        for (int k = 0; k < 32; k++) begin
+            base = 100 * k + 10;
+            sid  = 1400 + 10 * k;
+            pass_window(base - 1);
+            grant(33, base + 50, sid, 100);
+            for (int b = 1; b <= 8; b++) begin
+                segment(33, sid + b, 100 + 10 * b, 1, 1, 1, 0);
+            end
+            segment(33, sid, 100, 1, 1, 1, 0);
+            expect_burst(33, sid, 100, 1);
+            pass_window(base);
+            idle(20);
+            late_before = count_late;
+            append_near_step(33, base + 1, k, sid + 8, 180);
+            idle(CHANNELS * 8 + 200);
+            if (count_late - late_before == 7) begin
+                expect_burst(33, sid + 8, 180, 1);
+                released++;
+            end else begin
+                check_count("expire_group late", count_late - late_before, 8);
+                expect_missing(33, sid + 8);
+                expired++;
+            end
+            $display("expire_group: MAP words %0d cycles after the step's start, %0d freed as late", k,
+                     count_late - late_before);
+            pass_window(base + 51);
+            idle(CHANNELS * 8 + 50);
+        end
+        $display("expire_group: last entry released for its grant %0d times, freed as late %0d times", released,
+                 expired);
+        check_case("expire_group");
+    endtask
+
     // MAIN
     initial begin
         case_basic();
@@ -929,6 +1126,9 @@ module urx_correlate_tb;
         case_map();
         case_r4();
         case_partial();
+        case_expire();
+        case_expire_append();
+        case_expire_group();
         stall_every_case = 1'b1;
         case_basic();
         case_r2();
@@ -939,6 +1139,9 @@ module urx_correlate_tb;
         case_r4();
         case_r9();
         case_partial();
+        case_expire();
+        case_expire_append();
+        case_expire_group();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
