@@ -218,3 +218,23 @@ area without macros (14,606.6 um2).
      - 0 judged
      - 11,649
      - signoff03.rst
+   * - hold01
+     - final04's netlist, hold repair in every mode at the tree
+     - GDS, sign-off timing only
+     - +52.8 (global route), +66.7 (sign-off)
+     - 0
+     - +4.4 (FF, every mode)
+     - 1 gcell edge, tracks free
+     - 0
+     - 11,670.8
+     - hold01.rst
+   * - final05
+     - early-entry expiry (timer and age), hold repair in every mode
+     - GDS
+     - +39.4 (extracted, flow report)
+     - 0
+     - +6.2 (func, flow report)
+     - 2 gcell edges, 0 short of tracks
+     - 0
+     - 11,914.9
+     - final05.rst
