@@ -25,8 +25,9 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-LATCH --top-module $(TOP) rtl/*.v tb/models/*.v
 
 # CI
+# The goals need the die of a routed layout, so they are judged by make signoff, not here.
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,goals -j 8
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8
 
 CI_STEPS := ci-signoff flow-ci ci-early check-chains check-xprop check-xprop-bad check-occ check-occ-bad \
 	check-occ-gate check-occ-gate-bad

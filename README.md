@@ -80,7 +80,7 @@ a clean clone of commit 8f97835 (10 passed, 0 failed).
 ## Use
 
 The test command is `make ci` (what `.ci/run` calls on every landing): the sign-off's lock, design, bench,
-mutants, coverage and goals checks, the flow through global placement with its constraint, macro, supply and floorplan
+mutants and coverage checks, the flow through global placement with its constraint, macro, supply and floorplan
 checks and the equivalence of the placed netlist, the early sign-off check on the placed DEF, and the chain,
 X-propagation and OCC checks (the OCC on the RTL and on the placed netlist), each with its bad input.
 
