@@ -318,12 +318,14 @@ channel c is compared with c's oldest grant on start minislot and SID.
 - Early entries age by the expiry timer. The timer holds a step time (timestamp bits [25:4]). It steps when its
   step time plus MISS_ALLOW has passed the timestamp, by the same test as a grant's limit, and the timestamp of
   that cycle becomes the new step time. Every step raises the age of every open entry by one, up to two, and an
-  entry opens with age 0. While ts_valid or CTRL[0] is low the timer does not step and its step time follows the
-  timestamp.
+  entry opens with age 0, also in the cycle of a step. While ts_valid or CTRL[0] is low, and after a core reset
+  until both are high, the timer does not step and its step time follows the timestamp. Ages are kept meanwhile.
 - While its channel's grant queue is empty, an entry of age two is freed and counted in LATE, and its buffer
-  slots return to the free list, within CHANNELS x 8 + 128 core cycles. An entry of a channel with an empty queue
-  therefore expires between MISS_ALLOW + 1 and 2 x (MISS_ALLOW + 1) timestamp units (of 16 counts) after its first
-  segment, plus that bound, counting only the time in which ts_valid and CTRL[0] are high. Each time that either
+  slots return to the free list, within CHANNELS x 8 + 128 core cycles of the step as the core sees it (the
+  timestamp reaches the core through its clock crossing). An entry of a channel with an empty queue therefore
+  expires between MISS_ALLOW + 1 and 2 x (MISS_ALLOW + 1) timestamp units (of 16 counts) after its first segment,
+  plus that bound, counting only the time in which ts_valid and CTRL[0] are high and with MISS_ALLOW held. A
+  lower MISS_ALLOW takes effect at once and can bring the next step forward. Each time that either
   goes low adds up to one step period. An entry of a channel with grants waits for them, and one that lies after
   all of them expires once they retire. Nothing expires while ts_valid or CTRL[0] is low.
 - A grant must be appended before the first segment of its burst arrives. A burst whose grant comes later has no

@@ -59,6 +59,16 @@ ahead or one already past, so that the outcome does not depend on latency. Per-c
 whether a burst cuts through or is buffered, which is the point of the ordering rules. The split between
 CUT_THROUGH and BUFFERED depends on timing, so only their sum and a lower bound on BUFFERED are checked.
 
+The model keeps the expiry timer on the timestamp ticks at the port, and opens an early entry with age 0 when
+its frame is queued. The design steps a few core cycles after the port and opens the entry when the first
+segment reaches the correlator, so an entry that opens close to a step can be one step younger in the design.
+The model frees an entry of age two as late once its channel has no grant, with the scan enabled and the
+timestamp valid. After a reset of the timestamp or of the core the timer follows the timestamp for seven ticks,
+three for the reset synchroniser and four for the clean steps. Runs keep such entries clear of a step, except
+in case 8 of the ordering run, which queues its frames six units before a step and makes its checks at least
+one unit away from the next one. MISS_ALLOW and CTRL[0] move the timer, so case 4 and case 8 write them two
+counts into a timestamp unit and fail if the write ends in the next unit.
+
 Two relaxed kinds of grant are used where timing really decides:
 
 - either: the burst whole or a missing beat, for bursts sent at their grant's deadline (R5).
@@ -123,23 +133,36 @@ Runs
      - R2, R3, R4, R9
    * - test=ordering
      - ts_clk 16 ns
-     - Case 1 (G2 split, its first segment before G1's burst, its last after). Case 2 (a three-segment burst
-       with frame 11 lost, then one with its first frame lost, both delivered with TRUNCATED). Case 3 (an
-       8,000-byte queued burst released while another channel's 4,000-byte burst cuts through). Case 4 (a
-       complete early burst released when its grant is appended to an empty queue). 25% stalls in cases 1 to
-       4. Case 5 (channels 14 and 15 each hold 32 grants and 31 complete 256-byte early bursts, 62 table
-       entries in all. Channel 30 then streams frames of two 400-byte bursts back to back with rsm_ready high,
-       and the head bursts of 14 and 15 arrive after its fourth frame, so both chains retire. No frame may be
-       lost, MAC_RESET_DROPS stays 0, and every burst of the three channels is delivered whole). Case 6 (43
-       early bursts without a grant on channel 20 fill the table up to entry 42, two bursts of channel 21 split
-       over two frames each open entries in adjacent slots, one of them entry 43, and are appended to. Both are
-       released whole, and the second grant of channel 20 then frees all 43 entries as late, at least five in
-       every lane. STATUS must show an empty table and 64 free slots). Case 7 (channel 42 cuts through the first
-       segment of a burst and channel 18 a continuation whose first frame was lost. Channels 5, 40 and 16 are
-       then taken into work before both bursts end in later frames of their sessions. Each must leave as one
-       burst, that of channel 18 with TRUNCATED, and the bursts of channels 40 and 16 must start with SOB. Then
-       the grants of channels 42 and 22 expire after a first segment has cut through, while channel 5 is in
-       work, and each must be closed by a truncated status beat).
+     - Case 1 (G2 split, its first segment before G1's burst, its last after). Case 2 (a three-segment burst with
+       frame 11 lost, then one with its first frame lost, both delivered with TRUNCATED). Case 3 (an 8,000-byte
+       queued burst released while another channel's 4,000-byte burst cuts through). Case 4 (a complete early burst
+       released when its grant is appended to an empty queue, with MISS_ALLOW at 64 units so that the entry, which
+       stays at least 65 units, cannot expire before the append). 25% stalls in cases 1 to 4 and 6 to 8. Case 5
+       (channels 14 and 15 each hold 32 grants and 31 complete 256-byte early bursts, 62 table entries in all.
+       Channel 30 then streams frames of two 400-byte bursts back to back with rsm_ready high, and the head bursts
+       of 14 and 15 arrive after its fourth frame, so both chains retire. No frame may be lost, MAC_RESET_DROPS
+       stays 0, and every burst of the three channels is delivered whole). Case 6 (43 early bursts without a grant
+       on channel 20 fill the table up to entry 42, two bursts of channel 21 split over two frames each open entries
+       in adjacent slots, one of them entry 43, and are appended to. Both are released whole, and the second grant
+       of channel 20 then frees all 43 entries as late, at least five in every lane. STATUS must show an empty table
+       and 64 free slots). Case 7 (channel 42 cuts through the first segment of a burst and channel 18 a
+       continuation whose first frame was lost. Channels 5, 40 and 16 are then taken into work before both bursts
+       end in later frames of their sessions. Each must leave as one burst, that of channel 18 with TRUNCATED, and
+       the bursts of channels 40 and 16 must start with SOB. Then the grants of channels 42 and 22 expire after a
+       first segment has cut through, while channel 5 is in work, and each must be closed by a truncated status
+       beat). Case 8 (stragglers, with MISS_ALLOW at 12 units, so that the timer steps every 13 units. Channel 25
+       has three grants and 62 early bursts of one slot each lying after all of them, and channel 26 two grants, an
+       early burst of its second grant and a straggler after it. Together they take all 64 entries and slots, so
+       that every entry index ages. The frames are queued six units before a step, and the grants of channel 25
+       retire as missing four units after that step. In the last unit before the second step, 18 units after the
+       frames were queued and so past MISS_ALLOW + 1, STATUS must still show 64 entries and no free slot, with LATE
+       unchanged. From the second step, 19 units after the frames and so within 2 x (MISS_ALLOW + 1), the 62 entries
+       of channel 25 must be freed with their slots within the crossing (16 cycles and three ts_clk periods) plus
+       CHANNELS x 8 + 128 cycles, LATE must rise by exactly 62 and nothing may be released on channel 25. The two
+       entries of channel 26 have reached age two while its first grant is queued, and stay. With CTRL[0] low, the
+       first grant's burst releases both grants and the straggler must stay. It must be freed within CHANNELS x 8 +
+       128 cycles of CTRL[0] rising. Channels 33 to 35 then fill all 64 entries and slots with early bursts sent out
+       of order, with no BUFFER_FULL, and release them in grant order once their head bursts arrive).
      - S1, S2, S3, S5
    * - test=expiry
      - ts_clk 8 ns
@@ -274,7 +297,10 @@ Mutants
 The sign-off's mutant check draws 30 mutants over all modules ("all") and 20 more in the control logic
 ("control"), and asks for 26 and 14 of them to be caught. In the present draw the bench caught 28 of 30 and 19
 of 20 before case 7 of the ordering run was added. With it the check catches 29 of 30 and 19 of 20, and it names
-test=ordering as the run that catches survivor 29.
+test=ordering as the run that catches survivor 29. With the expiry timer of early entries in the RTL, the draw
+(numbered anew) first caught 28 of 30 and 19 of 20. Case 8 of the ordering run was then widened to all 64
+entries, and the check catches 29 of 30 and 19 of 20. It names test=ordering as the run that catches survivor
+27, and survivors 12 and 95 remain.
 
 We read each survivor at its RTL line and either added a case that fails with it or showed that no legal input
 makes it change the ports. A case is proved by applying the mutant by hand to a copy of the RTL outside rtl/,
@@ -296,11 +322,16 @@ the ordering run).
      - ``BENCH FAIL cycle 10206 channel 42 burst sid 0011 minislot 0 beat 19 of 32``, the continuation seen
        with SOB, and ``BENCH FAIL cycle 13057 channel 42 burst sid 0016 minislot 51 expired after 13 beats``,
        closed by a missing beat instead of a truncated status beat
+   * - 27 (all)
+     - urx_correlate entry_age, the assignment of age 0 inverted
+     - test=ordering, case 8 with all 64 entries
+     - ``BENCH FAIL ordering 8: STATUS 000106f5 624 cycles after the second step, want 2 entries and 62 free
+       slots``, one entry left and LATE one short, on the sign-off's mutated netlist
    * - 12 (all)
      - urx_burst_buffer write_valid set instead of cleared by reset
      - none
      - no change at the ports, see below
-   * - 94 (control)
+   * - 95 (control)
      - urx_extract slot_eop of slot 3, the shift condition inverted
      - none
      - no change at the ports, see below
@@ -320,7 +351,7 @@ Two survivors cannot change the ports under any legal input:
   written. The read that the spurious write could delay (rd_ready) is never requested in those cycles, since
   release has no current entry until it pops one from its queue, which is empty after the reset. The spurious
   data is therefore always overwritten before it is read.
-- Survivor 94 changes slot_eop of slot 3 only. The other fields and slots keep the real condition. The real
+- Survivor 95 changes slot_eop of slot 3 only. The other fields and slots keep the real condition. The real
   condition holds slot 3 for a drop of 0 and leaves it alone otherwise. The mutant holds it for a drop of 0 and
   loads an index beyond the window for a larger drop. After a drop of one or more slots, slot 3 is valid only if
   it is loaded from the input in the same cycle, and that load takes priority over the shift. A slot below it
@@ -328,7 +359,7 @@ Two survivors cannot change the ports under any legal input:
   Every read of slot_eop outside the shift is qualified by slot_valid, so the value that the mutant writes is
   never seen.
 
-Copies of the RTL with survivor 12, and with survivor 94 writing 1 into slot 3's flag, pass all eight runs, as
+Copies of the RTL with survivor 12, and with survivor 95 writing 1 into slot 3's flag, pass all eight runs, as
 the reasoning above expects.
 
 Coverage
@@ -342,6 +373,8 @@ AHB transfers, bad segments at every byte phase near a frame's end and context a
 them the check read 98.5% of the lines (1,243 of 1,262) and 98.4% of the branches (668 of 679). Case 7 of the
 ordering run, written to kill a surviving mutant, also reaches the truncated close of a missing grant in release,
 and at 48 channels the check reads 98.7% of the lines (1,245 of 1,262) and 98.5% of the branches (669 of 679).
+With the expiry timer of early entries and case 8 of the ordering run it reads 98.7% of the lines (1,264 of
+1,281) and 98.5% of the branches (678 of 688), and every new arm is reached.
 The arms that no run reaches are listed below as the check gives them.
 
 .. list-table::
@@ -350,28 +383,28 @@ The arms that no run reaches are listed below as the check gives them.
    * - Line
      - Arm
      - Code
-   * - urx_correlate.v:363
+   * - urx_correlate.v:387
      - if
      - ``if (hit) begin``
-   * - urx_correlate.v:397
+   * - urx_correlate.v:421
      - case
      - ``default: begin``
-   * - urx_correlate.v:486
+   * - urx_correlate.v:510
      - cond_then
      - ``d_sid = start_beat ? in_sid : seg_sid_q;``
-   * - urx_correlate.v:582
+   * - urx_correlate.v:606
      - else
      - ``end else if (start_route == ROUTE_BUF) begin``
-   * - urx_correlate.v:589
+   * - urx_correlate.v:613
      - if
      - ``if (short_drop & beat_oldest) begin``
-   * - urx_correlate.v:661
+   * - urx_correlate.v:685
      - if
      - ``if (slot_short) begin``
-   * - urx_correlate.v:779
+   * - urx_correlate.v:803
      - if
      - ``if (~search_by_scan | (s_push_want & ~s_push)) begin``
-   * - urx_correlate.v:932
+   * - urx_correlate.v:984
      - elsif
      - ``end else if (kill_short & (short_index == e[5:0])) begin``
    * - urx_extract.v:234
@@ -458,6 +491,12 @@ Not checked
   specification allows). A burst whose grant expires while it is partly received is checked only where the part
   arrived well before the deadline, as in case 7 of the ordering run. A segment that meets the deadline in the
   middle of a burst is not provoked.
+- The expiry of an early entry in the cycles around a MAP append to its channel, where the specification allows
+  either outcome, and an entry held back by an invalid timestamp rather than by CTRL[0]. The correlator's unit
+  bench has cases for both (expire_append and expire).
+- An entry that opens within a few cycles of a timer step, whose age the bench cannot predict, and so an entry
+  that expires near the early end of its window (MISS_ALLOW + 1 units after its first segment). The timer after
+  a core reset is also not checked, since the specification does not give its step time then.
 - MAC bus protocol errors, such as a start of frame inside a frame or a frame without an end. The
   specification does not say what they do, so the bench never drives them.
 - Error frames with more than one segment. Only a segment that ends at the frame's last byte is known to be cut
