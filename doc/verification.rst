@@ -505,3 +505,12 @@ Not checked
   against the core edge at which STATUS is sampled, so only the latest edge at which it turns invalid is
   checked.
 - CHANNELS other than 48.
+
+Misses
+------
+
+- The workload run fails at seed 27 (``+seed=27``): its watchdog fires after channel 5 stops being released
+  behind several large early bursts. Seeds 1 to 100 of all eight runs gave 799 passes and this one failure, which
+  is also seen with the testbench and RTL of commit 7e7a4e0, from before the expiry change. Whether the design or
+  the reference model is at fault has not been found yet. The default seed, which the landing checks and the
+  sign-off use, passes.
