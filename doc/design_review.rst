@@ -122,9 +122,10 @@ verification, section Results, gives them. A run that fails stays listed there a
      - moderate
      - Halos of 2 um, every pin side facing a channel of at least 8 um with rows, SRAM clock pins on the register
        tree, and about 5,000 hold buffers in the budget.
-     - the floorplan check (keep-outs, pin channels with rows). In the flow of run full06, which rebuilt the layout
-       of run final04, the repair inserted 9,533 hold buffers after the clock tree and 730 after global routing,
-       about twice the budget, and the routed layout fills 57.4% of the core with the macros.
+     - the floorplan check (keep-outs, pin channels with rows). In the flow of run final05 the repair inserted
+       9,386 hold buffers after the clock tree with the functional constraints, 98 more with the test modes
+       loaded and 1,036 after global routing, about twice the budget, and the routed layout fills 58.0% of the
+       core with the macros.
    * - R13
      - With the correlator's reads first and MAP appends next, the missing scan could starve, and a scan bound of
        100 cycles did not hold at 80 channels.

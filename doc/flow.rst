@@ -50,8 +50,8 @@ and the band between them. The south row is a stack of two grant banks (84 um), 
 macro (84 um), and the band must be at least 40 um, so the core is at least 208 um high. We keep the 836 rows of
 the 64-channel core and take 3,550 sites, 191.7 x 225.72 um (43,270 um2, aspect 1.18). That leaves a middle band
 of 57.5 um. A ring of 2.16 um (40 sites, 8 rows) around the core holds the pins, so the die is 196.02 x 230.04 um.
-The floorplan check reads 56.0% at global placement (run final04). The 64-channel core was 3,800 sites by 836
-rows, 205.2 x 225.72 um.
+The floorplan check reads 56.4% at global placement in run final05, whose RTL with the expiry timer gives 65,893
+cells and 14,823 registers after synthesis. The 64-channel core was 3,800 sites by 836 rows, 205.2 x 225.72 um.
 
 Note that the scan swap alone adds 0.073 um2 for each register, about 2.5 points of utilization. The swap runs
 before the taps and the grid, so the figure above already contains it.
@@ -221,8 +221,8 @@ chains, so that each chain covers one region.
      - Length
    * - 0 to 7
      - core_clk
-     - 13,393
-     - 1,674 or 1,675
+     - 13,600
+     - 1,700
    * - 8, 9
      - mac_clk
      - 1,083
@@ -241,8 +241,8 @@ followed on its chain by its own second stage. A chain therefore never ends on a
 stage still drives a single register. ASAP7's scan flop has only QN, so every link of a chain inverts, and the
 scan test must count the inversions along each chain.
 
-The core figures follow from the 14,616 registers of the 48-channel synthesis, since only the core domain
-depends on CHANNELS. The chain check of run full06 read the same lengths on the layout of run final04. The hclk
+The core figures follow from the 14,823 registers of the 48-channel synthesis of run final05, since only the core
+domain depends on CHANNELS. The chain check read the same lengths from the final netlist of run final05. The hclk
 and ts_clk chains are far shorter than the core chains. We keep them apart because every chain must hold one
 capture domain only.
 
@@ -324,9 +324,9 @@ The tree is built at the slow corner with the functional constraints. Each domai
 output of its clock select (``u_core_occ``, ``u_mac_occ``, ``u_hclk_mux``, ``u_ts_mux``), so that the clock
 controller and its gate sit at the head of the tree and count into the insertion delay.
 
-* The tree uses SLVT buffers (BUFx12, BUFx8, BUFx4), which keeps the core tree of 13,409 sinks under
-  300 ps. Its wires are estimated on M5, where they will be routed, rather than on the platform's mean of all
-  layers.
+* The tree uses SLVT buffers (BUFx12, BUFx8, BUFx4), which keeps the core tree of 13,616 sinks near 300 ps
+  (300.4 ps at the slow corner in run final05). Its wires are estimated on M5, where they will be routed,
+  rather than on the platform's mean of all layers.
 * Skew is bounded at 60 ps, below the 80 ps of the specification, since the tree builder would otherwise trade
   skew for setup slack.
 * The SRAM clock pins are taken off their nets before the tree is built. A tree of their own would clock them
@@ -417,8 +417,8 @@ tree onto the raw core_clk net and must see the check fail.
 Routed results
 --------------
 
-The figures below are those of the 48-channel layout of run final04, with extracted parasitics, 5% on-chip
-variation and the locked uncertainty, in functional mode. The RTL has 14,616 registers.
+The figures below are those of the 48-channel layout of run final05, with extracted parasitics, 5% on-chip
+variation and the locked uncertainty, in functional mode. The RTL has 14,823 registers.
 
 .. list-table::
    :header-rows: 1
@@ -429,29 +429,31 @@ variation and the locked uncertainty, in functional mode. The RTL has 14,616 reg
      - Hold WNS slow (ps)
      - Hold WNS fast (ps)
    * - core_clk
+     - +39.4
+     - +267.8
      - +37.7
-     - +276.5
-     - +36.1
-     - +10.6
+     - +6.2
    * - mac_clk
-     - +507.4
-     - +589.5
-     - +31.7
-     - +9.2
+     - +516.5
+     - +592.0
+     - +38.3
+     - +12.9
    * - hclk
-     - +1,512.1
-     - +1,678.0
-     - +35.3
-     - +9.4
+     - +1,549.5
+     - +1,695.0
+     - +36.5
+     - +10.4
    * - ts_clk
-     - +60,364
-     - +60,448
-     - +42.5
+     - +60,350
+     - +60,441
+     - +42.2
      - +14.8
 
 No endpoint fails, so the total negative slack is 0 at both corners. The worst core path after routing runs
-into a counter of the register block (``u_regs/event_q`` to ``u_regs/counter``, +37.7 ps), and the grant
-store's worst, from the MAP builder's header channel into a queue count, has +67.0 ps.
+from the timestamp's output register into its settle counter (``u_timestamp/ts_now`` to
+``u_timestamp/settle``, +39.4 ps). The correlator's worst, from the late pass's group select into the pending
+bits, has +61.8 ps, and the grant store's worst, from the correlator's match register into the fetch flags,
+has +65.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -462,28 +464,31 @@ store's worst, from the MAP builder's header channel into a queue count, has +67
      - Skew slow (ps)
      - Skew fast (ps)
    * - core_clk
-     - 276.9
-     - 181.6
-     - 28.8
-     - 25.0
+     - 300.4
+     - 194.5
+     - 40.9
+     - 29.2
    * - mac_clk
-     - 221.0
-     - 144.7
-     - 4.8
-     - 6.7
+     - 223.0
+     - 145.6
+     - 3.5
+     - 4.6
    * - hclk
-     - 161.9
-     - 104.9
-     - 2.1
-     - 2.0
+     - 172.4
+     - 115.9
+     - 1.5
+     - 1.1
    * - ts_clk
-     - 103.3
-     - 63.5
-     - 0.4
-     - 0.5
+     - 107.0
+     - 65.6
+     - 0.7
+     - 0.9
 
-The layout has 79,579 cells (2.3% SLVT) in 11,649 um2, 57.4% of the core with the macros. The flow's own static
-IR analysis gives 0.76% of drop on VDD and 0.77% on VSS at the slow corner. It counts no SRAM power beyond the
-views, which exist at one corner only, so these are estimates. The sign-off figures, with the requirements' SRAM
-power added, are in Belel-URX specification, section IR drop. The 64-channel layout of run final03 met core_clk
-by +50.6 ps with 82,824 cells.
+The worst clock slew at a register or SRAM clock pin is 65.7 ps at the slow corner and 46.8 ps at the fast
+corner, on the core tree in every mode.
+
+The layout has 81,027 cells (1.7% SLVT) in 11,914.9 um2, 58.0% of the core with the macros. The flow's own
+static IR analysis gives 0.83% of drop on VDD and 0.85% on VSS at the slow corner. It counts no SRAM power
+beyond the views, which exist at one corner only, so these are estimates. The sign-off figures, with the
+requirements' SRAM power added, are in Belel-URX specification, section IR drop. The 64-channel layout of run
+final03 met core_clk by +50.6 ps with 82,824 cells.

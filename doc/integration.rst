@@ -5,7 +5,8 @@ Belel-URX is one slice of the upstream receive path and is placed eight times on
 It is a flat hard block in the ASAP7 PDK with five clocks, four resets and three test modes, and it serves 48
 upstream channels. These notes give what the chip must provide around it and what it gets back. The rules and
 sizes behind them are in Belel-URX specification, and the port list, formats, registers and reset behaviour in
-Belel-URX interface. Measured figures are those of the layout of run final04 and of its sign-off, run full06.
+Belel-URX interface. Measured figures are those of the layout of run final05 and of the project's own checks on
+it, except where run full06 is named, which is the sign-off of the earlier layout of run final04.
 
 Ports by edge
 -------------
@@ -109,7 +110,8 @@ Each functional clock reaches its registers through one clock select, an OCC for
 test mux for hclk and ts_clk. The insertion delay runs from the clock port to the register and SRAM clock pins,
 the select included, and the skew is the spread of those arrivals. The last column is the mean arrival at the
 port registers, from which the port budgets count. The figures are late arrivals with the constraints' derates in
-func mode, from the clock check and the sign-off of run full06.
+func mode. Insertion and skew come from the clock check on the layout of run final05. The clock check does not
+report the port registers, so the last column is that of sign-off run full06 on the layout of run final04.
 
 .. list-table::
    :header-rows: 1
@@ -126,48 +128,48 @@ func mode, from the clock check and the sign-off of run full06.
      - 1.0 GHz
      - the chip PLL
      - u_core_occ
-     - 13,409
-     - 276.9 / 181.6
-     - 28.8 / 25.0
+     - 13,616
+     - 300.4 / 194.5
+     - 40.9 / 29.2
      - 238.5 / 152.4
    * - mac_clk
      - 781.25 MHz
      - the MAC's receive clock, asynchronous
      - u_mac_occ
      - 1,083
-     - 221.0 / 144.7
-     - 4.8 / 6.7
+     - 223.0 / 145.6
+     - 3.5 / 4.6
      - 204.7 / 133.5
    * - hclk
      - 250 MHz
      - the fabric clock, asynchronous
      - u_hclk_mux
      - 87
-     - 161.9 / 104.9
-     - 2.1 / 2.0
+     - 172.4 / 115.9
+     - 1.5 / 1.1
      - 152.5 / 98.5
    * - ts_clk
      - 10.24 MHz
      - the DOCSIS master clock, asynchronous
      - u_ts_mux
      - 35
-     - 103.3 / 63.5
-     - 0.4 / 0.5
+     - 107.0 / 65.6
+     - 0.7 / 0.9
      - 95.7 / 58.8
    * - scan_clk
      - 100 MHz
      - the tester, test only
      - every select
      - every domain
-     - 235.7 to 252.3 / 144.6 to 167.9, in shift
+     - 253.0 to 274.7 / 158.1 to 180.3, in shift
      - as its domain
      - 217.1 to 233.3 / 136.4 to 146.0, in shift
 
 The limits are 350 ps of insertion on core_clk and mac_clk and 80 ps of skew in every domain. The nine OCC control
-flops of each domain hang on the raw port net ahead of the tree and arrive at 277.7 ps on core_clk and 225.8 ps on
-mac_clk at the slow corner. Every port register lies within 6.5 ps of its clock's mean arrival in every mode and
-corner. The block's Liberty views carry its clock insertion delay, and the chip balances its registers on the
-same clocks against it. Clock jitter must fit in the setup uncertainty of 3% of each period.
+flops of each domain hang on the raw port net ahead of the tree and arrive at 289.2 ps on core_clk and 229.3 ps on
+mac_clk at the slow corner. In run full06 every port register lay within 6.5 ps of its clock's mean arrival in
+every mode and corner. The block's Liberty views carry its clock insertion delay, and the chip balances its
+registers on the same clocks against it. Clock jitter must fit in the setup uncertainty of 3% of each period.
 
 The chip must keep each clock running as follows.
 
@@ -268,10 +270,10 @@ Test
 The block has 12 scan chains from scan_in[11:0] to scan_out[11:0], and each holds the flops of one capture domain.
 The 18 control flops of the two OCCs are on no chain. The PDK's scan flop drives only QN, so every link inverts,
 and the repair put inverters on some links as well. A bit leaves a chain inverted when the chain's inversion count
-is odd. The table gives the chains stitched in the layout of run final04, as the chain check of run full06 read
-them from the final netlist. The scan check of that run shifted 96 bits past each length through every chain with
-no error. A new layout restitches the chains, so the pattern generator must take lengths and inversions from the
-hand-off netlist.
+is odd. The table gives the chains stitched in the layout of run final05, as the chain check read them from its
+final netlist. On the layout of run final04 the scan check of run full06 shifted 96 bits past each length through
+every chain with no error. A new layout restitches the chains, so the pattern generator must take lengths and
+inversions from the hand-off netlist.
 
 .. list-table::
    :header-rows: 1
@@ -285,62 +287,62 @@ hand-off netlist.
    * - 0
      - core_clk
      - core_clk, through u_core_occ
-     - 1,674
-     - 1,680
+     - 1,700
+     - 1,702
      - as shifted in
    * - 1
      - core_clk
      - core_clk, through u_core_occ
-     - 1,674
-     - 1,682
+     - 1,700
+     - 1,706
      - as shifted in
    * - 2
      - core_clk
      - core_clk, through u_core_occ
-     - 1,674
-     - 1,680
+     - 1,700
+     - 1,738
      - as shifted in
    * - 3
      - core_clk
      - core_clk, through u_core_occ
-     - 1,674
-     - 1,702
+     - 1,700
+     - 1,726
      - as shifted in
    * - 4
      - core_clk
      - core_clk, through u_core_occ
-     - 1,674
-     - 1,676
+     - 1,700
+     - 1,704
      - as shifted in
    * - 5
      - core_clk
      - core_clk, through u_core_occ
-     - 1,674
-     - 1,680
+     - 1,700
+     - 1,700
      - as shifted in
    * - 6
      - core_clk
      - core_clk, through u_core_occ
-     - 1,674
-     - 1,676
+     - 1,700
+     - 1,706
      - as shifted in
    * - 7
      - core_clk
      - core_clk, through u_core_occ
-     - 1,675
-     - 1,685
-     - inverted
+     - 1,700
+     - 1,710
+     - as shifted in
    * - 8
      - mac_clk
      - mac_clk, through u_mac_occ
      - 541
-     - 551
+     - 543
      - inverted
    * - 9
      - mac_clk
      - mac_clk, through u_mac_occ
      - 542
-     - 544
+     - 542
      - as shifted in
    * - 10
      - hclk
@@ -355,7 +357,7 @@ hand-off netlist.
      - 35
      - inverted
 
-A shift of the longest chain takes 1,675 scan_clk cycles, 16.75 us. In functional mode the chip ties test_mode and
+A shift of the longest chain takes 1,700 scan_clk cycles, 17.0 us. In functional mode the chip ties test_mode and
 scan_en to 0. scan_out then follows the last flop of each chain and carries no meaning, so the chip must not use it
 outside test.
 

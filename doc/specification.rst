@@ -536,21 +536,21 @@ Test and scan
 -------------
 
 The design has 12 scan chains, each in one capture domain, with lengths within 10% inside a domain. Synthesis at
-48 channels gives 14,616 registers. The 18 control flops of the two OCCs stay plain and are on no chain, and the
-other 14,598 are split by domain. Only the core chains depend on CHANNELS. The lengths below are those stitched
-in the layout of run final04, as the chain check read them in run full06. Belel-URX integration notes, section
-Test, gives the inversions of each chain.
+48 channels gives 14,823 registers (run final05). The 18 control flops of the two OCCs stay plain and are on no
+chain, and the other 14,805 are split by domain. Only the core chains depend on CHANNELS. The lengths below are
+those stitched in the layout of run final05, as the chain check read them from its final netlist. Belel-URX
+integration notes, section Test, gives the inversions of each chain.
 
 ===== ========= ============== ==================================================
 Chain Domain    Flops, each    Main contents
 ===== ========= ============== ==================================================
-0-7   core_clk  1,674 or 1,675 every core-clock unit, stitched by region
+0-7   core_clk  1,700          every core-clock unit, stitched by region
 8-9   mac_clk   541, 542       MAC edge registers, sideband array, write pointer
 10    hclk      87             AHB slave
 11    ts_clk    35             timestamp register and Gray code
 ===== ========= ============== ==================================================
 
-A shift of the longest chain takes 1,675 scan_clk cycles, 16.8 us. The hclk and ts_clk chains are far shorter than
+A shift of the longest chain takes 1,700 scan_clk cycles, 17.0 us. The hclk and ts_clk chains are far shorter than
 the core chains, and they stay apart because every chain holds one capture domain only. Flops are swapped from
 DFFHQNxN to the scan flops SDFHxN of the same threshold voltage after the floorplan, and stitched by location
 after the first global placement, so a chain stays inside its region. A synchroniser's first stage is always
@@ -668,9 +668,9 @@ At 56% the core needs about 43,300 um2. The core height is set by the macro rows
 84 um high and the middle band between them must be at least 40 um, so the core must be at least 208 um high. The
 flow keeps the 836 rows of the 64-channel core (225.72 um), so the middle band stays at 57.5 um, and takes 3,550
 sites. The core is 191.7 x 225.72 um (43,270 um2, aspect 1.18), and the die with its 2.16 um pin ring is
-196.02 x 230.04 um. The utilization at global placement is 56.0% (run final04). The 64-channel core was
-205.2 x 225.72 um. Hold buffers (about 5,000 of 0.073 um2) and the clock tree come after placement and add about
-one point.
+196.02 x 230.04 um. The utilization at global placement is 56.4% in run final05, whose RTL with the expiry timer
+gives 65,893 cells after synthesis. The 64-channel core was 205.2 x 225.72 um. Hold buffers (about 5,000 of
+0.073 um2) and the clock tree come after placement and add about one point.
 
 Placement
 ~~~~~~~~~
@@ -904,10 +904,10 @@ All targets hold at SS, 0.63 V and 100 C, hold also at FF, in every mode, with e
 The insertion delay splits into about 70 ps for the port buffer, clock gate and select of the OCC, and about
 250 ps for the tree, wired on M5 and built from SLVT buffers (BUFx12, BUFx8 and BUFx4), which leaves 30 ps. LVT
 is the base flavour and SLVT is used where timing needs it. Sign-off run full06 and the project's own checks
-found every target of the table but the last met on the layout of run final04. No check measures the refill path
-against its 650 ps, and it is timed against the whole cycle only, where the grant store's worst path keeps
-+67.0 ps (run final04). The measured clock figures are in Belel-URX integration notes, section Clocks, and the
-slack in the table of runs.
+found every target of the table but the last met on the layout of run final04, and the project's own clock and
+SLVT checks pass on the layout of run final05. No check measures the refill path against its 650 ps, and it is
+timed against the whole cycle only, where the grant store's worst path keeps +65.8 ps (run final05). The
+measured clock figures are in Belel-URX integration notes, section Clocks, and the slack in the table of runs.
 
 Sizing by CHANNELS
 ------------------

@@ -9,7 +9,7 @@ signed off in functional, scan shift and at-speed capture modes.
 
 <img src="doc/layout.png" width="330" alt="routed layout">
 
-The picture is the routed layout of run final04, with its M3 and M4 wires over the cells: the FIFO register files
+The picture is the routed layout of run final05, with its M3 and M4 wires over the cells: the FIFO register files
 west in the middle band, the session contexts north-west, the burst buffer north-east and the six grant banks
 south-east.
 
