@@ -308,6 +308,8 @@ channel c is compared with c's oldest grant on start minislot and SID.
 - A burst is marked truncated when a part of it was lost: its first segment was not accepted, a sequence gap
   came before one of its continuations, or one of its segments was cut short. A continuation that arrives without
   its first segment starts with SOB and ends with TRUNCATED.
+- The buffer holds 64 slots of 256 bytes. Every buffered segment starts a new slot, and a burst holds its slots,
+  whether early, buffered for the oldest grant or queued, until release has read them.
 - A full buffer drops the early or buffered segment, frees its burst's entry and counts it. A later segment of
   the oldest grant's burst is still taken and its burst leaves truncated, otherwise the grant later retires as
   missing.

@@ -511,6 +511,12 @@ Misses
 
 - The workload run fails at seed 27 (``+seed=27``): its watchdog fires after channel 5 stops being released
   behind several large early bursts. Seeds 1 to 100 of all eight runs gave 799 passes and this one failure, which
-  is also seen with the testbench and RTL of commit 7e7a4e0, from before the expiry change. Whether the design or
-  the reference model is at fault has not been found yet. The default seed, which the landing checks and the
-  sign-off use, passes.
+  is also seen with the testbench and RTL of commit 7e7a4e0, from before the expiry change. The fault is in the
+  reference model. A 151-beat early burst needed 10 slots when 61 of the 64 were held, so the design dropped it
+  as the interface requires (one BUFFER_FULL drop). The model counted 53 slots, because it leaves out the
+  buffered first part of the oldest grant's burst (1 slot), another channel's oldest burst buffered behind
+  release (6 slots), and rounds a two-segment burst as a whole rather than one slot a segment (1 slot). It then
+  waited for the burst, and the testbench's MAP flow control held every channel behind it. The fix is to count
+  slots a segment in the model and to send a burst early in the workload only while the buffer keeps room for
+  the oldest grants' bursts. It is not made yet, because the workload run also gives the activity of the power
+  figures of the sign-off. The default seed, which the landing checks and the sign-off use, passes.
