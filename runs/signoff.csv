@@ -1,16 +1,16 @@
 name,figure,value
 belel_urx,bench_bits_per_cycle,128
 belel_urx,bench_cycles_per_packet,4
-belel_urx,cell_area_um2,11649
+belel_urx,cell_area_um2,11914.9
 belel_urx,core_area_um2,43270.5
 belel_urx,die_area_um2,45092.4
 belel_urx,excepted_endpoints,1215
 belel_urx,exceptions,50
-belel_urx,hold_slack_ns,0.001145
+belel_urx,hold_slack_ns,0.004501
 belel_urx,max_delays_ns,8
 belel_urx,period_ns,1
-belel_urx,power_mw,104.188
-belel_urx,setup_slack_ns,0.043278
-belel_urx,synth_cells,64785
-belel_urx,timed_endpoints,92573
-belel_urx,wire_length_um,563140
+belel_urx,power_mw,105.569
+belel_urx,setup_slack_ns,0.047494
+belel_urx,synth_cells,65877
+belel_urx,timed_endpoints,93815
+belel_urx,wire_length_um,592783
