@@ -234,7 +234,7 @@ clocks) on the first synthesized netlist and on the placed, stitched DEF. Both p
 respectively, since the scan output bounds apply only once the chains exist. The crossings and structure checks
 passed on the placed DEF, with the unread reserved inputs listed. In func at placement, with ideal clocks and
 estimated wires, the longest bounded crossing is the register read from the held AHB address into
-u_regs/read_data_q, at 778 ps of its 1.0 ns. On the routed layout of run final04, sign-off run full06 passed the
+u_regs/read_data_q, at 778 ps of its 1.0 ns. On the routed layout of run final05, sign-off run full07 passed the
 sdc, constrained, exceptions, slack, clock and electrical checks in every mode at the slow, typical and fast
 corners, with 50 exceptions, each with its reason.
 

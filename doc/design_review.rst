@@ -176,7 +176,7 @@ verification, section Results, gives them. A run that fails stays listed there a
      - The core takes ts_rst_n through a reset synchroniser of its own on the core clock (u_ts_rst_core_sync) in
        place of that synchroniser, so its view of the timestamp is known from its own reset on.
      - make bench-sim-gate (the four-state bench on the final netlist), test=resets (a ts reset at its minimum
-       length in traffic and a long one). All eight runs pass four-state on the final netlist of run final04.
+       length in traffic and a long one). All eight runs pass four-state on the final netlist of run final05 (run full07).
    * - P1
      - Segments not held during the table search: an early entry is never freed and the model deadlocks
        (STALL_ON_SEARCH false).

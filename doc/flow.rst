@@ -196,7 +196,7 @@ finds every supply pin connected.
 
 The via arrays above M6 are given a cut pitch by hand (0.078 um between M6 and M7, 0.114 um above), because the
 stock arrays break the cut spacing rules of the kit there. The grid passed the grid and DRC checks of sign-off
-run full06, whose DRC deck ran on 96 of the die's 480 windows. M8 and M9 carry no signals. The M8 and M9 straps
+run full07, whose DRC deck ran on 96 of the die's 480 windows. M8 and M9 carry no signals. The M8 and M9 straps
 stand 1.0 um apart, the least that straps of the full core length need.
 
 Scan
@@ -344,7 +344,9 @@ controller and its gate sit at the head of the tree and count into the insertion
 * Hold is then repaired once more with the shift and capture constraints loaded beside the functional ones,
   each mode at both corners, with the same margin of 15 ps. Some paths are clocked differently in the test
   modes. In capture the timestamp register takes ts_value on scan_clk through its test mux, and with the
-  functional repair alone that path kept only +1.1 ps at FF in sign-off (run full06). Hold repair can spend
+  functional repair alone that path kept only +1.1 ps at FF in sign-off (run full06). With this repair the worst
+  hold at FF is +4.5 ps in every mode (run full07), on an SRAM write-data path that global routing's repair
+  leaves near its margin on estimated wires. Hold repair can spend
   the setup slack of paths that meet, so the stage compares the worst setup slack of every mode before and
   after this repair and fails if any mode has lost some. The stages after the tree read the functional
   constraints alone.

@@ -9,7 +9,7 @@ The specification is the plan of the block, with its floorplan and clocking, and
 contract at the ports and registers. The unit notes describe the parts as built: the internal interfaces, the
 front half of the datapath, the clocking and register crossing, the constraints, and the floorplan, power grid
 and scan. The protocol models, the verification note and the review table record what was checked, and the
-integration notes are for the chip.
+integration notes and the release note are for the chip.
 
 .. toctree::
    :maxdepth: 1
@@ -25,3 +25,4 @@ integration notes are for the chip.
    verification
    integration
    design_review
+   release

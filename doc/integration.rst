@@ -5,8 +5,8 @@ Belel-URX is one slice of the upstream receive path and is placed eight times on
 It is a flat hard block in the ASAP7 PDK with five clocks, four resets and three test modes, and it serves 48
 upstream channels. These notes give what the chip must provide around it and what it gets back. The rules and
 sizes behind them are in Belel-URX specification, and the port list, formats, registers and reset behaviour in
-Belel-URX interface. Measured figures are those of the layout of run final05 and of the project's own checks on
-it, except where run full06 is named, which is the sign-off of the earlier layout of run final04.
+Belel-URX interface. Measured figures are those of the layout of run final05, of its sign-off run full07 and of the
+project's own checks on it.
 
 Ports by edge
 -------------
@@ -111,7 +111,7 @@ test mux for hclk and ts_clk. The insertion delay runs from the clock port to th
 the select included, and the skew is the spread of those arrivals. The last column is the mean arrival at the
 port registers, from which the port budgets count. The figures are late arrivals with the constraints' derates in
 func mode. Insertion and skew come from the clock check on the layout of run final05. The clock check does not
-report the port registers, so the last column is that of sign-off run full06 on the layout of run final04.
+report the port registers, so the last column is that of sign-off run full07 on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +131,7 @@ report the port registers, so the last column is that of sign-off run full06 on 
      - 13,616
      - 300.4 / 194.5
      - 40.9 / 29.2
-     - 238.5 / 152.4
+     - 251.2 / 163.0
    * - mac_clk
      - 781.25 MHz
      - the MAC's receive clock, asynchronous
@@ -139,7 +139,7 @@ report the port registers, so the last column is that of sign-off run full06 on 
      - 1,083
      - 223.0 / 145.6
      - 3.5 / 4.6
-     - 204.7 / 133.5
+     - 207.2 / 135.9
    * - hclk
      - 250 MHz
      - the fabric clock, asynchronous
@@ -147,7 +147,7 @@ report the port registers, so the last column is that of sign-off run full06 on 
      - 87
      - 172.4 / 115.9
      - 1.5 / 1.1
-     - 152.5 / 98.5
+     - 164.2 / 110.6
    * - ts_clk
      - 10.24 MHz
      - the DOCSIS master clock, asynchronous
@@ -155,7 +155,7 @@ report the port registers, so the last column is that of sign-off run full06 on 
      - 35
      - 107.0 / 65.6
      - 0.7 / 0.9
-     - 95.7 / 58.8
+     - 99.9 / 61.0
    * - scan_clk
      - 100 MHz
      - the tester, test only
@@ -163,11 +163,11 @@ report the port registers, so the last column is that of sign-off run full06 on 
      - every domain
      - 253.0 to 274.7 / 158.1 to 180.3, in shift
      - as its domain
-     - 217.1 to 233.3 / 136.4 to 146.0, in shift
+     - 228.6 to 251.3 / 146.9 to 155.0, in shift
 
 The limits are 350 ps of insertion on core_clk and mac_clk and 80 ps of skew in every domain. The nine OCC control
 flops of each domain hang on the raw port net ahead of the tree and arrive at 289.2 ps on core_clk and 229.3 ps on
-mac_clk at the slow corner. In run full06 every port register lay within 6.5 ps of its clock's mean arrival in
+mac_clk at the slow corner. In run full07 every port register lay within 8.4 ps of its clock's mean arrival in
 every mode and corner. The block's Liberty views carry its clock insertion delay, and the chip balances its
 registers on the same clocks against it. Clock jitter must fit in the setup uncertainty of 3% of each period.
 
@@ -271,7 +271,7 @@ The block has 12 scan chains from scan_in[11:0] to scan_out[11:0], and each hold
 The 18 control flops of the two OCCs are on no chain. The PDK's scan flop drives only QN, so every link inverts,
 and the repair put inverters on some links as well. A bit leaves a chain inverted when the chain's inversion count
 is odd. The table gives the chains stitched in the layout of run final05, as the chain check read them from its
-final netlist. On the layout of run final04 the scan check of run full06 shifted 96 bits past each length through
+final netlist. On the layout of run final05 the scan check of run full07 shifted 96 bits past each length through
 every chain with no error. A new layout restitches the chains, so the pattern generator must take lengths and
 inversions from the hand-off netlist.
 
@@ -376,8 +376,8 @@ test_mode and scan_en must never change within 20 ns of each other.
 Each OCC synchronises the fall of scan_en into its functional clock and then opens its gate for exactly two
 functional cycles, the launch and the capture pulse. Its select moves only while both of its inputs are low,
 which is why scan_clk is parked low around every scan_en change. At mac_clk the two pulses end within about 8 ns
-of the scan_en fall. The OCC check of run full06 counted exactly two functional-rate pulses in each of 12 capture
-windows at 20 clock pins of the final netlist (both OCC outputs and 18 flops), and none during shift.
+of the scan_en fall. The OCC check of run full07 counted exactly two functional-rate pulses in each of 12 capture
+windows at 21 clock pins of the final netlist (both OCC outputs and 19 flops), and none during shift.
 
 Reassembly and the MAP source
 -----------------------------
@@ -402,7 +402,7 @@ Power
 
 The supplies are VDD and VSS, 0.63 V at the slow corner. Their pins are the block's straps on M8 and M9, and
 sign-off fed each rail over its nine pin shapes on M9, which is how the chip connects to them. The figures below
-are those of run full06 at the slow corner, with the activity of the testbench's workload run. Every figure that
+are those of run full07 at the slow corner, with the activity of the testbench's workload run. Every figure that
 includes the SRAMs is an estimate, because the SRAM views are typical only and come from an abstract model.
 Sign-off adds the requirements' figure for each SRAM to its own Liberty power, so the block's total counts the
 SRAMs twice and errs high. Belel-URX specification, section Power, gives the power by group and by macro.
@@ -414,8 +414,8 @@ SRAMs twice and errs high. Belel-URX specification, section Power, gives the pow
      - One slice
      - Eight slices
    * - standard cells
-     - 25.8 mW
-     - 206 mW
+     - 27.2 mW
+     - 218 mW
    * - SRAMs, their Liberty views (estimate)
      - 49.4 mW
      - 395 mW
@@ -423,16 +423,16 @@ SRAMs twice and errs high. Belel-URX specification, section Power, gives the pow
      - 29.0 mW
      - 232 mW
    * - block (estimate)
-     - 104.2 mW
-     - 834 mW
+     - 105.6 mW
+     - 845 mW
    * - supply current at 0.63 V (estimate)
-     - 165 mA
-     - 1.32 A
+     - 168 mA
+     - 1.34 A
    * - static IR drop inside the block, VDD (estimate)
-     - 12.1 mV (1.93%)
+     - 12.2 mV (1.93%)
      - 
    * - static IR drop inside the block, VSS (estimate)
-     - 12.6 mV (1.99%)
+     - 12.6 mV (2.00%)
      - 
    * - IR drop limit of the block
      - 18.9 mV (3%)
@@ -454,9 +454,11 @@ Open points
   with one grant bank for every eight channels.
 * Power and IR drop stay estimates until SRAM views with power of their own at the slow corner replace the
   abstract model and the requirements' figures.
-* ts_value keeps 1.1 ps of hold slack in capture mode at the fast corner (run full06), counted with a minimum
-  input delay of 0 from the mean arrival of scan_clk at the port registers. The chip must not let ts_value
-  change earlier than that after a scan_clk edge.
+* The least hold slack is +4.5 ps at the fast corner in every mode (run full07), from u_map/word[21] into the
+  write data of grant bank 0 (wd_in[23]). That pin is an SRAM's, whose timing view is typical only, so the margin
+  is an estimate until a fast-corner SRAM view replaces it.
+* ts_value is timed in capture mode with a minimum input delay of 0 from the mean arrival of scan_clk at the port
+  registers. The chip must not let ts_value change earlier than that after a scan_clk edge.
 * The block has no functional clock gating. Belel-URX specification, section Open points, gives what gating would
   save.
 
@@ -502,7 +504,7 @@ The ASAP7 platform has one set of extraction rules with a single corner, and the
 fast corner on that one extraction too. We therefore extract once with those rules and write the result under both
 names, so belel_urx_rcmax.spef and belel_urx_rcmin.spef are the same file and no maximum or minimum RC corner of
 the process. A chip that needs real RC corners must extract them itself. The extraction is the router's, and it
-reads the worst setup path of the layout 5.5 ps slower than the sign-off's own extraction does.
+reads the worst setup path of the layout 8.0 ps slower than the sign-off's own extraction does (run full07).
 
 The committed constraints in constraints/ take each port budget's reference from a procedure of the sign-off
 command, which chip integration does not have. The hand-off SDCs are written from a timing session of the routed
@@ -521,18 +523,18 @@ than the netlist there.
 
 belel_urx_power.csv lists each SRAM type with its count and the figure of the requirements as an estimate, then
 the Liberty power of the SRAM views (an estimate as well), the standard cells as the sign-off measured them, and
-the block total of the sign-off run. For run full06 these are 29.0, 49.38, 25.81 and 104.19 mW, as in Power.
+the block total of the sign-off run. For run full07 these are 29.0, 49.38, 27.19 and 105.57 mW, as in Power.
 
 ``make check-handoff`` reads the views back in a fresh OpenSTA session for each mode and corner, with the netlist,
 the SPEF of that corner and the mode's SDC. It fails when a port has no budget, apart from the scan outputs
 outside shift and the idle hclk and ts_clk ports in the test modes. It also fails when the worst setup or hold
 slack, to registers and macros or to outputs, is more than 10 ps from the sign-off figure of the same layout. The
-10 ps cover the 5.5 ps of the extraction and the reference pins, which are chosen at the slow corner only. The
+10 ps cover the 8.0 ps of the extraction and the reference pins, which are chosen at the slow corner only. The
 check reads the abstract too, which must have VDD and VSS pins on M8 and M9 and a signal pin for every port.
 ``make check-handoff-bad`` drops the output budget of map_ready from the func SDC and must see the check fail.
 
-The table compares the views of run final04 with the sign-off of the same layout (run full06). The 12 output
-figures agree within 4.5 ps.
+The table compares the views of run final05 with the sign-off of the same layout (run full07). The 12 output
+figures agree within 3.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -545,40 +547,40 @@ figures agree within 4.5 ps.
      - Hold, sign-off (ps)
    * - func
      - slow
-     - 37.80
-     - 43.28
-     - 31.76
-     - 33.34
+     - 39.49
+     - 47.49
+     - 34.88
+     - 34.04
    * - func
      - fast
-     - 276.28
-     - 277.81
-     - 7.77
-     - 8.59
+     - 268.74
+     - 268.12
+     - 6.21
+     - 4.50
    * - shift
      - slow
-     - 581.04
-     - 582.32
-     - 36.05
-     - 36.02
+     - 573.61
+     - 574.33
+     - 37.68
+     - 37.22
    * - shift
      - fast
-     - 737.12
-     - 737.69
-     - 10.59
-     - 9.01
+     - 729.84
+     - 730.16
+     - 6.21
+     - 4.50
    * - capture
      - slow
-     - 37.80
-     - 43.28
-     - 25.29
-     - 26.34
+     - 39.49
+     - 47.49
+     - 27.21
+     - 26.97
    * - capture
      - fast
-     - 276.28
-     - 277.81
-     - 0.19
-     - 1.15
+     - 268.74
+     - 268.12
+     - 6.19
+     - 4.50
 
 Timing figures from views that rest on the SRAMs' typical-only models are estimates. The README's table gives the
 results measured on the last routed layout, and whether the block is signed off.

@@ -430,8 +430,8 @@ check-occ-bad`` applies SE on scan_en to a copy and must see the check fail.
 
 The same count is taken on the netlist behind the clock tree (``make check-occ-gate``). The netlist runs
 zero-delay in the four-state simulator through 12 capture windows at 12 phases of each clock, and the pulses are
-counted at both OCC outputs and at flops of every unit of each domain, each on a leaf net of its own (12 core
-and 6 mac flops on the routed netlist of run final04). ``make check-occ-gate-bad`` ties the core clock gate's
+counted at both OCC outputs and at flops of every unit of each domain, each on a leaf net of its own (13 core
+and 6 mac flops on the routed netlist of run final05, in run full07). ``make check-occ-gate-bad`` ties the core clock gate's
 SE pin to scan_en in a copy of the netlist and must see the check fail.
 
 Tester sequence
@@ -738,7 +738,7 @@ Power
 ~~~~~
 
 Sign-off takes the power of the routed netlist with extracted parasitics at the slow corner in functional mode,
-with the activity of the testbench's workload run. The table gives run full06 on the layout of run final04. The
+with the activity of the testbench's workload run. The table gives run full07 on the layout of run final05. The
 activity comes from a simulation without cell delays, so glitches are not counted.
 
 .. list-table::
@@ -751,27 +751,27 @@ activity comes from a simulation without cell delays, so glitches are not counte
      - Leakage (mW)
      - Total (mW)
    * - clock network (tree buffers, SRAM clock buffers, OCC gates and selects)
-     - 530
-     - 2.47
-     - 4.01
-     - 0.08
-     - 6.57
+     - 528
+     - 3.29
+     - 4.10
+     - 0.11
+     - 7.49
    * - registers
-     - 14,616
-     - 14.82
-     - 0.24
-     - 0.33
-     - 15.39
+     - 14,823
+     - 14.98
+     - 0.32
+     - 0.34
+     - 15.64
    * - combinational logic
-     - 64,433
-     - 1.31
-     - 1.89
-     - 0.65
-     - 3.85
+     - 65,676
+     - 1.43
+     - 1.99
+     - 0.64
+     - 4.06
    * - SRAMs, their Liberty views (estimate)
      - 16
      - 47.27
-     - 0.05
+     - 0.04
      - 2.06
      - 49.38
    * - SRAMs, the requirements' figures added (estimate)
@@ -782,10 +782,10 @@ activity comes from a simulation without cell delays, so glitches are not counte
      - 29.00
    * - block (estimate)
      - 
-     - 65.88
-     - 6.19
-     - 3.12
-     - 104.19
+     - 66.97
+     - 6.45
+     - 3.14
+     - 105.57
 
 .. list-table::
    :header-rows: 1
@@ -819,23 +819,23 @@ activity comes from a simulation without cell delays, so glitches are not counte
 Every SRAM figure is an estimate. The Liberty views belong to the kit's abstract SRAM model and are characterized
 at one typical corner (0.7 V, 25 C), which the slow-corner analysis takes as it stands. Sign-off adds the
 requirements' figure for each macro (1.5 mW a 256x64, 3 mW a 256x128 and 1 mW a two-clock macro) to the Liberty
-power of every instance, so the total of 104.2 mW counts the SRAMs twice. The standard cells (25.8 mW) rest on
-the kit's slow-corner libraries and the workload's activity. Without the added figures the block draws 75.2 mW,
-and with the requirements' figures in place of the Liberty power it would draw 54.8 mW.
+power of every instance, so the total of 105.6 mW counts the SRAMs twice. The standard cells (27.2 mW) rest on
+the kit's slow-corner libraries and the workload's activity. Without the added figures the block draws 76.6 mW,
+and with the requirements' figures in place of the Liberty power it would draw 56.2 mW.
 
 The plan estimated 44 mW, made of the requirements' 29 mW for the SRAMs and about 15 mW for the standard cells.
-The SRAMs' own Liberty power was not in it. The standard cells draw 25.8 mW rather than 15 mW because the plan
+The SRAMs' own Liberty power was not in it. The standard cells draw 27.2 mW rather than 15 mW because the plan
 counted the clock tree and the register clock pins as switched capacitance only, about 6 mW, and left out the
 internal power of the registers. A register draws 1.04 uW of internal power at 1 GHz even when its output never
-changes (the mean, scaled to 1 GHz, of the 7,686 SDFHx1 registers whose output stayed still through the
-workload), so the registers alone take 15.4 mW.
+changes (the mean, scaled to 1 GHz, of the 7,845 SDFHx1 registers whose output stayed still through the
+workload), so the registers alone take 15.6 mW.
 
 IR drop
 ~~~~~~~
 
 The limit is 3% of 0.63 V, 18.9 mV on each rail, measured from the block's supply pins at the slow corner. We give
 half of it to the rails and vias up to M5 and half to the straps. Sign-off takes the static drop at the full
-104.2 mW, with each rail fed at its nine M9 pin shapes from an ideal supply. The drop therefore covers the
+105.6 mW, with each rail fed at its nine M9 pin shapes from an ideal supply. The drop therefore covers the
 requirements' SRAM figures with the Liberty power on top, and it is an estimate too.
 
 .. list-table::
@@ -847,17 +847,17 @@ requirements' SRAM figures with the Liberty power on top, and it is an estimate 
      - Limit
      - Place
    * - VDD
-     - 12.1
+     - 12.2
      - 1.93%
      - 18.9 mV (3%)
      - lower MAC FIFO register file (u_mac_fifo/u_ram_low)
    * - VSS
      - 12.6
-     - 1.99%
+     - 2.00%
      - 18.9 mV (3%)
      - lower MAC FIFO register file (u_mac_fifo/u_ram_low)
 
-The figures are those of run full06. The block draws 165 mA at 0.63 V, on average 2.4 W/mm2 of the core. The MAC
+The figures are those of run full07. The block draws 168 mA at 0.63 V, on average 2.4 W/mm2 of the core. The MAC
 FIFO is the densest place. Each of its register files draws 5.9 mW (4.94 mW from Liberty and 1 mW added) over
 281 um2, about 21 W/mm2, and the worst drop of both rails lies at the lower one. The burst buffer draws 23.3 mW
 over its 5,618 um2 of macros, about 4.1 W/mm2. The run reports the whole drop only, not its split between the
@@ -903,9 +903,8 @@ All targets hold at SS, 0.63 V and 100 C, hold also at FF, in every mode, with e
 
 The insertion delay splits into about 70 ps for the port buffer, clock gate and select of the OCC, and about
 250 ps for the tree, wired on M5 and built from SLVT buffers (BUFx12, BUFx8 and BUFx4), which leaves 30 ps. LVT
-is the base flavour and SLVT is used where timing needs it. Sign-off run full06 and the project's own checks
-found every target of the table but the last met on the layout of run final04, and the project's own clock and
-SLVT checks pass on the layout of run final05. No check measures the refill path against its 650 ps, and it is
+is the base flavour and SLVT is used where timing needs it. Sign-off run full07 and the project's own checks
+found every target of the table but the last met on the layout of run final05. No check measures the refill path against its 650 ps, and it is
 timed against the whole cycle only, where the grant store's worst path keeps +65.8 ps (run final05). The
 measured clock figures are in Belel-URX integration notes, section Clocks, and the slack in the table of runs.
 
@@ -1014,11 +1013,11 @@ Open points
 * The 64-entry release queue takes about 6,400 cells. Keeping its entries with the early-burst table, one per
   slot, would save most of them, and needs a change of the architecture with its own review.
 * The block has no functional clock gating, since the two OCC gates are its only clock gates. In the workload
-  run of full06 a register's output changes in 2.7% of its clock cycles on average. The registers draw 14.5 mW
-  of internal power that their clock alone causes (see Power), and the 458 leaf buffers of the clock tree with
-  their nets draw 5.8 mW. Ideal gating, which stops each register's clock in every
-  cycle in which its output stays the same, would save 14.1 mW and 5.4 mW of these, 19.5 mW in all. That is
-  18.7% of the 104.2 mW, and 76% of the 25.8 mW of the standard cells. Gating only the 12,630 registers to which
-  synthesis gave a load enable would save 16.9 mW (16.3%). Both figures are upper bounds, because a gate opens for
+  run of full07 a register's output changes in 2.7% of its clock cycles on average. The registers draw 14.7 mW
+  of internal power that their clock alone causes (see Power), and the 452 leaf buffers of the clock tree with
+  their nets draw 6.6 mW. Ideal gating, which stops each register's clock in every
+  cycle in which its output stays the same, would save 14.3 mW and 6.1 mW of these, 20.4 mW in all. That is
+  19.4% of the 105.6 mW, and 75% of the 27.2 mW of the standard cells. Gating only the 12,836 registers to which
+  synthesis gave a load enable would save 17.8 mW (16.8%). Both figures are upper bounds, because a gate opens for
   its whole group whenever one register of it loads, and the gates and their enable logic are not counted. The
   MAC bus carried a beat in 65% of its cycles in that run.

@@ -300,7 +300,8 @@ of 20 before case 7 of the ordering run was added. With it the check catches 29 
 test=ordering as the run that catches survivor 29. With the expiry timer of early entries in the RTL, the draw
 (numbered anew) first caught 28 of 30 and 19 of 20. Case 8 of the ordering run was then widened to all 64
 entries, and the check catches 29 of 30 and 19 of 20. It names test=ordering as the run that catches survivor
-27, and survivors 12 and 95 remain.
+27, and survivors 12 and 95 remain. The whole sign-off run full07 was made before case 8 was widened, and its
+check reads 28 of 30 and 19 of 20, with survivors 12, 27 and 95.
 
 We read each survivor at its RTL line and either added a case that fails with it or showed that no legal input
 makes it change the ports. A case is proved by applying the mutant by hand to a copy of the RTL outside rtl/,
@@ -374,7 +375,8 @@ them the check read 98.5% of the lines (1,243 of 1,262) and 98.4% of the branche
 ordering run, written to kill a surviving mutant, also reaches the truncated close of a missing grant in release,
 and at 48 channels the check reads 98.7% of the lines (1,245 of 1,262) and 98.5% of the branches (669 of 679).
 With the expiry timer of early entries and case 8 of the ordering run it reads 98.7% of the lines (1,264 of
-1,281) and 98.5% of the branches (678 of 688), and every new arm is reached.
+1,281) and 98.5% of the branches (678 of 688), as in the whole sign-off run full07, and every new arm is
+reached.
 The arms that no run reaches are listed below as the check gives them.
 
 .. list-table::

@@ -238,3 +238,13 @@ area without macros (14,606.6 um2).
      - 0
      - 11,914.9
      - final05.rst
+   * - full07
+     - as final05, make signoff on a clean checkout of 7ed4474
+     - GDS and the whole sign-off with the own checks; SIGNOFF PASS
+     - +47.5 (sign-off)
+     - 0
+     - +4.5 (FF, every mode)
+     - 2 gcell edges, tracks free
+     - 0 judged
+     - 11,914.9
+     - signoff04.rst
