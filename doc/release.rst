@@ -4,7 +4,8 @@ Belel-URX release 1.0
 Release 1.0 is the 48-channel Belel-URX at commit 8305ca4. Its layout is that of flow run final05, and it was
 signed off by run full07, a whole ``make signoff`` on a clean checkout of commit 7ed4474, whose flow inputs are
 the same as those of 8305ca4. The release run of the sign-off (run release01) judged the same build at 8305ca4
-with the release bars. The runs are recorded in runs/signoff04.rst.
+with the release bars and ended in SIGNOFF PASS with 29 checks passed. The runs are recorded in
+runs/signoff04.rst.
 
 Hand-off views
 --------------

@@ -248,3 +248,13 @@ area without macros (14,606.6 um2).
      - 0 judged
      - 11,914.9
      - signoff04.rst
+   * - release01
+     - as full07, testbench of 8305ca4
+     - the whole sign-off with --release on full07's build
+     - +47.5 (sign-off)
+     - 0
+     - +4.5 (FF, every mode)
+     - as full07
+     - 0 judged
+     - 11,914.9
+     - signoff04.rst

@@ -89,8 +89,15 @@ Release run
 ``signoff run signoff/belel_urx.toml --release -j 8`` ran on a clean clone of commit 8305ca4 (run full07's
 figures recorded), with the flow folder of full07 copied in. The flow's inputs (rtl/, constraints/, flow/,
 tools/) are the same in 7ed4474 and 8305ca4; the commits between them change the testbench, the landing-check
-list and documents. Without --record it judges the record check against runs/signoff.csv. Its result is below
-(run release01).
+list and documents. Without --record it judges the record check against runs/signoff.csv. It took 97 minutes
+and ended::
+
+    PASS  mutants      2 of 2 items passed, 2877 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS belel_urx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures were the same as full07's (setup +47.5 ps, hold +4.5 ps, 105.6 mW, 65,877 cells). With the
+testbench of the release, mutant 27 is caught: 29 of 30 and 19 of 20, survivors 12 and 95.
 
 Not checked
 -----------

@@ -15,67 +15,77 @@ south-east.
 
 ## Targets and results
 
-The figures come from `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 59a244c (run full05:
-synthesis, the flow to GDS, the whole sign-off and the own checks, runs/signoff03.rst) and from the own checks
-run again on its database at commit 1eba5b5 (run full05b). Its routed DEF is the same file as that of flow run
-final04 (runs/final04.rst), which gives the flow's own figures. Slow corner SS 0.63 V
-100 C, fast corner FF, 5% OCV, the locked uncertainty.
+Release 1.0 is commit 8305ca4. Its figures come from run full07, `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout of commit 7ed4474 beside the working checkout (synthesis, the flow to GDS, the whole sign-off, the
+hand-off views and every own check, runs/signoff04.rst), whose routed DEF is the same file as that of flow run
+final05 (runs/final05.rst), and from the release run release01 of the sign-off on that build. Commits after
+7ed4474 change the testbench, the landing-check list, documents and records, not the inputs of the flow. Slow
+corner SS 0.63 V 100 C, fast corner FF, 5% OCV, the locked uncertainty. Every figure below is run full07's
+unless another run is named.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| core_clk setup | 1.0 GHz at SS | +43.3 ps sign-off, +37.7 ps flow report | met |
-| mac_clk, hclk, ts_clk setup | 781.25 MHz, 250 MHz, 10.24 MHz | +507.4, +1,512.1, +60,363.8 ps flow report | met |
-| Hold at FF | 10 ps uncertainty | sign-off +8.6 ps func, +9.0 ps shift, +1.1 ps capture | met |
-| Insertion delay | 350 ps on core_clk and mac_clk, OCC included | 276.9 ps and 221.0 ps at SS (check-clocks) | met |
-| Skew | 80 ps per domain | 28.8 ps core_clk, 4.8 ps mac_clk at SS (check-clocks) | met |
-| Port budgets, exceptions | MAC 560 ps, MAP 400 ps, reassembly 500/450 ps, AHB 2.0 ns, timestamp 35% | slack 54 of 54 items, clocks, sdc, constrained and exceptions passed; port register skew at most 6.5 ps | met |
-| Starting utilization, aspect | 56%, 1.0 to 1.2 | 56.0% at global placement, core 191.7 x 225.72 um (1.18) | met |
-| SLVT share | at most 28% of cells | 2.3% of 79,579 routed cells (check-vt) | met |
-| Size | about 65,000 cells at 48 channels (first estimate 48,000) | 64,801 synthesized (14,616 registers) at 48 channels | met, see runs/sizing.rst |
+| core_clk setup | 1.0 GHz at SS | +47.5 ps sign-off, +39.4 ps flow report (final05) | met |
+| mac_clk, hclk, ts_clk setup | 781.25 MHz, 250 MHz, 10.24 MHz | +516.5, +1,549.5, +60,350.2 ps flow report (final05) | met |
+| Hold at FF, every mode | 10 ps uncertainty | +4.5 ps in func, shift and capture (u_map/word[21] into grant bank 0's write data, an SRAM pin with a typical-only view) | met |
+| Insertion delay | 350 ps on core_clk and mac_clk, OCC included | 300.4 ps and 223.0 ps at SS (check-clocks, final05) | met |
+| Skew | 80 ps per domain | 40.9 ps core_clk, 3.5 ps mac_clk at SS (check-clocks, final05) | met |
+| Port budgets, exceptions | MAC 560 ps, MAP 400 ps, reassembly 500/450 ps, AHB 2.0 ns, timestamp 35% | slack 54 of 54 items, clocks, sdc, constrained and exceptions passed; port register skew at most 8.4 ps | met |
+| Starting utilization, aspect | 56%, 1.0 to 1.2 | 56.4% at global placement, core 191.7 x 225.72 um (1.18) (check-floorplan, final05) | met |
+| Die | at most 45,100 um2 (outline goal) | 45,092 um2 (196.02 x 230.04 um) | met |
+| SLVT share | at most 28% of cells | 1.7% of 81,027 routed cells (check-vt) | met |
+| Size | about 65,000 cells at 48 channels (first estimate 48,000) | 65,877 synthesized (14,823 registers) | met, see runs/sizing.rst |
 | SRAMs | 18 at 64 channels, six to ten grant banks | 16 (4 context, 6 grant, 4 buffer, 2 FIFO) | met at 48 channels |
-| Static IR drop | 3% per rail | 1.93% VDD, 1.99% VSS, estimate (SRAM powers from the specification) | met |
+| Static IR drop | 3% per rail | 1.93% VDD, 2.00% VSS, estimate (SRAM power from their views and the specification's figures) | met |
+| Power | no target | 105.6 mW on the workload run at SS, estimate (SRAMs) | measured |
 | Routing, DRC, LVS | clean, M1 to M7 for signals | 0 router markers, 0 DRC markers judged, LVS passed | met |
 | Throughput | 4 cycles a packet, 128 bits a cycle | 4.000 and 128.00 (bench run throughput) | met |
-| Bench, coverage, mutants | every run passes, 90% lines and branches | 8 of 8 runs on RTL (Verilator and the four-state simulator) and on both netlists; 98.7% lines, 98.5% branches; 29 of 30 and 19 of 20 mutants | met |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | 8 of 8 runs on RTL and on both netlists; 98.67% lines, 98.55% branches; 28 of 30 and 19 of 20 mutants (29 of 30 with the testbench of the release) | met |
 | OCC pulses (requirement 8) | two functional pulses a capture window | 16 of 16 windows for each OCC (check-occ, RTL); 12 of 12 windows at both OCC outputs and 18 flops of the final netlist (check-occ-gate) | met |
-| Scan chains (requirement 9) | one domain a chain, lengths within 10% | 12 chains: core 1,674 or 1,675, mac 541/542, hclk 87, ts 35; every chain shifts clean on the final netlist | met |
+| Scan chains (requirement 9) | one domain a chain, lengths within 10% | 12 chains: core 1,700, mac 541/542, hclk 87, ts 35; every chain shifts clean on the final netlist | met |
+| Hand-off views | GDS, abstract, three-mode SDC, Liberty, SPEF, SRAM power estimates | built by make handoff; read back within 8.0 ps of the sign-off in every mode and corner (check-handoff) | met |
 
 ## State
 
-Run full05 of `make signoff` from a clean checkout ended in SIGNOFF PASS with 27 checks passed at the RTL of
-commit 787d20e. Two of its own checks, the bad inputs of the chain and scan checks, failed in their generators
-before judging anything, because the repair had put inverters on three scan inputs. With the generators fixed
-(commit 1eba5b5), every own check passed on the same database (run full05b, runs/signoff03.rst). A second
-whole `make signoff` on a clean checkout of 1eba5b5 (run full06, 113 minutes) rebuilt the same routed DEF, ended
-in SIGNOFF PASS with the same figures, and passed every own check, so the block is signed off by the project's
-rule at that commit. Power and IR drop are estimates, because the SRAM views are typical only.
+Run full07 of `make signoff` from a clean checkout ended in SIGNOFF PASS with 28 checks passed, the lock and the
+goals among them, and every own check passed, so the block is signed off by the project's rule at commit
+7ed4474. signoff/pending is empty. Power and IR drop are estimates, because the SRAM views are typical only.
+The release run release01, `signoff run signoff/belel_urx.toml --release` without --record on that build at
+commit 8305ca4 (97 minutes), ended in SIGNOFF PASS with 29 checks passed, the record check among them (17 of 17
+figures within 2% of runs/signoff.csv), and the release bars met; with the release testbench it caught 29 of 30
+and 19 of 20 mutants. This is release 1.0, and doc/release.rst is its note.
 
 CHANNELS is 48, the channel count whose synthesis comes nearest the first size estimate of 48,000 cells
-(runs/sizing.rst). The plan is now about 65,000 cells at 48 channels. The
-chip plan has 64 channels a slice, so eight slices of this block serve 384, and the integration notes say so.
+(runs/sizing.rst). The plan is now about 65,000 cells at 48 channels. The chip plan has 64 channels a slice, so
+eight slices of this block serve 384, and the integration notes say so.
 
-The RTL is frozen at the RTL of commit 787d20e, which the whole sign-off judged. It changed after the first
-freeze (7e5bd78) for two reasons: the channel count, and the timestamp reset, which the four-state bench on the
-final netlist showed unknown in the core (review row R17). A later change to rtl/ needs a reason from a report,
-a review row or a failing test, named in its commit message.
+The RTL changed after its freeze for three reasons, each named in its commit: the channel count, the timestamp
+reset (review row R17), and early-burst entries of channels without grants, which were never freed (review rows
+E1 and E2). A later change to rtl/ needs a reason from a report, a review row or a failing test.
 
-Closed: the specification and interface (doc/), the review table, both protocol models (`make model`), the
-full-size RTL, the testbench with its reference model, mutants and coverage in the landing checks, the
-three-mode constraints, the flow to GDS with the hand-off views, the four-state bench on the final netlist, and
-the own checks (OCC on the RTL and on the netlist, chains, scan shift, X-propagation, clocks, SLVT share), each
-seen to fail on its bad input.
+Closed: the specification and interface (doc/), the review table, both protocol models (`make model`, the loops
+model now following the pipeline as built), the full-size RTL, the testbench with its reference model, mutants
+and coverage in the landing checks, the three-mode constraints, the flow to GDS with hold repaired in every mode,
+the hand-off views with their own check, the four-state bench on the final netlist, and the own checks (OCC on
+the RTL and on the netlist, chains, scan shift, X-propagation, clocks, SLVT share, hand-off views), each seen to
+fail on its bad input. Review row R16 (grant bank 5 at 126.8 um from the look-ahead) is closed on its read
+path's slack of +409.3 ps.
 
 Open:
-- Grant bank 5 is 110.1 um of wire from the look-ahead registers, 0.1 um over the plan's allowance (review row
-  R16). Its path has slack.
-- The worst hold slack, +1.1 ps in capture mode at the fast corner from ts_value[31], leaves almost nothing,
-  because the flow repairs hold in functional mode only.
-- Early entries of a channel with an empty grant queue are held until its next append. The loops model differs
-  from the RTL in the context-access policy and the look-ahead depth. In capture mode the netlist is simulated
-  for its clock pulses only, not for captured data. Ten branch arms are unreached (doc/verification.rst).
+- A stray segment on a channel that keeps getting grants but is never taken into work again holds its entry
+  (review row E3). A grant appended after its burst's first segment has no guarantee (row E4).
+- The worst hold at FF is +4.5 ps in every mode, on an SRAM write-data pin, because the flow's last hold repair
+  works on the estimated wires of global routing. A hold repair on the routed database would raise it.
+- The workload run hangs at seed 27 because of the reference model's slot count (doc/verification.rst, Misses).
+  The top-level bench does not step a MAP append across the expiry cycle by cycle, nor aim at the look-ahead
+  return in a retirement's cycle; the models and the unit bench cover both (review rows P9 and P11).
+- In capture mode the netlist is simulated for its clock pulses only, not for captured data. Ten branch arms are
+  unreached (doc/verification.rst). The hand-off SPEF is one extraction under both corner names, since the kit
+  has one rule set.
+- The block has no functional clock gating, which leaves at most about a fifth of the power (Belel-URX
+  specification, Open points).
 
-signoff/pending lists the open items of the sign-off with their figures. The landing checks took 17 minutes on
-a clean clone of commit 8f97835 (10 passed, 0 failed).
+The landing checks took 19 minutes on a clean clone of commit 8305ca4 (10 passed, 0 failed).
 
 ## Use
 
@@ -97,7 +107,7 @@ X-propagation and OCC checks (the OCC on the RTL and on the placed netlist), eac
 | `make check-occ`, `check-occ-gate`, `check-chains`, `check-scan`, `check-xprop`, `check-clocks`, `check-vt`, `check-handoff` | the own checks |
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7 platform
-in `$FLOW_HOME`, OpenROAD, Verilator and the team's synthesis, place-and-route, simulation and equivalence
+in `$FLOW_HOME`, OpenROAD, OpenSTA (`sta`, for the hand-off check), Verilator and the team's synthesis, place-and-route, simulation and equivalence
 tools, named with their versions in tools/README.rst.
 
 ## Layout of the repository
