@@ -3,8 +3,23 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 TOP     := belel_urx
-CONFIG  := signoff/$(TOP).toml
+
+# LEVELS
+# belel_urx has 48 channels and builds in build/. LEVEL=belel_urx_c64 builds the 64-channel level in build/c64/,
+# whose design description defines the channel count that the bench, synthesis and the flow all read.
+LEVEL   ?= belel_urx
+CONFIG  := signoff/$(LEVEL).toml
+ifeq ($(LEVEL),$(TOP))
+DESIGN_JSON := design.json
 BUILD   := build
+else
+DESIGN_JSON := designs/$(LEVEL).json
+BUILD   := build/$(patsubst $(TOP)_%,%,$(LEVEL))
+endif
+DESIGN_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON))
+CHANNELS := $(or $(patsubst URX_CHANNELS=%,%,$(filter URX_CHANNELS=%,$(DESIGN_DEFINES))),48)
+DEFINE_FLAGS := $(addprefix -D,$(DESIGN_DEFINES))
+export LEVEL
 
 -include tools/tools.mk
 -include flow/flow.mk
@@ -12,24 +27,30 @@ BUILD   := build
 -include model/model.mk
 -include checks/checks.mk
 
-.PHONY: help lint ci ci-signoff ci-early signoff
+.PHONY: help lint ci ci-signoff ci-signoff-c64 ci-early signoff
 
 help:
 	@echo "make ci        checks run on every landing (lock, design, bench, flow to global placement, early sign-off)"
 	@echo "make bench     testbench runs"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   full rebuild to GDS and the whole sign-off"
+	@echo "LEVEL=belel_urx_c64 with any of these builds and judges the 64-channel level in build/c64"
 
 # LINT
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-LATCH --top-module $(TOP) rtl/*.v tb/models/*.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-LATCH $(DEFINE_FLAGS) --top-module $(TOP) rtl/*.v tb/models/*.v
 
 # CI
 # The goals need the die of a routed layout, so they are judged by make signoff, not here.
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8
 
-CI_STEPS := ci-signoff flow-ci ci-early check-chains check-xprop check-xprop-bad check-occ check-occ-bad \
+# The 64-channel level runs design and bench only: mutants and coverage come from the same RTL and bench at 48
+# channels, the released level, and a second draw would double the landing time.
+ci-signoff-c64:
+	signoff run signoff/$(TOP)_c64.toml --only lock,design,bench -j 8 --out build/c64/signoff/ci
+
+CI_STEPS := ci-signoff ci-signoff-c64 flow-ci ci-early check-chains check-xprop check-xprop-bad check-occ check-occ-bad \
 	check-occ-gate check-occ-gate-bad
 
 ci:

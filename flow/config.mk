@@ -21,10 +21,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core 191.7 x 225.72 um (3,550 sites by 836 rows), a 2.16 um ring for the pins: 56% at 48 channels with
-# the scan flops in.
+# A 2.16 um ring for the pins, and a core of 836 rows (225.72 um) whose width gives 56% with the scan flops in.
+# At 48 channels that is 3,550 sites (191.7 um), at 64 channels 3,840 sites (207.36 um) for the two more grant
+# banks and the grown logic.
+ifeq ($(FLOW_CHANNELS),64)
+export CORE_AREA = 2.16 2.16 209.52 227.88
+export DIE_AREA  = 0 0 211.68 230.04
+else
 export CORE_AREA = 2.16 2.16 193.86 227.88
 export DIE_AREA  = 0 0 196.02 230.04
+endif
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2

@@ -27,7 +27,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = cd $(ORFS_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(ORFS_DIR) FLOW_ROOT=$(FLOW_ROOT) \
-	FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+	FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_CHANNELS=$(CHANNELS) \
 	CTS_BUF_LIST='$(FLOW_CTS_CELLS)' $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
@@ -203,7 +203,7 @@ handoff: $(ORFS_RESULTS)/6_final.gds
 	      > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  done; \
 	done
-	tclsh flow/handoff_power.tcl $(SIGNOFF_REPORT) signoff/belel_urx.limits.toml $(HANDOFF_DIR)/belel_urx.v \
+	tclsh flow/handoff_power.tcl $(SIGNOFF_REPORT) signoff/$(LEVEL).limits.toml $(HANDOFF_DIR)/belel_urx.v \
 	  > $(HANDOFF_WORK)/power.csv
 	mv $(HANDOFF_WORK)/power.csv $(HANDOFF_DIR)/belel_urx_power.csv
 	ls -l $(HANDOFF_DIR)

@@ -1,6 +1,13 @@
 // Upstream pseudowire receiver and burst correlator for one 100GbE port of the remote-PHY core.
+
+// The level's channel count: 48 (belel_urx) unless its design description defines URX_CHANNELS, as that of
+// belel_urx_c64 does with 64. The count must be a multiple of 8, one grant bank for each eight channels.
+`ifndef URX_CHANNELS
+`define URX_CHANNELS 48
+`endif
+
 module belel_urx #(
-  parameter CHANNELS = 48
+  parameter CHANNELS = `URX_CHANNELS
 ) (
   // CORE CLOCK AND RESET
   input  wire         core_clk,

@@ -13,10 +13,10 @@ BENCH_BIN      := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
 .PHONY: bench bench-sim
 
-# Same build as the sign-off bench check, with +period_ns=1 last on every run.
+# Same build as the sign-off bench check, with the level's defines and +period_ns=1 last on every run.
 $(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MODELS)
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 $(DEFINE_FLAGS) \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MODELS) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (grep -A3 '%Error' $(BENCH_DIR)/build.log | head -40; false)
 
