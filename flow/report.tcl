@@ -182,3 +182,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# GRANT BANK READ PATHS
+# The worst setup path through each bank's read data at the slow corner, the look-ahead gather from every bank.
+foreach inst [$block getInsts] {
+  set name [::plain_name $inst]
+  if {[string match u_grant_store/* $name] && [[$inst getMaster] isBlock]} {
+    set path [find_timing_paths -through [get_pins $name/rd_out*] -path_delay max -group_path_count 1 -corner slow]
+    if {[llength $path] == 0} {
+      puts "report: grant read [regsub {/u_macro$} $name ""] has no timed path"
+      continue
+    }
+    puts [format "report: grant read %-32s %6.1f ps to %s" [regsub {/u_macro$} $name ""] [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
