@@ -27,7 +27,7 @@ export LEVEL
 -include model/model.mk
 -include checks/checks.mk
 
-.PHONY: help lint ci ci-signoff ci-signoff-c64 ci-early signoff
+.PHONY: help lint ci ci-signoff ci-signoff-c64 ci-early ci-early-c64 signoff
 
 help:
 	@echo "make ci        checks run on every landing (lock, design, bench, flow to global placement, early sign-off)"
@@ -50,7 +50,7 @@ ci-signoff:
 ci-signoff-c64:
 	signoff run signoff/$(TOP)_c64.toml --only lock,design,bench -j 8 --out build/c64/signoff/ci
 
-CI_STEPS := ci-signoff ci-signoff-c64 flow-ci ci-early check-chains check-xprop check-xprop-bad check-occ check-occ-bad \
+CI_STEPS := ci-signoff ci-signoff-c64 flow-ci ci-early ci-early-c64 check-chains check-xprop check-xprop-bad check-occ check-occ-bad \
 	check-occ-gate check-occ-gate-bad
 
 ci:
@@ -74,3 +74,10 @@ check-occ-bad:
 ci-early:
 	test -f $(FLOW_DIR)/3_3_place_gp.def || $(MAKE) --no-print-directory flow-ci
 	signoff run $(CONFIG) --early $(FLOW_DIR)/3_3_place_gp.def --out $(BUILD)/signoff/$(TOP).early
+
+# The landing checks place the 48-channel level only, so the 64-channel level's constraints are judged on its
+# synthesized netlist, where no taps are judged. The flow folder is named, because the sub-make would inherit
+# this level's.
+ci-early-c64:
+	$(MAKE) --no-print-directory LEVEL=$(TOP)_c64 FLOW_DIR=$(abspath build/c64/flow) netlist
+	signoff run signoff/$(TOP)_c64.toml --early build/c64/flow/syn/belel_urx.v --out build/c64/signoff/$(TOP)_c64.early
