@@ -258,3 +258,23 @@ area without macros (14,606.6 um2).
      - 0 judged
      - 11,914.9
      - signoff04.rst
+   * - r48
+     - 48 channels with the channel-count define, commit 97d6cd5
+     - GDS; routed DEF equal to full07's
+     - as final05
+     - 0
+     - as final05
+     - as final05
+     - 0
+     - 11,914.9
+     - c64final01.rst
+   * - c64final01
+     - 64 channels (belel_urx_c64), commit 97d6cd5
+     - GDS, own layout checks, sign-off slack and electrical checks
+     - +59.7 (flow report), +65.5 (sign-off)
+     - 0
+     - +7.0 (FF, capture), +10.9 (func, shift)
+     - 9 gcell edges, 0 short of tracks
+     - 0
+     - 12,408.2
+     - c64final01.rst
