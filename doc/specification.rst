@@ -2,15 +2,38 @@ Belel-URX specification
 =======================
 
 Belel-URX is the upstream pseudowire receiver and burst correlator of one slice of the remote-PHY cable core chip.
-The chip plan has eight slices, one per 100GbE port, with 64 upstream channels a slice. This block serves 48
-channels, the low end of the accepted range of 48 to 80 (see Sizing by CHANNELS). The block takes L2TPv3 pseudowire
-frames from its MAC, checks each session's sequence numbers, cuts the DOCSIS burst segments out of the payload,
-matches every burst with the grant that the CCAP issued for it, and hands the bursts to reassembly in grant order.
-A grant whose burst never arrives is reported as missing once its window has passed.
+The chip plan has eight slices, one per 100GbE port, with 64 upstream channels a slice. The block takes L2TPv3
+pseudowire frames from its MAC, checks each session's sequence numbers, cuts the DOCSIS burst segments out of the
+payload, matches every burst with the grant that the CCAP issued for it, and hands the bursts to reassembly in
+grant order. A grant whose burst never arrives is reported as missing once its window has passed.
 
-The level is ``belel_urx``, flat, in the ASAP7 PDK, with the core at 1.0 GHz and 16 SRAM macros, and it is signed
-off in three modes (functional, scan shift and at-speed capture). It is planned at about 65,000 cells at 48
-channels (see Sizing by CHANNELS). Everything seen at the ports and registers, with
+The design has two levels, built from the same RTL and scripts and differing only in the channel count (see
+Sizing by CHANNELS). Both are flat, in the ASAP7 PDK, with the core at 1.0 GHz, and both are timed in three modes
+(functional, scan shift and at-speed capture).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Channels
+     - Grant banks
+     - SRAMs
+     - Channels in eight slices
+     - State
+   * - belel_urx
+     - 48
+     - 6
+     - 16
+     - 384
+     - release 1.0, signed off by run full07
+   * - belel_urx_c64
+     - 64
+     - 8
+     - 18
+     - 512, as the chip plan
+     - routed (run c64final01), whole sign-off not run yet
+
+The module is belel_urx in both levels, with the same ports. Everything seen at the ports and registers, with
 the field tables, is in Belel-URX interface, and the units' streams are in Belel-URX units and internal
 interfaces.
 
@@ -53,8 +76,8 @@ the write side of the MAC crossing, the AHB slave and the timestamp register.
    * - grant store
      - urx_grant_store
      - core_clk
-     - CHANNELS/8 macros of 256x64 (six at 48 channels) with 32 grants a channel, head pointers and counts in
-       flops, the look-ahead of the channel in work, port arbitration
+     - CHANNELS/8 macros of 256x64 (six at 48 channels, eight at 64) with 32 grants a channel, head pointers and
+       counts in flops, the look-ahead of the channel in work, port arbitration
    * - correlator
      - urx_correlate
      - core_clk
@@ -165,9 +188,9 @@ segment start a cycle, also on one channel. A MAP append to the channel in work 
 look-ahead when every older grant is already there, which saves the bank read.
 
 The bank data is registered into the look-ahead before the compare, so the compare starts from a flop. The long
-path is then the refill, from the bank's clock through its read data and the bank select (six-way at 48 channels)
-into the look-ahead. We budget 650 ps for it at the slow corner. The pieces below are the estimates before
-placement.
+path is then the refill, from the bank's clock through its read data and the bank select (six-way at 48 channels,
+eight-way at 64) into the look-ahead. We budget 650 ps for it at the slow corner. The pieces below are the
+estimates before placement.
 
 .. list-table::
    :header-rows: 1
@@ -192,15 +215,17 @@ most 80 ps, which leaves 890 ps. The budget of 650 ps keeps 190 ps for the place
 the 5% OCV derate and repair. The wire
 allowance is 110 um from any bank's pins to the look-ahead registers, and 150 um at ten banks.
 
-In the first placement of the 64-channel layout (run place01) the banks' read pins were 41, 72, 51, 82, 88, 119,
-98 and 129 um of wire from the look-ahead (banks 0 to 7). Banks 5 and 7 missed the allowance, because their read
-pins sit at the south end of the lower macros of the two east columns. The refill still arrived at 482 ps, SRAM
-clock to output included, and kept at least 465 ps of slack at the slow corner, so the allowance is left open
-(Belel-URX design review, row R16). At 48 channels the six banks stand in three columns, and in the routed
-layout of run final05 they are 49.5, 79.4, 59.4, 89.4, 96.9 and 126.8 um from the look-ahead (banks 0 to 5).
-Bank 5 is 16.8 um over the allowance, and its read into the look-ahead keeps +409.3 ps at the slow corner with
-the layout's parasitics, the least of the six banks being +401.8 ps. The allowance only stood for this path's
-budget, so we close it on the measured slack and leave the registers where the placer puts them.
+In the first placement at 64 channels (run place01) the banks' read pins were 41, 72, 51, 82, 88, 119, 98 and
+129 um of wire from the look-ahead (banks 0 to 7). Banks 5 and 7 missed the allowance, because their read pins
+sit at the south end of the lower macros of the two east columns. The refill still arrived at 482 ps, SRAM clock
+to output included, and kept at least 465 ps of slack at the slow corner, so the allowance was left open
+(Belel-URX design review, row R16). In the routed layout of belel_urx (run final05) the six banks are 49.5, 79.4,
+59.4, 89.4, 96.9 and 126.8 um from the look-ahead (banks 0 to 5). Bank 5 is 16.8 um over the allowance, and its
+read into the look-ahead keeps +409.3 ps at the slow corner with the layout's parasitics, the least of the six
+banks being +401.8 ps. In the routed layout of belel_urx_c64 (run c64final01) banks 5 and 7 are over the
+allowance again, and the least of the eight read paths keeps +404.0 ps (see Placement). The allowance only stood
+for this path's budget, so we close it on the measured slack at both levels and leave the registers where the
+placer puts them.
 
 Ordering and matching
 ---------------------
@@ -276,9 +301,9 @@ While the timestamp is invalid (after a timestamp reset or a jump) no grant reti
 
 Grant banks are single port. Every eighth cycle belongs to the scan, even against the correlator, whose read then
 waits a cycle. In the other cycles the correlator's read comes first, then a MAP append, then the scan. Every
-channel's oldest grant is then visited at least once every CHANNELS x 8 core cycles, 384 cycles at 48 channels
-and 640 at 80. That is less than half a window unit. A channel change waits while the scan works on the channel
-that the correlator would take, so the scan never decides on the channel in work.
+channel's oldest grant is then visited at least once every CHANNELS x 8 core cycles, 384 cycles at 48 channels,
+512 at 64 and 640 at 80. That is less than half a window unit. A channel change waits while the scan works on
+the channel that the correlator would take, so the scan never decides on the channel in work.
 
 Burst buffer
 ~~~~~~~~~~~~
@@ -431,8 +456,8 @@ check-occ-bad`` applies SE on scan_en to a copy and must see the check fail.
 The same count is taken on the netlist behind the clock tree (``make check-occ-gate``). The netlist runs
 zero-delay in the four-state simulator through 12 capture windows at 12 phases of each clock, and the pulses are
 counted at both OCC outputs and at flops of every unit of each domain, each on a leaf net of its own (13 core
-and 6 mac flops on the routed netlist of run final05, in run full07). ``make check-occ-gate-bad`` ties the core clock gate's
-SE pin to scan_en in a copy of the netlist and must see the check fail.
+and 6 mac flops on the routed netlist of run final05, in run full07). ``make check-occ-gate-bad`` ties the core
+clock gate's SE pin to scan_en in a copy of the netlist and must see the check fail.
 
 Tester sequence
 ~~~~~~~~~~~~~~~
@@ -535,28 +560,29 @@ cycle of a transfer between clocks, and with an access in the first cycle after 
 Test and scan
 -------------
 
-The design has 12 scan chains, each in one capture domain, with lengths within 10% inside a domain. Synthesis at
-48 channels gives 14,823 registers (run final05). The 18 control flops of the two OCCs stay plain and are on no
-chain, and the other 14,805 are split by domain. Only the core chains depend on CHANNELS. The lengths below are
-those stitched in the layout of run final05, as the chain check read them from its final netlist. Belel-URX
+Both levels have 12 scan chains, each in one capture domain, with lengths within 10% inside a domain. The 18
+control flops of the two OCCs stay plain and are on no chain, and the other registers (14,805 at 48 channels,
+15,157 at 64) are split by domain. Only the core chains depend on CHANNELS. The lengths below are those stitched
+in the layouts of runs final05 and c64final01, as the chain check read them from their final netlists. Belel-URX
 integration notes, section Test, gives the inversions of each chain.
 
-===== ========= ============== ==================================================
-Chain Domain    Flops, each    Main contents
-===== ========= ============== ==================================================
-0-7   core_clk  1,700          every core-clock unit, stitched by region
-8-9   mac_clk   541, 542       MAC edge registers, sideband array, write pointer
-10    hclk      87             AHB slave
-11    ts_clk    35             timestamp register and Gray code
-===== ========= ============== ==================================================
+===== ========= ============ ============ ==================================================
+Chain Domain    Flops, 48    Flops, 64    Main contents
+===== ========= ============ ============ ==================================================
+0-7   core_clk  1,700 each   1,744 each   every core-clock unit, stitched by region
+8-9   mac_clk   541, 542     541, 542     MAC edge registers, sideband array, write pointer
+10    hclk      87           87           AHB slave
+11    ts_clk    35           35           timestamp register and Gray code
+===== ========= ============ ============ ==================================================
 
-A shift of the longest chain takes 1,700 scan_clk cycles, 17.0 us. The hclk and ts_clk chains are far shorter than
-the core chains, and they stay apart because every chain holds one capture domain only. Flops are swapped from
-DFFHQNxN to the scan flops SDFHxN of the same threshold voltage after the floorplan, and stitched by location
-after the first global placement, so a chain stays inside its region. A synchroniser's first stage is always
-followed on its chain by its own second stage. The PDK's scan flop has only QN, so every link of a chain
-inverts, and the scan test counts the inversions. In functional mode scan_out follows the last flop of each
-chain. The scan shift simulation shifts a pattern through every chain and checks it at scan_out.
+A shift of the longest chain takes 1,700 scan_clk cycles (17.0 us) at 48 channels and 1,744 (17.44 us) at 64.
+The hclk and ts_clk chains are far shorter than the core chains, and they stay apart because every chain holds one
+capture domain only. Flops are swapped from DFFHQNxN to the scan flops SDFHxN of the same threshold voltage after
+the floorplan, and stitched by location after the first global placement, so a chain stays inside its region. A
+synchroniser's first stage is always followed on its chain by its own second stage. The PDK's scan flop has only
+QN, so every link of a chain inverts, and the scan test counts the inversions. In functional mode scan_out
+follows the last flop of each chain. The scan shift simulation shifts a pattern through every chain and checks
+it at scan_out.
 
 Ports by edge
 -------------
@@ -609,44 +635,44 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-At 48 channels the block has 16 SRAMs. The 18 of the requirements assume 64 channels, and the grant banks
-follow CHANNELS/8.
+The grant banks follow CHANNELS/8, so belel_urx has 16 SRAMs and belel_urx_c64 has the 18 that the
+requirements name for 64 channels.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
-     - Count
      - Size (um)
-     - Area (um2)
+     - Count, 48 / 64
+     - Area, 48 / 64 (um2)
      - Use
    * - fakeram_256x64
-     - 10
      - 16.72 x 42.0
-     - 7,022.4
-     - session contexts S0 to S3, grant banks G0 to G5
+     - 10 / 12
+     - 7,022.4 / 8,426.9
+     - session contexts S0 to S3, grant banks G0 to G5 (G0 to G7 at 64)
    * - fakeram_256x128
-     - 4
      - 16.72 x 84.0
-     - 5,617.9
+     - 4 / 4
+     - 5,617.9 / 5,617.9
      - burst buffer B0 to B3
    * - fakeregfile_128x64
-     - 2
      - 8.36 x 33.6
-     - 561.8
+     - 2 / 2
+     - 561.8 / 561.8
      - MAC FIFO F0 and F1, 64 bits of the beat each
    * - total
-     - 16
      - 
-     - 13,202.1
+     - 16 / 18
+     - 13,202.1 / 14,606.6
      - 
 
 The first estimate was 48,000 cells and 8,000 um2, of which about 10,000 flops, and a core of about 195 x 214 um.
-Synthesis at 48 channels gives 64,801 cells, 14,616 of them registers, and 22,254.9 um2 with the macros, so the
-core is sized from the synthesized netlist. The scan swap adds 0.073 um2 a register (DFFHQNx1 to SDFHx1). At 64
-channels the same flow gave 56.1% at global placement on a core of 46,318 um2, which leaves about 925 um2 for the
-tap cells and the buffers of the floorplan repair beyond the synthesized area and the swap. We take the same
-figure at 48 channels.
+Synthesis at 48 channels gave 64,801 cells, 14,616 of them registers, and 22,254.9 um2 with the macros (run
+syn03), so the core is sized from the synthesized netlist. The scan swap adds 0.073 um2 a register (DFFHQNx1 to
+SDFHx1). The 64-channel layouts up to run final03 gave 56.1% at global placement on a core of 205.2 x 225.72 um
+(46,318 um2), which leaves about 925 um2 for the tap cells and the buffers of the floorplan repair beyond the
+synthesized area and the swap. We take the same figure at 48 channels.
 
 .. list-table::
    :header-rows: 1
@@ -665,12 +691,36 @@ figure at 48 channels.
      - about 24,246
 
 At 56% the core needs about 43,300 um2. The core height is set by the macro rows. The north and south rows are
-84 um high and the middle band between them must be at least 40 um, so the core must be at least 208 um high. The
-flow keeps the 836 rows of the 64-channel core (225.72 um), so the middle band stays at 57.5 um, and takes 3,550
-sites. The core is 191.7 x 225.72 um (43,270 um2, aspect 1.18), and the die with its 2.16 um pin ring is
-196.02 x 230.04 um. The utilization at global placement is 56.4% in run final05, whose RTL with the expiry timer
-gives 65,893 cells after synthesis. The 64-channel core was 205.2 x 225.72 um. Hold buffers (about 5,000 of
-0.073 um2) and the clock tree come after placement and add about one point.
+84 um high and the middle band between them must be at least 40 um, so the core must be at least 208 um high.
+Both levels keep 836 rows (225.72 um), so the middle band is 57.5 um, and the width follows the area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sites
+     - Core (um)
+     - Aspect
+     - Die (um)
+     - Utilization at global placement
+   * - belel_urx
+     - 3,550
+     - 191.7 x 225.72 (43,270 um2)
+     - 1.18
+     - 196.02 x 230.04 (45,092 um2)
+     - 56.4% (run final05)
+   * - belel_urx_c64
+     - 3,840
+     - 207.36 x 225.72 (46,805 um2)
+     - 1.09
+     - 211.68 x 230.04 (48,694.9 um2)
+     - 55.9% (run c64final01)
+
+The die adds a pin ring of 2.16 um to the core. The 64-channel core is 290 sites wider for its two more grant
+banks and the 2,582 cells that synthesis adds at 64 channels, and Belel-URX floorplan, power grid and scan
+derives its width from the 48-channel layout. Its die stays under the outline goal of 48,700 um2 of its locked
+limits, as the 48-channel die does under 45,100 um2. Hold buffers (about 5,000 of 0.073 um2) and the clock tree
+come after placement and add about one point.
 
 Placement
 ~~~~~~~~~
@@ -701,20 +751,70 @@ and places them in index order.
   tracker below them at the head of the band.
 * North-east, the burst buffer as two column pairs of one 84 um macro each (B0 facing B1, B2 facing B3), each
   across a 10 um channel and flush with the east core edge.
-* South-east, the grant banks as three columns of stacked pairs flush with the east core edge, with the
-  correlator above them. Column k holds bank 2k over bank 2k + 1, so the first bank of a column is the one nearer
-  the band. The first two columns face each other across a 10 um pin channel, and the third faces east onto a
-  10 um channel of its own along the core edge. The grant block is 74.2 um wide and the burst buffer 90.9 um, so
-  their channels do not line up across the band.
+* South-east, the grant banks as columns of stacked pairs flush with the east core edge, with the correlator
+  above them, three columns at 48 channels and four at 64. Column k holds bank 2k over bank 2k + 1, so the first
+  bank of a column is the one nearer the band. The first two columns face each other across a 10 um pin channel,
+  and at 64 channels the third and fourth do the same. At 48 channels the third faces east onto a 10 um channel
+  of its own along the core edge. The grant block is 74.2 um wide at 48 channels and 90.9 um at 64, where it
+  matches the burst buffer, so their channels line up across the band at 64 channels only.
 * West, the FIFO's two regfiles side by side at the west end of the band, both R0 with their pins toward the MAC
   edge registers, each facing its own 10 um channel. The mac_clk region surrounds them.
 * The 128-bit west-to-east path runs in the middle band, which holds no macro but the FIFO.
 
+The sketch shows belel_urx. At 64 channels its grant row reads ``[G0 G1|  |G2 G3] [G4 G5|  |G6 G7]``. The
+floorplan script finds the grant banks by master and instance path (u_grant_store), takes half their number,
+rounded up, as the columns, and works out the grant block's width from the macro size, so the same script places
+six to ten banks without a setting of its own.
+
 The plan flipped the lower grant bank of each column north to south, so that its read pins would sit next to
-those of the bank above it. The flow keeps every macro upright, and in the 64-channel placement the lower banks of
-the two east columns missed the wire allowance (see Oldest grant). The number of grant columns is half the bank
-count, rounded up, and an odd last column gets a channel of its own toward the core edge. At 64 channels the four
-grant columns lined up with the burst buffer's.
+those of the bank above it. The flow keeps every macro upright, so the read pins of a lower bank sit at its south
+end, furthest from the look-ahead. The stage report gives each bank's longest wire from its read data pins to the
+look-ahead registers and the worst setup path through its read data at the slow corner. At 64 channels, in the
+routed layout of run c64final01 with the flow's own extraction, these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Column, place
+     - Wire to the look-ahead (um)
+     - Read path slack at SS (ps)
+   * - 0
+     - 0, upper
+     - 50.4
+     - +427.9
+   * - 1
+     - 0, lower
+     - 77.3
+     - +409.5
+   * - 2
+     - 1, upper
+     - 60.4
+     - +428.3
+   * - 3
+     - 1, lower
+     - 87.4
+     - +418.3
+   * - 4
+     - 2, upper
+     - 97.8
+     - +418.3
+   * - 5
+     - 2, lower
+     - 124.8
+     - +419.0
+   * - 6
+     - 3, upper
+     - 107.8
+     - +417.4
+   * - 7
+     - 3, lower
+     - 134.8
+     - +404.0
+
+Bank 7, the lower macro of the easternmost column, is the furthest and keeps the least slack, within 2.2 ps of
+the least of the six banks at 48 channels. The read paths end in the look-ahead registers, which have the rest of
+the cycle after the macro's access, so the fourth column costs wire and not the cycle.
 
 Macro halos are 2 um. Every pin side faces a channel at least 8 um wide with placement rows. The rows hold the
 hold buffers that the SRAM inputs need, since every SRAM input has 50 ps of hold at every corner, about three
@@ -738,8 +838,9 @@ Power
 ~~~~~
 
 Sign-off takes the power of the routed netlist with extracted parasitics at the slow corner in functional mode,
-with the activity of the testbench's workload run. The table gives run full07 on the layout of run final05. The
-activity comes from a simulation without cell delays, so glitches are not counted.
+with the activity of the testbench's workload run. The tables give belel_urx, run full07 on the layout of run
+final05. The activity comes from a simulation without cell delays, so glitches are not counted. The power of
+belel_urx_c64 comes from its own whole sign-off, which has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -833,36 +934,38 @@ workload), so the registers alone take 15.6 mW.
 IR drop
 ~~~~~~~
 
-The limit is 3% of 0.63 V, 18.9 mV on each rail, measured from the block's supply pins at the slow corner. We give
-half of it to the rails and vias up to M5 and half to the straps. Sign-off takes the static drop at the full
-105.6 mW, with each rail fed at its nine M9 pin shapes from an ideal supply. The drop therefore covers the
-requirements' SRAM figures with the Liberty power on top, and it is an estimate too.
+The limit is 3% of 0.63 V, 18.9 mV on each rail at both levels, measured from the block's supply pins at the slow
+corner. We give half of it to the rails and vias up to M5 and half to the straps. Sign-off takes the static drop
+at the block's full power (105.6 mW in belel_urx), with each rail fed at its nine M9 pin shapes from an ideal
+supply. The drop therefore covers the requirements' SRAM figures with the Liberty power on top, and it is an
+estimate too.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
+   * - Level, run
+     - Rail
      - Worst drop (mV)
      - Share of 0.63 V
-     - Limit
      - Place
-   * - VDD
+   * - belel_urx, full07
+     - VDD
      - 12.2
      - 1.93%
-     - 18.9 mV (3%)
      - lower MAC FIFO register file (u_mac_fifo/u_ram_low)
-   * - VSS
+   * - belel_urx, full07
+     - VSS
      - 12.6
      - 2.00%
-     - 18.9 mV (3%)
      - lower MAC FIFO register file (u_mac_fifo/u_ram_low)
 
-The figures are those of run full07. The block draws 168 mA at 0.63 V, on average 2.4 W/mm2 of the core. The MAC
-FIFO is the densest place. Each of its register files draws 5.9 mW (4.94 mW from Liberty and 1 mW added) over
-281 um2, about 21 W/mm2, and the worst drop of both rails lies at the lower one. The burst buffer draws 23.3 mW
-over its 5,618 um2 of macros, about 4.1 W/mm2. The run reports the whole drop only, not its split between the
-rails and the straps. The chip's own drop down to the block's pins comes on top of the block's and must be
-budgeted at the chip level (Belel-URX integration notes, section Power).
+belel_urx_c64 has not been through the whole sign-off, so its drop is not measured yet. In belel_urx the block
+draws 168 mA at 0.63 V, on average 2.4 W/mm2 of the core. The MAC FIFO is the densest place. Each of its register
+files draws 5.9 mW (4.94 mW from Liberty and 1 mW added) over 281 um2, about 21 W/mm2, and the worst drop of both
+rails lies at the lower one. The burst buffer draws 23.3 mW over its 5,618 um2 of macros, about 4.1 W/mm2. The
+run reports the whole drop only, not its split between the rails and the straps. The chip's own drop down to the
+block's pins comes on top of the block's and must be budgeted at the chip level (Belel-URX integration notes,
+section Power).
 
 Timing budgets
 --------------
@@ -903,23 +1006,33 @@ All targets hold at SS, 0.63 V and 100 C, hold also at FF, in every mode, with e
 
 The insertion delay splits into about 70 ps for the port buffer, clock gate and select of the OCC, and about
 250 ps for the tree, wired on M5 and built from SLVT buffers (BUFx12, BUFx8 and BUFx4), which leaves 30 ps. LVT
-is the base flavour and SLVT is used where timing needs it. Sign-off run full07 and the project's own checks
-found every target of the table but the last met on the layout of run final05. No check measures the refill path against its 650 ps, and it is
-timed against the whole cycle only, where the grant store's worst path keeps +65.8 ps (run final05). The
+is the base flavour and SLVT is used where timing needs it. For belel_urx, sign-off run full07 and the project's
+own checks found every target of the table but the last met on the layout of run final05. For belel_urx_c64 only
+the flow with its own layout checks and the slack and electrical checks of sign-off have run, on the layout of
+run c64final01, and its whole sign-off is still to come. No check measures the refill path against its 650 ps, and
+it is timed against the whole cycle only, where the grant store's worst path keeps +65.8 ps (run final05). The
 measured clock figures are in Belel-URX integration notes, section Clocks, and the slack in the table of runs.
 
 Sizing by CHANNELS
 ------------------
 
-CHANNELS is a multiple of eight from 48 to 80, planned at 64, and set to 48. The grant banks follow it as
-CHANNELS/8, and channel c lives in bank c/8 at address {c mod 8, slot}. The channel field is seven bits wide at
-every size. Each channel adds a head pointer and a count, their select and the missing scan's state. The other
-units do not change.
+CHANNELS is a multiple of eight from 48 to 80, planned at 64. Each level sets it by the define URX_CHANNELS of
+its design description, which the testbench, synthesis and the flow all read: 64 for belel_urx_c64, and 48 for
+belel_urx, which is also the value without the define. The grant banks follow it as CHANNELS/8, and channel c
+lives in bank c/8 at address {c mod 8, slot}. The channel field is seven bits wide at every size. Each channel
+adds a head pointer and a count, their select and the missing scan's state. The other units do not change. The
+ID register carries CHANNELS in bits [15:8] (Belel-URX interface, section Registers).
 
-The first estimate of about 48,000 cells assumed that the channel count moves the size most. Synthesis shows
-that it does not, so the plan is now about 65,000 cells at 48 channels, from the synthesis below (64,801). The
-flow takes the channel count whose synthesis comes nearest the first estimate. The figures below are at the slow
-corner with LVT and SLVT cells, and the slack is an estimate with ideal clocks, before repair.
+The requirements estimate about 48,000 cells at the planned 64 channels, on the idea that the channel count moves
+the size most. It does not. On the current RTL belel_urx_c64 synthesizes to 68,475 cells, 15,175 of them
+registers, 43% over the estimate, and belel_urx to 65,893 cells and 14,823 registers (runs c64final01 and
+final05). The 16 channels between them cost 2,582 cells (3.9%) and 352 registers. The rest of the block does not
+depend on the channel count. The correlator is about 38% of the logic, the 64-entry release queue is large (see
+Open points), and the flops number about 15,000 against the 10,000 first estimated. No count in the accepted range
+therefore comes near 48,000 cells.
+
+The figures below are at the slow corner with LVT and SLVT cells, and the slack is an estimate with ideal clocks,
+before repair.
 
 .. list-table::
    :header-rows: 1
@@ -929,6 +1042,11 @@ corner with LVT and SLVT cells, and the slack is an estimate with ideal clocks, 
      - 56
      - 64
      - 80
+   * - level
+     - belel_urx
+     - none
+     - belel_urx_c64
+     - none
    * - grant banks
      - 6
      - 7
@@ -940,26 +1058,36 @@ corner with LVT and SLVT cells, and the slack is an estimate with ideal clocks, 
      - 18
      - 20
    * - cells after synthesis
+     - 65,893
+     - not synthesized
+     - 68,475
+     - not synthesized
+   * - registers after synthesis
+     - 14,823
+     - not synthesized
+     - 15,175
+     - not synthesized
+   * - cells after synthesis, RTL before the expiry timer (syn03)
      - 64,801
      - not synthesized
      - 67,297
      - not synthesized
-   * - registers after synthesis
+   * - registers after synthesis, same RTL
      - 14,616
      - not synthesized
      - 14,967
      - not synthesized
-   * - area with macros after synthesis (um2)
+   * - area with macros after synthesis, same RTL (um2)
      - 22,254.9
      - not synthesized
      - 23,967.5
      - not synthesized
-   * - worst slack after synthesis (ps, estimate)
+   * - worst slack after synthesis, same RTL (ps, estimate)
      - -220
      - not synthesized
      - -286
      - not synthesized
-   * - cells after synthesis, earlier RTL
+   * - cells after synthesis, first full RTL (syn02)
      - 55,468
      - 55,532
      - 57,012
@@ -990,23 +1118,21 @@ corner with LVT and SLVT cells, and the slack is an estimate with ideal clocks, 
      - 512
      - 640
 
-From 48 to 64 channels the current RTL moves by 2,496 cells (3.7%), and an earlier RTL moved by 1,544 (2.7%).
-No channel count in the allowed range reaches the first estimate of 48,000 cells, and 48 comes nearest, so
-CHANNELS is 48, the default of the top and of the flow. The ID register then reads 0x55523001. The difference from the first
-estimate comes from the correlator, about 38% of the logic, from the 64-entry release queue, and from the flops,
-14,616 against the 10,000 first estimated. The size check of the sign-off allows twice the first estimate,
-96,000 cells, because synthesis settings alone move the count by about half. That ceiling is not the plan. Eight slices of 48 channels serve 384 channels, where the chip plan has 64 a slice, and Belel-URX
-integration notes states this for the chip.
+From 48 to 64 channels the RTL before the expiry timer moved by 2,496 cells (3.7%), and the first full RTL by
+1,544 (2.7%). belel_urx, release 1.0, has 48 channels, the count whose synthesis comes nearest the first
+estimate, and is planned at about 65,000 cells. belel_urx_c64 has the chip plan's 64 channels a slice. The
+size check of the sign-off allows twice the first estimate, 96,000 cells, at both levels, because synthesis
+settings alone move the count by about half. That ceiling is not the plan.
 
-The core height stays at 225.72 um because the two macro rows and the band set it, so the width follows the
-area. At ten banks the grant row takes a fifth column with a channel of its own, and the refill wire grows to
-150 um, which costs about 25 ps of the refill budget's margin.
+Both levels keep the core height of 225.72 um, because the two macro rows and the band set it, so the width
+follows the area (see Core size). At ten banks the grant row would take a fifth column with a channel of its own,
+and the refill wire would grow to 150 um, which costs about 25 ps of the refill budget's margin.
 
 Open points
 -----------
 
-* The block serves 48 channels, the low end of the accepted range, and the chip plan has 64 a slice. The channel
-  count is open for the chip.
+The channel count for the chip, open in release 1.0, is closed by belel_urx_c64. These points remain.
+
 * A stray segment on a channel that keeps getting grants but is never taken into work again holds its entry and
   slots: the grants pass it and retire as missing by the scan, and only a search of the channel in work frees
   late entries (Belel-URX design review, row E3). A late pass started by the scan's retirement would free it.
