@@ -2,19 +2,67 @@ Belel-URX integration notes
 ===========================
 
 Belel-URX is one slice of the upstream receive path and is placed eight times on the chip, once per 100GbE port.
-It is a flat hard block in the ASAP7 PDK with five clocks, four resets and three test modes, and it serves 48
-upstream channels. These notes give what the chip must provide around it and what it gets back. The rules and
-sizes behind them are in Belel-URX specification, and the port list, formats, registers and reset behaviour in
-Belel-URX interface. Measured figures are those of the layout of run final05, of its sign-off run full07 and of the
-project's own checks on it.
+It is a flat hard block in the ASAP7 PDK with five clocks, four resets and three test modes. It comes in two
+levels, built from the same RTL and scripts, which differ in the number of upstream channels and grant banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Channels
+     - Eight slices serve
+     - Grant banks, SRAMs
+     - ID register
+     - State
+   * - belel_urx
+     - 48
+     - 384 channels
+     - 6, 16
+     - 0x55523001
+     - release 1.0, signed off by run full07
+   * - belel_urx_c64
+     - 64
+     - 512 channels, the chip plan
+     - 8, 18
+     - 0x55524001
+     - routed in run c64final01, whole sign-off not run yet
+
+Eight slices of belel_urx_c64 serve the 512 channels of the chip plan. belel_urx stays as released in 1.0. The
+ID register (address 0x000) reads 0x5552 in bits [31:16], the channel count in bits [15:8] and 0x01 in bits
+[7:0], so software can tell the levels apart.
+
+These notes give what the chip must provide around the block and what it gets back. The rules and sizes behind
+them are in Belel-URX specification, and the port list, formats, registers and reset behaviour in Belel-URX
+interface. Measured figures of belel_urx are those of the layout of run final05, of its sign-off run full07 and
+of the project's own checks on it. Those of belel_urx_c64 come from run c64final01, which routed the level and ran
+its layout checks and the slack and electrical checks of the sign-off, but not the whole sign-off (see Open
+points).
 
 Ports by edge
 -------------
 
-The block is 196.02 x 230.04 um, a core of 191.7 x 225.72 um inside a pin ring of 2.16 um. Pins on the west and
-east edges alternate between M4 and M6, and pins on the north and south edges are on M5. Signals inside the block
-use M1 to M7. M8 and M9 carry the block's supply straps, which are its VDD and VSS pins, so no chip signal can
-cross the block.
+Both levels have the same ports, pin layers and port budgets, since their locked limits hold the same budgets.
+Each has a pin ring of 2.16 um around its core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Block (um)
+     - Block area (um2)
+     - Core (um)
+   * - belel_urx
+     - 196.02 x 230.04
+     - 45,092
+     - 191.7 x 225.72
+   * - belel_urx_c64
+     - 211.68 x 230.04
+     - 48,694.9
+     - 207.36 x 225.72
+
+Pins on the west and east edges alternate between M4 and M6, and pins on the north and south edges are on M5.
+Signals inside the block use M1 to M7. M8 and M9 carry the block's supply straps, which are its VDD and VSS
+pins, so no chip signal can cross the block.
 
 Every data port is registered at the block edge. An input budget is the latest arrival at the pin after the
 reference clock's edge, and an output budget is the time that the chip needs after the pin. Both count from the
@@ -99,19 +147,17 @@ budgets, and Modes and constraints gives those of the test modes.
      - the PLL and the tester
 
 The edges hold 138 pins on the west, 162 on the east, 154 on the south and 63 on the north. The MAC bus and
-reassembly pins lie within the middle band of their edges (57.5 um), so the MAC and reassembly should sit level
-with it, west and east of the block. On the south edge the AHB pins are west of the grant banks and the MAP pins
-next to them. The reset ports are timed as crossings (see Modes and constraints).
+reassembly pins lie within the middle band of their edges (57.5 um), which is at the same height in both levels,
+so the MAC and reassembly should sit level with it, west and east of the block. On the south edge the AHB pins
+are west of the grant banks and the MAP pins next to them. The north and south pins are spread over spans that
+grow with the core width, so they keep their order but not their positions, and the chip takes them from the
+abstract of the level that it uses. The reset ports are timed as crossings (see Modes and constraints).
 
 Clocks
 ------
 
 Each functional clock reaches its registers through one clock select, an OCC for core_clk and mac_clk and a plain
-test mux for hclk and ts_clk. The insertion delay runs from the clock port to the register and SRAM clock pins,
-the select included, and the skew is the spread of those arrivals. The last column is the mean arrival at the
-port registers, from which the port budgets count. The figures are late arrivals with the constraints' derates in
-func mode. Insertion and skew come from the clock check on the layout of run final05. The clock check does not
-report the port registers, so the last column is that of sign-off run full07 on the same layout.
+test mux for hclk and ts_clk. The clocks are the same at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -120,56 +166,89 @@ report the port registers, so the last column is that of sign-off run full07 on 
      - Frequency
      - Source
      - Through
+   * - core_clk
+     - 1.0 GHz
+     - the chip PLL
+     - u_core_occ
+   * - mac_clk
+     - 781.25 MHz
+     - the MAC's receive clock, asynchronous
+     - u_mac_occ
+   * - hclk
+     - 250 MHz
+     - the fabric clock, asynchronous
+     - u_hclk_mux
+   * - ts_clk
+     - 10.24 MHz
+     - the DOCSIS master clock, asynchronous
+     - u_ts_mux
+   * - scan_clk
+     - 100 MHz
+     - the tester, test only
+     - every select
+
+The insertion delay runs from the clock port to the register and SRAM clock pins, the select included, and the
+skew is the spread of those arrivals. The figures are late arrivals with the constraints' derates in func mode.
+For belel_urx, insertion and skew come from the clock check on the layout of run final05. The clock check does
+not report the port registers, so the last column, the mean arrival at the port registers from which the port
+budgets count, is that of sign-off run full07 on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - belel_urx
      - Clock pins
      - Insertion, SS / FF (ps)
      - Skew, SS / FF (ps)
      - Port registers, SS / FF (ps)
    * - core_clk
-     - 1.0 GHz
-     - the chip PLL
-     - u_core_occ
      - 13,616
      - 300.4 / 194.5
      - 40.9 / 29.2
      - 251.2 / 163.0
    * - mac_clk
-     - 781.25 MHz
-     - the MAC's receive clock, asynchronous
-     - u_mac_occ
      - 1,083
      - 223.0 / 145.6
      - 3.5 / 4.6
      - 207.2 / 135.9
    * - hclk
-     - 250 MHz
-     - the fabric clock, asynchronous
-     - u_hclk_mux
      - 87
      - 172.4 / 115.9
      - 1.5 / 1.1
      - 164.2 / 110.6
    * - ts_clk
-     - 10.24 MHz
-     - the DOCSIS master clock, asynchronous
-     - u_ts_mux
      - 35
      - 107.0 / 65.6
      - 0.7 / 0.9
      - 99.9 / 61.0
-   * - scan_clk
-     - 100 MHz
-     - the tester, test only
-     - every select
+   * - scan_clk, in shift
      - every domain
-     - 253.0 to 274.7 / 158.1 to 180.3, in shift
+     - 253.0 to 274.7 / 158.1 to 180.3
      - as its domain
-     - 228.6 to 251.3 / 146.9 to 155.0, in shift
+     - 228.6 to 251.3 / 146.9 to 155.0
 
-The limits are 350 ps of insertion on core_clk and mac_clk and 80 ps of skew in every domain. The nine OCC control
-flops of each domain hang on the raw port net ahead of the tree and arrive at 289.2 ps on core_clk and 229.3 ps on
-mac_clk at the slow corner. In run full07 every port register lay within 8.4 ps of its clock's mean arrival in
-every mode and corner. The block's Liberty views carry its clock insertion delay, and the chip balances its
-registers on the same clocks against it. Clock jitter must fit in the setup uncertainty of 3% of each period.
+For belel_urx_c64, run c64final01 measured the figures below on its layout at the slow corner. The fast corner,
+hclk, ts_clk and the port registers of this level are not reported yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - belel_urx_c64
+     - Insertion, SS (ps)
+     - Skew, SS (ps)
+   * - core_clk
+     - 302.1
+     - 44.2
+   * - mac_clk
+     - 242.6
+     - 13.5
+
+The limits are 350 ps of insertion on core_clk and mac_clk and 80 ps of skew in every domain, at both levels. The
+nine OCC control flops of each domain hang on the raw port net ahead of the tree, and in belel_urx they arrive at
+289.2 ps on core_clk and 229.3 ps on mac_clk at the slow corner. In run full07 every port register of belel_urx
+lay within 8.4 ps of its clock's mean arrival in every mode and corner. The block's Liberty views carry its clock
+insertion delay, and the chip balances its registers on the same clocks against it. Clock jitter must fit in the
+setup uncertainty of 3% of each period.
 
 The chip must keep each clock running as follows.
 
@@ -182,10 +261,10 @@ The chip must keep each clock running as follows.
 Resets
 ------
 
-The resets are active low and asynchronous at the pins. Each is synchronised inside the block by three flops on
-its domain's clock and applied synchronously, so that clock must run while the reset is low. A reset takes effect,
-and ends, three cycles of its clock after the pin changes. The chip holds each reset low for at least the minimum
-below.
+The resets are the same at both levels. They are active low and asynchronous at the pins. Each is synchronised
+inside the block by three flops on its domain's clock and applied synchronously, so that clock must run while the
+reset is low. A reset takes effect, and ends, three cycles of its clock after the pin changes. The chip holds
+each reset low for at least the minimum below.
 
 .. list-table::
    :header-rows: 1
@@ -226,10 +305,11 @@ muxes and can pass a short pulse when test_mode changes.
 Modes and constraints
 ---------------------
 
-The hand-off holds one SDC for each mode. Each creates every clock on its port with the port's name, sets the case
-analysis of its mode, and gives the port budgets below. The case analysis is set on test_mode and scan_en and on
-the select cell of each OCC (u_core_occ/u_clock_select and u_mac_occ/u_clock_select, pins A2 and B2), because a
-flop stands between the test ports and that select. There are no clock groups.
+The hand-off of each level holds one SDC for each mode, and both levels take the same constraints. Each creates
+every clock on its port with the port's name, sets the case analysis of its mode, and gives the port budgets
+below. The case analysis is set on test_mode and scan_en and on the select cell of each OCC
+(u_core_occ/u_clock_select and u_mac_occ/u_clock_select, pins A2 and B2), because a flop stands between the test
+ports and that select. There are no clock groups.
 
 .. list-table::
    :header-rows: 1
@@ -262,18 +342,35 @@ The exceptions are these, each with its reason beside it in the SDC:
 - In shift, hold is cut between the four generated scan clocks, since no chain leaves its domain.
 
 Port budgets assume a BUFx2_ASAP7_75t_L driver and a 10 fF load at every port. Every target holds at SS, 0.63 V
-and 100 C, and hold also at FF.
+and 100 C, and hold also at FF. The sign-off timed both levels with extracted parasitics and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Worst setup slack at SS (ps)
+     - Worst hold slack at FF, func / shift / capture (ps)
+   * - belel_urx, full07
+     - +47.5
+     - +4.5 / +4.5 / +4.5
+   * - belel_urx_c64, c64final01
+     - +65.5
+     - +10.9 / +10.9 / +7.0
+
+In belel_urx_c64 the worst capture hold path runs from the ahb_write port into the AHB slave's request register,
+where the port budget sets the arrival.
 
 Test
 ----
 
-The block has 12 scan chains from scan_in[11:0] to scan_out[11:0], and each holds the flops of one capture domain.
-The 18 control flops of the two OCCs are on no chain. The PDK's scan flop drives only QN, so every link inverts,
-and the repair put inverters on some links as well. A bit leaves a chain inverted when the chain's inversion count
-is odd. The table gives the chains stitched in the layout of run final05, as the chain check read them from its
-final netlist. On the layout of run final05 the scan check of run full07 shifted 96 bits past each length through
-every chain with no error. A new layout restitches the chains, so the pattern generator must take lengths and
-inversions from the hand-off netlist.
+Both levels have 12 scan chains from scan_in[11:0] to scan_out[11:0], and each holds the flops of one capture
+domain. The 18 control flops of the two OCCs are on no chain. The PDK's scan flop drives only QN, so every link
+inverts, and the repair put inverters on some links as well. A bit leaves a chain inverted when the chain's
+inversion count is odd. The table gives the chains stitched in the layouts of runs final05 (belel_urx) and
+c64final01 (belel_urx_c64), as the chain check read them from their final netlists. Only the core chains differ.
+On the layout of run final05 the scan check of run full07 shifted 96 bits past each length through every chain
+with no error. The inversions of belel_urx_c64 are not listed here. A new layout restitches the chains, so the
+pattern generator must take lengths and inversions from the hand-off netlist of its level.
 
 .. list-table::
    :header-rows: 1
@@ -281,85 +378,98 @@ inversions from the hand-off netlist.
    * - Chain
      - Domain
      - Captures on
-     - Length (flops)
-     - Inversions
-     - Bit at scan_out
+     - Length, belel_urx (flops)
+     - Inversions, belel_urx
+     - Bit at scan_out, belel_urx
+     - Length, belel_urx_c64 (flops)
    * - 0
      - core_clk
      - core_clk, through u_core_occ
      - 1,700
      - 1,702
      - as shifted in
+     - 1,744
    * - 1
      - core_clk
      - core_clk, through u_core_occ
      - 1,700
      - 1,706
      - as shifted in
+     - 1,744
    * - 2
      - core_clk
      - core_clk, through u_core_occ
      - 1,700
      - 1,738
      - as shifted in
+     - 1,744
    * - 3
      - core_clk
      - core_clk, through u_core_occ
      - 1,700
      - 1,726
      - as shifted in
+     - 1,744
    * - 4
      - core_clk
      - core_clk, through u_core_occ
      - 1,700
      - 1,704
      - as shifted in
+     - 1,744
    * - 5
      - core_clk
      - core_clk, through u_core_occ
      - 1,700
      - 1,700
      - as shifted in
+     - 1,744
    * - 6
      - core_clk
      - core_clk, through u_core_occ
      - 1,700
      - 1,706
      - as shifted in
+     - 1,744
    * - 7
      - core_clk
      - core_clk, through u_core_occ
      - 1,700
      - 1,710
      - as shifted in
+     - 1,744
    * - 8
      - mac_clk
      - mac_clk, through u_mac_occ
      - 541
      - 543
      - inverted
+     - 541
    * - 9
      - mac_clk
      - mac_clk, through u_mac_occ
      - 542
      - 542
      - as shifted in
+     - 542
    * - 10
      - hclk
      - scan_clk
      - 87
      - 89
      - inverted
+     - 87
    * - 11
      - ts_clk
      - scan_clk
      - 35
      - 35
      - inverted
+     - 35
 
-A shift of the longest chain takes 1,700 scan_clk cycles, 17.0 us. In functional mode the chip ties test_mode and
-scan_en to 0. scan_out then follows the last flop of each chain and carries no meaning, so the chip must not use it
-outside test.
+A shift of the longest chain takes 1,700 scan_clk cycles (17.0 us) in belel_urx and 1,744 (17.44 us) in
+belel_urx_c64. In functional mode the chip ties test_mode and scan_en to 0. scan_out then follows the last flop
+of each chain and carries no meaning, so the chip must not use it outside test.
 
 The tester runs each pattern as follows, with core_clk and mac_clk running throughout, because each OCC issues its
 own launch and capture pulses at the functional rate.
@@ -376,8 +486,9 @@ test_mode and scan_en must never change within 20 ns of each other.
 Each OCC synchronises the fall of scan_en into its functional clock and then opens its gate for exactly two
 functional cycles, the launch and the capture pulse. Its select moves only while both of its inputs are low,
 which is why scan_clk is parked low around every scan_en change. At mac_clk the two pulses end within about 8 ns
-of the scan_en fall. The OCC check of run full07 counted exactly two functional-rate pulses in each of 12 capture
-windows at 21 clock pins of the final netlist (both OCC outputs and 19 flops), and none during shift.
+of the scan_en fall. On belel_urx the OCC check of run full07 counted exactly two functional-rate pulses in each
+of 12 capture windows at 21 clock pins of the final netlist (both OCC outputs and 19 flops), and none during
+shift.
 
 Reassembly and the MAP source
 -----------------------------
@@ -393,26 +504,28 @@ The MAC bus has no ready, so the block must keep up with the MAC, and its FIFO h
 * The MAP source issues each channel's grants in increasing minislot order and holds map_valid and map_data
   until map_ready.
 * Software writes a session's context before the session's first frame.
-* The MAP source and software number the channels from 0 to 47. A MAP header word with a channel of 48 or more,
-  and a frame whose session context names such a channel, are dropped and counted, as Belel-URX interface
-  states.
+* The MAP source and software number the channels from 0 to 47 in belel_urx and from 0 to 63 in belel_urx_c64.
+  A MAP header word with a channel at or above the level's count, and a frame whose session context names such a
+  channel, are dropped and counted, as Belel-URX interface states.
 
 Power
 -----
 
-The supplies are VDD and VSS, 0.63 V at the slow corner. Their pins are the block's straps on M8 and M9, and
-sign-off fed each rail over its nine pin shapes on M9, which is how the chip connects to them. The figures below
-are those of run full07 at the slow corner, with the activity of the testbench's workload run. Every figure that
-includes the SRAMs is an estimate, because the SRAM views are typical only and come from an abstract model.
-Sign-off adds the requirements' figure for each SRAM to its own Liberty power, so the block's total counts the
-SRAMs twice and errs high. Belel-URX specification, section Power, gives the power by group and by macro.
+The supplies are VDD and VSS, 0.63 V at the slow corner, at both levels. Their pins are the block's straps on M8
+and M9, and sign-off feeds each rail over its nine pin shapes on M9, which is how the chip connects to them. The
+figures below are those of belel_urx in run full07 at the slow corner, with the activity of the testbench's
+workload run. The power and IR drop of belel_urx_c64 are not measured yet, because its whole sign-off has not
+run. Every figure that includes the SRAMs is an estimate, because the SRAM views are typical only and come from
+an abstract model. Sign-off adds the requirements' figure for each SRAM to its own Liberty power, so the block's
+total counts the SRAMs twice and errs high. Belel-URX specification, section Power, gives the power by group and
+by macro.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - One slice
-     - Eight slices
+     - belel_urx, one slice (full07)
+     - belel_urx, eight slices
    * - standard cells
      - 27.2 mW
      - 218 mW
@@ -434,29 +547,28 @@ SRAMs twice and errs high. Belel-URX specification, section Power, gives the pow
    * - static IR drop inside the block, VSS (estimate)
      - 12.6 mV (2.00%)
      - 
-   * - IR drop limit of the block
-     - 18.9 mV (3%)
-     - 
 
-The block's drop is taken from its own pins with an ideal supply at them. The chip's grid drop down to those pins
-adds to it, so the chip must share its budget out between the two levels. With the block at its measured 12.6 mV,
-a chip that holds its cells to 3% of 0.63 V has 6.3 mV left for its own grid up to the block's pins, and with
-the block at its limit nothing is left. The worst drop of both rails lies at the MAC FIFO's lower register file,
-in the middle band near the west edge.
+The IR drop limit of the block is 18.9 mV (3% of 0.63 V) on each rail at both levels. The block's drop is taken
+from its own pins with an ideal supply at them. The chip's grid drop down to those pins adds to it, so the chip
+must share its budget out between the two levels. With belel_urx at its measured 12.6 mV, a chip that holds its
+cells to 3% of 0.63 V has 6.3 mV left for its own grid up to the block's pins, and with the block at its limit
+nothing is left. The worst drop of both rails of belel_urx lies at the MAC FIFO's lower register file, in the
+middle band near the west edge.
 
 Open points
 -----------
 
-* Each slice serves 48 channels (CHANNELS = 48), so the eight slices serve 384 where the chip plan has 64 a slice,
-  512 in all. The accepted range is 48 to 80 channels a slice. We took its low end because synthesis there comes
-  nearest the first size estimate of 48,000 cells, although no count in the range reaches it, and the block is
-  planned at about 65,000 cells at 48 channels. A larger count means a new synthesis and floorplan of the block,
-  with one grant bank for every eight channels.
+The channel count, open in release 1.0, is closed by belel_urx_c64, whose eight slices serve the 512 channels of
+the chip plan. These points remain.
+
+* belel_urx_c64 has been routed and timed (run c64final01) but has not been through the whole sign-off. Its
+  power, IR drop, mutants and coverage are not measured, and its hand-off views are not built or checked yet.
 * Power and IR drop stay estimates until SRAM views with power of their own at the slow corner replace the
   abstract model and the requirements' figures.
-* The least hold slack is +4.5 ps at the fast corner in every mode (run full07), from u_map/word[21] into the
-  write data of grant bank 0 (wd_in[23]). That pin is an SRAM's, whose timing view is typical only, so the margin
-  is an estimate until a fast-corner SRAM view replaces it.
+* The least hold slack of belel_urx is +4.5 ps at the fast corner in every mode (run full07), from u_map/word[21]
+  into the write data of grant bank 0 (wd_in[23]). That pin is an SRAM's, whose timing view is typical only, so
+  the margin is an estimate until a fast-corner SRAM view replaces it. In belel_urx_c64 that pin is not among the
+  worst hold paths.
 * ts_value is timed in capture mode with a minimum input delay of 0 from the mean arrival of scan_clk at the port
   registers. The chip must not let ts_value change earlier than that after a scan_clk edge.
 * The block has no functional clock gating. Belel-URX specification, section Open points, gives what gating would
@@ -465,10 +577,29 @@ Open points
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed layout into build/handoff/. Besides the final database it reads
-the sign-off report of the same layout (SIGNOFF_REPORT, by default build/signoff/full/report.json) for the
-measured power. ``make signoff`` builds the views once the sign-off command has run, and its own checks then read
-them back.
+``make handoff`` writes the views of a level's routed layout into its own folder. Besides the final database it
+reads the sign-off report of the same layout (SIGNOFF_REPORT) for the measured power. ``make signoff`` builds the
+views once the sign-off command has run, and its own checks then read them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Command
+     - Views
+     - Sign-off report read by default
+   * - belel_urx
+     - ``make handoff``
+     - build/handoff/
+     - build/signoff/full/report.json
+   * - belel_urx_c64
+     - ``make LEVEL=belel_urx_c64 handoff``
+     - build/c64/handoff/
+     - build/c64/signoff/full/report.json
+
+The module is belel_urx at both levels, so the file names below are the same in both folders, and only the
+folder tells the levels apart. A chip netlist can hold one of the two levels under that name, and the chip must
+take every view of a slice from the same folder.
 
 .. list-table::
    :header-rows: 1
@@ -482,8 +613,8 @@ them back.
        for them
    * - abstract
      - belel_urx.lef
-     - outline, 517 signal pins (151 on M4, 217 on M5, 149 on M6), VDD and VSS pins on M8 and M9, obstructions
-       over the whole block on M1 to M9 and on the threshold-voltage layers
+     - outline, 517 signal pins on M4, M5 and M6 (151, 217 and 149 in belel_urx), VDD and VSS pins on M8 and M9,
+       obstructions over the whole block on M1 to M9 and on the threshold-voltage layers
    * - netlist
      - belel_urx.v
      - the routed netlist without fill and tap cells, scan stitched, with the SRAMs as instances
@@ -523,7 +654,8 @@ than the netlist there.
 
 belel_urx_power.csv lists each SRAM type with its count and the figure of the requirements as an estimate, then
 the Liberty power of the SRAM views (an estimate as well), the standard cells as the sign-off measured them, and
-the block total of the sign-off run. For run full07 these are 29.0, 49.38, 27.19 and 105.57 mW, as in Power.
+the block total of the sign-off run. For belel_urx in run full07 these are 29.0, 49.38, 27.19 and 105.57 mW, as
+in Power. The file of each level reads the SRAM figures from that level's locked limits.
 
 ``make check-handoff`` reads the views back in a fresh OpenSTA session for each mode and corner, with the netlist,
 the SPEF of that corner and the mode's SDC. It fails when a port has no budget, apart from the scan outputs
@@ -533,8 +665,8 @@ slack, to registers and macros or to outputs, is more than 10 ps from the sign-o
 check reads the abstract too, which must have VDD and VSS pins on M8 and M9 and a signal pin for every port.
 ``make check-handoff-bad`` drops the output budget of map_ready from the func SDC and must see the check fail.
 
-The table compares the views of run final05 with the sign-off of the same layout (run full07). The 12 output
-figures agree within 3.1 ps.
+The table compares the views of belel_urx (run final05) with the sign-off of the same layout (run full07). The
+12 output figures agree within 3.1 ps. The check has not run on belel_urx_c64.
 
 .. list-table::
    :header-rows: 1
