@@ -1,20 +1,87 @@
 Belel-URX floorplan, power grid and scan
 ========================================
 
-Belel-URX is laid out flat in ASAP7 with 16 SRAMs at 48 channels. The 128-bit datapath runs from the MAC crossing
-on the west edge to release on the east edge, so the floorplan is built around a middle band that carries it, with
-one row of macros along the north edge and one along the south edge. This note derives the sizes and explains the
-placement of macros, pins, power straps and scan chains. The scripts that implement it are ``flow/floorplan.tcl``,
-``flow/pins.tcl``, ``flow/pdn.tcl``, ``flow/scan_swap.tcl`` and ``flow/scan_stitch.tcl``, run as hooks of
-OpenROAD-flow-scripts from ``flow/config.mk``.
+Belel-URX is laid out flat in ASAP7, with 16 SRAMs at 48 channels (belel_urx) and 18 at 64 (belel_urx_c64). The
+128-bit datapath runs from the MAC crossing on the west edge to release on the east edge, so the floorplan is
+built around a middle band that carries it, with one row of macros along the north edge and one along the south
+edge. This note derives the sizes and explains the placement of macros, pins, power straps and scan chains. The
+scripts that implement it are ``flow/floorplan.tcl``, ``flow/pins.tcl``, ``flow/pdn.tcl``, ``flow/scan_swap.tcl``
+and ``flow/scan_stitch.tcl``, run as hooks of OpenROAD-flow-scripts from ``flow/config.mk``.
+
+Levels
+------
+
+The same RTL and scripts build both levels. The make variable LEVEL picks one, and every target (``netlist``,
+``place``, ``gds``, ``handoff``, ``signoff`` and the own checks) then works on that level in its own build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LEVEL
+     - Channels
+     - Design description
+     - Build folder
+     - Sign-off configuration
+   * - belel_urx (the default)
+     - 48
+     - design.json
+     - build/
+     - signoff/belel_urx.toml
+   * - belel_urx_c64
+     - 64
+     - designs/belel_urx_c64.json
+     - build/c64/
+     - signoff/belel_urx_c64.toml
+
+So ``make gds`` builds belel_urx and ``make LEVEL=belel_urx_c64 gds`` builds belel_urx_c64. Inside a build folder
+the flow works in flow/, the sign-off writes to signoff/ and the hand-off views go to handoff/. The channel count
+comes from the define URX_CHANNELS of the design description, and without it the RTL takes 48. The Makefile hands
+the count to synthesis, to the equivalence check and to ``flow/config.mk`` (FLOW_CHANNELS), whose FLOORPLAN
+section picks the core and die of the level. The hook scripts find the macros, banks and registers by query, so
+none of them has a setting per level.
+
+The landing checks place belel_urx only. For belel_urx_c64 they run the lock, design and bench checks of the
+sign-off and the early check on its synthesized netlist, which judges its three-mode constraints but no taps.
+Mutants and coverage are judged at 48 channels only, because the RTL and the testbench are the same.
 
 Core size
 ---------
 
-We size the core from the synthesized netlist so that the cells after the scan swap, the tap cells and the
-macros fill 56% of it. Synthesis at 48 channels gives 64,801 cells, 14,616 of them registers, and 22,254.9 um2
-with the macros, which is the planned size of about 65,000 cells (Belel-URX specification, Sizing by
-CHANNELS). The correlator alone is about 38% of the logic.
+We size the core so that the cells after the scan swap, the tap cells and the macros fill 56% of it at global
+placement. Both levels keep the same height, so only the width changes with the channel count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sites x rows
+     - Core (um)
+     - Aspect
+     - Die (um)
+     - Utilization at global placement
+   * - belel_urx
+     - 3,550 x 836
+     - 191.7 x 225.72
+     - 1.18
+     - 196.02 x 230.04
+     - 56.4% (run final05)
+   * - belel_urx_c64
+     - 3,840 x 836
+     - 207.36 x 225.72
+     - 1.09
+     - 211.68 x 230.04
+     - 55.9% (run c64final01)
+
+The height is set by the two macro rows and the band between them. The south row is a stack of two grant banks
+(84 um), the north row a burst buffer macro (84 um), and the band must be at least 40 um, so the core is at least
+208 um high. We keep 836 rows (225.72 um), which leaves a middle band of 57.5 um at both levels. A ring of
+2.16 um (40 sites, 8 rows) around the core holds the pins.
+
+48 channels
+~~~~~~~~~~~
+
+The 48-channel core is sized from its synthesized netlist. Synthesis at 48 channels gave 64,801 cells, 14,616 of
+them registers, and 22,254.9 um2 with the macros (run syn03). The correlator alone is about 38% of the logic.
 
 .. list-table::
    :header-rows: 1
@@ -44,17 +111,42 @@ CHANNELS). The correlator alone is about 38% of the logic.
      -
      - about 24,246
 
-The share of the taps and floorplan buffers comes from the 64-channel core, where the same flow gave 56.1% at
-global placement on 46,318 um2. At 56% the core needs about 43,300 um2. The height is set by the two macro rows
-and the band between them. The south row is a stack of two grant banks (84 um), the north row a burst buffer
-macro (84 um), and the band must be at least 40 um, so the core is at least 208 um high. We keep the 836 rows of
-the 64-channel core and take 3,550 sites, 191.7 x 225.72 um (43,270 um2, aspect 1.18). That leaves a middle band
-of 57.5 um. A ring of 2.16 um (40 sites, 8 rows) around the core holds the pins, so the die is 196.02 x 230.04 um.
-The floorplan check reads 56.4% at global placement in run final05, whose RTL with the expiry timer gives 65,893
-cells and 14,823 registers after synthesis. The 64-channel core was 3,800 sites by 836 rows, 205.2 x 225.72 um.
+The share of the taps and floorplan buffers comes from the 64-channel layouts up to run final03, which had a core
+of 3,800 sites (205.2 x 225.72 um, 46,318 um2) and gave 56.1% at global placement. At 56% the core needs about
+43,300 um2, so we take 3,550 sites (43,270 um2). The floorplan check reads 56.4% at global placement in run
+final05, whose RTL with the expiry timer gives 65,893 cells and 14,823 registers after synthesis.
 
 Note that the scan swap alone adds 0.073 um2 for each register, about 2.5 points of utilization. The swap runs
 before the taps and the grid, so the figure above already contains it.
+
+64 channels
+~~~~~~~~~~~
+
+The 64-channel core is sized from the placed 48-channel layout, because the two levels differ only in two grant
+banks and in the logic that the channel count adds. Synthesis gives 68,475 cells at 64 channels against 65,893 at
+48, 3.9% more, and we scale the placed cell area by that ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - area at global placement, 48 channels (56.4% of 43,270)
+     - about 24,405
+   * - less the 16 macros of 48 channels
+     - 13,202.1
+   * - cells, taps and buffers at 48 channels
+     - about 11,202
+   * - the same at 64 channels (x 68,475 / 65,893)
+     - about 11,641
+   * - 18 macros of 64 channels
+     - 14,606.6
+   * - total at 64 channels
+     - about 26,248
+
+At 56% the core needs about 46,870 um2, 207.6 um wide at 225.72 um. We take 3,840 sites, 207.36 um (46,805 um2),
+where the estimate gives 56.1%. The floorplan check reads 55.9% at global placement in run c64final01. The die of
+211.68 x 230.04 um (48,694.9 um2) stays under the outline goal of 48,700 um2 in the level's locked limits.
 
 Macro placement
 ---------------
@@ -89,28 +181,39 @@ by master name and instance path (``u_mac_fifo/*``, ``u_session/*``, ``u_grant_s
      - MY, R0, MY, R0
      - the extractor writes and release reads from the band below
    * - grant banks
-     - 6 fakeram_256x64
-     - south-east corner, three columns of stacked pairs, a 10 um channel between the first two and one along the
-       east core edge
-     - MY, R0, MY
+     - 6 or 8 fakeram_256x64
+     - south-east corner, columns of stacked pairs with a 10 um channel between each pair of columns, and at 48
+       channels a third column facing a channel along the east core edge
+     - MY, R0, MY at 48 channels, MY, R0, MY, R0 at 64
      - the correlator sits in the band above them
 
 The burst buffer and the grant banks are flush with the east core edge, and the macro rows are flush with the
 north and south edges, which keeps all the spare height in the band. The grant columns follow the bank count, half
 of it rounded up, and an odd last column faces east onto a channel of its own along the core edge. At 48 channels
 the grant block is 74.2 um wide and the buffer 90.9 um, so their channels do not line up across the band. At 64
-channels both had four columns and lined up.
+channels both have four columns, 90.9 um wide, and line up.
 
-The refill from a grant bank ends in the look-ahead registers (``u_grant_store/ahead``). Their distance from the
-read data pins is reported by ``flow/report.tcl`` for every bank. In the first 64-channel placement (run place01)
-the lower banks of the two east columns (banks 5 and 7) were 119 and 129 um from those registers, over the 110 um
-allowance of the plan. The read data pins sit at the bottom of each macro, so any register in the band was at
-least 114 um from bit 0 of the two outer lower banks, and only a register inside the grant block's channels could
-have met the allowance. The path still had at least 465 ps of slack at the slow corner (482 ps arrival, SRAM clock
-to output included), because the RTL registers the bank data before the compare, so we leave the registers where
-the placer puts them. In the routed 48-channel layout (run final05) the six banks are 49.5, 79.4, 59.4, 89.4,
-96.9 and 126.8 um from those registers. Bank 5, the lower macro of the east column, is 16.8 um over the
-allowance, and its read into the look-ahead keeps +409.3 ps at the slow corner.
+The refill from a grant bank ends in the look-ahead registers (``u_grant_store/ahead``). The stage report
+(``flow/report.tcl``) follows every bank's read data pins through logic to the registers that they reach. A wire
+line gives the longest wire from the pins to one register group. The read line, added with the 64-channel level,
+gives the worst setup path through the read data at the slow corner with its endpoint. For bank 7 in the final
+report of run c64final01::
+
+   report: grant wire u_grant_store/bank[7].u_ram       134.8 um to u_grant_store/ahead
+   report: grant read u_grant_store/bank[7].u_ram       404.0 ps to u_grant_store/ahead[0][16]$_DFFE_PP_/D
+
+From the tree on, make prints the read lines of each stage report and leaves the wire lines in its log. A bank
+whose read data reaches no timed path gets a line that says so.
+
+In the first 64-channel placement (run place01) the lower banks of the two east columns (banks 5 and 7) were 119
+and 129 um from those registers, over the 110 um allowance of the plan. The read data pins sit at the bottom of
+each macro, so any register in the band was at least 114 um from bit 0 of the two outer lower banks, and only a
+register inside the grant block's channels could have met the allowance. The path still had at least 465 ps of
+slack at the slow corner (482 ps arrival, SRAM clock to output included), because the RTL registers the bank data
+before the compare, so we leave the registers where the placer puts them. In the routed 48-channel layout (run
+final05) the six banks are 49.5, 79.4, 59.4, 89.4, 96.9 and 126.8 um from those registers. Bank 5, the lower
+macro of the east column, is 16.8 um over the allowance, and its read into the look-ahead keeps +409.3 ps at the
+slow corner. The routed 64-channel figures of every bank are in Belel-URX specification, section Placement.
 
 Every macro stands on the M4 track grid, whose pitch (0.048 um) divides all three SRAM heights, so its y is
 rounded down to a whole number of pitches. Stacked macros are 0.096 um apart, because the router cannot reach
@@ -217,12 +320,12 @@ chains, so that each chain covers one region.
 
    * - Chains
      - Domain
-     - Registers
-     - Length
+     - Registers, 48 / 64 channels
+     - Length, 48 / 64 channels
    * - 0 to 7
      - core_clk
-     - 13,600
-     - 1,700
+     - 13,600 / 13,952
+     - 1,700 / 1,744
    * - 8, 9
      - mac_clk
      - 1,083
@@ -241,10 +344,10 @@ followed on its chain by its own second stage. A chain therefore never ends on a
 stage still drives a single register. ASAP7's scan flop has only QN, so every link of a chain inverts, and the
 scan test must count the inversions along each chain.
 
-The core figures follow from the 14,823 registers of the 48-channel synthesis of run final05, since only the core
-domain depends on CHANNELS. The chain check read the same lengths from the final netlist of run final05. The hclk
-and ts_clk chains are far shorter than the core chains. We keep them apart because every chain must hold one
-capture domain only.
+The core figures follow from the 14,823 registers of the 48-channel synthesis of run final05 and the 15,175 of the
+64-channel synthesis of run c64final01, since only the core domain depends on CHANNELS. The chain check read the
+same lengths from the final netlists of both runs. The hclk and ts_clk chains are far shorter than the core
+chains. We keep them apart because every chain must hold one capture domain only.
 
 Checks
 ------
@@ -374,7 +477,8 @@ Finish and hand-off
 
 ``make final`` writes the final database, DEF, netlist and SPEF, and runs the static IR analysis of the flow.
 ``make gds`` merges the cell layouts into the GDS. The SRAMs have no layout in the kit and stay empty cells.
-``make handoff`` writes the hand-off views into ``build/handoff``:
+``make handoff`` writes the hand-off views into the level's build folder, ``build/handoff`` for belel_urx and
+``build/c64/handoff`` for belel_urx_c64. The module is belel_urx at both levels, so the file names are the same:
 
 .. list-table::
    :header-rows: 1
@@ -395,10 +499,11 @@ Finish and hand-off
      - the SRAM power estimates beside the power that the sign-off measured
 
 The constraints are written by ``write_sdc`` once the committed ones have been read on the final layout, so every
-port budget stands with its clock, reference pin and number and needs no procedure of the sign-off command. The timing models are
-written from those constraints without ``set_driving_cell``, because the driver would otherwise be counted into
-every arc from an input. ``make check-handoff`` reads the views back and compares their worst slacks with the
-sign-off report. Belel-URX integration notes, section Hand-off views, describes the views and the check.
+port budget stands with its clock, reference pin and number and needs no procedure of the sign-off command. The
+timing models are written from those constraints without ``set_driving_cell``, because the driver would otherwise
+be counted into every arc from an input. ``make check-handoff`` reads the views back and compares their worst
+slacks with the sign-off report. Belel-URX integration notes, section Hand-off views, describes the views and the
+check.
 
 Clock check
 -----------
@@ -493,4 +598,5 @@ The layout has 81,027 cells (1.7% SLVT) in 11,914.9 um2, 58.0% of the core with 
 static IR analysis gives 0.83% of drop on VDD and 0.85% on VSS at the slow corner. It counts no SRAM power
 beyond the views, which exist at one corner only, so these are estimates. The sign-off figures, with the
 requirements' SRAM power added, are in Belel-URX specification, section IR drop. The 64-channel layout of run
-final03 met core_clk by +50.6 ps with 82,824 cells.
+final03 met core_clk by +50.6 ps with 82,824 cells, and the layout of belel_urx_c64 (run c64final01) meets it
+by +59.7 ps with 85,518 cells.
