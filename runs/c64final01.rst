@@ -11,7 +11,10 @@ We ran ``make LEVEL=belel_urx_c64 netlist``, ``flow-ci`` and ``gds`` at eight th
 97d6cd5, then the final report, ``check-floorplan``, ``check-clocks``, ``check-vt``, ``check-chains``,
 ``check-scan``, ``check-occ-gate`` and ``check-xprop`` of the level, and ``signoff run
 signoff/belel_urx_c64.toml --only slack,electrical`` on the routed layout (21 minutes). The flow took
-4.5 minutes from the netlist to GDS.
+4.5 minutes from the netlist to GDS. Every own check passed: the floorplan and scan targets, the clock trees in
+every mode at both corners, the SLVT share, the chains, the scan shift through all 12 chains (96 bits past each
+length), the OCC pulses at 21 pins of the netlist (12 of 12 capture windows each) and X-propagation after
+reset. Both sign-off checks passed (54 of 54 slack items, 19 of 19 electrical items).
 
 Results
 -------
@@ -114,14 +117,19 @@ which have the rest of the cycle after the macro's access, so the extra column c
 Hold and setup
 --------------
 
-Hold at FF is above the 48-channel figure in every mode. The worst functional and shift paths are synchronizer
-and scan-enable stages (``u_timestamp/u_sync_value`` first to second stage, +10.9 ps), and the worst capture path
-runs from the ahb_write port into the AHB slave's request register (+7.0 ps), where the port budget sets the
-arrival. The SRAM write-data pin that limited the 48-channel level does not appear among the worst paths here.
-The worst setup path is the same as at 48 channels, the timestamp synchronizer's output into its settle counter.
+Hold at FF is above the 48-channel figure in every mode. The worst functional and shift paths are the scan
+connection from the timestamp synchronizer's first stage into the scan input of its second stage (+10.9 ps), and
+the worst capture path runs from the ahb_write port into the AHB slave's request register (+7.0 ps), where the
+port budget sets the arrival. The SRAM write-data pin that limited the 48-channel level is not the worst path in
+any mode here. The worst setup path is the same as at 48 channels, the timestamp synchronizer's output into its
+settle counter.
 
-Not run here: the whole sign-off of the level, the hand-off views and the bench at 64 channels (the whole
-sign-off run of record follows in signoff05.rst).
+The hand-off views of the level were built from this layout and read back by ``make LEVEL=belel_urx_c64
+check-handoff`` against the slack check's report: 24 figures within 10 ps (the largest difference 5.66 ps, capture
+setup at SS). The power table needs the whole sign-off's power figure and was not written here.
+
+Not run here: the whole sign-off of the level and the bench at 64 channels (the whole sign-off run of record,
+c64full01, is recorded in signoff05.rst).
 
 The 48-channel level
 --------------------

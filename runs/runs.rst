@@ -3,7 +3,7 @@ Runs
 
 One row for each run of the flow that decided something. Slack figures are at the slow corner with 5% OCV and the
 locked uncertainty, hold at the fast corner; before the clock tree the clocks are ideal. Area is standard-cell
-area without macros (14,606.6 um2).
+area without macros (13,202.1 um2 of macros at 48 channels, 14,606.6 um2 at 64).
 
 .. list-table::
    :header-rows: 1
