@@ -163,9 +163,11 @@ verification, section Results, gives them. A run that fails stays listed there a
        the wire allowance only stands for that register's budget. At 48 channels the six banks stand in three
        columns. In the routed layout of run final05 bank 5, the lower macro of the east column, is 126.8 um from
        the look-ahead, and its read path keeps +409.3 ps at the slow corner with the layout's parasitics (the
-       least of the six banks is +401.8 ps). Sign-off's slack check covers every such path.
-     - the final report (grant wire of every bank), a timing query of each bank's read path on the routed
-       layout (runs/final05.rst), and the sign-off slack check
+       least of the six banks is +401.8 ps). At 64 channels (belel_urx_c64, run c64final01) the eight banks
+       stand in four columns and bank 7 is the furthest at 134.8 um, with +404.0 ps, the least of the eight.
+       Sign-off's slack check covers every such path.
+     - the final report (grant wire and read path slack of every bank), a timing query of each bank's read path
+       on the routed layout (runs/final05.rst, runs/c64final01.rst), and the sign-off slack check
    * - R17
      - In a four-state run of the bench on the final netlist, with ts_clk at its real period, the core left its
        reset about 200 ns before the ts_clk side had seen its own. The two-flop synchroniser that took the ts_clk
