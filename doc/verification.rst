@@ -7,6 +7,11 @@ defaults) and looks at nothing inside it. The reference model of the whole block
 in tb/urx_ref_pkg.sv. The bench runs in Verilator through ``make bench``, the same way the sign-off runs it, and
 in the four-state simulator through ``make bench-sim`` (see tools/).
 
+The channel count comes from the define URX_CHANNELS, 48 unless a level defines it, and the design and the model
+read the same define. ``make bench`` builds the 48-channel level and ``make bench LEVEL=belel_urx_c64`` the
+64-channel one. Every run serves both counts. Channels that a case names lie below 48, cases that need the top
+channel or bank derive it from CHANNELS, and a channel that must be out of range is out of range at both counts.
+
 Bench structure
 ---------------
 
@@ -59,6 +64,27 @@ ahead or one already past, so that the outcome does not depend on latency. Per-c
 whether a burst cuts through or is buffered, which is the point of the ordering rules. The split between
 CUT_THROUGH and BUFFERED depends on timing, so only their sum and a lower bound on BUFFERED are checked.
 
+The burst buffer's 64 slots are counted as the interface states them: every buffered segment starts a new slot,
+and a burst holds its slots while it is an early entry, the buffered part of its oldest grant's burst, or queued,
+until release has read them. How many of them are held when the design takes a segment depends on timing that the
+model does not follow: whether an oldest grant's burst found its channel with something queued, whether the
+missing scan had already retired a grant that the model retires at once, and how far release has read the queue.
+The model therefore bounds the count:
+
+- The least holds the early entries and the part of each oldest grant's burst that is known to be buffered. A
+  part is known to be buffered when it came from an early entry, or when a later segment's cut-through beat has
+  been seen while the part has shown none, because cut-through beats leave in the order of their segments.
+- The most adds every burst that may still be in the buffer, each slot until its last beat has been seen at
+  reassembly.
+
+A segment that fits beside the most is taken. One that does not fit even beside the least is dropped and counted
+in BUFFER_FULL, and the model follows the drop (an early burst loses its entry, an oldest grant's burst is lost and
+the grant later retires as missing). In between, the model takes the segment and lets its burst leave whole or
+be lost, and the counters follow what reassembly saw: a missing beat counts in MISSING and BUFFER_FULL instead of
+BURSTS, and an early entry that may have been dropped and was then freed as late counts in either BUFFER_FULL or
+LATE, with their sum checked. A lost burst leaves its grant waiting for its window, which in the workload lies
+beyond the run, so the workload then leaves that channel's items and any MAP words held behind it to the flush.
+
 The model keeps the expiry timer on the timestamp ticks at the port, and opens an early entry with age 0 when
 its frame is queued. The design steps a few core cycles after the port and opens the entry when the first
 segment reaches the correlator, so an entry that opens close to a step can be one step younger in the design.
@@ -104,10 +130,11 @@ Runs
      - Review case
    * - test=workload
      - all at their real periods
-     - Eight sessions on seven channels in five banks, the last channel among them, IPv4 and IPv6, tagged and
-       untagged, sequenced and not. One to three bursts a frame, 16 to 3,000 bytes, some split over two frames
-       of a session, some sent ahead of an earlier grant, one grant in twelve never served. Gaps between and
-       inside frames, counter and STATUS reads beside the traffic, rsm_ready high. Gives the activity for power.
+     - Eight sessions on seven channels in five banks (six at 64 channels), the last channel among them, IPv4
+       and IPv6, tagged and untagged, sequenced and not. One to three bursts a frame, 16 to 3,000 bytes, some
+       split over two frames of a session, some sent ahead of an earlier grant, one grant in twelve never
+       served. Gaps between and inside frames, counter and STATUS reads beside the traffic, rsm_ready high.
+       Gives the activity for power.
      - S1
    * - test=throughput
      - mac_clk at the core period
@@ -170,22 +197,23 @@ Runs
        Each is delivered whole or its grant is missing, never both, the grant after it is always served, and
        the sweep crosses the deadline. The run prints the first missing and the last delivered trial.
        R13: 16-byte bursts back to back on channel 16 while grants of channels 17 to 23 in the same bank expire.
-       Each missing beat must appear within CHANNELS x 8 core cycles (384), plus three ts_clk periods and 16
-       core cycles for the crossing, of the expiry edge. Scan on the work bank: the first channel of the second
-       bank from the top (channel 32 in bank 4) stays in work with an empty queue, and grants of channels 33 to
-       39 and 41 to 47 expire together. The correlator does not read bank 4, so the scan must retire the grants
-       of bank 4 as fast as those of bank 5. The widest step between the missing beats of neighbouring channels
-       retired in one sweep may exceed that of bank 5 by one cycle at most.
+       Each missing beat must appear within CHANNELS x 8 core cycles (384 at 48 channels, 512 at 64), plus three
+       ts_clk periods and 16 core cycles for the crossing, of the expiry edge. Scan on the work bank: the first
+       channel of the second bank from the top (channel 32 in bank 4 at 48 channels, 48 in bank 6 at 64) stays in
+       work with an empty queue, and grants of the other seven channels of that bank and of the top bank expire
+       together. The correlator does not read the work bank, so the scan must retire its grants as fast as those
+       of the top bank. The widest step between the missing beats of neighbouring channels retired in one sweep
+       may exceed that of the top bank by one cycle at most.
      - R5, R13
    * - test=errors
      - ts_clk 16 ns
-     - A grant word before any header, headers for channels 48 (CHANNELS) and 64 and a grant word after them,
+     - A grant word before any header, headers for channels CHANNELS and 127 and a grant word after them,
        which still finds no header, and ignored word classes. AHB sizes other than 32 bits and misaligned
        addresses (ERROR, nothing written), unused addresses, writes to read-only registers,
        reads of CTX_CMD and COUNT_CLEAR (0), and back-to-back transfers whose address phase falls in the last
-       cycle of the previous data phase. Unknown session, ID mismatch, contexts naming channels 48 and 70. Wrong
-       EtherType, IP version, IHL, protocol, next header, a second tag, a tagged IPv6 frame ending in its
-       header, a 60-byte frame. Sequence numbers in order, with gaps of 2 and 32,767, duplicates, late frames,
+       cycle of the previous data phase. Unknown session, ID mismatch, contexts naming channels CHANNELS and
+       70. Wrong EtherType, IP version, IHL, protocol, next header, a second tag, a tagged IPv6 frame ending in
+       its header, a 60-byte frame. Sequence numbers in order, with gaps of 2 and 32,767, duplicates, late frames,
        S clear and wrap through 0. A mac_rx_error frame, a segment past the frame end, a bad segment (LEN 5), a
        LEN 0 header before a further segment, seven trailing bytes, and eight trailing bytes that read as a
        header for the channel's oldest grant. Bad segments (LEN 15) near the frame end at all 16 byte phases,
@@ -231,52 +259,51 @@ Results
 We ran every entry from three start states: the default build with the default seed, and a build with
 ``--x-initial unique --x-assign unique`` run with ``+verilator+rand+reset+1`` (all ones) on seeds 1 and 2
 (``+verilator+seed+N``). The RTL was that of the 48-channel build (commit 787d20e) and the bench that of commit
-073cf3b. All 24 runs passed. The times below are those of ``make bench`` on that commit.
+073cf3b. All 24 runs passed.
+
+The table gives the default seed on the bench of commit e091fb5 at both channel counts. Every run passes, and
+the figures are those of 48 channels, with the 64-channel figure in brackets where it differs. The times are
+the median of three runs of each entry, one after another, on a machine shared with layout runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
-     - Seconds
+     - Seconds at 48, 64
      - Figures
    * - test=workload
-     - BENCH PASS
-     - 0.4
+     - 0.4, 0.3
      -
    * - test=throughput
-     - BENCH PASS
-     - 0.2
+     - 0.2, 0.2
      - bench_cycles_per_packet 4.000, bench_bits_per_cycle 128.00
    * - test=r1
-     - BENCH PASS
-     - 0.3
+     - 0.4, 0.5
      - 3,820 bursts in grant order, no drop
    * - test=review
-     - BENCH PASS
-     - 0.3
+     - 0.3, 0.4
      -
    * - test=ordering
-     - BENCH PASS
-     - 0.4
+     - 0.5, 0.9
      -
    * - test=expiry
-     - BENCH PASS
-     - 0.7
+     - 0.6, 0.9
      - R5 first missing 15 cycles before the nominal expiry edge, last delivered 16 before. R13 worst 140 cycles,
-       bound 424. Widest scan step 4 cycles on bank 4 and on bank 5
+       bound 424 (81 cycles, bound 552). Widest scan step 4 cycles on bank 4 and on bank 5 (banks 6 and 7)
    * - test=errors
-     - BENCH PASS
-     - 0.5
+     - 0.5, 0.6
      - full MAC FIFO: a frame of 375 beats cut after 134, three frames dropped whole
    * - test=resets
-     - BENCH PASS
-     - 0.7
-     - long ts reset: STATUS reads 9.6 ns after steps 3 and 4
+     - 0.4, 0.8
+     - long ts reset: STATUS reads 9.6 ns (10.4 ns) after steps 3 and 4
 
-The eight runs take about 5 seconds together.
+The eight runs take about 3.3 seconds together at 48 channels and 4.5 seconds at 64. The sign-off's bench check
+gives 5.1 and 6.2 seconds of simulation.
 
-Four earlier failures are closed:
+Seeds 1 to 100 of every run pass at both channel counts, 1,600 runs on the bench of commit e091fb5
+(runs/bench02.rst).
+
+Five earlier failures are closed:
 
 - Case 5 of the ordering run failed while the release queue had 32 entries. The two chains of complete early
   bursts filled the queue, the correlator stopped taking segments of channel 30, and the MAC FIFO overflowed with
@@ -290,6 +317,11 @@ Four earlier failures are closed:
   delivered while an earlier trial had gone missing. This was a fault of the bench, which required the outcome
   to change once along the sweep. The specification leaves that cycle free (see Readings of the
   specification).
+- The workload run hung at seed 27 at both channel counts. A 10-slot early burst found 61 of the 64 slots held
+  and the design dropped it, as the interface requires, while the model counted 53 and waited for the burst. The
+  model had counted only early entries and a burst's slots as a whole. This was a fault of the bench. The model
+  now counts a run of slots for every segment and bounds the slots held (see Reference model). Both bounds
+  reach 61 there, so the drop is predicted and checked, and the workload's stimulus is unchanged.
 
 Mutants
 -------
@@ -301,7 +333,8 @@ test=ordering as the run that catches survivor 29. With the expiry timer of earl
 (numbered anew) first caught 28 of 30 and 19 of 20. Case 8 of the ordering run was then widened to all 64
 entries, and the check catches 29 of 30 and 19 of 20. It names test=ordering as the run that catches survivor
 27, and survivors 12 and 95 remain. The whole sign-off run full07 was made before case 8 was widened, and its
-check reads 28 of 30 and 19 of 20, with survivors 12, 27 and 95.
+check reads 28 of 30 and 19 of 20, with survivors 12, 27 and 95. With the model's slot count of commit e091fb5
+the check again reads 29 of 30 and 19 of 20, with survivors 12 and 95 and no new one.
 
 We read each survivor at its RTL line and either added a case that fails with it or showed that no legal input
 makes it change the ports. A case is proved by applying the mutant by hand to a copy of the RTL outside rtl/,
@@ -376,7 +409,10 @@ ordering run, written to kill a surviving mutant, also reaches the truncated clo
 and at 48 channels the check reads 98.7% of the lines (1,245 of 1,262) and 98.5% of the branches (669 of 679).
 With the expiry timer of early entries and case 8 of the ordering run it reads 98.7% of the lines (1,264 of
 1,281) and 98.5% of the branches (678 of 688), as in the whole sign-off run full07, and every new arm is
-reached.
+reached. The model's slot count of commit e091fb5 leaves these figures unchanged. The check runs the default
+seed, in which the buffer is full only at the first slot of an early burst (the full buffer case of the errors
+run). The arms for a drop later in a segment and for an oldest grant's burst (lines 613, 685 and 984) therefore
+stay unreached.
 The arms that no run reaches are listed below as the check gives them.
 
 .. list-table::
@@ -454,6 +490,12 @@ names it in its failure message.
   MISSING. A missing status beat is accepted there only for the relaxed kinds of grant (see Reference model)
   and for bursts cut by a full MAC FIFO, where a reset, the FIFO or a deadline race decides.
 - A segment with the oldest grant's minislot and another SID is dropped.
+- A segment of the oldest grant's buffered burst that finds the buffer full loses the whole burst. Later segments
+  of that burst are dropped and counted in DROP_SEGMENT, and the grant retires as missing. The interface's
+  sentence that a later segment is still taken is read as meaning an early burst whose grant has become the
+  oldest by the time its later segment arrives.
+- Cut-through beats leave in the order in which their segments arrived, also across channels. The model uses
+  this only to learn that a burst which has shown no beat was buffered.
 - A grant word of n grants before any header counts n dropped grants. The runs use n = 1 there.
 - A header word dropped for its channel leaves no header, so a grant word after it is treated as one before any
   header. It is dropped and counted in DROP_GRANT.
@@ -506,19 +548,13 @@ Not checked
 - That the timestamp stays valid until the third core edge after ts_rst_n falls. An AHB read cannot be placed
   against the core edge at which STATUS is sampled, so only the latest edge at which it turns invalid is
   checked.
-- CHANNELS other than 48.
+- Whether a segment found the buffer full, where the model's bounds on the slots held leave both outcomes open.
+  Such a burst is checked by its outcome only (whole, lost with its grant missing, or its later part alone
+  with TRUNCATED), and the split of the drop between BUFFER_FULL and LATE for an entry freed as late only by
+  their sum.
+- Channel counts other than 48 and 64.
 
 Misses
 ------
 
-- The workload run fails at seed 27 (``+seed=27``): its watchdog fires after channel 5 stops being released
-  behind several large early bursts. Seeds 1 to 100 of all eight runs gave 799 passes and this one failure, which
-  is also seen with the testbench and RTL of commit 7e7a4e0, from before the expiry change. The fault is in the
-  reference model. A 151-beat early burst needed 10 slots when 61 of the 64 were held, so the design dropped it
-  as the interface requires (one BUFFER_FULL drop). The model counted 53 slots, because it leaves out the
-  buffered first part of the oldest grant's burst (1 slot), another channel's oldest burst buffered behind
-  release (6 slots), and rounds a two-segment burst as a whole rather than one slot a segment (1 slot). It then
-  waited for the burst, and the testbench's MAP flow control held every channel behind it. The fix is to count
-  slots a segment in the model and to send a burst early in the workload only while the buffer keeps room for
-  the oldest grants' bursts. It is not made yet, because the workload run also gives the activity of the power
-  figures of the sign-off. The default seed, which the landing checks and the sign-off use, passes.
+None of the seeds 1 to 100 fails at either channel count (runs/bench02.rst).
