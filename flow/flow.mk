@@ -247,6 +247,8 @@ signoff:
 	  $(MAKE) --no-print-directory -k $(SIGNOFF_OWN) || status=1; exit $$status
 
 # The small picture for the README, from the routed design.
+DOC_PICTURE := $(FLOW_ROOT)/doc/$(if $(filter 64,$(CHANNELS)),layout_c64,layout).png
+
 doc-picture: $(FLOW_DIR)/report_6_final.log
-	env FLOW_STAGE=6_final PICTURE=$(FLOW_ROOT)/doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+	env FLOW_STAGE=6_final PICTURE=$(DOC_PICTURE) QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
 	  flow/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/doc_picture.log; false)
