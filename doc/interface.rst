@@ -310,9 +310,10 @@ channel c is compared with c's oldest grant on start minislot and SID.
   its first segment starts with SOB and ends with TRUNCATED.
 - The buffer holds 64 slots of 256 bytes. Every buffered segment starts a new slot, and a burst holds its slots,
   whether early, buffered for the oldest grant or queued, until release has read them.
-- A full buffer drops the early or buffered segment, frees its burst's entry and counts it. A later segment of
-  the oldest grant's burst is still taken and its burst leaves truncated, otherwise the grant later retires as
-  missing.
+- A full buffer drops the early or buffered segment, frees its burst's entry and counts it. After an early
+  segment is dropped, a later segment of that burst that arrives once its grant is the oldest is still taken,
+  and the burst leaves truncated. After a segment buffered for the oldest grant is dropped, the rest of that
+  burst is dropped too and the grant retires as missing.
 - A segment with the oldest grant's start minislot but another SID is dropped.
 - While the table search for a channel's new oldest grant is pending, that channel's segments wait. A channel
   with no table entry has no search, so in-order traffic is never held.

@@ -253,8 +253,10 @@ for a segment on channel c are these.
   a frame of its session was lost before one of its continuations (the tracker's gap flag travels with the frame),
   or when one of its segments was cut short. A continuation that arrives without its first segment starts the
   delivered burst with SOB, and its last beat carries TRUNCATED.
-* A full buffer or a full table drops the segment, frees the slots and the entry of its burst and counts it. A
-  later segment of the oldest grant's burst is still taken as the grant's own, and the burst leaves truncated.
+* A full buffer or a full table drops the segment, frees the slots and the entry of its burst and counts it. If
+  the segment was early, a later segment of its burst that arrives once the grant is the oldest is still taken
+  as the grant's own, and the burst leaves truncated. If it was buffered for the oldest grant, the rest of the
+  burst is dropped and the grant retires as missing (Correlator, burst buffer and release, section Matching rules).
   The grant retires as missing only if no such segment comes. The same holds when the first segment of an early
   burst was dropped and its grant becomes the oldest before the continuation arrives.
 * A channel counts as having something queued from the moment a burst or status beat of it enters the release

@@ -491,9 +491,9 @@ names it in its failure message.
   and for bursts cut by a full MAC FIFO, where a reset, the FIFO or a deadline race decides.
 - A segment with the oldest grant's minislot and another SID is dropped.
 - A segment of the oldest grant's buffered burst that finds the buffer full loses the whole burst. Later segments
-  of that burst are dropped and counted in DROP_SEGMENT, and the grant retires as missing. The interface's
-  sentence that a later segment is still taken is read as meaning an early burst whose grant has become the
-  oldest by the time its later segment arrives.
+  of that burst are dropped and counted in DROP_SEGMENT, and the grant retires as missing. A later segment is
+  still taken only for an early burst whose grant has become the oldest by the time it arrives. The interface
+  and the specification first said only the second half, and now state both cases as the correlator note does.
 - Cut-through beats leave in the order in which their segments arrived, also across channels. The model uses
   this only to learn that a burst which has shown no beat was buffered.
 - A grant word of n grants before any header counts n dropped grants. The runs use n = 1 there.
