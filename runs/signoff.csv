@@ -14,3 +14,18 @@ belel_urx,setup_slack_ns,0.047494
 belel_urx,synth_cells,65877
 belel_urx,timed_endpoints,93815
 belel_urx,wire_length_um,592783
+belel_urx_c64,bench_bits_per_cycle,128
+belel_urx_c64,bench_cycles_per_packet,4
+belel_urx_c64,cell_area_um2,12408.2
+belel_urx_c64,core_area_um2,46805.3
+belel_urx_c64,die_area_um2,48694.9
+belel_urx_c64,excepted_endpoints,1215
+belel_urx_c64,exceptions,50
+belel_urx_c64,hold_slack_ns,0.006986
+belel_urx_c64,max_delays_ns,8
+belel_urx_c64,period_ns,1
+belel_urx_c64,power_mw,115.137
+belel_urx_c64,setup_slack_ns,0.065457
+belel_urx_c64,synth_cells,68457
+belel_urx_c64,timed_endpoints,96371
+belel_urx_c64,wire_length_um,615465
