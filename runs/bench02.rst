@@ -126,6 +126,17 @@ The sign-off's own bench check passes on the same tree at both counts (``signoff
 --only bench`` and ``signoff run signoff/belel_urx_c64.toml --only lock,design,bench``), with 5.1 and 6.2 seconds
 of simulation.
 
+Four-state runs on the netlist
+------------------------------
+
+In the whole sign-off of the 64-channel level (run c64full01) the bench on the final netlist in the four-state
+simulator (``make bench-sim-gate``) failed every run, although each printed BENCH PASS. The model's new loops
+were written as ``foreach (expected[c][k])`` with ``c`` a fixed channel, which the simulator warns about as two
+loop variables, and its summary line of further warnings came after BENCH PASS, so the run's last line was no
+longer its verdict. Some tools also take ``c`` there as a loop variable of its own. The four loops now count ``k``
+over the selected queue alone. After the change every run passes at the default seed, and seeds 1 to 100 of
+every run pass again at both counts (1,600 runs).
+
 Not checked
 -----------
 
