@@ -278,3 +278,13 @@ area without macros (13,202.1 um2 of macros at 48 channels, 14,606.6 um2 at 64).
      - 0
      - 12,408.2
      - c64final01.rst
+   * - c64full01
+     - as c64final01, make signoff on a clean checkout of be8df2a
+     - GDS and the whole sign-off with the own checks; SIGNOFF PASS, own check bench-sim-gate failed (testbench)
+     - +65.5 (sign-off)
+     - 0
+     - +7.0 (FF, capture), +10.9 (func, shift)
+     - 9 gcell edges, tracks free
+     - 0 judged
+     - 12,408.2
+     - signoff05.rst
