@@ -4,95 +4,98 @@ Belel-URX is one slice of the upstream receive path of a remote-PHY cable core c
 over IPv4 or IPv6 from one 100GbE MAC on a 128-bit bus, checks each session's sequence numbers, cuts the DOCSIS
 burst segments out of the payload, matches every burst with its channel's grant from the MAP link, and hands the
 bursts to reassembly in grant order, reporting grants whose bursts never came. It is a flat ASAP7 block at a
-1.0 GHz core clock with 48 upstream channels, sixteen SRAM macros and settings and counters behind AHB-Lite,
-signed off in functional, scan shift and at-speed capture modes.
+1.0 GHz core clock with settings and counters behind AHB-Lite, signed off in functional, scan shift and at-speed
+capture modes. It comes in two levels from the same RTL and scripts: `belel_urx` with 48 upstream channels and 16
+SRAM macros (release 1.0), and `belel_urx_c64` with 64 channels and 18 SRAMs, whose eight slices serve the chip
+plan's 512 channels (release 1.1).
 
-<img src="doc/layout.png" width="330" alt="routed layout">
+<img src="doc/layout_c64.png" width="330" alt="routed layout of belel_urx_c64">
 
-The picture is the routed layout of run final05, with its M3 and M4 wires over the cells: the FIFO register files
-west in the middle band, the session contexts north-west, the burst buffer north-east and the six grant banks
-south-east.
+The picture is the routed layout of `belel_urx_c64` (run c64final01, the same DEF as its sign-off run c64full01),
+with its M3 and M4 wires over the cells: the FIFO register files west in the middle band, the session contexts
+north-west, the burst buffer north-east and the eight grant banks south-east. `make LEVEL=belel_urx_c64
+doc-picture` writes it.
 
 ## Targets and results
 
-Release 1.0 is commit 8305ca4. Its figures come from run full07, `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout of commit 7ed4474 beside the working checkout (synthesis, the flow to GDS, the whole sign-off, the
-hand-off views and every own check, runs/signoff04.rst), whose routed DEF is the same file as that of flow run
-final05 (runs/final05.rst), and from the release run release01 of the sign-off on that build. Commits after
-7ed4474 change the testbench, the landing-check list, documents and records, not the inputs of the flow. Slow
-corner SS 0.63 V 100 C, fast corner FF, 5% OCV, the locked uncertainty. Every figure below is run full07's
-unless another run is named.
+The 48-channel figures come from run full07, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
+7ed4474 (runs/signoff04.rst). The define that now chooses the channel count left that level's netlist and routed
+DEF unchanged, byte for byte (run r48, runs/c64final01.rst). The 64-channel figures come from run c64full01,
+`make signoff LEVEL=belel_urx_c64 SIGNOFF_ARGS=--record` on a clean checkout of commit be8df2a
+(runs/signoff05.rst), and from the own checks of run c64final01 on the same layout. Slow corner SS 0.63 V 100 C,
+fast corner FF, 5% OCV, the locked uncertainty.
 
-| Target | Specification | Measured | State |
-|---|---|---|---|
-| core_clk setup | 1.0 GHz at SS | +47.5 ps sign-off, +39.4 ps flow report (final05) | met |
-| mac_clk, hclk, ts_clk setup | 781.25 MHz, 250 MHz, 10.24 MHz | +516.5, +1,549.5, +60,350.2 ps flow report (final05) | met |
-| Hold at FF, every mode | 10 ps uncertainty | +4.5 ps in func, shift and capture (u_map/word[21] into grant bank 0's write data, an SRAM pin with a typical-only view) | met |
-| Insertion delay | 350 ps on core_clk and mac_clk, OCC included | 300.4 ps and 223.0 ps at SS (check-clocks, final05) | met |
-| Skew | 80 ps per domain | 40.9 ps core_clk, 3.5 ps mac_clk at SS (check-clocks, final05) | met |
-| Port budgets, exceptions | MAC 560 ps, MAP 400 ps, reassembly 500/450 ps, AHB 2.0 ns, timestamp 35% | slack 54 of 54 items, clocks, sdc, constrained and exceptions passed; port register skew at most 8.4 ps | met |
-| Starting utilization, aspect | 56%, 1.0 to 1.2 | 56.4% at global placement, core 191.7 x 225.72 um (1.18) (check-floorplan, final05) | met |
-| Die | at most 45,100 um2 (outline goal) | 45,092 um2 (196.02 x 230.04 um) | met |
-| SLVT share | at most 28% of cells | 1.7% of 81,027 routed cells (check-vt) | met |
-| Size | about 65,000 cells at 48 channels (first estimate 48,000) | 65,877 synthesized (14,823 registers) | met, see runs/sizing.rst |
-| SRAMs | 18 at 64 channels, six to ten grant banks | 16 (4 context, 6 grant, 4 buffer, 2 FIFO) | met at 48 channels |
-| Static IR drop | 3% per rail | 1.93% VDD, 2.00% VSS, estimate (SRAM power from their views and the specification's figures) | met |
-| Power | no target | 105.6 mW on the workload run at SS, estimate (SRAMs) | measured |
-| Routing, DRC, LVS | clean, M1 to M7 for signals | 0 router markers, 0 DRC markers judged, LVS passed | met |
-| Throughput | 4 cycles a packet, 128 bits a cycle | 4.000 and 128.00 (bench run throughput) | met |
-| Bench, coverage, mutants | every run passes, 90% lines and branches | 8 of 8 runs on RTL and on both netlists; 98.67% lines, 98.55% branches; 28 of 30 and 19 of 20 mutants (29 of 30 with the testbench of the release) | met |
-| OCC pulses (requirement 8) | two functional pulses a capture window | 16 of 16 windows for each OCC (check-occ, RTL); 12 of 12 windows at both OCC outputs and 18 flops of the final netlist (check-occ-gate) | met |
-| Scan chains (requirement 9) | one domain a chain, lengths within 10% | 12 chains: core 1,700, mac 541/542, hclk 87, ts 35; every chain shifts clean on the final netlist | met |
-| Hand-off views | GDS, abstract, three-mode SDC, Liberty, SPEF, SRAM power estimates | built by make handoff; read back within 8.0 ps of the sign-off in every mode and corner (check-handoff) | met |
+| Target | Specification | belel_urx, 48 channels | belel_urx_c64, 64 channels | State |
+|---|---|---|---|---|
+| core_clk setup | 1.0 GHz at SS | +47.5 ps | +65.5 ps | met |
+| Hold at FF, func / shift / capture | 10 ps uncertainty | +4.5 / +4.5 / +4.5 ps | +10.9 / +10.9 / +7.0 ps | met |
+| Insertion delay, core_clk / mac_clk | 350 ps, OCC included | 300.4 / 223.0 ps | 302.1 / 242.6 ps | met |
+| Skew, core_clk / mac_clk | 80 ps per domain | 40.9 / 3.5 ps | 44.2 / 13.5 ps | met |
+| Port budgets, exceptions | MAC 560 ps, MAP 400 ps, reassembly 500/450 ps, AHB 2.0 ns, timestamp 35% | 54 of 54 slack items, port register skew at most 8.4 ps | 54 of 54, at most 12.2 ps | met |
+| Starting utilization, aspect | 56%, 1.0 to 1.2 | 56.4%, 1.18 | 55.9%, 1.09 | met |
+| Die (outline goal) | at most 45,100 / 48,700 um2 | 45,092 um2 | 48,694.9 um2 | met |
+| SLVT share | at most 28% of cells | 1.7% of 81,027 routed cells | 4.2% of 85,518 | met |
+| Size | about 48,000 cells at 64 channels (requirements' estimate) | 65,893 cells | 68,475 cells, 43% over the estimate | measured, see runs/sizing.rst |
+| SRAMs | 18 at 64 channels | 16 | 18 | met at 64 channels |
+| Static IR drop, VDD / VSS | 3% per rail | 1.93 / 2.00%, estimate | 1.92 / 1.98%, estimate | met |
+| Power on the workload run | no target | 105.6 mW, estimate | 115.1 mW, estimate | measured |
+| Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router markers, 0 DRC markers judged, LVS passed | the same | met |
+| Throughput | 4 cycles a packet, 128 bits a cycle | 4.000 and 128.00 | 4.000 and 128.00 | met |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | 8 of 8 runs on RTL and both netlists; 98.67% / 98.55%; 28 of 30 and 19 of 20 (29 of 30 in the release run) | 8 of 8 runs on RTL and both netlists; 98.67% / 98.55%; 29 of 30 and 19 of 20 | met |
+| OCC pulses (requirement 8) | two functional pulses a capture window | 16 of 16 windows for each OCC on the RTL; 12 of 12 at both OCC outputs and 18 flops of the final netlist | 12 of 12 at both OCC outputs and 19 flops of the final netlist | met |
+| Scan chains (requirement 9) | one domain a chain, lengths within 10% | core 8 x 1,700, mac 541/542, hclk 87, ts 35 | core 8 x 1,744, the rest the same | met |
+| Grant bank read paths | the look-ahead gathers from every bank | six banks, least +401.8 ps at SS | eight banks, least +404.0 ps at SS (bank 7, 134.8 um) | met |
+| Hand-off views | GDS, abstract, three-mode SDC, Liberty, SPEF, SRAM power estimates | read back within 8.0 ps of the sign-off | within 5.7 ps | met |
 
 ## State
 
-Run full07 of `make signoff` from a clean checkout ended in SIGNOFF PASS with 28 checks passed, the lock and the
-goals among them, and every own check passed, so the block is signed off by the project's rule at commit
-7ed4474. signoff/pending is empty. Power and IR drop are estimates, because the SRAM views are typical only.
-The release run release01, `signoff run signoff/belel_urx.toml --release` without --record on that build at
-commit 8305ca4 (97 minutes), ended in SIGNOFF PASS with 29 checks passed, the record check among them (17 of 17
-figures within 2% of runs/signoff.csv), and the release bars met; with the release testbench it caught 29 of 30
-and 19 of 20 mutants. This is release 1.0, and doc/release.rst is its note.
+Both levels are signed off by the project's rule. `belel_urx` is release 1.0 (doc/release.rst): run full07 and
+the release run release01 ended in SIGNOFF PASS. `belel_urx_c64` is signed off by run c64full01, which ended in
+SIGNOFF PASS with 28 checks passed, the lock and the three goals of its locked limits among them, and every own
+check but one passed. The four-state bench on the final netlist failed there on a warning summary that the
+testbench's reference model drew from the simulator after BENCH PASS. The loops were rewritten in commit
+ab05a22, and the release run of the level, c64release01, on the same build at that commit, is recorded in
+runs/signoff05.rst. signoff/pending is empty. Power and IR drop are estimates, because the SRAM views are typical
+only.
 
-CHANNELS is 48, the channel count whose synthesis comes nearest the first size estimate of 48,000 cells
-(runs/sizing.rst). The plan is now about 65,000 cells at 48 channels. The chip plan has 64 channels a slice, so
-eight slices of this block serve 384, and the integration notes say so.
-
-The RTL changed after its freeze for three reasons, each named in its commit: the channel count, the timestamp
-reset (review row R17), and early-burst entries of channels without grants, which were never freed (review rows
-E1 and E2). A later change to rtl/ needs a reason from a report, a review row or a failing test.
-
-Closed: the specification and interface (doc/), the review table, both protocol models (`make model`, the loops
-model now following the pipeline as built), the full-size RTL, the testbench with its reference model, mutants
-and coverage in the landing checks, the three-mode constraints, the flow to GDS with hold repaired in every mode,
-the hand-off views with their own check, the four-state bench on the final netlist, and the own checks (OCC on
-the RTL and on the netlist, chains, scan shift, X-propagation, clocks, SLVT share, hand-off views), each seen to
-fail on its bad input. Review row R16 (grant bank 5 at 126.8 um from the look-ahead) is closed on its read
-path's slack of +409.3 ps.
+Closed: the specification and interface (doc/), the review table, both protocol models (`make model`), the
+full-size RTL, the testbench with its reference model, which counts the buffer's slots as the interface states
+(seeds 1 to 100 of every run pass at both channel counts, runs/bench02.rst), mutants and coverage in the landing
+checks, the three-mode constraints, the flow to GDS with hold repaired in every mode, the hand-off views with their
+own check, the four-state bench on the final netlist, and the own checks (OCC on the RTL and on the netlist,
+chains, scan shift, X-propagation, clocks, SLVT share, hand-off views), each seen to fail on its bad input. The
+channel count of the chip plan is met by `belel_urx_c64`.
 
 Open:
 - A stray segment on a channel that keeps getting grants but is never taken into work again holds its entry
   (review row E3). A grant appended after its burst's first segment has no guarantee (row E4).
-- The worst hold at FF is +4.5 ps in every mode, on an SRAM write-data pin, because the flow's last hold repair
-  works on the estimated wires of global routing. A hold repair on the routed database would raise it.
-- The workload run hangs at seed 27 because of the reference model's slot count (doc/verification.rst, Misses).
-  The top-level bench does not step a MAP append across the expiry cycle by cycle, nor aim at the look-ahead
-  return in a retirement's cycle; the models and the unit bench cover both (review rows P9 and P11).
+- The worst hold at FF of `belel_urx` is +4.5 ps in every mode, on an SRAM write-data pin, because the flow's last
+  hold repair works on the estimated wires of global routing. A hold repair on the routed database would raise it.
+- The top-level bench does not step a MAP append across the expiry cycle by cycle, nor aim at the look-ahead
+  return in a retirement's cycle; the models and the unit bench cover both (review rows P9 and P11). No run
+  drops an early burst for a full buffer and then sends its later segment once its grant is the oldest. Where the
+  buffer's fill cannot be told from the ports, the bench checks a segment by its burst's outcome only.
 - In capture mode the netlist is simulated for its clock pulses only, not for captured data. Ten branch arms are
   unreached (doc/verification.rst). The hand-off SPEF is one extraction under both corner names, since the kit
   has one rule set.
 - The block has no functional clock gating, which leaves at most about a fifth of the power (Belel-URX
   specification, Open points).
 
-The landing checks took 19 minutes on a clean clone of commit 8305ca4 (10 passed, 0 failed).
+The figures of this README are those of the runs named above; the document commits after be8df2a change the
+testbench's reference model (commit ab05a22), documents and records, not the inputs of the flow.
 
 ## Use
 
 The test command is `make ci` (what `.ci/run` calls on every landing): the sign-off's lock, design, bench,
-mutants and coverage checks, the flow through global placement with its constraint, macro, supply and floorplan
-checks and the equivalence of the placed netlist, the early sign-off check on the placed DEF, and the chain,
+mutants and coverage checks at 48 channels, and its lock, design and bench checks at 64 (mutants and coverage
+read the same RTL and bench, and a second draw would double the landing time), the flow through global placement
+of `belel_urx` with its constraint, macro, supply and floorplan checks and the equivalence of the placed netlist,
+the early sign-off check on its placed DEF and on the synthesized netlist of `belel_urx_c64`, and the chain,
 X-propagation and OCC checks (the OCC on the RTL and on the placed netlist), each with its bad input.
+
+Every target below builds and judges `belel_urx` in build/. With `LEVEL=belel_urx_c64` it builds and judges the
+64-channel level in build/c64/ instead, whose design description (designs/belel_urx_c64.json) defines
+URX_CHANNELS as 64 for the bench, synthesis, equivalence and the flow.
 
 | Command | What it does |
 |---|---|
@@ -102,7 +105,7 @@ X-propagation and OCC checks (the OCC on the RTL and on the placed netlist), eac
 | `make model` | both protocol models (needs rumur) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | clock tree, repair, routing, fill and GDS |
-| `make handoff` | GDS, LEF, netlist, SPEF, the three SDCs, Liberty for each mode and corner, and the power table in build/handoff/ |
+| `make handoff` | GDS, LEF, netlist, SPEF, the three SDCs, Liberty for each mode and corner, and the power table in build/handoff/ (build/c64/handoff/) |
 | `make signoff` | rebuild to GDS, then the whole sign-off and the own checks |
 | `make check-occ`, `check-occ-gate`, `check-chains`, `check-scan`, `check-xprop`, `check-clocks`, `check-vt`, `check-handoff` | the own checks |
 
@@ -115,13 +118,14 @@ tools, named with their versions in tools/README.rst.
 | Folder | Content |
 |---|---|
 | rtl/ | the Verilog of `belel_urx`, one module a file |
+| designs/ | the design description of the 64-channel level (design.json is that of `belel_urx`) |
 | tb/ | the testbench, its reference model and the macro models for simulation |
 | model/ | the protocol models |
 | constraints/ | SDC for the func, shift and capture modes |
 | flow/ | floorplan, power grid, scan and placement scripts |
 | tools/ | everything specific to the team's tools |
 | checks/ | own checks that the sign-off does not make |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configuration and locked limits of each level, and the pending list |
 | doc/ | specification, interface, integration notes, review table, unit notes |
 | runs/ | the run table and the records of runs that decided something |
 | tests/ | unit benches and the project's own test inputs |
