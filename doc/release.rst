@@ -1,6 +1,70 @@
-Belel-URX release 1.0
-=====================
+Belel-URX releases
+==================
 
+Release 1.1
+-----------
+
+Release 1.1 adds the 64-channel level ``belel_urx_c64`` at commit ab05a22, beside the 48-channel level
+``belel_urx``, which stays as released in 1.0. Both levels are built from the same RTL and scripts. The define
+URX_CHANNELS, which the level's design description gives, chooses the channel count, and with it the grant banks
+(eight) and the SRAMs (18). Eight slices of ``belel_urx_c64`` serve the 512 channels of the chip plan.
+
+The 64-channel layout is that of flow run c64final01, and it was signed off by run c64full01, a whole ``make
+signoff LEVEL=belel_urx_c64`` on a clean checkout of commit be8df2a, whose flow inputs are those of ab05a22. It
+ended in SIGNOFF PASS with 28 checks passed, the lock and the goals among them, and its hand-off views were built
+and read back within 5.7 ps. The release run c64release01 judged the same build at ab05a22 with the release bars.
+The runs are recorded in runs/c64final01.rst and runs/signoff05.rst.
+
+The 48-channel level was not signed off again. Its synthesis and flow at commit 97d6cd5 gave the same netlist and
+the same routed DEF, byte for byte, as run full07 (runs/c64final01.rst), so release 1.0's sign-off stands for it.
+Its testbench changed (the reference model's slot count), and the four-state bench on full07's final netlist
+passes with the new testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Channels, SRAMs
+     - Die
+     - Signed off by
+     - Views, built by
+   * - belel_urx
+     - 48, 16
+     - 196.02 x 230.04 um
+     - full07 and release01 (release 1.0)
+     - ``make handoff``, in build/handoff/
+   * - belel_urx_c64
+     - 64, 18
+     - 211.68 x 230.04 um
+     - c64full01 and c64release01
+     - ``make LEVEL=belel_urx_c64 handoff``, in build/c64/handoff/
+
+The views of each level have the same file names as in release 1.0, because the module is ``belel_urx`` in
+both, so a chip netlist holds one level under that name. ``make signoff`` with the level builds them in about two
+hours from a clean checkout.
+
+Estimates of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every timing figure that touches an SRAM, as in 1.0.
+- Power of ``belel_urx_c64`` (115.1 mW on the workload run at SS) and its static IR drop (1.92% on VDD, 1.98% on
+  VSS), with the SRAMs counted twice as in 1.0 (their views' 55.0 mW and the requirements' 32.0 mW).
+- The rcmin SPEF, which is the same extraction as the rcmax one.
+
+Open points of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The channel count of the chip plan, open in 1.0, is closed by ``belel_urx_c64``.
+- The workload hang at seed 27, open in 1.0, is closed: the reference model counts the buffer's slots as the
+  interface states, and seeds 1 to 100 of every run pass at both counts (runs/bench02.rst).
+- A stray segment on a channel that keeps getting grants but is never taken into work again holds its early
+  entry (Belel-URX design review, row E3).
+- The worst hold at FF of ``belel_urx`` is +4.5 ps in every mode; that of ``belel_urx_c64`` is +7.0 ps in
+  capture and +10.9 ps in func and shift.
+- The block has no functional clock gating.
+
+Release 1.0
+-----------
 Release 1.0 is the 48-channel Belel-URX at commit 8305ca4. Its layout is that of flow run final05, and it was
 signed off by run full07, a whole ``make signoff`` on a clean checkout of commit 7ed4474, whose flow inputs are
 the same as those of 8305ca4. The release run of the sign-off (run release01) judged the same build at 8305ca4
@@ -8,7 +72,7 @@ with the release bars and ended in SIGNOFF PASS with 29 checks passed. The runs 
 runs/signoff04.rst.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` writes the views into build/handoff/ from the routed database and the sign-off report of the
 same layout, and ``make signoff`` builds them and reads them back (``make check-handoff``). Belel-URX integration
@@ -38,7 +102,7 @@ To build them from a clean checkout, run ``make signoff`` (about two hours), or 
 command for its report, then ``make handoff``. The views are not kept in the repository.
 
 Estimates
----------
+~~~~~~~~~
 
 - Every timing figure that touches an SRAM, because the SRAM views are characterized at one typical corner and
   the sign-off uses them at SS and FF as they are. The worst hold at FF (+4.5 ps) is such a path.
@@ -49,7 +113,7 @@ Estimates
 - The rcmin SPEF, which is the same extraction as the rcmax one.
 
 Open points
------------
+~~~~~~~~~~~
 
 - Eight slices of 48 channels serve 384 channels against the chip plan's 512.
 - A stray segment on a channel that keeps getting grants but is never taken into work again holds its early

@@ -116,7 +116,11 @@ model's loops rewritten), with the build folder of c64full01 copied in: ``signof
 signoff/belel_urx_c64.toml --release -j 8``. The flow's inputs (rtl/, constraints/, flow/ apart from the picture
 target, tools/) are the same in be8df2a and ab05a22. Beside it, ``make LEVEL=belel_urx_c64 bench-sim-gate`` ran
 on the same build, and ``make bench-sim-gate`` on the final netlist of the 48-channel run full07, both with the
-testbench of ab05a22.
+testbench of ab05a22. Both passed all eight runs, in 3.5 minutes each::
+
+    workload PASS
+    ...
+    resets PASS
 
 Not checked
 -----------
