@@ -31,7 +31,7 @@ Sizing by CHANNELS). Both are flat, in the ASAP7 PDK, with the core at 1.0 GHz, 
      - 8
      - 18
      - 512, as the chip plan
-     - routed (run c64final01), whole sign-off not run yet
+     - signed off by run c64full01
 
 The module is belel_urx in both levels, with the same ports. Everything seen at the ports and registers, with
 the field tables, is in Belel-URX interface, and the units' streams are in Belel-URX units and internal
@@ -840,9 +840,8 @@ Power
 ~~~~~
 
 Sign-off takes the power of the routed netlist with extracted parasitics at the slow corner in functional mode,
-with the activity of the testbench's workload run. The tables give belel_urx, run full07 on the layout of run
-final05. The activity comes from a simulation without cell delays, so glitches are not counted. The power of
-belel_urx_c64 comes from its own whole sign-off, which has not run yet.
+with the activity of the testbench's workload run. The first two tables give belel_urx, run full07 on the layout
+of run final05. The activity comes from a simulation without cell delays, so glitches are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -933,14 +932,48 @@ internal power of the registers. A register draws 1.04 uW of internal power at 1
 changes (the mean, scaled to 1 GHz, of the 7,845 SDFHx1 registers whose output stayed still through the
 workload), so the registers alone take 15.6 mW.
 
+belel_urx_c64 was measured the same way in its whole sign-off, run c64full01 on the layout of run c64final01.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - belel_urx, full07 (mW)
+     - belel_urx_c64, c64full01 (mW)
+   * - clock network
+     - 7.5
+     - 7.6
+   * - registers
+     - 15.6
+     - 16.0
+   * - combinational logic
+     - 4.1
+     - 4.5
+   * - standard cells
+     - 27.2
+     - 28.1
+   * - SRAMs, their Liberty views (estimate)
+     - 49.4
+     - 55.0
+   * - SRAMs, the requirements' figures added (estimate)
+     - 29.0
+     - 32.0
+   * - block (estimate)
+     - 105.6
+     - 115.1
+
+belel_urx_c64 draws 9.5 mW more than belel_urx. Its two extra fakeram_256x64 add 5.6 mW of Liberty power and
+3.0 mW of the requirements' figures, and the standard cells add 0.9 mW. Without the added figures belel_urx_c64
+draws 83.1 mW, and with the requirements' figures in place of the Liberty power it would draw 60.1 mW.
+
 IR drop
 ~~~~~~~
 
 The limit is 3% of 0.63 V, 18.9 mV on each rail at both levels, measured from the block's supply pins at the slow
 corner. We give half of it to the rails and vias up to M5 and half to the straps. Sign-off takes the static drop
-at the block's full power (105.6 mW in belel_urx), with each rail fed at its nine M9 pin shapes from an ideal
-supply. The drop therefore covers the requirements' SRAM figures with the Liberty power on top, and it is an
-estimate too.
+at the block's full power (105.6 mW in belel_urx and 115.1 mW in belel_urx_c64), with each rail fed from an
+ideal supply at its M9 pin shapes, nine in belel_urx and ten in the wider belel_urx_c64. The drop therefore
+covers the requirements' SRAM figures with the Liberty power on top, and it is an estimate too.
 
 .. list-table::
    :header-rows: 1
@@ -960,14 +993,25 @@ estimate too.
      - 12.6
      - 2.00%
      - lower MAC FIFO register file (u_mac_fifo/u_ram_low)
+   * - belel_urx_c64, c64full01
+     - VDD
+     - 12.1
+     - 1.92%
+     - lower MAC FIFO register file (u_mac_fifo/u_ram_low)
+   * - belel_urx_c64, c64full01
+     - VSS
+     - 12.5
+     - 1.98%
+     - lower MAC FIFO register file (u_mac_fifo/u_ram_low)
 
-belel_urx_c64 has not been through the whole sign-off, so its drop is not measured yet. In belel_urx the block
-draws 168 mA at 0.63 V, on average 2.4 W/mm2 of the core. The MAC FIFO is the densest place. Each of its register
-files draws 5.9 mW (4.94 mW from Liberty and 1 mW added) over 281 um2, about 21 W/mm2, and the worst drop of both
-rails lies at the lower one. The burst buffer draws 23.3 mW over its 5,618 um2 of macros, about 4.1 W/mm2. The
-run reports the whole drop only, not its split between the rails and the straps. The chip's own drop down to the
-block's pins comes on top of the block's and must be budgeted at the chip level (Belel-URX integration notes,
-section Power).
+In belel_urx the block draws 168 mA at 0.63 V, on average 2.4 W/mm2 of the core, and belel_urx_c64 draws 183 mA,
+2.5 W/mm2. The MAC FIFO is the densest place at both levels. Each of its register files draws 5.9 mW (4.94 mW from
+Liberty and 1 mW added) over 281 um2, about 21 W/mm2, and the worst drop of both rails lies at the lower one. The
+extra power of belel_urx_c64 lies mostly in its two added grant banks, away from the FIFO, and its worst drop is
+0.1 mV lower than that of belel_urx on each rail. The burst buffer draws 23.3 mW over its 5,618 um2 of macros,
+about 4.1 W/mm2. The run reports the whole drop only, not its split between the rails and the straps. The chip's
+own drop down to the block's pins comes on top of the block's and must be budgeted at the chip level (Belel-URX
+integration notes, section Power).
 
 Timing budgets
 --------------
@@ -1006,14 +1050,14 @@ All targets hold at SS, 0.63 V and 100 C, hold also at FF, in every mode, with e
    * - oldest-grant refill path
      - 650 ps (see The two loops)
 
-The insertion delay splits into about 70 ps for the port buffer, clock gate and select of the OCC, and about
-250 ps for the tree, wired on M5 and built from SLVT buffers (BUFx12, BUFx8 and BUFx4), which leaves 30 ps. LVT
-is the base flavour and SLVT is used where timing needs it. For belel_urx, sign-off run full07 and the project's
-own checks found every target of the table but the last met on the layout of run final05. For belel_urx_c64 only
-the flow with its own layout checks and the slack and electrical checks of sign-off have run, on the layout of
-run c64final01, and its whole sign-off is still to come. No check measures the refill path against its 650 ps, and
-it is timed against the whole cycle only, where the grant store's worst path keeps +65.8 ps (run final05). The
-measured clock figures are in Belel-URX integration notes, section Clocks, and the slack in the table of runs.
+The insertion delay splits into about 70 ps for the port buffer, clock gate and select of the OCC, and about 250 ps
+for the tree, wired on M5 and built from SLVT buffers (BUFx12, BUFx8 and BUFx4), which leaves 30 ps. LVT is the
+base flavour and SLVT is used where timing needs it. For belel_urx, sign-off run full07 and the project's own
+checks found every target of the table but the last met on the layout of run final05. For belel_urx_c64, sign-off
+run c64full01 and the own checks found the same on the layout of run c64final01. No check measures the refill path
+against its 650 ps, and it is timed against the whole cycle only, where the grant store's worst path keeps +65.8 ps
+(run final05). The measured clock figures are in Belel-URX integration notes, section Clocks, and the slack in the
+table of runs.
 
 Sizing by CHANNELS
 ------------------
