@@ -25,18 +25,18 @@ levels, built from the same RTL and scripts, which differ in the number of upstr
      - 512 channels, the chip plan
      - 8, 18
      - 0x55524001
-     - routed in run c64final01, whole sign-off not run yet
+     - signed off by run c64full01
 
 Eight slices of belel_urx_c64 serve the 512 channels of the chip plan. belel_urx stays as released in 1.0. The
 ID register (address 0x000) reads 0x5552 in bits [31:16], the channel count in bits [15:8] and 0x01 in bits
 [7:0], so software can tell the levels apart.
 
-These notes give what the chip must provide around the block and what it gets back. The rules and sizes behind
-them are in Belel-URX specification, and the port list, formats, registers and reset behaviour in Belel-URX
-interface. Measured figures of belel_urx are those of the layout of run final05, of its sign-off run full07 and
-of the project's own checks on it. Those of belel_urx_c64 come from run c64final01, which routed the level and ran
-its layout checks and the slack and electrical checks of the sign-off, but not the whole sign-off (see Open
-points).
+These notes give what the chip must provide around the block and what it gets back. The rules and sizes behind them
+are in Belel-URX specification, and the port list, formats, registers and reset behaviour in Belel-URX interface.
+Measured figures of belel_urx are those of the layout of run final05, of its sign-off run full07 and of the
+project's own checks on it. Those of belel_urx_c64 come from the layout of run c64final01, of its sign-off run
+c64full01 and of the own checks in that run. Of the own checks, only the four-state bench on the final netlist
+failed, on warnings of the testbench (Belel-URX verification, section Misses).
 
 Ports by edge
 -------------
@@ -227,8 +227,8 @@ budgets count, is that of sign-off run full07 on the same layout.
      - as its domain
      - 228.6 to 251.3 / 146.9 to 155.0
 
-For belel_urx_c64, run c64final01 measured the figures below on its layout at the slow corner. The fast corner,
-hclk, ts_clk and the port registers of this level are not reported yet.
+For belel_urx_c64, runs c64final01 and c64full01 measured the figures below on its layout at the slow corner. The
+fast corner, hclk and ts_clk of this level are not reported.
 
 .. list-table::
    :header-rows: 1
@@ -246,9 +246,10 @@ hclk, ts_clk and the port registers of this level are not reported yet.
 The limits are 350 ps of insertion on core_clk and mac_clk and 80 ps of skew in every domain, at both levels. The
 nine OCC control flops of each domain hang on the raw port net ahead of the tree, and in belel_urx they arrive at
 289.2 ps on core_clk and 229.3 ps on mac_clk at the slow corner. In run full07 every port register of belel_urx
-lay within 8.4 ps of its clock's mean arrival in every mode and corner. The block's Liberty views carry its clock
-insertion delay, and the chip balances its registers on the same clocks against it. Clock jitter must fit in the
-setup uncertainty of 3% of each period.
+lay within 8.4 ps of its clock's mean arrival in every mode and corner, and in run c64full01 every port register
+of belel_urx_c64 lay within 12.2 ps (scan_clk_mac in shift at the fast corner). The block's Liberty views carry
+its clock insertion delay, and the chip balances its registers on the same clocks against it. Clock jitter must
+fit in the setup uncertainty of 3% of each period.
 
 The chip must keep each clock running as follows.
 
@@ -353,7 +354,7 @@ and 100 C, and hold also at FF. The sign-off timed both levels with extracted pa
    * - belel_urx, full07
      - +47.5
      - +4.5 / +4.5 / +4.5
-   * - belel_urx_c64, c64final01
+   * - belel_urx_c64, c64full01
      - +65.5
      - +10.9 / +10.9 / +7.0
 
@@ -367,10 +368,11 @@ Both levels have 12 scan chains from scan_in[11:0] to scan_out[11:0], and each h
 domain. The 18 control flops of the two OCCs are on no chain. The PDK's scan flop drives only QN, so every link
 inverts, and the repair put inverters on some links as well. A bit leaves a chain inverted when the chain's
 inversion count is odd. The table gives the chains stitched in the layouts of runs final05 (belel_urx) and
-c64final01 (belel_urx_c64), as the chain check read them from their final netlists. Only the core chains differ.
-On the layout of run final05 the scan check of run full07 shifted 96 bits past each length through every chain
-with no error. The inversions of belel_urx_c64 are not listed here. A new layout restitches the chains, so the
-pattern generator must take lengths and inversions from the hand-off netlist of its level.
+c64final01 (belel_urx_c64), as the chain check read them from their final netlists. Only the core chains differ. On
+the layouts of runs final05 and c64final01 the scan checks of runs full07 and c64full01 shifted 96 bits past each
+length through every chain with no error. The inversions of belel_urx_c64 are not listed here. A new layout
+restitches the chains, so the pattern generator must take lengths and inversions from the hand-off netlist of its
+level.
 
 .. list-table::
    :header-rows: 1
@@ -512,13 +514,12 @@ Power
 -----
 
 The supplies are VDD and VSS, 0.63 V at the slow corner, at both levels. Their pins are the block's straps on M8
-and M9, and sign-off feeds each rail over its nine pin shapes on M9, which is how the chip connects to them. The
-figures below are those of belel_urx in run full07 at the slow corner, with the activity of the testbench's
-workload run. The power and IR drop of belel_urx_c64 are not measured yet, because its whole sign-off has not
-run. Every figure that includes the SRAMs is an estimate, because the SRAM views are typical only and come from
-an abstract model. Sign-off adds the requirements' figure for each SRAM to its own Liberty power, so the block's
-total counts the SRAMs twice and errs high. Belel-URX specification, section Power, gives the power by group and
-by macro.
+and M9, and sign-off feeds each rail over its pin shapes on M9 (nine in belel_urx, ten in belel_urx_c64), which
+is how the chip connects to them. The figures below are those of belel_urx in run full07 and of belel_urx_c64 in
+run c64full01, at the slow corner with the activity of the testbench's workload run. Every figure that includes
+the SRAMs is an estimate, because the SRAM views are typical only and come from an abstract model. Sign-off adds
+the requirements' figure for each SRAM to its own Liberty power, so the block's total counts the SRAMs twice and
+errs high. Belel-URX specification, section Power, gives the power by group and by macro.
 
 .. list-table::
    :header-rows: 1
@@ -526,34 +527,50 @@ by macro.
    * - Figure
      - belel_urx, one slice (full07)
      - belel_urx, eight slices
+     - belel_urx_c64, one slice (c64full01)
+     - belel_urx_c64, eight slices
    * - standard cells
      - 27.2 mW
      - 218 mW
+     - 28.1 mW
+     - 225 mW
    * - SRAMs, their Liberty views (estimate)
      - 49.4 mW
      - 395 mW
+     - 55.0 mW
+     - 440 mW
    * - SRAMs, the requirements' figures (estimate)
      - 29.0 mW
      - 232 mW
+     - 32.0 mW
+     - 256 mW
    * - block (estimate)
      - 105.6 mW
      - 845 mW
+     - 115.1 mW
+     - 921 mW
    * - supply current at 0.63 V (estimate)
      - 168 mA
      - 1.34 A
+     - 183 mA
+     - 1.46 A
    * - static IR drop inside the block, VDD (estimate)
      - 12.2 mV (1.93%)
      - 
+     - 12.1 mV (1.92%)
+     - 
    * - static IR drop inside the block, VSS (estimate)
      - 12.6 mV (2.00%)
+     - 
+     - 12.5 mV (1.98%)
      - 
 
 The IR drop limit of the block is 18.9 mV (3% of 0.63 V) on each rail at both levels. The block's drop is taken
 from its own pins with an ideal supply at them. The chip's grid drop down to those pins adds to it, so the chip
 must share its budget out between the two levels. With belel_urx at its measured 12.6 mV, a chip that holds its
-cells to 3% of 0.63 V has 6.3 mV left for its own grid up to the block's pins, and with the block at its limit
-nothing is left. The worst drop of both rails of belel_urx lies at the MAC FIFO's lower register file, in the
-middle band near the west edge.
+cells to 3% of 0.63 V has 6.3 mV left for its own grid up to the block's pins, with belel_urx_c64 at 12.5 mV it
+has 6.4 mV, and with the block at its limit nothing is left. The worst drop of both rails lies at the MAC FIFO's
+lower register file at both levels, in the middle band near the west edge.
 
 Open points
 -----------
@@ -561,8 +578,6 @@ Open points
 The channel count, open in release 1.0, is closed by belel_urx_c64, whose eight slices serve the 512 channels of
 the chip plan. These points remain.
 
-* belel_urx_c64 has been routed and timed (run c64final01) but has not been through the whole sign-off. Its
-  power, IR drop, mutants and coverage are not measured, and its hand-off views are not built or checked yet.
 * Power and IR drop stay estimates until SRAM views with power of their own at the slow corner replace the
   abstract model and the requirements' figures.
 * The least hold slack of belel_urx is +4.5 ps at the fast corner in every mode (run full07), from u_map/word[21]
@@ -652,10 +667,11 @@ scan_clk, and the shift models on scan_clk, with core_clk and mac_clk for the OC
 out exceptions with -through or -to, the scan output bound of func and capture among them, so they can be tighter
 than the netlist there.
 
-belel_urx_power.csv lists each SRAM type with its count and the figure of the requirements as an estimate, then
-the Liberty power of the SRAM views (an estimate as well), the standard cells as the sign-off measured them, and
-the block total of the sign-off run. For belel_urx in run full07 these are 29.0, 49.38, 27.19 and 105.57 mW, as
-in Power. The file of each level reads the SRAM figures from that level's locked limits.
+belel_urx_power.csv lists each SRAM type with its count and the figure of the requirements as an estimate, then the
+Liberty power of the SRAM views (an estimate as well), the standard cells as the sign-off measured them, and the
+block total of the sign-off run. For belel_urx in run full07 these are 29.0, 49.38, 27.19 and 105.57 mW, and for
+belel_urx_c64 in run c64full01 32.0, 55.03, 28.11 and 115.14 mW, as in Power. The file of each level reads the SRAM
+figures from that level's locked limits.
 
 ``make check-handoff`` reads the views back in a fresh OpenSTA session for each mode and corner, with the netlist,
 the SPEF of that corner and the mode's SDC. It fails when a port has no budget, apart from the scan outputs
@@ -665,8 +681,10 @@ slack, to registers and macros or to outputs, is more than 10 ps from the sign-o
 check reads the abstract too, which must have VDD and VSS pins on M8 and M9 and a signal pin for every port.
 ``make check-handoff-bad`` drops the output budget of map_ready from the func SDC and must see the check fail.
 
-The table compares the views of belel_urx (run final05) with the sign-off of the same layout (run full07). The
-12 output figures agree within 3.1 ps. The check has not run on belel_urx_c64.
+The table compares the views of belel_urx (run final05) with the sign-off of the same layout (run full07). The 12
+output figures agree within 3.1 ps. In run c64full01 the views of belel_urx_c64 were built from the layout of run
+c64final01 and read back, and all 24 figures agree with the sign-off of c64full01 within 5.7 ps. The largest
+difference is capture setup at the slow corner.
 
 .. list-table::
    :header-rows: 1
