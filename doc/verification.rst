@@ -303,6 +303,11 @@ gives 5.1 and 6.2 seconds of simulation.
 Seeds 1 to 100 of every run pass at both channel counts, 1,600 runs on the bench of commit e091fb5
 (runs/bench02.rst).
 
+The whole sign-off of belel_urx_c64, run c64full01 on the bench of commit e091fb5 (runs/signoff05.rst), passed
+the bench check with all eight runs at 64 channels, and the gatesim check with 16 of 16. These are the eight runs
+on the synthesized and on the final netlist, each passing from three random starts and from all ones. The
+four-state bench on the final netlist failed in the same run (see Misses).
+
 Five earlier failures are closed:
 
 - Case 5 of the ordering run failed while the release queue had 32 entries. The two chains of complete early
@@ -334,7 +339,8 @@ test=ordering as the run that catches survivor 29. With the expiry timer of earl
 entries, and the check catches 29 of 30 and 19 of 20. It names test=ordering as the run that catches survivor
 27, and survivors 12 and 95 remain. The whole sign-off run full07 was made before case 8 was widened, and its
 check reads 28 of 30 and 19 of 20, with survivors 12, 27 and 95. With the model's slot count of commit e091fb5
-the check again reads 29 of 30 and 19 of 20, with survivors 12 and 95 and no new one.
+the check again reads 29 of 30 and 19 of 20, with survivors 12 and 95 and no new one. The whole sign-off of
+belel_urx_c64, run c64full01 on that model, reads the same at 64 channels, with the same two survivors.
 
 We read each survivor at its RTL line and either added a case that fails with it or showed that no legal input
 makes it change the ports. A case is proved by applying the mutant by hand to a copy of the RTL outside rtl/,
@@ -409,10 +415,11 @@ ordering run, written to kill a surviving mutant, also reaches the truncated clo
 and at 48 channels the check reads 98.7% of the lines (1,245 of 1,262) and 98.5% of the branches (669 of 679).
 With the expiry timer of early entries and case 8 of the ordering run it reads 98.7% of the lines (1,264 of
 1,281) and 98.5% of the branches (678 of 688), as in the whole sign-off run full07, and every new arm is
-reached. The model's slot count of commit e091fb5 leaves these figures unchanged. The check runs the default
-seed, in which the buffer is full only at the first slot of an early burst (the full buffer case of the errors
-run). The arms for a drop later in a segment and for an oldest grant's burst (lines 613, 685 and 984) therefore
-stay unreached.
+reached. The model's slot count of commit e091fb5 leaves these figures unchanged. The whole sign-off of
+belel_urx_c64, run c64full01, reads the same at 64 channels, with the same unreached arms. The check runs the
+default seed, in which the buffer is full only at the first slot of an early burst (the full buffer case of the
+errors run). The arms for a drop later in a segment and for an oldest grant's burst (lines 613, 685 and 984)
+therefore stay unreached.
 The arms that no run reaches are listed below as the check gives them.
 
 .. list-table::
@@ -521,7 +528,7 @@ Not checked
   with the bench before ordering case 7). On the 64-channel build only five had passed, because the core left
   reset before the timestamp reset had crossed and the core-side synchronizer of that reset was still unknown
   (review row R17). Note that the RTL's if statements hid that unknown, so only a netlist run can show such a
-  fault.
+  fault. In run c64full01 the bench failed every run on the final netlist of belel_urx_c64 (see Misses).
 - The full MAC FIFO is provoked once, with rsm_ready held low. Where the frame is cut depends on the depth of
   the core pipeline, so the run checks a lower bound on the cut point and reports it (134 of 375 beats). A cut
   inside a frame's header, a start of frame that meets a pending close beat, and a FIFO that fills with
@@ -558,3 +565,12 @@ Misses
 ------
 
 None of the seeds 1 to 100 fails at either channel count (runs/bench02.rst).
+
+The four-state bench on the final netlist (``make bench-sim-gate``) failed all eight runs in the whole sign-off
+of belel_urx_c64, run c64full01, although each printed BENCH PASS (runs/bench02.rst, section Four-state runs on
+the netlist). The reference model of commit e091fb5 had four loops over one channel's queue written as
+``foreach (expected[c][k])`` with ``c`` a fixed channel. The four-state simulator warns about two loop variables
+there, and its closing summary of warnings came after BENCH PASS, so the last line of each run was no longer its
+verdict. Some simulators also take ``c`` there as a loop variable of its own. Commit ab05a22 rewrote the four
+loops to count ``k`` over the selected queue alone. The check was run again with that bench on the same build,
+beside the release run c64release01 of the level (runs/signoff05.rst, section Release run).
