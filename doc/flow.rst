@@ -42,7 +42,9 @@ none of them has a setting per level.
 
 The landing checks place belel_urx only. For belel_urx_c64 they run the lock, design and bench checks of the
 sign-off and the early check on its synthesized netlist, which judges its three-mode constraints but no taps.
-Mutants and coverage are judged at 48 channels only, because the RTL and the testbench are the same.
+Mutants and coverage are judged at 48 channels only, because the RTL and the testbench are the same. The whole
+sign-off judges them at 64 channels as well, and in run c64full01 they gave the same figures as the present bench
+at 48 (Belel-URX verification, sections Mutants and Coverage).
 
 Core size
 ---------
@@ -299,8 +301,9 @@ finds every supply pin connected.
 
 The via arrays above M6 are given a cut pitch by hand (0.078 um between M6 and M7, 0.114 um above), because the
 stock arrays break the cut spacing rules of the kit there. The grid passed the grid and DRC checks of sign-off
-run full07, whose DRC deck ran on 96 of the die's 480 windows. M8 and M9 carry no signals. The M8 and M9 straps
-stand 1.0 um apart, the least that straps of the full core length need.
+run full07, whose DRC deck ran on 96 of the die's 480 windows, and of run c64full01 at 64 channels, on 106 of
+528 windows. M8 and M9 carry no signals. The M8 and M9 straps stand 1.0 um apart, the least that straps of the
+full core length need.
 
 Scan
 ----
@@ -596,7 +599,7 @@ corner, on the core tree in every mode.
 
 The layout has 81,027 cells (1.7% SLVT) in 11,914.9 um2, 58.0% of the core with the macros. The flow's own
 static IR analysis gives 0.83% of drop on VDD and 0.85% on VSS at the slow corner. It counts no SRAM power
-beyond the views, which exist at one corner only, so these are estimates. The sign-off figures, with the
-requirements' SRAM power added, are in Belel-URX specification, section IR drop. The 64-channel layout of run
-final03 met core_clk by +50.6 ps with 82,824 cells, and the layout of belel_urx_c64 (run c64final01) meets it
-by +59.7 ps with 85,518 cells.
+beyond the views, which exist at one corner only, so these are estimates. The sign-off figures of both levels
+(runs full07 and c64full01), with the requirements' SRAM power added, are in Belel-URX specification, section IR
+drop. The 64-channel layout of run final03 met core_clk by +50.6 ps with 82,824 cells, and the layout of
+belel_urx_c64 (run c64final01) meets it by +59.7 ps with 85,518 cells.
