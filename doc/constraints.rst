@@ -244,6 +244,6 @@ Open points
 - The tree stage repairs hold with shift.sdc and capture.sdc loaded beside func.sdc, but global routing repairs
   with func.sdc only, so the test modes can lose a few picoseconds of hold there (runs/hold01.rst). Sign-off
   times every mode.
-- The size check allows 96,000 synthesized cells, twice the first estimate of 48,000, because synthesis
-  settings alone move the count by about half. The plan is about 65,000 cells (Belel-URX specification, Sizing
+- The size check plans 96,000 synthesized cells, twice the first estimate of 48,000, because synthesis
+  settings alone move the count by about half, and fails above one and a half times that (144,000). The plan is about 65,000 cells (Belel-URX specification, Sizing
   by CHANNELS).

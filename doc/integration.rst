@@ -36,7 +36,8 @@ are in Belel-URX specification, and the port list, formats, registers and reset 
 Measured figures of belel_urx are those of the layout of run final05, of its sign-off run full07 and of the
 project's own checks on it. Those of belel_urx_c64 come from the layout of run c64final01, of its sign-off run
 c64full01 and of the own checks in that run. Of the own checks, only the four-state bench on the final netlist
-failed, on warnings of the testbench (Belel-URX verification, section Misses).
+failed, on warnings of the testbench, and it passed on the same build once the testbench was mended (Belel-URX
+verification, section Misses).
 
 Ports by edge
 -------------

@@ -1167,8 +1167,8 @@ before repair.
 From 48 to 64 channels the RTL before the expiry timer moved by 2,496 cells (3.7%), and the first full RTL by
 1,544 (2.7%). belel_urx, release 1.0, has 48 channels, the count whose synthesis comes nearest the first
 estimate, and is planned at about 65,000 cells. belel_urx_c64 has the chip plan's 64 channels a slice. The
-size check of the sign-off allows twice the first estimate, 96,000 cells, at both levels, because synthesis
-settings alone move the count by about half. That ceiling is not the plan.
+size check of the sign-off plans twice the first estimate, 96,000 cells, at both levels, because synthesis
+settings alone move the count by about half, and it fails above 144,000. That figure is not the plan.
 
 Both levels keep the core height of 225.72 um, because the two macro rows and the band set it, so the width
 follows the area (see Core size). At ten banks the grant row would take a fifth column with a channel of its own,

@@ -306,7 +306,8 @@ Seeds 1 to 100 of every run pass at both channel counts, 1,600 runs on the bench
 The whole sign-off of belel_urx_c64, run c64full01 on the bench of commit e091fb5 (runs/signoff05.rst), passed
 the bench check with all eight runs at 64 channels, and the gatesim check with 16 of 16. These are the eight runs
 on the synthesized and on the final netlist, each passing from three random starts and from all ones. The
-four-state bench on the final netlist failed in the same run (see Misses).
+four-state bench on the final netlist failed in the same run and passed on the same build with the bench of
+commit ab05a22 (see Misses).
 
 Five earlier failures are closed:
 
@@ -573,4 +574,5 @@ the netlist). The reference model of commit e091fb5 had four loops over one chan
 there, and its closing summary of warnings came after BENCH PASS, so the last line of each run was no longer its
 verdict. Some simulators also take ``c`` there as a loop variable of its own. Commit ab05a22 rewrote the four
 loops to count ``k`` over the selected queue alone. The check was run again with that bench on the same build,
-beside the release run c64release01 of the level (runs/signoff05.rst, section Release run).
+beside the release run c64release01 of the level, and on the final netlist of the 48-channel run full07. Both
+passed all eight runs (runs/signoff05.rst, section Release run).
