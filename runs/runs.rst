@@ -288,3 +288,13 @@ area without macros (13,202.1 um2 of macros at 48 channels, 14,606.6 um2 at 64).
      - 0 judged
      - 12,408.2
      - signoff05.rst
+   * - c64release01
+     - as c64full01, testbench of ab05a22
+     - the whole sign-off with --release on c64full01's build; SIGNOFF PASS, record 17 of 17
+     - +65.5 (sign-off)
+     - 0
+     - +7.0 (FF, capture), +10.9 (func, shift)
+     - as c64full01
+     - 0 judged
+     - 12,408.2
+     - signoff05.rst

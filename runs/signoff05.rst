@@ -116,7 +116,16 @@ model's loops rewritten), with the build folder of c64full01 copied in: ``signof
 signoff/belel_urx_c64.toml --release -j 8``. The flow's inputs (rtl/, constraints/, flow/ apart from the picture
 target, tools/) are the same in be8df2a and ab05a22. Beside it, ``make LEVEL=belel_urx_c64 bench-sim-gate`` ran
 on the same build, and ``make bench-sim-gate`` on the final netlist of the 48-channel run full07, both with the
-testbench of ab05a22. Both passed all eight runs, in 3.5 minutes each::
+testbench of ab05a22. The release run took 92 minutes and ended::
+
+    PASS  mutants      2 of 2 items passed, 3207 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS belel_urx_c64: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures were the same as c64full01's (setup +65.5 ps, hold +7.0 ps, 115.1 mW, mutants 29 of 30 and 19 of 20,
+coverage 98.67% and 98.55%). The two netlist benches
+passed all eight runs, in 3.5 minutes each::
 
     workload PASS
     ...

@@ -54,8 +54,10 @@ the release run release01 ended in SIGNOFF PASS. `belel_urx_c64` is signed off b
 SIGNOFF PASS with 28 checks passed, the lock and the three goals of its locked limits among them, and every own
 check but one passed. The four-state bench on the final netlist failed there on a warning summary that the
 testbench's reference model drew from the simulator after BENCH PASS. The loops were rewritten in commit
-ab05a22, and the release run of the level, c64release01, on the same build at that commit, is recorded in
-runs/signoff05.rst. signoff/pending is empty. Power and IR drop are estimates, because the SRAM views are typical
+ab05a22, and on the same build at that commit the netlist bench passed all eight runs and the release run
+c64release01, `signoff run signoff/belel_urx_c64.toml --release` without --record (92 minutes), ended in SIGNOFF
+PASS with 29 checks passed, the record check among them (17 of 17 figures within 2% of runs/signoff.csv). This
+is release 1.1 (doc/release.rst). signoff/pending is empty. Power and IR drop are estimates, because the SRAM views are typical
 only.
 
 Closed: the specification and interface (doc/), the review table, both protocol models (`make model`), the
