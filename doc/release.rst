@@ -12,8 +12,10 @@ URX_CHANNELS, which the level's design description gives, chooses the channel co
 The 64-channel layout is that of flow run c64final01, and it was signed off by run c64full01, a whole ``make
 signoff LEVEL=belel_urx_c64`` on a clean checkout of commit be8df2a, whose flow inputs are those of ab05a22. It
 ended in SIGNOFF PASS with 28 checks passed, the lock and the goals among them, and its hand-off views were built
-and read back within 5.7 ps. The release run c64release01 judged the same build at ab05a22 with the release bars
-and ended in SIGNOFF PASS with 29 checks passed, the record check among them.
+and read back within 5.7 ps. Its one failed own check, the four-state bench on the final netlist, failed on
+warnings of the testbench, which commit ab05a22 mended. The release run c64release01 judged the same build at
+ab05a22 with the release bars and ended in SIGNOFF PASS with 29 checks passed, the record check among them, and
+every own check passed on that build at ab05a22 (run c64own01).
 The runs are recorded in runs/c64final01.rst and runs/signoff05.rst.
 
 The 48-channel level was not signed off again. Its synthesis and flow at commit 97d6cd5 gave the same netlist and

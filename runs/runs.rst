@@ -298,3 +298,13 @@ area without macros (13,202.1 um2 of macros at 48 channels, 14,606.6 um2 at 64).
      - 0 judged
      - 12,408.2
      - signoff05.rst
+   * - c64own01
+     - as c64full01, commit ab05a22
+     - every own check of make signoff on c64full01's build; 18 of 18 passed
+     - as c64full01
+     - 0
+     - as c64full01
+     - as c64full01
+     - 0 judged
+     - 12,408.2
+     - signoff05.rst

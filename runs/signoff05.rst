@@ -131,6 +131,21 @@ passed all eight runs, in 3.5 minutes each::
     ...
     resets PASS
 
+Own checks at ab05a22 (run c64own01)
+------------------------------------
+
+Every own check of ``make signoff`` (SIGNOFF_OWN) ran again on c64full01's build at commit ab05a22, after the
+release run, in 13 minutes. All 18 passed, each bad input failing as it must::
+
+    pass: floorplan and scan targets met
+    vt: pass, 3590 of 85518 cells SLVT (4.2%), limit 28%
+    SCAN PASS: 12 chains, 96 bits past each length
+    OCC-GATE PASS: 21 pins (14 core, 7 mac), 12 capture windows
+    handoff: pass, 24 figures within 10.0 ps of sign-off, 517 signal pins, VDD and VSS on M8 and M9
+
+The sign-off command and every own check thus pass at one commit on one build, in the release run and this run.
+A whole ``make signoff`` at ab05a22 was not repeated.
+
 Not checked
 -----------
 

@@ -49,15 +49,16 @@ fast corner FF, 5% OCV, the locked uncertainty.
 
 ## State
 
-Both levels are signed off by the project's rule. `belel_urx` is release 1.0 (doc/release.rst): run full07 and
-the release run release01 ended in SIGNOFF PASS. `belel_urx_c64` is signed off by run c64full01, which ended in
-SIGNOFF PASS with 28 checks passed, the lock and the three goals of its locked limits among them, and every own
-check but one passed. The four-state bench on the final netlist failed there on a warning summary that the
-testbench's reference model drew from the simulator after BENCH PASS. The loops were rewritten in commit
-ab05a22, and on the same build at that commit the netlist bench passed all eight runs and the release run
-c64release01, `signoff run signoff/belel_urx_c64.toml --release` without --record (92 minutes), ended in SIGNOFF
-PASS with 29 checks passed, the record check among them (17 of 17 figures within 2% of runs/signoff.csv). This
-is release 1.1 (doc/release.rst). signoff/pending is empty. Power and IR drop are estimates, because the SRAM views are typical
+`belel_urx` is release 1.0 (doc/release.rst), signed off by the project's rule: run full07 and the release run
+release01 ended in SIGNOFF PASS with every own check passed. `belel_urx_c64` is release 1.1. Its run c64full01
+ended in SIGNOFF PASS with 28 checks passed, the lock and the three goals of its locked limits among them, and
+every own check passed but one: the four-state bench on the final netlist failed on a warning summary that the
+testbench's reference model drew from the simulator after BENCH PASS. Commit ab05a22 rewrote those loops. On
+c64full01's build at that commit, the release run c64release01 (`signoff run signoff/belel_urx_c64.toml
+--release`, 92 minutes) ended in SIGNOFF PASS with 29 checks passed, the record check among them (17 of 17
+figures within 2% of runs/signoff.csv), and run c64own01 passed all 18 own checks and their bad inputs (13
+minutes). So the sign-off command and every own check pass at one commit on one build, but in two runs, not in
+one `make signoff`, which was not repeated at ab05a22. signoff/pending is empty. Power and IR drop are estimates, because the SRAM views are typical
 only.
 
 Closed: the specification and interface (doc/), the review table, both protocol models (`make model`), the
