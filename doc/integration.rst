@@ -25,7 +25,7 @@ levels, built from the same RTL and scripts, which differ in the number of upstr
      - 512 channels, the chip plan
      - 8, 18
      - 0x55524001
-     - signed off by run c64full01
+     - release 1.1, runs c64full01, c64release01 and c64own01
 
 Eight slices of belel_urx_c64 serve the 512 channels of the chip plan. belel_urx stays as released in 1.0. The
 ID register (address 0x000) reads 0x5552 in bits [31:16], the channel count in bits [15:8] and 0x01 in bits

@@ -9,7 +9,7 @@ Release 1.1 adds the 64-channel level ``belel_urx_c64`` at commit ab05a22, besid
 URX_CHANNELS, which the level's design description gives, chooses the channel count, and with it the grant banks
 (eight) and the SRAMs (18). Eight slices of ``belel_urx_c64`` serve the 512 channels of the chip plan.
 
-The 64-channel layout is that of flow run c64final01, and it was signed off by run c64full01, a whole ``make
+The 64-channel layout is that of flow run c64final01, and it went through run c64full01, a whole ``make
 signoff LEVEL=belel_urx_c64`` on a clean checkout of commit be8df2a, whose flow inputs are those of ab05a22. It
 ended in SIGNOFF PASS with 28 checks passed, the lock and the goals among them, and its hand-off views were built
 and read back within 5.7 ps. Its one failed own check, the four-state bench on the final netlist, failed on

@@ -31,7 +31,7 @@ Sizing by CHANNELS). Both are flat, in the ASAP7 PDK, with the core at 1.0 GHz, 
      - 8
      - 18
      - 512, as the chip plan
-     - signed off by run c64full01
+     - release 1.1, runs c64full01, c64release01 and c64own01
 
 The module is belel_urx in both levels, with the same ports. Everything seen at the ports and registers, with
 the field tables, is in Belel-URX interface, and the units' streams are in Belel-URX units and internal
