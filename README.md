@@ -84,8 +84,9 @@ Open:
 - The block has no functional clock gating, which leaves at most about a fifth of the power (Belel-URX
   specification, Open points).
 
-The figures of this README are those of the runs named above; the document commits after be8df2a change the
-testbench's reference model (commit ab05a22), documents and records, not the inputs of the flow.
+The figures of this README are those of the runs named above; the commits after be8df2a change the testbench's
+reference model (commit ab05a22), documents and records, not the inputs of the flow. The landing checks took 22
+minutes on a clean clone of commit 087c85c (12 passed, 0 failed), partly beside another run.
 
 ## Use
 
