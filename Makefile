@@ -16,18 +16,48 @@ else
 DESIGN_JSON := designs/$(LEVEL).json
 BUILD   := build/$(patsubst $(TOP)_%,%,$(LEVEL))
 endif
+# belel_urx_c64_eco is the functional ECO of the 64-channel level. Its RTL and bench are copies with the patches
+# of eco/ applied, in build/c64_eco/src/, and its layout starts from the routed database of belel_urx_c64.
+ECO_LEVELS := $(TOP)_c64_eco
+ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
+ECO_BASE_LEVEL := $(TOP)_c64
+ECO_SRC        := $(BUILD)/src
+ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+FLOW_RTL       := $(addprefix $(abspath $(ECO_SRC))/,$(sort $(wildcard rtl/*.v)))
+BENCH_SRC      := $(ECO_SRC)/
+ECO_BENCH_RUNS := +test=strays +test=contention
+CHECK_RTL      := $(ECO_SRC)/rtl
+FLOORPLAN_RESULTS = $(ECO_BASE_RESULTS)
+LEVEL_LIMITS   := signoff/$(ECO_BASE_LEVEL).limits.toml
+endif
+
 DESIGN_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON))
 CHANNELS := $(or $(patsubst URX_CHANNELS=%,%,$(filter URX_CHANNELS=%,$(DESIGN_DEFINES))),48)
 DEFINE_FLAGS := $(addprefix -D,$(DESIGN_DEFINES))
 export LEVEL
 
+# ECO SOURCES
+# The copy keeps the dates of the files that no patch touches.
+ifdef ECO_BASE_LEVEL
+$(ECO_SRC)/.applied: $(sort $(wildcard rtl/*.v)) tb/urx_ref_pkg.sv tb/belel_urx_tb.sv $(ECO_PATCHES)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -rp rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+$(FLOW_RTL) $(addprefix $(ECO_SRC)/,tb/urx_ref_pkg.sv tb/belel_urx_tb.sv): $(ECO_SRC)/.applied ;
+
+eco-src: $(ECO_SRC)/.applied
+endif
+
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include tb/bench.mk
 -include model/model.mk
 -include checks/checks.mk
 
-.PHONY: help lint ci ci-signoff ci-signoff-c64 ci-early ci-early-c64 signoff
+.PHONY: help lint ci ci-signoff ci-signoff-c64 ci-signoff-c64-eco ci-early ci-early-c64 signoff
 
 help:
 	@echo "make ci        checks run on every landing (lock, design, bench, flow to global placement, early sign-off)"
@@ -35,6 +65,7 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   full rebuild to GDS and the whole sign-off"
 	@echo "LEVEL=belel_urx_c64 with any of these builds and judges the 64-channel level in build/c64"
+	@echo "LEVEL=belel_urx_c64_eco does the same for its functional ECO in build/c64_eco, from the routed belel_urx_c64"
 
 # LINT
 lint:
@@ -50,11 +81,19 @@ ci-signoff:
 ci-signoff-c64:
 	signoff run signoff/$(TOP)_c64.toml --only lock,design,bench -j 8 --out build/c64/signoff/ci
 
-CI_STEPS := ci-signoff ci-signoff-c64 flow-ci ci-early ci-early-c64 check-chains check-xprop check-xprop-bad check-occ check-occ-bad \
-	check-occ-gate check-occ-gate-bad
+# The ECO level's lock, design and bench run on the patched copy.
+ci-signoff-c64-eco:
+	$(MAKE) --no-print-directory LEVEL=$(TOP)_c64_eco eco-src
+	signoff run signoff/$(TOP)_c64_eco.toml --only lock,design,bench -j 8 --out build/c64_eco/signoff/ci
+
+# Three lanes run side by side. The scan and OCC netlist checks read the placed netlist of flow-ci, so they
+# follow it in its lane.
+CI_LANES := ci-signoff check-xprop check-xprop-bad check-occ check-occ-bad \
+	-- flow-ci ci-early check-chains check-occ-gate check-occ-gate-bad \
+	-- ci-signoff-c64 ci-signoff-c64-eco ci-early-c64
 
 ci:
-	scripts/run_steps.sh $(CI_STEPS)
+	scripts/run_steps.sh $(CI_LANES)
 
 # OWN CHECKS
 .PHONY: check-occ check-occ-bad

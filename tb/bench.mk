@@ -1,12 +1,12 @@
 # TESTBENCH
 BENCH_PLUSARGS := +test=workload +test=throughput +test=r1 +test=review +test=ordering +test=expiry +test=errors \
-                  +test=resets
+                  +test=resets $(ECO_BENCH_RUNS)
 BENCH_DIR      := $(BUILD)/tb
 BENCH_TOP      := belel_urx_tb
-BENCH_FILES    := tb/urx_ref_pkg.sv tb/belel_urx_tb.sv
+BENCH_FILES    := $(addprefix $(BENCH_SRC),tb/urx_ref_pkg.sv tb/belel_urx_tb.sv)
 BENCH_MODELS   := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v \
                   tb/models/asap7_cells_l.v
-BENCH_RTL      := $(sort $(wildcard rtl/*.v))
+BENCH_RTL      := $(addprefix $(BENCH_SRC),$(sort $(wildcard rtl/*.v)))
 BENCH_BIN      := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
 -include tools/sim.mk
