@@ -83,6 +83,8 @@ $(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/grt_post.tcl
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_LOGS)/5_*
 	$(ORFS) $(ORFS_RESULTS)/5_1_grt.odb
 
+# An ECO level routes and finishes by the rules of flow/eco.mk.
+ifndef ECO_BASE_LEVEL
 $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb $(PNR_ROUTE_HOOKS)
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_LOGS)/5_2_* $(ORFS_LOGS)/5_3_*
 	$(ORFS) $(ORFS_RESULTS)/5_route.odb
@@ -94,6 +96,7 @@ $(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_route.odb flow/set_rc.tcl
 
 $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
 	$(ORFS) $(ORFS_RESULTS)/6_final.gds
+endif
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
@@ -127,8 +130,11 @@ flow-picture: flow-report
 	env FLOW_STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/picture.log; false)
 
-check-floorplan: $(ORFS_RESULTS)/3_3_place_gp.odb
-	env FLOW_STAGE=3_3_place_gp FLOW_CONFIG=$(FLOW_ROOT)/flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl \
+# An ECO level keeps its base's floorplan, so the check reads the base's placement.
+FLOORPLAN_RESULTS ?= $(ORFS_RESULTS)
+
+check-floorplan: $(FLOORPLAN_RESULTS)/3_3_place_gp.odb
+	env ORFS_RESULTS=$(FLOORPLAN_RESULTS) FLOW_STAGE=3_3_place_gp FLOW_CONFIG=$(FLOW_ROOT)/flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; grep -E '^(pass|fail|note)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 # A constraint that matches nothing shows only as a warning while the SDC is read, so the log is searched.
@@ -182,6 +188,8 @@ HANDOFF_RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_RUN       = env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) $(PNR_RUN) flow/handoff.tcl
 # The sign-off report of the same layout gives the measured power and the slacks that the views must reproduce.
 SIGNOFF_REPORT   ?= $(SIGNOFF_OUT)/report.json
+# An ECO level keeps the limits of its base.
+LEVEL_LIMITS     ?= signoff/$(LEVEL).limits.toml
 
 handoff: $(ORFS_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
@@ -203,7 +211,7 @@ handoff: $(ORFS_RESULTS)/6_final.gds
 	      > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  done; \
 	done
-	tclsh flow/handoff_power.tcl $(SIGNOFF_REPORT) signoff/$(LEVEL).limits.toml $(HANDOFF_DIR)/belel_urx.v \
+	tclsh flow/handoff_power.tcl $(SIGNOFF_REPORT) $(LEVEL_LIMITS) $(HANDOFF_DIR)/belel_urx.v \
 	  > $(HANDOFF_WORK)/power.csv
 	mv $(HANDOFF_WORK)/power.csv $(HANDOFF_DIR)/belel_urx_power.csv
 	ls -l $(HANDOFF_DIR)
@@ -238,7 +246,7 @@ SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-vt check-vt
 	check-handoff-bad
 
 signoff:
-	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
+	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT) $(ECO_BASE_DIR)
 	$(MAKE) --no-print-directory netlist
 	$(MAKE) --no-print-directory gds
 	status=0; signoff run $(CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
