@@ -10,6 +10,9 @@ PNR_RUN        = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
 # so the whole argument list of the tree step is given here.
 PNR_CTS_ARGS   = -sink_clustering_enable -repair_clock_nets -buf_list {$(FLOW_CTS_CELLS)} -max_skew 60
 
+# The ECO's route stage opens and closes the router's own edit session.
+PNR_ECO_ROUTE_HOOK := tools/eco_route.tcl
+
 # The router's own mending step runs on whatever markers detailed routing leaves.
 PNR_ROUTE_HOOKS = tools/route_finish.tcl
 ORFS_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS='$(PNR_CTS_ARGS)' \
