@@ -27,7 +27,9 @@ FLOW_RTL       := $(addprefix $(abspath $(ECO_SRC))/,$(sort $(wildcard rtl/*.v))
 BENCH_SRC      := $(ECO_SRC)/
 ECO_BENCH_RUNS := +test=strays +test=contention
 CHECK_RTL      := $(ECO_SRC)/rtl
-FLOORPLAN_RESULTS = $(ECO_BASE_RESULTS)
+ECO_BASE_DIR   := $(abspath build/$(patsubst $(TOP)_%,%,$(ECO_BASE_LEVEL))/flow)
+ECO_BASE_RESULTS := $(ECO_BASE_DIR)/orfs/results/asap7/belel_urx/base
+FLOORPLAN_RESULTS := $(ECO_BASE_RESULTS)
 LEVEL_LIMITS   := signoff/$(ECO_BASE_LEVEL).limits.toml
 endif
 

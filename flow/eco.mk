@@ -2,8 +2,6 @@
 # The routed database of the base level is the start. The patch and its route are stages of their own, and the
 # stock finish makes the final report, the GDS and the views from the routed result.
 ifdef ECO_BASE_LEVEL
-ECO_BASE_DIR     := $(abspath build/$(patsubst $(TOP)_%,%,$(ECO_BASE_LEVEL))/flow)
-ECO_BASE_RESULTS := $(ECO_BASE_DIR)/orfs/results/asap7/belel_urx/base
 ECO_DIR          := $(FLOW_DIR)/eco
 ECO_REPORTS      := $(ECO_DIR)/reports
 
