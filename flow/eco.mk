@@ -47,11 +47,14 @@ $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
 	$(ORFS) do-gds
 endif
 
-# The patch's own timing in each mode, for the run record.
+# The patch's own timing in each mode for the run record, and the same figures of the base.
 ifdef ECO_BASE_LEVEL
 .PHONY: eco-report
 eco-report: $(ORFS_RESULTS)/6_final.def
 	status=0; for mode in func shift capture; do \
+	  env ECO_MODE=$$mode ORFS_RESULTS=$(ECO_BASE_RESULTS) $(PNR_RUN) flow/eco_report.tcl \
+	    > $(ECO_DIR)/report_base_$$mode.log 2>&1 || status=1; \
+	  grep -E '^eco-report: [a-z]+ (slow|fast)' $(ECO_DIR)/report_base_$$mode.log | sed 's/^eco-report:/eco-report: base/'; \
 	  env ECO_MODE=$$mode $(PNR_RUN) flow/eco_report.tcl > $(ECO_DIR)/report_$$mode.log 2>&1 || status=1; \
 	  grep -E '^eco-report: [a-z]+ (slow|fast)' $(ECO_DIR)/report_$$mode.log; \
 	done; exit $$status

@@ -42,13 +42,20 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   set setup [find_timing_paths -path_delay max -corner $corner -sort_by_slack -group_path_count 1]
   set hold [find_timing_paths -path_delay min -corner $corner -sort_by_slack -group_path_count 1]
-  set patch_setup [find_timing_paths -through $patch_pins -path_delay max -corner $corner -sort_by_slack \
-    -group_path_count 1]
-  set patch_hold [find_timing_paths -through $patch_pins -path_delay min -corner $corner -sort_by_slack \
-    -group_path_count 1]
+  set patch_setup {}
+  set patch_hold {}
+  if {[llength $patch_pins] > 0} {
+    set patch_setup [find_timing_paths -through $patch_pins -path_delay max -corner $corner -sort_by_slack \
+      -group_path_count 1]
+    set patch_hold [find_timing_paths -through $patch_pins -path_delay min -corner $corner -sort_by_slack \
+      -group_path_count 1]
+  }
   puts "eco-report: $mode $corner setup [slack_of $setup] hold [slack_of $hold] patch setup [slack_of $patch_setup] patch hold [slack_of $patch_hold] ps"
 }
-puts "eco-report: worst $mode setup path through the patch at the slow corner"
-report_checks -through $patch_pins -path_delay max -corner slow -fields {fanout cap slew} -digits 1
-puts "eco-report: worst $mode hold path through the patch at the fast corner"
-report_checks -through $patch_pins -path_delay min -corner fast -digits 1
+# The base database has no patch, and gives the figures before the ECO.
+if {[llength $patch_pins] > 0} {
+  puts "eco-report: worst $mode setup path through the patch at the slow corner"
+  report_checks -through $patch_pins -path_delay max -corner slow -fields {fanout cap slew} -digits 1
+  puts "eco-report: worst $mode hold path through the patch at the fast corner"
+  report_checks -through $patch_pins -path_delay min -corner fast -digits 1
+}
