@@ -135,9 +135,64 @@ goes.
   expired entries reach age two at the same step. The MAC FIFO holds the 16 packets that arrive meanwhile.
 * A late entry hands its chain to the walker and counts once in LATE.
 
-A late entry cannot take a segment before it is freed, because such a segment lies before the oldest grant. An
-entry of a channel that is not in work is looked at when that channel is next in work, since the missing scan
-reads only the oldest grant and does not know the next one.
+A late entry cannot take a segment before it is freed, because such a segment lies before the oldest grant. In
+belel_urx and belel_urx_c64 an entry of a channel that is not in work is looked at when that channel is next in
+work, since the missing scan reads only the oldest grant and does not know the next one. In belel_urx_c64_eco a
+grant that the scan retires starts a pass of its own channel as well, through the pending request below.
+
+Pending request
+~~~~~~~~~~~~~~~
+
+This subsection holds for belel_urx_c64_eco only. When the scan retires a grant, as missing or by queueing its
+complete burst, it asks for a pass with that grant's channel and start minislot, so the pass frees the entries of
+the channel that lie before the retired grant. Entries at or after it stay, because the scan does not know the
+next grant.
+
+The request is scan_pass_request, the AND of the scan's act cycle and its push wish (s_act & s_push_want). It
+does not wait for the push itself, whose ready runs through the correlator's own push behind the grant compare,
+and an entry before the oldest grant may be freed even if the push slips a cycle. The request is registered in a
+pending register of 33 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Holds
+   * - pend_valid
+     - 1
+     - a request waits
+   * - pend_scan
+     - 1
+     - the waiting request is the scan's, not the correlator's
+   * - pend_channel
+     - 7
+     - channel of the pass to come
+   * - pend_minislot
+     - 24
+     - start minislot of the pass to come
+
+The pass registers then take one of three loads.
+
+* A waiting request starts the pass in the first cycle in which the pass is not busy and the correlator starts
+  none (pend_start). A correlator start in the cycle of the scan's request therefore comes first, and the request
+  starts the pass within 66 cycles, one pass and one cycle.
+* A correlator start or restart (do_resolve) while the scan's request waits swaps them (pass_swap). The pass takes
+  the scan's request, and the pending register takes the correlator's, with the channel in work (held) and the
+  oldest grant's minislot (head_minislot). Restarts of the channel in work thus cannot hold the scan's request off.
+* Otherwise do_resolve loads the correlator's request as before. A waiting correlator request is dropped then,
+  because a start of the same channel carries a later grant, which covers it, and a start of another channel
+  means that the first has left work, so its entries are freed by its next retirement or by expiry.
+
+The scan does not start its next table search while pend_valid is set (s_search is gated by it), so a second
+request never finds the register full. After a swap the scan waits for the correlator's request too, so it can
+stay in S_SEARCH for up to 132 cycles after each grant that it retires. A scan push that does not go through,
+because the release queue is full or the correlator pushes in that cycle, acts again later and repeats its
+request, which frees nothing new.
+
+A search of the channel in work also waits while the pass works for the scan's request, because the pass serves
+one channel and pass_clear then sees another. That wait is at most 65 cycles and usually nine, and it only
+touches a channel in work that has entries, since only such a channel searches at every retirement.
 
 Expiry
 ~~~~~~
@@ -250,6 +305,8 @@ A grant that retires as missing queues one entry.
 
 MISSING counts every grant that retires this way. The scan also releases a complete early burst whose grant has
 become the oldest of a channel that is not in work, for example after an append to that channel's empty queue.
+In belel_urx_c64_eco each grant that the scan retires, either way, requests a late pass of its channel (see
+Pending request).
 
 Grant banks
 -----------
@@ -284,9 +341,12 @@ Where the rules leave a choice, we took the following.
   is queued one per two cycles.
 * Late entries are freed by the pass of the search, not when a segment finds them, so STATUS reaches its idle
   figures without further traffic.
-* The scan searches only in cycles without d_wants. It waits at most a segment start or one pass.
-* A late entry of a channel that is not in work waits for that channel to be taken into work. Until then it
-  holds its slots, unless the channel's queue empties and the entry expires.
+* The scan searches only in cycles without d_wants. It waits at most a segment start or one pass. In
+  belel_urx_c64_eco it also waits while its last pass request is pending.
+* In belel_urx and belel_urx_c64 a late entry of a channel that is not in work waits for that channel to be taken
+  into work. Until then it holds its slots, unless the channel's queue empties and the entry expires. In
+  belel_urx_c64_eco it is freed by the pass of the first later grant that the scan retires, and does not wait for
+  the channel to come into work.
 * Entries age by one shared timer instead of keeping their own arrival times, which took 22 flops an entry. Two
   age bits an entry and one step register cost far less area, and expiry becomes coarser by one timer period.
 * Expiry is tested in the eight lanes of the late pass, which cover the whole table within 64 cycles and the

@@ -4,14 +4,16 @@ Belel-URX design review
 The plan was read against the requirements by working concrete cases through it: traffic at line rate, limits,
 errors and mode changes, and the area, timing, clock and power budgets. Each row below is a fault shown by its
 failing case. Rows R1 to R13 and S1 to S5 come from the two readings of the plan, R14 to R16 from the first
-synthesis and placement, R17 from a four-state run of the testbench on the final netlist, P1 to P8 from the
-protocol models (P1 to P8 from the models of the plan, P9 to P12 from the models of the RTL as built), and E1 to
-E9 from the change that frees early entries of channels without grants and from its own reading against the
-requirements and the changed sections of the specification and the interface. The specification holds every fix,
-and the last column names the bench run, model, check or report that covers it.
+synthesis and placement, R17 from a four-state run of the testbench on the final netlist, P1 to P8 from the protocol
+models (P1 to P8 from the models of the plan, P9 to P12 from the models of the RTL as built), E1 to E9 from the
+change that frees early entries of channels without grants and from its own reading against the requirements and the
+changed sections of the specification and the interface, and F1 to F5 from the reading of the functional ECO of
+belel_urx_c64 (level belel_urx_c64_eco) against the requirements, its plan and the released specification and RTL.
+The specification holds every fix, and the last column names the bench run, model, check or report that covers it.
 
-Bench runs are entries of the top-level testbench (``make bench``), with their results as Belel-URX
-verification, section Results, gives them. A run that fails stays listed there as a miss.
+Bench runs are entries of the top-level testbench (``make bench``). Belel-URX verification gives their results,
+in section Results and for belel_urx_c64_eco in section Functional ECO. A run that fails stays listed there as a
+miss.
 
 .. list-table::
    :header-rows: 1
@@ -313,9 +315,13 @@ verification, section Results, gives them. A run that fails stays listed there a
        it and retire as missing by the scan, so the entry is late, but only a search of the channel in work frees
        late entries, and the queue never empties, so it never expires either. 64 such channels fill the table.
      - moderate
-     - None yet. The fix is a late pass for a channel that the scan retires a grant of, with the retired grant's
-       minislot. It stays an open point of the specification.
-     - none, listed open
+     - Open at belel_urx and belel_urx_c64, which keep the released RTL. At belel_urx_c64_eco a grant that the
+       scan retires starts a late pass of its channel with the retired grant's start minislot, through a one-entry
+       pending register, and the pass frees the channel's entries that start before it (Belel-URX specification,
+       section Stray early entries).
+     - test=strays at belel_urx_c64_eco (a stray on every channel, LATE exact, each stray freed within its
+       bound, early buffering on every channel afterwards). The run fails on the released RTL, where the strays
+       stay.
    * - E4
      - A grant appended after the first segment of its burst: a continuation that arrives while the channel has
        no grant is dropped without marking the burst truncated, and the burst can leave with a hole. The entry's
@@ -354,8 +360,68 @@ verification, section Results, gives them. A run that fails stays listed there a
      - low
      - A restart continues from the group in view, so every group is visited within eight group loads.
      - unit bench urx_correlate_tb (expire_group)
+   * - F1
+     - Channel 3 is in work with one early entry and retires about 127 grants in a row (a 9,216-byte frame of
+       64-byte bursts). Each retirement restarts its pass, so the pass stays busy for about 760 cycles. A scan
+       retirement of channel 9 that waited for the pass stopped the scan for that time, and the visit bound of
+       CHANNELS x 8 cycles (R13) failed.
+     - serious
+     - The scan never stalls for the pass. Its request waits in the pending register, and a correlator start or
+       restart while it waits hands the pass to it, with the correlator's request waiting in its place. A first
+       version swapped at every restart, so the correlator's own waiting request changed places with each later
+       restart and held the scan at its search until the restarts ended. A waiting correlator request now gives
+       way to the next correlator start. The visit bound grows by 132 cycles for each grant that the scan retires
+       in the round.
+     - test=contention at belel_urx_c64_eco (channel 3 retires 381 grants in a row with an early entry, while the
+       scan retires the expired grants of channel 9, each with a stray. Missing beats within the visit bound,
+       strays within theirs, the storm outlasting the stray bound). The first version failed it on every seed.
+   * - F2
+     - In one cycle the correlator's search of channel 3 resolves (do_resolve) and the scan retires channel 9's
+       grant. One set of pass registers keeps one of the two, so either channel 9's stray outlives its bound or
+       channel 3's late entries stay.
+     - moderate
+     - The scan's request is registered in the pending register, so the correlator's start comes first and the
+       request starts the pass within 66 cycles. A second request cannot come while one waits, because the scan
+       does not search again until the register is free.
+     - test=contention, trials 1 to 3 (four consecutive channels expire while the pass is busy, once in the bank
+       of channel 3 and once across the scan's wrap from 63 to 0). The tie in one cycle is seen only in a build
+       with the probe define URX_BENCH_PROBE.
+   * - F3
+     - If the scan waits by gating its push wish, the release queue's valid, the scan's retirement and the
+       table's invalidation all change, so about 3,300 registers (release queue, grant heads and counts, entry
+       valid bits) get a new next-state function. Copying their fan-in cones into the routed database puts
+       thousands of unrepaired cells on the chain from the grant compare to the push, which was -67.4 ps at
+       global placement at 64 channels before repair.
+     - serious
+     - The push path keeps its logic, and only the pass's control and its second source change. The patch is
+       written against the logic that differs, 194 cells placed by their registers with every other cell locked,
+       and the final netlist is proved equal to the resynthesized patched RTL.
+     - the frozen table, the goals on added and removed cells and rerouted nets, and the equivalence check, in
+       the sign-off of belel_urx_c64_eco (see runs/)
+   * - F4
+     - Starting the pass from the scan's push (push wish, release ready and no correlator push) hangs about 35
+       new endpoints behind the 38-bit grant compare through the correlator's push, on drivers that the ECO
+       cannot resize.
+     - moderate
+     - The request comes from the scan's act cycle and push wish (scan_pass_request) into the pending register.
+       Freeing entries before the oldest grant is safe even if the push slips a cycle.
+     - setup at SS in every mode in the sign-off of belel_urx_c64_eco, with the worst path through the new logic
+       in the run record (see runs/)
+   * - F5
+     - With MISS_ALLOW at 2^21 - 1 units (about 3.3 s) a stray lives for seconds, not about two window lengths
+       as first written.
+     - low
+     - The bound is the window end plus MISS_ALLOW of the first later grant of the channel, then the scan's visit,
+       the wait for the pass and the pass.
+     - test=strays (MISS_ALLOW 0 in wave 3, and 2^21 - 1 on channel 37)
 
 Checked and found sound: the session-context loop (read in cycle 0, write in cycle 3, next read in cycle 4 at the
 earliest), the macro areas, the pin counts per edge (west 138, east 162, south 154, north 63), the port budgets,
 the realignment expansion of at most 1.28 beats, the style of the crossing constraints, the chain split by
 domain, and the IR-drop budget with 32 mW of SRAM power.
+
+The reading of the ECO found these sound: no entry that a grant still owns is freed, a channel that comes back
+into work restarts the pass with its later grant, the 24-bit modular compare, an entry flagged by both the pass
+and the expiry counts once in LATE, a MAP append in the same cycle, resets, an invalid timestamp and the scan
+switched off. The search key path is untouched, and the new source sits before the pass registers, off the lane
+compare.

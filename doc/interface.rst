@@ -299,7 +299,8 @@ channel c is compared with c's oldest grant on start minislot and SID.
 - When a grant becomes the oldest of its channel, by a retirement or by a MAP append to an empty queue, the table
   is searched for its burst. A complete burst is queued for release and the grant retires at once. A partial one
   becomes the oldest grant's buffered burst and takes the rest of its segments into the buffer. Entries of c that
-  start before the new oldest grant are freed and counted as late.
+  start before the new oldest grant are freed and counted as late, on a channel that is not in work as section
+  Stray early entries gives for each level.
 - A grant whose window end plus the MISS_ALLOW setting has passed the timestamp retires as missing (the limit e
   has passed when (timestamp bits [25:4] - e) mod 2^22 lies between 1 and 2^21 - 1), and a missing
   status beat is queued for it. A burst of it that was partly cut through is closed by a truncated status beat,
@@ -364,6 +365,40 @@ leave in order. Reassembly separates channels by the descriptor, which comes wit
 Each segment starts a new beat, so a burst split over segments can have a partly filled beat before its end. A
 status beat carries rsm_data 0 and EMPTY 15. The truncated status beat has SOB 0, EOB 1 and TRUNCATED 1.
 rsm_valid, once high, stays high with the beat unchanged until rsm_ready is high.
+
+Stray early entries
+-------------------
+
+An entry that starts before its channel's oldest grant is late. On the channel in work it is freed by the search
+for the new oldest grant, as above. On a channel that is not in work the levels differ.
+
+- In belel_urx and belel_urx_c64 such an entry is freed only when its channel is next in work, or by expiry once
+  its queue is empty. A stray on a channel whose grants keep retiring as missing by the scan holds its entry and
+  slots for good (Belel-URX design review, row E3).
+- In belel_urx_c64_eco, when the missing scan retires a channel's oldest grant, as missing or by queueing its
+  complete buffered burst, every entry of that channel that starts before the retired grant's start minislot (in
+  the modular order of section MAP word) is freed, its slots return to the free list, and it counts once in LATE.
+  Entries at or after that minislot stay, so an entry between the retired grant and the next one is freed when the
+  next one retires, or when the channel is next in work. A partial burst of the retired grant leaves as before.
+
+The times below hold in belel_urx_c64_eco. They are in core cycles and count from the cycle in which a grant's
+limit has passed the timestamp as the core sees it. R is the number of grants that the scan retires in the same
+round of its visits, this one included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Within
+   * - the missing status beat of a grant that the scan retires
+     - CHANNELS x 8 + 132 x R
+   * - a stray freed, with LATE raised, after the limit of the first later grant of its channel has passed
+     - CHANNELS x 8 + 132 x R + 131
+
+A stray therefore lives until the window end plus MISS_ALLOW of the first grant after it, and with MISS_ALLOW at
+2^21 - 1 units that is seconds. The expiry of entries of a channel with an empty queue is unchanged, and so are
+every port, MISSING and the other counters. Only LATE counts more, and the missing status beats of grants that the
+scan retires can come later by up to 132 cycles for each retirement in the round.
 
 Session context
 ---------------
@@ -513,7 +548,8 @@ cycles because it crosses to the core clock; ahb_readyout is low until it comple
      - segments dropped because the buffer or the early-burst table was full
    * - 0x070
      - LATE
-     - early-burst entries freed as late, expired entries of a channel with an empty grant queue included
+     - early-burst entries freed as late, expired entries of a channel with an empty grant queue included, and in
+       belel_urx_c64_eco the entries freed after a grant that the scan retires
    * - 0x074
      - BURSTS
      - bursts whose last beat was released
@@ -646,5 +682,17 @@ Where requests meet
    * - expiry of an early entry and a full-buffer drop of the same entry
      - cannot meet, because a drop needs a segment written to the entry, which needs a grant on its channel. An
        entry counts once, in LATE or in BUFFER_FULL.
-   * - expiry of an early entry and the late pass of a search on its channel
+   * - expiry of an early entry and the late pass of a search on its channel, or in belel_urx_c64_eco of a
+       scan retirement on its channel
      - the entry is freed once and counts once in LATE
+   * - a table search of the channel in work and a scan retirement on another channel in one cycle
+       (belel_urx_c64_eco)
+     - the search's pass starts first, and the entries that the retirement frees are freed within the bound of
+       section Stray early entries
+   * - a restart of the pass by the channel in work while the scan's retirement waits for it
+       (belel_urx_c64_eco)
+     - the scan's retirement takes the pass at the first restart. The late entries of the channel in work are
+       freed after that pass or by the channel's next search, and once the channel has left work by its next
+       retirement
+   * - a second scan retirement while the first waits for the pass (belel_urx_c64_eco)
+     - cannot meet, because the scan does not search again while a pass request waits

@@ -7,9 +7,10 @@ pseudowire frames from its MAC, checks each session's sequence numbers, cuts the
 payload, matches every burst with the grant that the CCAP issued for it, and hands the bursts to reassembly in
 grant order. A grant whose burst never arrives is reported as missing once its window has passed.
 
-The design has two levels, built from the same RTL and scripts and differing only in the channel count (see
-Sizing by CHANNELS). Both are flat, in the ASAP7 PDK, with the core at 1.0 GHz, and both are timed in three modes
-(functional, scan shift and at-speed capture).
+The design has two channel counts, built from the same RTL and scripts (see Sizing by CHANNELS). The 64-channel
+count also has a third level, belel_urx_c64_eco, which is release 1.1 with one functional change made as an ECO on
+its signed-off routed database (see Stray early entries). Every level is flat, in the ASAP7 PDK, with the core at
+1.0 GHz, and timed in three modes (functional, scan shift and at-speed capture).
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +33,14 @@ Sizing by CHANNELS). Both are flat, in the ASAP7 PDK, with the core at 1.0 GHz, 
      - 18
      - 512, as the chip plan
      - release 1.1, runs c64full01, c64release01 and c64own01
+   * - belel_urx_c64_eco
+     - 64
+     - 8
+     - 18
+     - 512, as the chip plan
+     - release 1.1 with the functional ECO, sign-off in runs/
 
-The module is belel_urx in both levels, with the same ports. Everything seen at the ports and registers, with
+The module is belel_urx at every level, with the same ports. Everything seen at the ports and registers, with
 the field tables, is in Belel-URX interface, and the units' streams are in Belel-URX units and internal
 interfaces.
 
@@ -305,7 +312,83 @@ Grant banks are single port. Every eighth cycle belongs to the scan, even agains
 waits a cycle. In the other cycles the correlator's read comes first, then a MAP append, then the scan. Every
 channel's oldest grant is then visited at least once every CHANNELS x 8 core cycles, 384 cycles at 48 channels,
 512 at 64 and 640 at 80. That is less than half a window unit. A channel change waits while the scan works on
-the channel that the correlator would take, so the scan never decides on the channel in work.
+the channel that the correlator would take, so the scan never decides on the channel in work. In
+belel_urx_c64_eco the scan also waits after each grant that it retires, and the bound grows by 132 cycles for
+each such grant in the round (see Stray early entries).
+
+Stray early entries
+~~~~~~~~~~~~~~~~~~~
+
+In belel_urx and belel_urx_c64 an early entry is freed as late only by the pass that a table search of the
+channel in work starts, or by expiry once its channel's grant queue is empty. A stray segment on a channel that
+keeps getting grants, whose grants all retire as missing by the scan and which is never taken into work again,
+keeps its entry and slots for good, and such strays on every channel stop early buffering on every channel
+(Belel-URX design review, row E3). Both released levels keep this behaviour, and belel_urx keeps the row open.
+belel_urx_c64_eco, the level that the chip takes, frees such strays by the rule below. Its RTL is that of release
+1.1 with one patch, and everything else in this note holds for it unchanged.
+
+* When the missing scan retires a channel's oldest grant, as missing or by queueing its complete buffered burst,
+  it requests a late pass for that channel with the retired grant's start minislot. This is the pass that a search
+  of the channel in work starts, with the same modular 24-bit test.
+* The pass frees the entries of the channel that start before that minislot, and each counts once in LATE. The
+  grant's own partial burst leaves with the scan's push as before.
+* Entries at or after the retired minislot are untouched. The next grant of the channel lies after it, so no
+  entry that a grant still owns is freed.
+
+The request is taken from the scan's registered state, its act cycle and push wish (scan_pass_request, which is
+s_act & s_push_want), and not from the push itself. Taking it from the push would hang new endpoints behind the
+38-bit grant compare through the correlator's push (row F4), and freeing entries before the oldest grant is safe
+even if the push slips a cycle. The request is written into a one-entry pending register (pend_valid, pend_scan,
+pend_channel and pend_minislot, 33 flops), so a correlator start in the cycle of the request comes first (row
+F2). The pending request starts the pass in the first cycle in which the pass is neither busy nor started by the
+correlator.
+
+A correlator start or restart while the scan's request waits hands the pass to the scan's request, and the
+correlator's request (the channel in work and its oldest grant's minislot) waits in the pending register in its
+place. Restarts by the channel in work therefore cannot hold the scan's request off (row F1). A waiting
+correlator request gives way to the correlator's next start. If that start is for the same channel, its later
+grant covers everything that the waiting request would free. If it is for another channel, the first channel has
+left work, and its late entries are freed by its next retirement like any stray, or by expiry.
+
+The scan never stalls its push for a busy pass. Instead it does not start its next table search while a request
+is pending (S_SEARCH waits, because s_search is gated by pend_valid), so a second request never finds the
+register full. A grant whose push does not go through in its act cycle acts again and repeats its request, which
+frees nothing more. The cost falls on the correlator. A search of the channel in work waits while the pass serves
+the scan's request of another channel, at most 65 cycles and usually nine. Only a channel in work with entries in
+the table searches at every retirement, so in-order traffic is not held.
+
+The bounds below are in core cycles. The pass takes nine cycles plus one for each late or expired entry beyond
+the first in a group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Made of
+   * - one pass
+     - 65
+     - nine cycles and one for each of the other 56 entries, when every entry of the table is freed
+   * - the scan's request to the start of its pass
+     - 66
+     - one pass and one cycle
+   * - the scan's wait at its search after a grant that it retires
+     - 132
+     - its request's wait, and after a swap, one pass of its own request and a cycle for the correlator's
+   * - visit of every channel by the scan
+     - CHANNELS x 8 + 132 for each grant that the scan retires in the round
+     - 512 at 64 channels with no retirement, as before
+   * - life of a stray
+     - the window end plus MISS_ALLOW of the first later grant of its channel, passing the timestamp as the core
+       sees it, then one visit bound, 66 and 65
+     - the scan's visit, the wait for the pass and the pass
+
+With MISS_ALLOW at its largest, 2^21 - 1 units (about 3.3 s), a stray therefore lives for seconds (row F5). The
+expiry of entries of a channel with an empty queue is unchanged.
+
+Nothing changes at the ports, clocks, macros or SRAMs. LATE counts more, since each stray that the scan's pass
+frees counts once in it. MISSING and the other counters count as before, and the scan's missing status beat can
+come later by the waits above.
 
 Burst buffer
 ~~~~~~~~~~~~
@@ -585,6 +668,10 @@ synchroniser's first stage is always followed on its chain by its own second sta
 QN, so every link of a chain inverts, and the scan test counts the inversions. In functional mode scan_out
 follows the last flop of each chain. The scan shift simulation shifts a pattern through every chain and checks
 it at scan_out.
+
+In belel_urx_c64_eco the 33 flops of the pending pass request join the core chain of pass_busy just ahead of it,
+so that chain holds 1,777 flops, 1.9% more than the other core chains. The chains of release 1.1 are otherwise
+kept as they were.
 
 Ports by edge
 -------------
@@ -1062,12 +1149,12 @@ table of runs.
 Sizing by CHANNELS
 ------------------
 
-CHANNELS is a multiple of eight from 48 to 80, planned at 64. Each level sets it by the define URX_CHANNELS of
-its design description, which the testbench, synthesis and the flow all read: 64 for belel_urx_c64, and 48 for
-belel_urx, which is also the value without the define. The grant banks follow it as CHANNELS/8, and channel c
-lives in bank c/8 at address {c mod 8, slot}. The channel field is seven bits wide at every size. Each channel
-adds a head pointer and a count, their select and the missing scan's state. The other units do not change. The
-ID register carries CHANNELS in bits [15:8] (Belel-URX interface, section Registers).
+CHANNELS is a multiple of eight from 48 to 80, planned at 64. Each level sets it by the define URX_CHANNELS of its
+design description, which the testbench, synthesis and the flow all read: 64 for belel_urx_c64 and
+belel_urx_c64_eco, and 48 for belel_urx, which is also the value without the define. The grant banks follow it as
+CHANNELS/8, and channel c lives in bank c/8 at address {c mod 8, slot}. The channel field is seven bits wide at
+every size. Each channel adds a head pointer and a count, their select and the missing scan's state. The other units
+do not change. The ID register carries CHANNELS in bits [15:8] (Belel-URX interface, section Registers).
 
 The requirements estimate about 48,000 cells at the planned 64 channels, on the idea that the channel count moves
 the size most. It does not. On the current RTL belel_urx_c64 synthesizes to 68,475 cells, 15,175 of them
@@ -1179,9 +1266,10 @@ Open points
 
 The channel count for the chip, open in release 1.0, is closed by belel_urx_c64. These points remain.
 
-* A stray segment on a channel that keeps getting grants but is never taken into work again holds its entry and
-  slots: the grants pass it and retire as missing by the scan, and only a search of the channel in work frees
-  late entries (Belel-URX design review, row E3). A late pass started by the scan's retirement would free it.
+* In belel_urx and belel_urx_c64 a stray segment on a channel that keeps getting grants but is never taken into
+  work again holds its entry and slots. The grants pass it and retire as missing by the scan, and only a search of
+  the channel in work frees late entries (Belel-URX design review, row E3). belel_urx_c64_eco frees it by a late
+  pass that the scan's retirement starts (see Stray early entries), and the row stays open for belel_urx.
 * The 64-entry release queue takes about 6,400 cells. Keeping its entries with the early-burst table, one per
   slot, would save most of them, and needs a change of the architecture with its own review.
 * The block has no functional clock gating, since the two OCC gates are its only clock gates. In the workload
