@@ -11,7 +11,7 @@ and ``flow/scan_stitch.tcl``, run as hooks of OpenROAD-flow-scripts from ``flow/
 Levels
 ------
 
-The same RTL and scripts build both levels. The make variable LEVEL picks one, and every target (``netlist``,
+The same RTL and scripts build every level. The make variable LEVEL picks one, and every target (``netlist``,
 ``place``, ``gds``, ``handoff``, ``signoff`` and the own checks) then works on that level in its own build folder.
 
 .. list-table::
@@ -32,8 +32,14 @@ The same RTL and scripts build both levels. The make variable LEVEL picks one, a
      - designs/belel_urx_c64.json
      - build/c64/
      - signoff/belel_urx_c64.toml
+   * - belel_urx_c64_eco
+     - 64
+     - designs/belel_urx_c64_eco.json
+     - build/c64_eco/
+     - signoff/belel_urx_c64_eco.toml
 
-So ``make gds`` builds belel_urx and ``make LEVEL=belel_urx_c64 gds`` builds belel_urx_c64. Inside a build folder
+So ``make gds`` builds belel_urx and ``make LEVEL=belel_urx_c64 gds`` builds belel_urx_c64. belel_urx_c64_eco is
+not built from its RTL but from the routed database of belel_urx_c64 (see Functional ECO). Inside a build folder
 the flow works in flow/, the sign-off writes to signoff/ and the hand-off views go to handoff/. The channel count
 comes from the define URX_CHANNELS of the design description, and without it the RTL takes 48. The Makefile hands
 the count to synthesis, to the equivalence check and to ``flow/config.mk`` (FLOW_CHANNELS), whose FLOORPLAN
@@ -41,10 +47,11 @@ section picks the core and die of the level. The hook scripts find the macros, b
 none of them has a setting per level.
 
 The landing checks place belel_urx only. For belel_urx_c64 they run the lock, design and bench checks of the
-sign-off and the early check on its synthesized netlist, which judges its three-mode constraints but no taps.
-Mutants and coverage are judged at 48 channels only, because the RTL and the testbench are the same. The whole
-sign-off judges them at 64 channels as well, and in run c64full01 they gave the same figures as the present bench
-at 48 (Belel-URX verification, sections Mutants and Coverage).
+sign-off and the early check on its synthesized netlist, which judges its three-mode constraints but no taps. For
+belel_urx_c64_eco they run the lock, design and bench checks of its sign-off on the patched copy of the RTL and the
+bench. Mutants and coverage are judged at 48 channels only, because the RTL and the testbench are the same. The
+whole sign-off judges them at 64 channels as well, and in run c64full01 they gave the same figures as the present
+bench at 48 (Belel-URX verification, sections Mutants and Coverage).
 
 Core size
 ---------
@@ -603,3 +610,122 @@ beyond the views, which exist at one corner only, so these are estimates. The si
 (runs full07 and c64full01), with the requirements' SRAM power added, are in Belel-URX specification, section IR
 drop. The 64-channel layout of run final03 met core_clk by +50.6 ps with 82,824 cells, and the layout of
 belel_urx_c64 (run c64final01) meets it by +59.7 ps with 85,518 cells.
+
+Functional ECO
+--------------
+
+belel_urx_c64_eco is release 1.1 of belel_urx_c64 with one functional change, the late pass that a grant retired
+by the missing scan starts (Belel-URX specification, section Stray early entries). The released RTL, testbench
+and scripts stay as they are, so that make rebuilds the release database. The change is the patch
+``eco/late_pass.patch``, which make applies to a copy of rtl/ and tb/ in ``build/c64_eco/src/``. That copy is
+synthesized with the same script, and the patched netlist is files.synth of the level's sign-off configuration,
+so the equivalence check proves the final netlist against the patched RTL.
+
+Stages
+~~~~~~
+
+The layout is made in four stages, each a make target of ``flow/eco.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Target
+     - Script
+     - Does
+   * - base
+     - ``eco-base``
+     - the flow of belel_urx_c64
+     - builds the release database in build/c64/ and checks the MD5 of its routed DEF against
+       ``eco/base_def.md5`` (72fafac90fffe12d8ceccdf6e0b5ee72)
+   * - patch
+     - ``eco-patch``
+     - ``flow/eco_patch.tcl``
+     - finds the taps, adds the patch's cells, moves the changed D pins, stitches the new flops and places them
+   * - route
+     - ``eco-route``
+     - ``flow/eco_route.tcl``
+     - routes the nets of the patch again, checks antennas and puts the fillers back
+   * - finish
+     - ``gds``
+     - the stock finish
+     - final report and GDS of the routed result
+
+The hand-off views and the own checks then follow as for every level. For the run record,
+``make LEVEL=belel_urx_c64_eco eco-report`` prints the worst setup and hold paths through the patch's cells in
+each mode at both corners, beside the worst figures of the release database timed in the same way.
+
+The base stage checks the checksum because the ECO is only valid on the database that was signed off. A rebuild
+that drifted, for example after an update of the installed tools, stops there.
+
+The patch stage works on the routed database and finds every tap by query, never by a cell name of the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Found as
+   * - do_resolve
+     - the one logic net that selects the load of all 31 pass_channel and pass_minislot bits
+   * - s_search
+     - the logic net common to the next-state gates of scan_state[0] and scan_expired
+   * - the scan's request, low active
+     - the gate that reads scan_expired and the OR of the inverted outputs of search_by_scan, scan_state[1] and
+       scan_state[0] (the act state)
+   * - the load values
+     - the net on which each pass register's next-state gate reads its own load (u_grant_store/ahead[0] for the
+       minislot, u_correlate/held for the channel), an odd number of inversions from the register's QN
+   * - reset and pass_busy
+     - QN of u_core_rst_sync/rst_out and of u_correlate/pass_busy
+
+It then adds 194 cells, 33 scan flops and 161 gates. The D pins of pass_busy, pass_left, pass_channel and
+pass_minislot move from their old next-state nets to the patch, whose gates read the old nets, and s_search is
+gated by pend_valid where it is driven. The 33 flops are stitched into the core chain of pass_busy just ahead of
+it, in bit order, so no chain changes its domain or its ends. The control cells are placed at pass_busy and each
+bit's cells at its pass register. The filler cells are taken out for room, every other cell is locked, and the
+legalizer moves only the new cells. The script then reports every other cell that moved or appeared, and writes
+the names of the 37 nets that lost a pin.
+
+The route stage reruns only the nets of the patch. The patch's pins are joined again in an edit session, which
+tells the router which nets changed, and the 37 nets that lost a pin lose their wires. Every other wire stays.
+The router's own commands that open the session and route it are a hook in tools/.
+Routing is incremental, and the DRC and antenna checks and the fillers follow. Timing is read in this stage,
+because the router orders and spaces nets by their slack. Without it the router left about 3,000 violations in
+the patch's region over several tries, and with it the route closed in three iterations (see runs/).
+
+The finish is the stock one, run on the routed result with the constraints of the base's route stage. The
+frozen table of the sign-off checks ports, pins, pin order, outline, placement and clock tree against the
+release database, with the new flops (u_correlate/pend_*) as its only exception, since they are new sinks of
+the core tree.
+
+Goals
+~~~~~
+
+The ECO's own goals bound the cells added, the cells removed and the nets rerouted against the release database.
+We derive them from the patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of the patch
+     - Count
+   * - scan flops (pend_valid, pend_scan, 7 of pend_channel, 24 of pend_minislot)
+     - 33
+   * - per-bit gates, an AOI22 and an AO22 for the pending bit and a NAND2 and an OA21 for the pass bit, 31 x 4
+     - 124
+   * - select copies for each group of eight bits (an OR2, two buffers and two inverters), so that no select
+       drives more than 16 pins, 4 x 5
+     - 20
+   * - control (pend_valid, pend_scan, the start and swap terms, the s_search gate, pass_busy and the three
+       pass_left bits)
+     - 17
+   * - total
+     - 194
+
+Every added cell drives a net of its own, so the patch has 194 nets. It taps 67 logic nets (do_resolve, the
+request, reset, pass_busy, the scan enable, 31 outputs of scan_minislot and scan_pointer and 31 load values) and
+the leaf clock nets of the pass registers, and 37 nets lost a pin (35 old next-state nets, s_search and the scan
+link into pass_busy). That gives about 310 nets to reroute. The patch removes no cell. The bounds stand in
+``signoff/belel_urx_c64_eco.toml`` (220 cells added, none removed and 450 nets rerouted), with room for some
+repair buffers on the new logic and for neighbours that the router moves to make way, and they are checked by the
+goals of the level's sign-off, whose figures are in runs/.

@@ -3,7 +3,8 @@ Belel-URX integration notes
 
 Belel-URX is one slice of the upstream receive path and is placed eight times on the chip, once per 100GbE port.
 It is a flat hard block in the ASAP7 PDK with five clocks, four resets and three test modes. It comes in two
-levels, built from the same RTL and scripts, which differ in the number of upstream channels and grant banks.
+channel counts, built from the same RTL and scripts, which differ in the number of upstream channels and grant
+banks, and the 64-channel count has a functional ECO as a level of its own.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +27,18 @@ levels, built from the same RTL and scripts, which differ in the number of upstr
      - 8, 18
      - 0x55524001
      - release 1.1, runs c64full01, c64release01 and c64own01
+   * - belel_urx_c64_eco
+     - 64
+     - 512 channels, the chip plan
+     - 8, 18
+     - 0x55524001
+     - release 1.1 with the functional ECO, sign-off in runs/
 
-Eight slices of belel_urx_c64 serve the 512 channels of the chip plan. belel_urx stays as released in 1.0. The
-ID register (address 0x000) reads 0x5552 in bits [31:16], the channel count in bits [15:8] and 0x01 in bits
-[7:0], so software can tell the levels apart.
+Eight slices of belel_urx_c64_eco serve the 512 channels of the chip plan, and its views replace those of
+release 1.1 for the chip (see Functional ECO). belel_urx stays as released in 1.0. The ID register (address
+0x000) reads 0x5552 in bits [31:16], the channel count in bits [15:8] and 0x01 in bits [7:0], so software can
+tell the channel counts apart. The ECO leaves the ID register as it was, so belel_urx_c64 and belel_urx_c64_eco
+read the same ID.
 
 These notes give what the chip must provide around the block and what it gets back. The rules and sizes behind them
 are in Belel-URX specification, and the port list, formats, registers and reset behaviour in Belel-URX interface.
@@ -38,6 +47,27 @@ project's own checks on it. Those of belel_urx_c64 come from the layout of run c
 c64full01 and of the own checks in that run. Of the own checks, only the four-state bench on the final netlist
 failed, on warnings of the testbench, and it passed on the same build once the testbench was mended (Belel-URX
 verification, section Misses).
+
+Functional ECO
+--------------
+
+belel_urx_c64_eco is belel_urx_c64 with one change of function, made as an ECO on its signed-off routed
+database. The chip takes its views in place of those of release 1.1.
+
+* Ports, pins, pin order, pin layers, outline, clocks, resets, macros and SRAMs are those of belel_urx_c64, and
+  the frozen table of its sign-off holds placement and clock tree to the release database. Everything that
+  these notes give for belel_urx_c64 holds for it, apart from the points below.
+* A stray early entry on a channel that is not in work is freed once the scan retires the first later grant of
+  its channel, so early buffering no longer stops when strays collect (Belel-URX interface, section Stray early
+  entries).
+* LATE counts more, because each stray that is freed this way counts once in it. MISSING and the other counters
+  count as before.
+* A missing status beat that the scan queues can come later, by up to 132 core cycles for each grant that the scan
+  retires in the same round of its visits, on top of the released CHANNELS x 8 cycles.
+* The 33 flops of the pending pass request join one core chain, which is then 33 flops longer than the other
+  core chains. The pattern generator takes lengths and inversions from the hand-off netlist of this level.
+* Timing, power and IR drop of this level are those of its own sign-off (see runs/), on a layout that differs
+  from release 1.1 by the 194 cells of the patch in the correlator and the filler cells around them.
 
 Ports by edge
 -------------
@@ -612,9 +642,13 @@ views once the sign-off command has run, and its own checks then read them back.
      - ``make LEVEL=belel_urx_c64 handoff``
      - build/c64/handoff/
      - build/c64/signoff/full/report.json
+   * - belel_urx_c64_eco
+     - ``make LEVEL=belel_urx_c64_eco handoff``
+     - build/c64_eco/handoff/
+     - build/c64_eco/signoff/full/report.json
 
-The module is belel_urx at both levels, so the file names below are the same in both folders, and only the
-folder tells the levels apart. A chip netlist can hold one of the two levels under that name, and the chip must
+The module is belel_urx at every level, so the file names below are the same in every folder, and only the
+folder tells the levels apart. A chip netlist can hold one of the levels under that name, and the chip must
 take every view of a slice from the same folder.
 
 .. list-table::

@@ -9,8 +9,10 @@ in the four-state simulator through ``make bench-sim`` (see tools/).
 
 The channel count comes from the define URX_CHANNELS, 48 unless a level defines it, and the design and the model
 read the same define. ``make bench`` builds the 48-channel level and ``make bench LEVEL=belel_urx_c64`` the
-64-channel one. Every run serves both counts. Channels that a case names lie below 48, cases that need the top
-channel or bank derive it from CHANNELS, and a channel that must be out of range is out of range at both counts.
+64-channel one. ``make bench LEVEL=belel_urx_c64_eco`` builds the patched copy of the RTL and the bench of the
+functional ECO (see Functional ECO). Every run serves both counts. Channels that a case names lie below 48, cases
+that need the top channel or bank derive it from CHANNELS, and a channel that must be out of range is out of range
+at both counts.
 
 Bench structure
 ---------------
@@ -329,6 +331,107 @@ Five earlier failures are closed:
   now counts a run of slots for every segment and bounds the slots held (see Reference model). Both bounds
   reach 61 there, so the drop is predicted and checked, and the workload's stimulus is unchanged.
 
+Functional ECO
+--------------
+
+The change of belel_urx_c64_eco comes with its bench change in the same patch, ``eco/late_pass.patch``, which
+make applies to a copy in ``build/c64_eco/src/``. The released bench and model stay as they are. At this level
+``BENCH_PLUSARGS`` gains the two runs below, so the bench check of its sign-off runs ten.
+
+The patched model frees, and counts in LATE, the entries of a channel that start before a grant when that grant
+retires in any way, by a segment, by a complete burst found for it, or as missing. Entries before a new oldest
+grant are freed at once only when the channel is known to be in work, which is when the grant retired on a
+segment. After a missing retirement or an append to an empty queue they are held apart as overtaken, and settled
+in LATE at the channel's next retirement or when a segment takes the channel into work. While any entry is held
+apart, the STATUS and counter checks accept a value between the sure and the possible counts, as the slot bounds
+do.
+
+The new runs time the frees at the ports. STATUS is read back to back, LATE is read before and after, and a read
+that ended before a limit passed must show every entry still held. A margin is measured at the end of the first read
+that shows an entry gone, so it is short by up to one read. The bounds are those of Belel-URX interface, section
+Stray early entries, from the strobe at which the bench drives the first value past the limit, plus the crossing
+that the expiry checks allow (16 core cycles and three ts_clk periods, 64 cycles at the 16 ns ts_clk of both runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Review case
+   * - test=strays
+     - One session on each of the 64 channels, and a stray between the first two grants of every channel, a third
+       of them partial, which together fill the table (64 entries, no free slot). By channel mod 4 the stray lies
+       40 minislots after the first grant, one before the second, across the wrap of the minislot count, or one
+       after the first with the second 0x7FFFF0 away. The grants retire as missing by the scan in four waves of one
+       unit each, 64 units apart, while channel 0 and then channel 1 hold the work. Wave 0 must keep every stray,
+       wave 1 must free the 63 of channels 1 to 63 within the bound with LATE exactly 63 higher, wave 2 must keep
+       the stray of channel 0, and wave 3 frees it at MISS_ALLOW 0. The missing beats of each wave are held to the
+       visit bound. Then an early burst on every channel fills the table again with no BUFFER_FULL, and every
+       channel's oldest grant releases both of its bursts in grant order. Last, channel 37 runs at MISS_ALLOW
+       2^21 - 1 with a stray, an entry at its second grant's minislot under another SID and part of that grant's
+       own burst. The first retirement keeps all three, the second frees the stray (LATE one higher) and closes the
+       partial burst with TRUNCATED, and the entry at the minislot expires once MISS_ALLOW is back at 0.
+     - E3, F5
+   * - test=contention
+     - Channel 3 is in work with a two-slot entry of its own behind all its grants and retires 381 grants in a
+       row, three 9,216-byte frames of 127 64-byte bursts at line rate, so every retirement restarts its pass.
+       Meanwhile the grants of channel 9, and in later trials of channels 10 to 13, 4 to 7 (the bank of channel 3)
+       and 62, 63, 0 and 1 (across the scan's wrap), expire in one unit, each channel with a stray between its
+       earlier grant and the expiring one. The storm starts 24 to 40 timestamp counts before the limit, at random.
+       Each trial checks that the strays are kept through the earlier grants, freed within the bound with LATE
+       raised by the group's size, that the missing beats come within the visit bound, that the storm outlasts
+       the stray bound, and that the table is empty once channel 3's entry goes with its last storm grant.
+     - F1, F2
+
+Under the define URX_BENCH_PROBE, and only there, the bench also counts from the correlator's own signals the
+cycles in which its search starts a pass while the scan acts on a grant that it retires (the tie of row F2), the
+scan's retirements while the pass is busy, and the longest stay of the scan in its search state. Netlist runs
+leave the define unset, and nothing else in the bench looks inside the design.
+
+We ran the two runs and the eight released ones on the patched RTL in Verilator with the bench's own command and
+``+period_ns=1``, and the new runs on the released RTL as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Seeds
+     - Result
+   * - test=strays
+     - patched
+     - 1 to 100 and the default
+     - every seed passes, worst margin 551 cycles
+   * - test=contention
+     - patched
+     - 1 to 100 and the default
+     - every seed passes, worst margin 658 cycles
+   * - test=contention, probe build
+     - patched
+     - 1 to 100
+     - every seed passes, the tie in 87 of the 400 trials, the scan at most 14 cycles in its search state
+   * - test=workload, test=ordering
+     - patched
+     - 1 to 100
+     - every seed passes
+   * - the other six runs
+     - patched
+     - 1 to 20
+     - every seed passes
+   * - test=strays, test=contention
+     - released
+     - the default
+     - both fail, and no stray of a channel that stays out of work is freed
+
+The four-state runs and the netlist runs of this level belong to its sign-off (see runs/), and we have not made
+them on the present patch.
+
+The strays run first spaced its waves 32 units apart and failed on every seed, a fault of the bench. The watch of
+a wave lasts for its stray bound, 9,023 cycles for wave 0 with 63 retirements at 132 cycles each, but 32 units
+are 8,192 cycles at the run's 16 ns ts_clk. The watch of wave 0 therefore saw wave 1 free the strays (8,220
+cycles after wave 0's limit on seed 1), and the watches of waves 1 and 3 found their limits already passed. No
+stray had been freed before the limit of its own wave. The waves are now 64 units apart.
+
 Mutants
 -------
 
@@ -561,11 +664,22 @@ Not checked
   with TRUNCATED), and the split of the drop between BUFFER_FULL and LATE for an entry freed as late only by
   their sum.
 - Channel counts other than 48 and 64.
+- At belel_urx_c64_eco, a second scan request while one is pending cannot be made at the ports, since the scan
+  does not search meanwhile. The contention run only drives four consecutive channels into it. The tie of row F2
+  is counted only in the probe build.
+- Every stray of the strays run is an entry whose grant never existed. No run places an entry whose grant has
+  already retired.
+- Freeing times are checked per wave, not per stray, because STATUS gives counts only. In wave 1 of the strays
+  run all 63 strays share one deadline.
+- The model's overtaken entries are settled at the next retirement or segment of their channel. A channel taken
+  into work by a frame without segments (chan_hint alone) is not followed, and the new runs check only final
+  counts against the model there.
 
 Misses
 ------
 
-None of the seeds 1 to 100 fails at either channel count (runs/bench02.rst).
+None of the seeds 1 to 100 fails at either channel count (runs/bench02.rst), nor on the patched RTL of
+belel_urx_c64_eco in the runs of section Functional ECO.
 
 The four-state bench on the final netlist (``make bench-sim-gate``) failed all eight runs in the whole sign-off
 of belel_urx_c64, run c64full01, although each printed BENCH PASS (runs/bench02.rst, section Four-state runs on
