@@ -690,8 +690,8 @@ The route stage reruns only the nets of the patch. The patch's pins are joined a
 tells the router which nets changed, and the 37 nets that lost a pin lose their wires. Every other wire stays.
 The router's own commands that open the session and route it are a hook in tools/.
 Routing is incremental, and the DRC and antenna checks and the fillers follow. Timing is read in this stage,
-because the router orders and spaces nets by their slack. Without it the router left about 3,000 violations in
-the patch's region over several tries, and with it the route closed in three iterations (see runs/).
+because the router orders and spaces nets by their slack. Without it the router left 3,000 to 5,700 violations
+in the patch's region over several tries, and with it the route closed in three iterations (run eco01).
 
 The finish is the stock one, run on the routed result with the constraints of the base's route stage. The
 frozen table of the sign-off checks ports, pins, pin order, outline, placement and clock tree against the
@@ -722,10 +722,10 @@ We derive them from the patch.
    * - total
      - 194
 
-Every added cell drives a net of its own, so the patch has 194 nets. It taps 67 logic nets (do_resolve, the
-request, reset, pass_busy, the scan enable, 31 outputs of scan_minislot and scan_pointer and 31 load values) and
-the leaf clock nets of the pass registers, and 37 nets lost a pin (35 old next-state nets, s_search and the scan
-link into pass_busy). That gives about 310 nets to reroute. The patch removes no cell. The bounds stand in
-``signoff/belel_urx_c64_eco.toml`` (220 cells added, none removed and 450 nets rerouted), with room for some
-repair buffers on the new logic and for neighbours that the router moves to make way, and they are checked by the
-goals of the level's sign-off, whose figures are in runs/.
+Every added cell drives a net of its own, so the patch has 194 nets. It taps 67 logic nets (do_resolve, the request,
+reset, pass_busy, the scan enable, 31 outputs of scan_minislot and scan_pointer and 31 load values) and the leaf
+clock nets of the pass registers, and 37 nets lost a pin (35 old next-state nets, s_search and the scan link into
+pass_busy). That gives about 310 nets to reroute, and the first judgement of run eco01 measured 351. The patch
+removes no cell. The bounds stand in ``signoff/belel_urx_c64_eco.toml`` (220 cells added, none removed and 450 nets
+rerouted), with room for some repair buffers on the new logic and for neighbours that the router moves to make way,
+and they are checked by the goals of the level's sign-off, whose figures are in runs/.

@@ -64,8 +64,8 @@ database. The chip takes its views in place of those of release 1.1.
   count as before.
 * A missing status beat that the scan queues can come later, by up to 132 core cycles for each grant that the scan
   retires in the same round of its visits, on top of the released CHANNELS x 8 cycles.
-* The 33 flops of the pending pass request join one core chain, which is then 33 flops longer than the other
-  core chains. The pattern generator takes lengths and inversions from the hand-off netlist of this level.
+* The 33 flops of the pending pass request join one core chain (chain 1 in run eco01), which is then 33 flops
+  longer than the other core chains. The pattern generator takes lengths and inversions from the hand-off netlist of this level.
 * Timing, power and IR drop of this level are those of its own sign-off (see runs/), on a layout that differs
   from release 1.1 by the 194 cells of the patch in the correlator and the filler cells around them.
 
