@@ -29,3 +29,18 @@ belel_urx_c64,setup_slack_ns,0.065457
 belel_urx_c64,synth_cells,68457
 belel_urx_c64,timed_endpoints,96371
 belel_urx_c64,wire_length_um,615465
+belel_urx_c64_eco,bench_bits_per_cycle,128
+belel_urx_c64_eco,bench_cycles_per_packet,4
+belel_urx_c64_eco,cell_area_um2,12437.6
+belel_urx_c64_eco,core_area_um2,46805.3
+belel_urx_c64_eco,die_area_um2,48694.9
+belel_urx_c64_eco,excepted_endpoints,1215
+belel_urx_c64_eco,exceptions,50
+belel_urx_c64_eco,hold_slack_ns,0.006983
+belel_urx_c64_eco,max_delays_ns,8
+belel_urx_c64_eco,period_ns,1
+belel_urx_c64_eco,power_mw,115.186
+belel_urx_c64_eco,setup_slack_ns,0.065457
+belel_urx_c64_eco,synth_cells,69031
+belel_urx_c64_eco,timed_endpoints,96569
+belel_urx_c64_eco,wire_length_um,618183
