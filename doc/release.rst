@@ -1,6 +1,54 @@
 Belel-URX releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``belel_urx_c64_eco``, the 64-channel level with the fix of review row E3 made as a functional
+ECO on the signed-off database of release 1.1. When the missing scan retires a channel's oldest grant, the
+entries of that channel that start before it are now freed and counted in LATE, so strays on channels that have
+left work no longer fill the early-burst table. It is the level that the chip takes: its views replace those of
+release 1.1. The 48-channel level stays as released in 1.0, with row E3 open there, and ``belel_urx_c64`` stays as
+released in 1.1.
+
+Release 1.1's RTL, bench and scripts are unchanged. The change is eco/late_pass.patch (RTL and bench), applied by
+make to a copy, and ``make LEVEL=belel_urx_c64_eco`` rebuilds the release 1.1 database first and checks its DEF
+against eco/base_def.md5 before the ECO stages (flow/eco.mk). The ECO adds 194 cells (33 scan flops in core chain
+1, 161 gates), removes and moves none, and reroutes the nets that it touches; ports, pins, outline, placement and
+the clock tree are judged frozen against release 1.1, with the 33 flops as the only new clock sinks.
+
+The ECO's sign-off and release runs are recorded in runs/signoff06.rst, and its development and the tries that
+failed in runs/eco01.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Channels, SRAMs
+     - Die
+     - Signed off by
+     - Views, built by
+   * - belel_urx_c64_eco
+     - 64, 18
+     - 211.68 x 230.04 um, as release 1.1
+     - ecofull01 and ecorelease01
+     - ``make LEVEL=belel_urx_c64_eco handoff``, in build/c64_eco/handoff/
+
+Changes seen by the chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Ports, clocks, pins, macros and the die are those of release 1.1.
+- LATE counts every stray that the scan's pass frees. A missing descriptor can come later by up to 132 cycles
+  for each grant that the scan retires in a round, and a search of the channel in work waits while the pass serves
+  the scan's request of another channel (at most 65 cycles).
+- Core chain 1 holds 1,777 flops instead of 1,744.
+
+Open points of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Row E3 stays open in ``belel_urx`` and in ``belel_urx_c64``, which keep the released behaviour.
+- The open points of release 1.1 below stand for the ECO level, row E3 aside.
+
 Release 1.1
 -----------
 

@@ -118,6 +118,13 @@ A sign-off run of lock, design, bench, mutants and coverage on the patched copy 
 coverage 3 of 3, mutants 2 of 2, with three survivors, all outside the new logic (urx_burst_buffer.v:70,
 urx_grant_store.v:101, urx_extract.v:300).
 
-On the released RTL, strays and contention both fail: none of the 63 strays of wave 1 is freed (LATE +0, want
-+63), the refill drops 16 bursts for a full buffer (66 errors), and in contention the stray of channel 9 is
-never freed (41 errors).
+On the released RTL (rtl/ with the patched bench, Verilator, default seed), strays and contention both fail, as
+they must: none of the 63 strays of wave 1 is freed, and in contention no stray is freed either::
+
+    BENCH FAIL strays wave 1: STATUS 00018001 in a read from 9038 cycles after the limit passed at cycle 29390, want 1 entries and 63 free slots, bound 9023
+    BENCH FAIL strays wave 1: still 64 entries 2000 cycles after the bound
+    BENCH FAIL strays wave 1: LATE rose from 0 to 0, want 63 more
+    BENCH FAIL 45 errors
+    BENCH FAIL contention 0: STATUS 000104f5 in a read from 861 cycles after the limit passed at cycle 6338, want 1 entries and 62 free slots, bound 839
+    BENCH FAIL contention 0: LATE rose from 0 to 0, want 1 more
+    BENCH FAIL 41 errors

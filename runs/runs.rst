@@ -308,3 +308,33 @@ area without macros (13,202.1 um2 of macros at 48 channels, 14,606.6 um2 at 64).
      - 0 judged
      - 12,408.2
      - signoff05.rst
+   * - eco01
+     - belel_urx_c64_eco, commits 0e428ad to 719c5fa, working checkout
+     - ECO patch and route on the release 1.1 database, GDS; first route without timing left 3,970 violations
+     - +55.2 (own report, SS), +130.1 through the patch
+     - 0
+     - +8.1 (FF, through the patch)
+     - none (edit session)
+     - 0 router violations
+     - as ecofull01
+     - eco01.rst
+   * - ecofull01
+     - belel_urx_c64_eco, make signoff on a clean checkout of b9720e0
+     - base rebuilt, ECO, GDS and the whole sign-off with the own checks; SIGNOFF PASS, every own check passed
+     - +65.5 (sign-off)
+     - 0
+     - +7.0 (FF, capture), +7.4 (func, shift)
+     - none (edit session)
+     - 0 judged
+     - 12,437.6
+     - signoff06.rst
+   * - ecorelease01
+     - as ecofull01, commit 5496b3c
+     - the whole sign-off with --release on ecofull01's build; SIGNOFF PASS, record 17 of 17
+     - +65.5 (sign-off)
+     - 0
+     - as ecofull01
+     - as ecofull01
+     - 0 judged
+     - 12,437.6
+     - signoff06.rst
