@@ -8,6 +8,29 @@ module urx_ram_256x64 (
     output wire [63:0] rdata
 );
 
+`ifdef URX_CLOCK_GATING
+    // The macro is clocked only in cycles with an access and holds rd_out in the others. SE is tied low here
+    // and goes onto scan_en when the flow inserts scan.
+    wire macro_clk;
+
+    urx_icg #(
+        .DRIVE (8)
+    ) u_clock_gate (
+        .clk     (clk),
+        .en      (ce),
+        .test_en (1'b0),
+        .gclk    (macro_clk)
+    );
+
+    fakeram_256x64 u_macro (
+        .clk     (macro_clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+`else
     fakeram_256x64 u_macro (
         .clk     (clk),
         .ce_in   (ce),
@@ -16,5 +39,6 @@ module urx_ram_256x64 (
         .wd_in   (wdata),
         .rd_out  (rdata)
     );
+`endif
 
 endmodule

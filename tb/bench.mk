@@ -5,7 +5,7 @@ BENCH_DIR      := $(BUILD)/tb
 BENCH_TOP      := belel_urx_tb
 BENCH_FILES    := $(addprefix $(BENCH_SRC),tb/urx_ref_pkg.sv tb/belel_urx_tb.sv)
 BENCH_MODELS   := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v \
-                  tb/models/asap7_cells_l.v
+                  tb/models/asap7_cells_l.v tb/models/asap7_icg_l.v
 BENCH_RTL      := $(addprefix $(BENCH_SRC),$(sort $(wildcard rtl/*.v)))
 BENCH_BIN      := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
