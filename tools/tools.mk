@@ -27,7 +27,7 @@ EQUIV_REF_RUN  = $(SYNTH_TOOL) ref
 # one folder below a real directory. Scan outputs come off both sides and scan_en is held low.
 define equivalence_check
 	rm -rf $(2) && mkdir -p $(2)/in
-	$(EQUIV_REF_RUN) --top belel_urx -G CHANNELS=$(CHANNELS) $(foreach lib,$(FLOW_SLOW_LIBS),--lib $(lib)) \
+	$(EQUIV_REF_RUN) --top belel_urx -G CHANNELS=$(CHANNELS) $(if $(CLOCK_GATING),-D URX_CLOCK_GATING) $(foreach lib,$(FLOW_SLOW_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(2)/in/reference.found -o $(2)/in/reference.v $(FLOW_RTL) \
 	  > $(2)/reference.log 2>&1 || (tail -20 $(2)/reference.log; false)
 	perl -0pe 's/,\s*scan_out(\s*[,)])/$$1/; s/output\s*\[11:0\]\s*scan_out;/wire [11:0] scan_out;/' $(1) > $(2)/in/netlist.v
