@@ -18,19 +18,30 @@ BUILD   := build/$(patsubst $(TOP)_%,%,$(LEVEL))
 endif
 # belel_urx_c64_eco is the functional ECO of the 64-channel level. Its RTL and bench are copies with the patches
 # of eco/ applied, in build/c64_eco/src/, and its layout starts from the routed database of belel_urx_c64.
-ECO_LEVELS := $(TOP)_c64_eco
-ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
-ECO_BASE_LEVEL := $(TOP)_c64
+# belel_urx_c64_cg has the function of belel_urx_c64_eco, from the same patched copy in build/c64_cg/src/, with
+# URX_CLOCK_GATING defined, and is built from synthesis to GDS with clock gates.
+ECO_LEVELS     := $(TOP)_c64_eco
+GATED_LEVELS   := $(TOP)_c64_cg
+PATCHED_LEVELS := $(ECO_LEVELS) $(GATED_LEVELS)
+ifneq ($(filter $(LEVEL),$(PATCHED_LEVELS)),)
 ECO_SRC        := $(BUILD)/src
 ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
 FLOW_RTL       := $(addprefix $(abspath $(ECO_SRC))/,$(sort $(wildcard rtl/*.v)))
 BENCH_SRC      := $(ECO_SRC)/
 ECO_BENCH_RUNS := +test=strays +test=contention
 CHECK_RTL      := $(ECO_SRC)/rtl
+LEVEL_LIMITS   := signoff/$(TOP)_c64.limits.toml
+endif
+ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
+ECO_BASE_LEVEL := $(TOP)_c64
 ECO_BASE_DIR   := $(abspath build/$(patsubst $(TOP)_%,%,$(ECO_BASE_LEVEL))/flow)
 ECO_BASE_RESULTS := $(ECO_BASE_DIR)/orfs/results/asap7/belel_urx/base
 FLOORPLAN_RESULTS := $(ECO_BASE_RESULTS)
-LEVEL_LIMITS   := signoff/$(ECO_BASE_LEVEL).limits.toml
+endif
+ifneq ($(filter $(LEVEL),$(GATED_LEVELS)),)
+CLOCK_GATING   := 1
+GATED_START_LEVEL   := $(TOP)_c64_eco
+GATED_START_RESULTS := $(abspath build/c64_eco/flow/orfs/results/asap7/belel_urx/base)
 endif
 
 DESIGN_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON))
@@ -38,9 +49,9 @@ CHANNELS := $(or $(patsubst URX_CHANNELS=%,%,$(filter URX_CHANNELS=%,$(DESIGN_DE
 DEFINE_FLAGS := $(addprefix -D,$(DESIGN_DEFINES))
 export LEVEL
 
-# ECO SOURCES
+# PATCHED SOURCES
 # The copy keeps the dates of the files that no patch touches.
-ifdef ECO_BASE_LEVEL
+ifdef ECO_SRC
 $(ECO_SRC)/.applied: $(sort $(wildcard rtl/*.v)) tb/urx_ref_pkg.sv tb/belel_urx_tb.sv $(ECO_PATCHES)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -rp rtl tb $(ECO_SRC)/
@@ -59,7 +70,7 @@ endif
 -include model/model.mk
 -include checks/checks.mk
 
-.PHONY: help lint ci ci-signoff ci-signoff-c64 ci-signoff-c64-eco ci-early ci-early-c64 signoff
+.PHONY: help lint ci ci-signoff ci-signoff-c64 ci-signoff-c64-eco ci-signoff-c64-cg ci-early ci-early-c64 ci-early-c64-cg signoff
 
 help:
 	@echo "make ci        checks run on every landing (lock, design, bench, flow to global placement, early sign-off)"
@@ -68,6 +79,7 @@ help:
 	@echo "make signoff   full rebuild to GDS and the whole sign-off"
 	@echo "LEVEL=belel_urx_c64 with any of these builds and judges the 64-channel level in build/c64"
 	@echo "LEVEL=belel_urx_c64_eco does the same for its functional ECO in build/c64_eco, from the routed belel_urx_c64"
+	@echo "LEVEL=belel_urx_c64_cg builds and judges the clock-gated 64-channel level in build/c64_cg"
 
 # LINT
 lint:
@@ -88,11 +100,22 @@ ci-signoff-c64-eco:
 	$(MAKE) --no-print-directory LEVEL=$(TOP)_c64_eco eco-src
 	signoff run signoff/$(TOP)_c64_eco.toml --only lock,design,bench -j 8 --out build/c64_eco/signoff/ci
 
-# Three lanes run side by side. The scan and OCC netlist checks read the placed netlist of flow-ci, so they
+# The clock-gated level's lock, design and bench run on its own patched copy, and its early check on its
+# synthesized netlist, where the inferred gates stand.
+ci-signoff-c64-cg:
+	$(MAKE) --no-print-directory LEVEL=$(TOP)_c64_cg eco-src
+	signoff run signoff/$(TOP)_c64_cg.toml --only lock,design,bench -j 8 --out build/c64_cg/signoff/ci
+
+ci-early-c64-cg:
+	$(MAKE) --no-print-directory LEVEL=$(TOP)_c64_cg FLOW_DIR=$(abspath build/c64_cg/flow) netlist
+	signoff run signoff/$(TOP)_c64_cg.toml --early build/c64_cg/flow/syn/belel_urx.v --out build/c64_cg/signoff/$(TOP)_c64_cg.early
+
+# Four lanes run side by side. The scan and OCC netlist checks read the placed netlist of flow-ci, so they
 # follow it in its lane.
 CI_LANES := ci-signoff check-xprop check-xprop-bad check-occ check-occ-bad \
 	-- flow-ci ci-early check-chains check-occ-gate check-occ-gate-bad \
-	-- ci-signoff-c64 ci-signoff-c64-eco ci-early-c64
+	-- ci-signoff-c64 ci-signoff-c64-eco ci-early-c64 \
+	-- ci-signoff-c64-cg ci-early-c64-cg
 
 ci:
 	scripts/run_steps.sh $(CI_LANES)

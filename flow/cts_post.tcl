@@ -81,6 +81,39 @@ foreach entry $::sram_clock_pins {
     [expr {double($best_distance) / $dbu}]]
 }
 
+# SRAM CLOCK GATES
+# A gate in front of an SRAM clock pin takes the place of that pin's own buffer: it is fed from the same net as
+# the nearest leaf buffer, at the level of the leaf buffers. It stands at the pin, so that the long wire hangs
+# on the stronger buffer of the level above and the gate drives the pin alone.
+foreach entry $::sram_clock_gates {
+  lassign $entry iterm gate root_name
+  lassign [::center [$iterm getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach net [::tree_leaves [$block findNet $root_name]] {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [::center [[$driver getInst] getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [$driver getInst]
+        set best_distance $distance
+      }
+    }
+  }
+  foreach input [$best getITerms] {
+    if {[$input isInputSignal]} {
+      [$gate findITerm CLK] connect [$input getNet]
+    }
+  }
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s fed beside %s, %.1f um from %s" [string map {\\ ""} [$gate getName]] [$best getName] \
+    [expr {double($best_distance) / $dbu}] [string map {\\ ""} [[$iterm getInst] getName]]]
+}
+
 # PORT BUFFERS
 # A clock port whose net reaches its loads without a cell gets one buffer, since every switching port needs a
 # driver of its own. On core_clk and mac_clk that net feeds only the clock controller.
@@ -143,7 +176,21 @@ foreach mode {shift capture} {
   }
   estimate_parasitics -placement
   source [file join [file dirname $::env(FLOW_SDC_FILE)] $mode.sdc]
+  if {$mode eq "shift" && [info exists ::env(FLOW_SHIFT_GATES)]} {
+    source $::env(FLOW_SHIFT_GATES)
+  }
   set_propagated_clock [all_clocks]
+}
+
+# Every register and SRAM must be clocked in the shift analysis that drives hold repair.
+if {[info exists ::env(FLOW_SHIFT_GATES)]} {
+  source $::env(FLOW_ROOT)/flow/shift_clocks.tcl
+  set_mode shift
+  set unclocked [::unclocked_in_shift]
+  puts "cts: [llength $unclocked] register clock pins unclocked in shift"
+  if {[llength $unclocked] > 0} {
+    error "cts: unclocked in shift: [lrange $unclocked 0 9]"
+  }
 }
 
 set modes {func shift capture}

@@ -22,11 +22,18 @@ FLOW_SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach g,AO_$(vt)_SS_nldm_211120.lib.
 FLOW_FAST_LIBS := $(foreach vt,LVT SLVT,$(foreach g,AO_$(vt)_FF_nldm_211120.lib.gz INVBUF_$(vt)_FF_nldm_220122.lib.gz \
 	OA_$(vt)_FF_nldm_211120.lib.gz SEQ_$(vt)_FF_nldm_220123.lib SIMPLE_$(vt)_FF_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(g))) $(MACRO_LIBS)
 
+# The clock-gated level reads its own settings, which add to the common ones, and synthesis infers gates of one
+# cell, sized for a leaf cluster of the tree.
+FLOW_CONFIG     := $(if $(CLOCK_GATING),flow/config_cg.mk,flow/config.mk)
+FLOW_CONFIG_ALL := flow/config.mk $(if $(CLOCK_GATING),flow/config_cg.mk flow/gates_floorplan.tcl flow/shift_gates.tcl flow/shift_clocks.tcl)
+FLOW_CLOCK_GATE := ICGx8DC_ASAP7_75t_SL
+SYNTH_GATING    := $(if $(CLOCK_GATING),SYNTH_CLOCK_GATING=1 SYNTH_CLOCK_GATE=$(FLOW_CLOCK_GATE) SYNTH_DEFINES=URX_CLOCK_GATING)
+
 # The platform resets DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = cd $(ORFS_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(ORFS_DIR) FLOW_ROOT=$(FLOW_ROOT) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_CONFIG) WORK_HOME=$(ORFS_DIR) FLOW_ROOT=$(FLOW_ROOT) \
 	FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_CHANNELS=$(CHANNELS) \
 	CTS_BUF_LIST='$(FLOW_CTS_CELLS)' $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -37,11 +44,11 @@ export FLOW_ROOT FLOW_DIR ORFS_RESULTS FLOW_SLOW_LIBS FLOW_FAST_LIBS
 	check-clocks check-clocks-bad check-vt check-vt-bad handoff check-handoff check-handoff-bad signoff
 
 # SYNTHESIS
-$(FLOW_NETLIST): $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl
+$(FLOW_NETLIST): $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl $(if $(CLOCK_GATING),flow/flow.mk)
 	mkdir -p $(SYNTH_DIR)
 	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) \
 	  SYNTH_MACROS="fakeram_256x64 fakeram_256x128 fakeregfile_128x64" SYNTH_TOP=belel_urx \
-	  SYNTH_CHANNELS=$(CHANNELS) SYNTH_RTL="$(FLOW_RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_EFFORT=high \
+	  SYNTH_CHANNELS=$(CHANNELS) SYNTH_RTL="$(FLOW_RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_EFFORT=high $(SYNTH_GATING) \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; false)
 	grep -E '^(cells|registers|area|worst|total)' $(SYNTH_DIR)/results.txt
 
@@ -58,16 +65,16 @@ synth: $(ORFS_RESULTS)/1_synth.odb
 
 # FLOORPLAN AND PLACEMENT
 # The stock flow does not know the hooks and settings, so a stage that they change is cleared first.
-$(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+$(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb $(FLOW_CONFIG_ALL) flow/floorplan.tcl flow/pins.tcl \
 		flow/pdn.tcl flow/scan_swap.tcl flow/scan_domains.tcl
 	rm -f $(ORFS_RESULTS)/2_*
 	$(ORFS) $(ORFS_RESULTS)/2_floorplan.odb
 
-$(ORFS_RESULTS)/3_3_place_gp.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl
+$(ORFS_RESULTS)/3_3_place_gp.odb: $(ORFS_RESULTS)/2_floorplan.odb $(FLOW_CONFIG_ALL) flow/scan_stitch.tcl
 	rm -f $(ORFS_RESULTS)/3_*
 	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb
 
-$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_3_place_gp.odb flow/config.mk
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG_ALL)
 	rm -f $(ORFS_RESULTS)/3_4_* $(ORFS_RESULTS)/3_5_* $(ORFS_RESULTS)/3_place.*
 	$(ORFS) $(ORFS_RESULTS)/3_place.odb
 
@@ -162,6 +169,14 @@ check-clocks: $(ORFS_RESULTS)/6_final.def
 	    || status=1; grep -E '^clocks: [a-z]' $$log; \
 	done; done; exit $$status
 
+# The same figures of a saved stage on estimated wires, to judge a tree before routing.
+clocks-%: $(ORFS_RESULTS)/%.odb
+	status=0; for corner in slow fast; do \
+	  log=$(FLOW_DIR)/clocks_$*_$$corner.log; \
+	  env CLOCK_MODE=func CLOCK_CORNER=$$corner CLOCK_DB=$< $(PNR_RUN) scripts/check_clocks.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^clocks: [a-z]' $$log; \
+	done; exit $$status
+
 # The check must fail once one sink of the core tree hangs on the raw port net.
 check-clocks-bad: $(ORFS_RESULTS)/6_final.def
 	! env CHECK_CLOCKS_BAD=1 CLOCK_MODE=func CLOCK_CORNER=slow $(CLOCK_INPUTS) $(PNR_RUN) scripts/check_clocks.tcl \
@@ -245,8 +260,16 @@ SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-vt check-vt
 	check-scan-bad check-xprop check-xprop-bad check-occ check-occ-bad check-occ-gate check-occ-gate-bad check-handoff \
 	check-handoff-bad
 
+# The frozen table of the clock-gated level compares its pins and outline with the routed DEF of release 1.2,
+# which its own level rebuilds and whose checksum is committed.
+.PHONY: frozen-start
+frozen-start:
+	$(MAKE) --no-print-directory LEVEL=$(GATED_START_LEVEL) FLOW_DIR=$(abspath build/c64_eco/flow) gds
+	cd $(GATED_START_RESULTS) && md5sum -c $(FLOW_ROOT)/signoff/$(LEVEL).start.md5
+
 signoff:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT) $(ECO_BASE_DIR)
+	$(if $(GATED_START_LEVEL),$(MAKE) --no-print-directory frozen-start)
 	$(MAKE) --no-print-directory netlist
 	$(MAKE) --no-print-directory gds
 	status=0; signoff run $(CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \

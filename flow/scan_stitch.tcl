@@ -120,9 +120,28 @@ proc ::drop_tie {net} {
   }
 }
 
+# The domain's last chain ends on the last register of the order. A first stage there, which has no second
+# stage to follow it (a held crossing into an output register), moves back to the nearest place where it
+# splits no pair of stages.
+proc ::end_off_first_stage {order domain} {
+  while {[llength $order] > 2 && [::synchroniser_first_stage [lindex $order end] $domain]} {
+    set last [lindex $order end]
+    set order [lrange $order 0 end-1]
+    set place [expr {[llength $order] - 1}]
+    while {$place > 1 && ([::synchroniser_first_stage [lindex $order $place] $domain] \
+        || [::synchroniser_first_stage [lindex $order [expr {$place - 1}]] $domain])} {
+      incr place -1
+    }
+    set order [linsert $order $place $last]
+    puts "scan stitch: [::plain_name $last] moved off the end of the $domain order"
+  }
+  return $order
+}
+
 # STITCH
 dict for {domain chains} $chain_plan {
   set order [::keep_stages_together [::serpentine [dict get $registers $domain] $stripe_height] $domain]
+  set order [::end_off_first_stage $order $domain]
   set count [llength $order]
   set chain_count [llength $chains]
   set start 0

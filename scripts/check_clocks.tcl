@@ -30,14 +30,21 @@ set tree_roots {
 }
 set net_domain [dict create]
 
+# Nets below a clock gate, so that each domain can tell its gated sinks.
+set net_gated [dict create]
+
 proc domain_of {pin} {
-  global net_domain tree_roots
+  global net_domain net_gated tree_roots
   set net [get_nets -quiet -of_objects $pin]
   set visited {}
+  set below_gate {}
   while {$net ne ""} {
     set name [get_full_name $net]
     if {[dict exists $net_domain $name]} {
       set domain [dict get $net_domain $name]
+      if {[dict get $net_gated $name]} {
+        set below_gate $visited
+      }
       break
     }
     lappend visited $name
@@ -52,6 +59,11 @@ proc domain_of {pin} {
       set domain [dict get $tree_roots $cell_name]
       break
     }
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set below_gate $visited
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "name == CLK"]]
+      continue
+    }
     if {![regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]} {
       set domain "$cell_name output"
       break
@@ -60,8 +72,15 @@ proc domain_of {pin} {
   }
   foreach name $visited {
     dict set net_domain $name $domain
+    dict set net_gated $name [expr {[lsearch -exact $below_gate $name] >= 0}]
   }
   return $domain
+}
+
+proc gated {pin} {
+  global net_gated
+  set name [get_full_name [get_nets -of_objects $pin]]
+  return [expr {[dict exists $net_gated $name] && [dict get $net_gated $name]}]
 }
 
 set sinks [dict create]
@@ -89,7 +108,9 @@ foreach domain [lsort [dict keys $sinks]] {
   set earliest ""
   set worst_slew 0.0
   set clock_names {}
+  set gated_sinks 0
   foreach pin $pins {
+    incr gated_sinks [gated $pin]
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || abs($arrival) > 1e9} {
       continue
@@ -134,8 +155,8 @@ foreach domain [lsort [dict keys $sinks]] {
   if {$verdict eq "fail"} {
     incr failed
   }
-  puts [format "clocks: %-7s %-4s %-22s %5d sinks on %s, insertion %.1f ps, skew %.1f ps, slew %.1f ps,%s: %s" \
-    $mode $corner $domain [llength $pins] [join $clock_names ,] $latest $skew $worst_slew $limits $verdict]
+  puts [format "clocks: %-7s %-4s %-22s %5d sinks (%d gated) on %s, insertion %.1f ps, skew %.1f ps, slew %.1f ps,%s: %s" \
+    $mode $corner $domain [llength $pins] $gated_sinks [join $clock_names ,] $latest $skew $worst_slew $limits $verdict]
   puts "clocks:   latest $latest_pin, earliest $earliest_pin"
 }
 

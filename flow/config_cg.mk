@@ -1,0 +1,10 @@
+include $(FLOW_ROOT)/flow/config.mk
+
+# CLOCK GATING
+# Scan insertion also puts the test enable of every functional clock gate on scan_en, and gives each gate's
+# clock pin the planned gate-to-register latency as a margin for placement.
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/gates_floorplan.tcl
+export FLOW_GATE_MARGIN   = 50
+
+# The flow's own shift analysis frees the gates' test enables from the case analysis on scan_en.
+export FLOW_SHIFT_GATES   = $(FLOW_ROOT)/flow/shift_gates.tcl
