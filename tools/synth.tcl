@@ -49,7 +49,7 @@ set_flatten_separator /
 # here and goes onto scan_en when the flow inserts scan.
 if {$clock_gating} {
   set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 8 -max_bits 24 \
-    -except {u_core_occ/* u_mac_occ/* u_*sync*/* */u_*sync*/* u_core_occ.* u_mac_occ.* u_*sync*.* *.u_*sync*.*}
+    -except {u_core_occ/* u_mac_occ/* u_*sync*/* */u_*sync*/*}
 }
 
 # DESIGN
