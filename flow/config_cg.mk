@@ -8,3 +8,4 @@ export FLOW_GATE_MARGIN   = 50
 
 # The flow's own shift analysis frees the gates' test enables from the case analysis on scan_en.
 export FLOW_SHIFT_GATES   = $(FLOW_ROOT)/flow/shift_gates.tcl
+export FLOW_HOLD_SETUP_LOSS = 20

@@ -82,14 +82,45 @@ foreach entry $::sram_clock_pins {
 }
 
 # SRAM CLOCK GATES
-# A gate in front of an SRAM clock pin takes the place of that pin's own buffer: it is fed from the same net as
-# the nearest leaf buffer, at the level of the leaf buffers. It stands at the pin, so that the long wire hangs
-# on the stronger buffer of the level above and the gate drives the pin alone.
+# Each SRAM gate joins the nearest leaf net of its clock that feeds register gates, so that it stands where a
+# register gate would. A clock without such nets feeds the gate like a bare SRAM pin above.
+proc ::feeds_gates {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach entry $::sram_clock_gates {
-  lassign $entry iterm gate root_name
-  lassign [::center [$iterm getBBox]] pin_x pin_y
+  lassign $entry iterm root_name
+  lassign [::center [[$iterm getInst] getBBox]] pin_x pin_y
   set best ""
   set best_distance 0
+  foreach net [::tree_leaves [$block findNet $root_name]] {
+    if {![::feeds_gates $net]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [::center [[$driver getInst] getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  set gate_name [string map {\\ ""} [[$iterm getInst] getName]]
+  if {$best ne ""} {
+    $iterm connect $best
+    puts [format "cts: %s on %s, %.1f um from its driver" $gate_name [$best getName] [expr {double($best_distance) / $dbu}]]
+    continue
+  }
+  set best ""
   foreach net [::tree_leaves [$block findNet $root_name]] {
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} {
@@ -105,13 +136,15 @@ foreach entry $::sram_clock_gates {
   }
   foreach input [$best getITerms] {
     if {[$input isInputSignal]} {
-      [$gate findITerm CLK] connect [$input getNet]
+      $iterm connect [$input getNet]
     }
   }
-  $gate setLocation $pin_x $pin_y
-  $gate setPlacementStatus PLACED
-  puts [format "cts: %s fed beside %s, %.1f um from %s" [string map {\\ ""} [$gate getName]] [$best getName] \
-    [expr {double($best_distance) / $dbu}] [string map {\\ ""} [[$iterm getInst] getName]]]
+  lassign [$best getLocation] x y
+  insert_buffer -load_pins [get_pins [[$iterm getInst] getName]/CLK] -buffer_cell [[$best getMaster] getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock_buf$sram_index -net_name sram_clock$sram_index
+  incr sram_index
+  puts [format "cts: %s fed beside %s, %.1f um away" $gate_name [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # PORT BUFFERS
@@ -201,12 +234,14 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# A level may let hold repair spend a stated part of the setup slack, FLOW_HOLD_SETUP_LOSS in ps.
+set allowed_loss [expr {[info exists ::env(FLOW_HOLD_SETUP_LOSS)] ? $::env(FLOW_HOLD_SETUP_LOSS) : 0}]
 set worse {}
 foreach mode $modes setup $setup_before hold $hold_before {
   set setup_after [::mode_slack $mode max]
   puts [format "cts: %s setup %.1f ps before, %.1f ps after; hold %.1f ps before, %.1f ps after" $mode $setup \
     $setup_after $hold [::mode_slack $mode min]]
-  if {round(10 * $setup_after) < round(10 * $setup)} {
+  if {round(10 * $setup_after) < round(10 * ($setup - $allowed_loss))} {
     lappend worse $mode
   }
 }

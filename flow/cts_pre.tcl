@@ -43,8 +43,9 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off for the tree"
 
 # SRAM CLOCK GATES
-# Where a clock gate drives the SRAM clock pin, the gate takes the place of the pin: its clock input comes off
-# the tree and goes beside a leaf buffer once the tree is built.
+# Where a clock gate drives the SRAM clock pin, the gate moves to the pin and its clock input comes off the tree.
+# Once the tree is built it is fed like a register gate, so that the SRAM is clocked with the gated registers
+# around it, and the gate drives the pin alone.
 set ::sram_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -59,12 +60,14 @@ foreach inst [$block getInsts] {
       if {![$driver isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
         continue
       }
+      set box [$iterm getBBox]
+      $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
       set gate_clock [$gate findITerm CLK]
-      lappend ::sram_clock_gates [list $iterm $gate [[$gate_clock getNet] getName]]
+      lappend ::sram_clock_gates [list $gate_clock [[$gate_clock getNet] getName]]
       $gate_clock disconnect
     }
   }
 }
 if {[llength $::sram_clock_gates] > 0} {
-  puts "cts: [llength $::sram_clock_gates] SRAM clock gates taken off for the tree"
+  puts "cts: [llength $::sram_clock_gates] SRAM clock gates moved to their pins and taken off for the tree"
 }

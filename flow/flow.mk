@@ -41,7 +41,7 @@ ORFS = cd $(ORFS_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export FLOW_ROOT FLOW_DIR ORFS_RESULTS FLOW_SLOW_LIBS FLOW_FAST_LIBS
 
 .PHONY: netlist synth floorplan place cts grt route final gds flow-ci flow-report check-floorplan flow-picture \
-	check-clocks check-clocks-bad check-vt check-vt-bad handoff check-handoff check-handoff-bad signoff
+	check-clocks check-clocks-bad check-shift-clocks check-shift-clocks-bad check-vt check-vt-bad handoff check-handoff check-handoff-bad signoff
 
 # SYNTHESIS
 $(FLOW_NETLIST): $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl $(if $(CLOCK_GATING),flow/flow.mk)
@@ -183,6 +183,19 @@ check-clocks-bad: $(ORFS_RESULTS)/6_final.def
 	  > $(FLOW_DIR)/clocks_bad.log 2>&1
 	grep -E '^clocks: (fail|.*moved)' $(FLOW_DIR)/clocks_bad.log
 
+# SHIFT CLOCKS
+# Every register and SRAM must be clocked in the flow's own shift analysis, read here by the open timer on the
+# DEF of the tree stage. The bad input is the analysis with the case analysis left on scan_en, under which the
+# timer passes no edge through a gate with its test enable at 1.
+SHIFT_CLOCKS_RUN = env SHIFT_DEF=$(FLOW_DIR)/4_cts.def openroad -exit -no_init -threads $(FLOW_THREADS) flow/check_shift_clocks.tcl
+
+check-shift-clocks: $(FLOW_DIR)/report_4_cts.log
+	$(SHIFT_CLOCKS_RUN) > $(FLOW_DIR)/shift_clocks.log 2>&1; status=$$?; grep '^shift-clocks: [0-9pf]' $(FLOW_DIR)/shift_clocks.log; exit $$status
+
+check-shift-clocks-bad: $(FLOW_DIR)/report_4_cts.log
+	! env SHIFT_PLAIN=1 $(SHIFT_CLOCKS_RUN) > $(FLOW_DIR)/shift_clocks_bad.log 2>&1
+	grep -E '^shift-clocks: [1-9][0-9]* register and SRAM clock pins unclocked' $(FLOW_DIR)/shift_clocks_bad.log
+
 # SLVT share of the final layout, against the 28% of the specification.
 check-vt: $(ORFS_RESULTS)/6_final.def
 	env VT_DB=$(ORFS_RESULTS)/6_final.odb $(PNR_RUN) scripts/check_vt.tcl > $(FLOW_DIR)/vt.log 2>&1; \
@@ -259,6 +272,8 @@ SIGNOFF_ARGS  ?=
 SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-vt check-vt-bad bench-sim-gate check-chains check-chains-bad check-scan \
 	check-scan-bad check-xprop check-xprop-bad check-occ check-occ-bad check-occ-gate check-occ-gate-bad check-handoff \
 	check-handoff-bad
+# The clock-gated level adds the shift clock check of its gates and its bad input.
+SIGNOFF_OWN   += $(if $(CLOCK_GATING),check-shift-clocks check-shift-clocks-bad)
 
 # The frozen table of the clock-gated level compares its pins and outline with the routed DEF of release 1.2,
 # which its own level rebuilds and whose checksum is committed.

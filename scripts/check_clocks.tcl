@@ -83,8 +83,14 @@ proc gated {pin} {
   return [expr {[dict exists $net_gated $name] && [dict get $net_gated $name]}]
 }
 
+# The timer lists only the read clock of a two-clock macro among the register clock pins, so every SRAM clock
+# pin is added by name.
 set sinks [dict create]
-foreach pin [all_registers -clock_pins] {
+set clock_pins [all_registers -clock_pins]
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*" *] -filter "name =~ *clk"] {
+  lappend clock_pins $pin
+}
+foreach pin [lsort -unique $clock_pins] {
   dict lappend sinks [domain_of $pin] $pin
 }
 
