@@ -2,7 +2,7 @@
 
 module occ_gate_tb;
 
-  localparam int TAPS = 64;
+  localparam int TAPS = 96;
   localparam int WINDOWS = 12;
   localparam int SHIFT_PULSES = 4;
   localparam realtime SCAN_HALF = 5.0;
@@ -79,7 +79,9 @@ module occ_gate_tb;
   );
 
   // COUNTED PINS
-  // The pin list and the module that reaches them are written from the netlist before the run.
+  // The pin list and the module that reaches them are written from the netlist before the run. The enables of
+  // the clock gates in front of counted pins are held inside the cells, at 0 in shift and at 1 otherwise, so
+  // that in capture they stand for enables that the scan load has set, and in shift only SE opens them.
   wire [TAPS-1:0] tap_clock;
 
   occ_gate_taps #(.TAPS(TAPS)) taps (
@@ -90,6 +92,7 @@ module occ_gate_tb;
   string   tap_name [TAPS];
   string   tap_domain [TAPS];
   realtime tap_half [TAPS];
+  bit      tap_gated [TAPS];
 
   initial begin
     string path;
@@ -98,6 +101,7 @@ module occ_gate_tb;
     string domain;
     string name;
     string leaf;
+    int gates;
 
     if (!$value$plusargs("taps=%s", path)) begin
       $display("OCC-GATE FAIL: no +taps=FILE");
@@ -110,7 +114,7 @@ module occ_gate_tb;
       $error("no pin table");
       $finish;
     end
-    while ($fscanf(handle, "%d %s %s %s", index, domain, name, leaf) == 4) begin
+    while ($fscanf(handle, "%d %s %s %s %d", index, domain, name, leaf, gates) == 5) begin
       if (index != tap_count || index >= TAPS || !(domain inside {"core", "mac"})) begin
         $display("OCC-GATE FAIL: bad pin table line %0d (%s %s)", index, domain, name);
         $error("bad pin table");
@@ -119,6 +123,7 @@ module occ_gate_tb;
       tap_name[index] = name;
       tap_domain[index] = domain;
       tap_half[index] = domain == "core" ? CORE_HALF : MAC_HALF;
+      tap_gated[index] = gates > 0;
       tap_count++;
     end
     $fclose(handle);
@@ -214,6 +219,7 @@ module occ_gate_tb;
 
   // WINDOW BOOKKEEPING
   task automatic open_shift();
+    taps.hold_enables(1'b0);
     phase = SHIFT;
     shift_given = 0;
     for (int tap = 0; tap < tap_count; tap++) shift_rises[tap] = 0;
@@ -229,6 +235,7 @@ module occ_gate_tb;
   endtask
 
   task automatic open_window();
+    taps.hold_enables(1'b1);
     phase = CAPTURE;
     for (int tap = 0; tap < tap_count; tap++) begin
       window_rises[tap] = 0;
@@ -268,6 +275,7 @@ module occ_gate_tb;
 
   initial begin
     realtime fall_time;
+    taps.hold_enables(1'b1);
     #0.013;                               // test port changes stay off the core_clk edges
     #(PARK);
 
@@ -314,6 +322,7 @@ module occ_gate_tb;
     #(PARK);
     close_shift();
     phase = ENTRY;
+    taps.hold_enables(1'b1);
     test_mode = 1'b0;
     #(PARK);
     scan_en = 1'b0;
@@ -329,16 +338,20 @@ module occ_gate_tb;
   // RESULTS
   task automatic report_taps();
     int failed;
+    int gated;
     int counted [string];
     failed = 0;
+    gated = 0;
     counted["core"] = 0;
     counted["mac"] = 0;
     for (int tap = 0; tap < tap_count; tap++) begin
       if (exit_rises[tap] < int'($floor(PARK / (2.0 * tap_half[tap]))) - 1)
         fail(tap, $sformatf("%0d rising edges in the %0.0f ns after test mode was left", exit_rises[tap], PARK));
       counted[tap_domain[tap]]++;
-      $display("OCC-GATE %s: %s %s: %0d of %0d windows with two pulses %0.0f to %0.0f ps apart, %0d shift pulses, high %0.0f ps and low %0.0f ps at least, %0d errors",
-        errors[tap] == 0 ? "PASS" : "FAIL", tap_domain[tap], tap_name[tap], good_windows[tap], WINDOWS,
+      if (tap_gated[tap]) gated++;
+      $display("OCC-GATE %s: %s %s%s: %0d of %0d windows with two pulses %0.0f to %0.0f ps apart, %0d shift pulses, high %0.0f ps and low %0.0f ps at least, %0d errors",
+        errors[tap] == 0 ? "PASS" : "FAIL", tap_domain[tap], tap_name[tap], tap_gated[tap] ? " (gated)" : "",
+        good_windows[tap], WINDOWS,
         spacing_least[tap] * 1000.0, spacing_most[tap] * 1000.0, shift_total[tap], narrowest_high[tap] * 1000.0,
         narrowest_low[tap] * 1000.0, errors[tap]);
       if (errors[tap] != 0) failed++;
@@ -348,8 +361,8 @@ module occ_gate_tb;
       failed++;
     end
     if (failed == 0)
-      $display("OCC-GATE PASS: %0d pins (%0d core, %0d mac), %0d capture windows", tap_count, counted["core"],
-        counted["mac"], WINDOWS);
+      $display("OCC-GATE PASS: %0d pins (%0d core, %0d mac), %0d of them behind clock gates, %0d capture windows",
+        tap_count, counted["core"], counted["mac"], gated, WINDOWS);
     else begin
       $display("OCC-GATE FAIL: %0d of %0d pins", failed, tap_count);
       $error("capture pulses wrong at the counted pins");

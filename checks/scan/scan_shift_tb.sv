@@ -3,6 +3,7 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 12;
+  localparam int GATES = 1024;            // most functional clock gates in the probe table
   localparam int EXTRA = 96;              // pattern bits checked past each chain's length
   localparam real SCAN_PERIOD = 10.0;
 
@@ -80,8 +81,60 @@ module scan_shift_tb;
   int chain_errors [CHAINS];
   int longest = 0;
 
+  // CLOCK GATES
+  // Every functional gate of the netlist has its enable held at 0, so its GCLK must follow scan_clk through SE.
+  wire [GATES-1:0] gate_clock;
+
+  scan_gate_probes #(.GATES(GATES)) gates (
+    .clock (gate_clock)
+  );
+
+  int    gate_count = 0;
+  string gate_name [GATES];
+  int    gate_errors [GATES];
+  int    gate_samples = 0;
+
+  task automatic read_gates(string path);
+    int handle;
+    int index;
+    string name;
+    string master;
+    string test_enable;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $display("SCAN FAIL: cannot open %s", path);
+      errors++;
+      return;
+    end
+    while ($fscanf(handle, "%d %s %s %s", index, name, master, test_enable) == 4) begin
+      if (index != gate_count || index >= GATES) begin
+        $display("SCAN FAIL: bad gate table line %0d (%s)", index, name);
+        errors++;
+        break;
+      end
+      gate_name[index] = name;
+      gate_errors[index] = 0;
+      gate_count++;
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic check_gates(logic expected, int edge_index);
+    gate_samples++;
+    for (int g = 0; g < gate_count; g++) begin
+      if (gate_clock[g] !== expected) begin
+        errors++;
+        gate_errors[g]++;
+        if (gate_errors[g] <= 2)
+          $display("SCAN FAIL: clock gate %s gives %b with scan_clk %b at edge %0d", gate_name[g], gate_clock[g],
+            expected, edge_index);
+      end
+    end
+  endtask
+
   initial begin
     string path;
+    string gate_path;
     int handle;
     int chain;
     int count;
@@ -97,6 +150,12 @@ module scan_shift_tb;
       $error("no chain table");
       $finish;
     end
+    if (!$value$plusargs("gates=%s", gate_path)) begin
+      $display("SCAN FAIL: no +gates=FILE");
+      $error("no gate table");
+      $finish;
+    end
+    read_gates(gate_path);
     handle = $fopen(path, "r");
     if (handle == 0) begin
       $display("SCAN FAIL: cannot open %s", path);
@@ -152,9 +211,13 @@ module scan_shift_tb;
         applied[i].push_back(value);
         scan_in[i] = value;
       end
-      #(SCAN_PERIOD / 2);
+      #(SCAN_PERIOD / 4);
+      check_gates(1'b0, edge_index);
+      #(SCAN_PERIOD / 4);
       scan_clk = 1'b1;
-      #(SCAN_PERIOD / 2);
+      #(SCAN_PERIOD / 4);
+      check_gates(1'b1, edge_index);
+      #(SCAN_PERIOD / 4);
       scan_clk = 1'b0;
       #0.01;
       for (int i = 0; i < CHAINS; i++) check_output(i, edge_index);
@@ -167,13 +230,23 @@ module scan_shift_tb;
         errors++;
       end
     end
-    if (errors == 0) $display("SCAN PASS: %0d chains, %0d bits past each length", CHAINS, EXTRA);
+    $display("gates: %0d functional clock gates followed scan_clk on %0d samples, %0d of them wrong", gate_count,
+      gate_samples, count_gate_errors());
+    if (errors == 0)
+      $display("SCAN PASS: %0d chains, %0d bits past each length, %0d clock gates open", CHAINS, EXTRA, gate_count);
     else begin
       $display("SCAN FAIL: %0d errors", errors);
       $error("scan chains do not shift");
     end
     $finish;
   endtask
+
+  function automatic int count_gate_errors();
+    int failing;
+    failing = 0;
+    for (int g = 0; g < gate_count; g++) if (gate_errors[g] > 0) failing++;
+    return failing;
+  endfunction
 
   // After edge e the chain's last flop holds the bit applied before edge e - length + 1. One edge earlier
   // it must still hold the unknown start state, which shows that the chain is not shorter.

@@ -37,11 +37,21 @@ if [ ! -s "$out/chains.txt" ]; then
   exit 1
 fi
 
+# CLOCK GATES
+rm -f "$out/gates.v" "$out/gates.txt"
+if ! tclsh "$root/checks/scan/gates.tcl" "$out/netlist.v" "$out/gates.v" "$out/gates.txt" > "$out/gates.log" 2>&1 \
+    || [ ! -f "$out/gates.txt" ]; then
+  cat "$out/gates.log"
+  echo "SCAN FAIL: the clock gates could not be listed, see $out/gates.log" | tee "$out/run.log"
+  exit 1
+fi
+cat "$out/gates.log"
+
 # SHIFT
 cd "$out"
-timeout 1200 $SIM_CHECK_GATE scan_shift_tb "$root/checks/scan/scan_shift_tb.sv" netlist.v cells.v \
+timeout 1200 $SIM_CHECK_GATE scan_shift_tb "$root/checks/scan/scan_shift_tb.sv" gates.v netlist.v cells.v \
   "$root/tb/models/fakeram_256x64.v" "$root/tb/models/fakeram_256x128.v" "$root/tb/models/fakeregfile_128x64.v" \
-  +chains="$out/chains.txt" > run.log 2>&1
+  +chains="$out/chains.txt" +gates="$out/gates.txt" > run.log 2>&1
 status=$?
-grep -E '^(chain|SCAN)' run.log | head -40
+grep -E '^(chain|gates|SCAN)' run.log | head -40
 [ $status -eq 0 ] && ! grep -q '^SCAN FAIL' run.log && grep -q '^SCAN PASS' run.log

@@ -18,7 +18,7 @@ fi
 cd "$out"
 timeout 600 $SIM_CHECK xprop_tb "$root/checks/xprop/xprop_tb.sv" "${sources[@]}" \
   "$root/tb/models/fakeram_256x64.v" "$root/tb/models/fakeram_256x128.v" "$root/tb/models/fakeregfile_128x64.v" \
-  "$root/tb/models/asap7_cells_l.v" > run.log 2>&1
+  "$root/tb/models/asap7_cells_l.v" "$root/tb/models/asap7_icg_l.v" > run.log 2>&1
 status=$?
 grep '^XPROP' run.log
 [ $status -eq 0 ] && ! grep -q '^XPROP FAIL' run.log && grep -q '^XPROP PASS' run.log

@@ -85,6 +85,8 @@ module xprop_tb;
   bit h_checking = 0;
   int core_samples = 0;
   int h_samples = 0;
+  int gate_count = 0;
+  int gate_samples = 0;
   int errors = 0;
   string phase = "power-up";
 
@@ -165,9 +167,15 @@ module xprop_tb;
       $display("XPROP FAIL: only %0d core and %0d hclk samples", core_samples, h_samples);
       errors++;
     end
+`ifdef URX_CLOCK_GATING
+    if (gate_count <= 2) begin
+      $display("XPROP FAIL: %0d clock gates watched, only those of the two controllers", gate_count);
+      errors++;
+    end
+`endif
     if (errors == 0) begin
-      $display("XPROP PASS: control outputs known on %0d core_clk and %0d hclk samples after reset", core_samples,
-        h_samples);
+      $display("XPROP PASS: control outputs known on %0d core_clk and %0d hclk samples after reset, %0d clock gates with known enables on %0d edges",
+        core_samples, h_samples, gate_count, gate_samples);
     end else begin
       $display("XPROP FAIL: unknown in %0d samples", errors);
       $error("control outputs unknown after reset");
@@ -176,3 +184,43 @@ module xprop_tb;
   end
 
 endmodule
+
+// Enable and gated clock of one clock gate, from the first release of the core and MAC resets on. The RTL's
+// flops and macro models take a rise from 0 to X as a clock edge and an unknown condition as false, so an
+// unknown enable would reach no output.
+module xprop_gate_watch (
+  input wire clk,
+  input wire en,
+  input wire test_en,
+  input wire gclk
+);
+
+  string gate;
+  bit    counted = 0;
+
+  initial begin
+    gate = $sformatf("%m");
+    gate = gate.substr(0, gate.len() - 9);  // without .u_watch
+  end
+
+  always @(posedge clk) begin
+    if (xprop_tb.core_checking) begin
+      if (!counted) begin
+        counted = 1;
+        xprop_tb.gate_count++;
+      end
+      xprop_tb.gate_samples++;
+      if ($isunknown(en | test_en)) xprop_tb.unknown({"enable of ", gate});
+      #0.1;
+      if ($isunknown(gclk)) xprop_tb.unknown({"gated clock of ", gate});
+    end
+  end
+
+endmodule
+
+bind urx_icg xprop_gate_watch u_watch (
+  .clk     (clk),
+  .en      (en),
+  .test_en (test_en),
+  .gclk    (gclk)
+);
