@@ -69,6 +69,8 @@ endif
 -include tb/bench.mk
 -include model/model.mk
 -include checks/checks.mk
+-include checks/power/power.mk
+-include scripts/gating.mk
 
 .PHONY: help lint ci ci-signoff ci-signoff-c64 ci-signoff-c64-eco ci-signoff-c64-cg ci-early ci-early-c64 ci-early-c64-cg signoff
 

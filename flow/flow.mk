@@ -272,8 +272,10 @@ SIGNOFF_ARGS  ?=
 SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-vt check-vt-bad bench-sim-gate check-chains check-chains-bad check-scan \
 	check-scan-bad check-xprop check-xprop-bad check-occ check-occ-bad check-occ-gate check-occ-gate-bad check-handoff \
 	check-handoff-bad
-# The clock-gated level adds the shift clock check of its gates and its bad input.
-SIGNOFF_OWN   += $(if $(CLOCK_GATING),check-shift-clocks check-shift-clocks-bad)
+# The clock-gated level adds the shift clock check of its gates, the bad inputs of the gates for the scan, OCC and
+# X-propagation checks, and the report of its gated registers.
+SIGNOFF_OWN   += $(if $(CLOCK_GATING),check-shift-clocks check-shift-clocks-bad check-chains-gating-bad check-scan-gating-bad \
+	check-occ-gate-gating-bad check-xprop-gating-bad gating-report)
 
 # The frozen table of the clock-gated level compares its pins and outline with the routed DEF of release 1.2,
 # which its own level rebuilds and whose checksum is committed.
@@ -293,7 +295,7 @@ signoff:
 	  $(MAKE) --no-print-directory -k $(SIGNOFF_OWN) || status=1; exit $$status
 
 # The small picture for the README, from the routed design.
-DOC_PICTURE := $(FLOW_ROOT)/doc/$(if $(filter 64,$(CHANNELS)),layout_c64,layout).png
+DOC_PICTURE := $(FLOW_ROOT)/doc/$(if $(CLOCK_GATING),layout_c64_cg,$(if $(filter 64,$(CHANNELS)),layout_c64,layout)).png
 
 doc-picture: $(FLOW_DIR)/report_6_final.log
 	env FLOW_STAGE=6_final PICTURE=$(DOC_PICTURE) QT_QPA_PLATFORM=offscreen openroad -exit -no_init \

@@ -87,6 +87,25 @@ dict for {unit worst} $unit_worst {
   puts [format "report: unit %-16s %8.1f ps  %s -> %s" $unit $slack $start $end]
 }
 
+# CLOCK GATE ENABLES
+# The worst setup paths into the enables of the functional clock gates at the slow corner, which lose the time
+# by which a gate is clocked ahead of its registers.
+set enable_pins {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == ENA"] {
+  if {![string match u_*_occ/* [get_full_name $pin]]} {
+    lappend enable_pins $pin
+  }
+}
+if {[llength $enable_pins] > 0} {
+  set enable_paths [find_timing_paths -to $enable_pins -path_delay max -sort_by_slack -group_path_count 5 \
+    -endpoint_path_count 1 -corner slow]
+  foreach path $enable_paths {
+    puts [format "report: enable %8.1f ps  %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  puts "report: [llength $enable_pins] clock gate enables timed"
+}
+
 # AREA
 set block [ord::get_db_block]
 set cell_area 0.0
