@@ -8,7 +8,9 @@ synthesis and placement, R17 from a four-state run of the testbench on the final
 models (P1 to P8 from the models of the plan, P9 to P12 from the models of the RTL as built), E1 to E9 from the
 change that frees early entries of channels without grants and from its own reading against the requirements and the
 changed sections of the specification and the interface, and F1 to F5 from the reading of the functional ECO of
-belel_urx_c64 (level belel_urx_c64_eco) against the requirements, its plan and the released specification and RTL.
+belel_urx_c64 (level belel_urx_c64_eco) against the requirements, its plan and the released specification and RTL,
+and G1 to G4 from the reading of the clock-gating plan of belel_urx_c64_cg against the requirements, that plan,
+the released RTL, constraints and flow scripts, and the Liberty views of the SRAMs and the clock gates.
 The specification holds every fix, and the last column names the bench run, model, check or report that covers it.
 
 Bench runs are entries of the top-level testbench (``make bench``). Belel-URX verification gives their results,
@@ -414,6 +416,59 @@ miss.
      - The bound is the window end plus MISS_ALLOW of the first later grant of the channel, then the scan's visit,
        the wait for the pass and the pass.
      - test=strays (MISS_ALLOW 0 in wave 3, and 2^21 - 1 on channel 37)
+   * - G1
+     - Each SRAM clock gets its own gate, and the clock-gate wrapper names the x1 cell. Into a fakeram clock pin
+       (25 fF) an x1 gate gives about 270 ps of rise slew and 130 ps of delay at SS, far over the clock slew that
+       the sign-off allows and over the 47.9 ps of insertion that release 1.2 leaves on core_clk, and it clocks
+       the SRAM late against the registers that drive its inputs, which need 50 ps of hold. A gated net with a
+       single sink can also be left without a tree.
+     - serious
+     - urx_icg takes the cell's drive as a parameter, and the SRAM wrappers use DRIVE 8 (ICGx8DC_ASAP7_75t_L,
+       about 54 ps of slew and 37 ps of delay into 35 fF at SS). The gate moves to its SRAM's clock pin, comes
+       off the tree while it is built and then joins the nearest leaf net that feeds register gates, so it takes
+       the place of the SRAM's own clock buffer and the SRAM is clocked like the gated registers around it.
+     - clock slew, insertion and SRAM-input hold at SS and FF in every mode of the level's sign-off, and
+       ``make check-clocks``, which counts every SRAM clock pin, the FIFO write clocks included (runs/cg01.rst,
+       runs/signoff07.rst)
+   * - G2
+     - A gate at the root of each group of sinks puts every gated register one tree level deeper (an x1 gate
+       takes 42 to 71 ps at SS), and one gate for each synthesized enable spreads a shared enable over a whole
+       unit, so that a subtree grows below the gate. core_clk has 47.9 ps of its 350 ps left, and skew is held to
+       80 ps over about 14,000 sinks.
+     - serious
+     - Synthesis puts at most 24 bits behind one gate, the size of a leaf cluster of the released tree, and
+       leaves banks under eight bits ungated. Gates are placed at their registers and are the x8 DC cell, which
+       drives a spread bank with no buffer behind it. The tree builder still hangs each gate below a leaf-level
+       buffer and balances the ungated registers to that level, so the tree has one stage more than release
+       1.2's. Its trunk is faster, and the registers arrive at 269 to 312 ps, 10 ps later at the median. The
+       other arrangements tried are in runs/cg01.rst.
+     - insertion and skew of each domain by ``make check-clocks`` and in the sign-off, beside release 1.2's,
+       with the stage table in Belel-URX specification, section Clock gating (core_clk 325.1 ps and 56.1 ps in
+       run cg01, against 302.1 and 44.1)
+   * - G3
+     - Exclusions were to be judged at placed timing, where the clocks are ideal and an enable into a gate is
+       checked against the same edge as its registers. After the tree the gate's clock comes earlier by the gate
+       and its net (about 50 to 100 ps with the gate's own setup), so an enable with less than about 100 ps of
+       placed slack passes at placement and fails after the tree, where the plan allowed no exclusion.
+     - moderate
+     - From the floorplan to the tree every gate's clock pin has a latency of -50 ps, the planned
+       gate-to-register latency, so placement and its repair time the enables with that margin. The latency
+       comes off before the tree, since the tree builder would otherwise take the gated registers as ideal. The
+       enables are judged again after the tree, and one that still fails is left ungated by a named exception in
+       synthesis with its reason. None failed.
+     - the five worst enable paths at SS in every stage report after the tree (56.2 ps at the routed stage of run
+       cg01), and setup in every mode of the level's sign-off
+   * - G4
+     - The flow's hold repair in shift reads the shift constraints, which hold scan_en at 1 by case analysis.
+       If the timer then passes no clock through a gate whose SE is held at 1, every gated register and macro is
+       unclocked in the flow's shift analysis. Hold in shift at the chain tails and at the gated SRAM inputs is
+       then never repaired, and the shift figures reported beside release 1.2's leave those endpoints out.
+     - moderate
+     - In the flow's shift analysis the case analysis moves from the scan_en port to the SE pins of the scan
+       registers, and the gates' SE stays free (flow/shift_gates.tcl). The tree stage stops when a register or
+       SRAM clock pin gets no clock edge in shift.
+     - ``make check-shift-clocks`` on the tree stage's DEF in the open timer: 0 of 15,226 clock pins unclocked,
+       and 9,463 with the plain case analysis, its bad input; hold at FF in shift in the level's sign-off
 
 Checked and found sound: the session-context loop (read in cycle 0, write in cycle 3, next read in cycle 4 at the
 earliest), the macro areas, the pin counts per edge (west 138, east 162, south 154, north 63), the port budgets,
@@ -425,3 +480,11 @@ into work restarts the pass with its later grant, the 24-bit modular compare, an
 and the expiry counts once in LATE, a MAP append in the same cycle, resets, an invalid timestamp and the scan
 switched off. The search key path is untouched, and the new source sits before the pass registers, off the lane
 compare.
+
+The reading of the clock-gating plan found these sound: a macro gate enabled by exactly its port's access keeps
+every cycle as it was, since the FIFO read port and the fakeram hold their read data without a clock edge. The
+synchronisers and the OCC controls stay ungated, and a gated Gray-coded or count source changes only on its
+enable. The timestamp register loads in every cycle and is not gated. SE on scan_en opens every gate in shift,
+the OCC's own gate keeps SE at 0, and the capture pulses pass the gates. An inferred enable includes the
+synchronous reset term. The grant read paths and the FIFO read enable have room for the gate. Both power
+targets can be measured from the workload's activity, and the pins and outline stay frozen.

@@ -37,6 +37,11 @@ The same RTL and scripts build every level. The make variable LEVEL picks one, a
      - designs/belel_urx_c64_eco.json
      - build/c64_eco/
      - signoff/belel_urx_c64_eco.toml
+   * - belel_urx_c64_cg
+     - 64
+     - designs/belel_urx_c64_cg.json
+     - build/c64_cg/
+     - signoff/belel_urx_c64_cg.toml
 
 So ``make gds`` builds belel_urx and ``make LEVEL=belel_urx_c64 gds`` builds belel_urx_c64. belel_urx_c64_eco is
 not built from its RTL but from the routed database of belel_urx_c64 (see Functional ECO). Inside a build folder
@@ -729,3 +734,108 @@ pass_busy). That gives about 310 nets to reroute, and the first judgement of run
 removes no cell. The bounds stand in ``signoff/belel_urx_c64_eco.toml`` (220 cells added, none removed and 450 nets
 rerouted), with room for some repair buffers on the new logic and for neighbours that the router moves to make way,
 and they are checked by the goals of the level's sign-off, whose figures are in runs/.
+
+Clock gating
+------------
+
+belel_urx_c64_cg is built from synthesis to GDS like belel_urx_c64, from the patched copy of the RTL in
+build/c64_cg/src/ with the define URX_CLOCK_GATING (Belel-URX specification, section Clock gating). Its settings
+stand in flow/config_cg.mk, which reads flow/config.mk and adds the gating hooks, so the other levels run as
+before. Only this level's synthesis may use the gate cells. The rest of the flow keeps ICG* on its list of cells
+not to use, so repair never changes a gate's cell or adds one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Value
+     - Where
+   * - synthesis
+     - gate cell
+     - ICGx8DC_ASAP7_75t_SL (FLOW_CLOCK_GATE)
+     - flow/flow.mk, the synthesis script in tools/
+   * - synthesis
+     - bits behind one gate
+     - 8 to 24
+     - the synthesis script
+   * - synthesis
+     - never gated
+     - the OCC control registers and every synchroniser
+     - the synthesis script
+   * - floorplan, scan swap
+     - SE of every gate outside the OCCs
+     - scan_en, and the tie cells that drove only test enables removed
+     - flow/gates_floorplan.tcl
+   * - floorplan to the tree
+     - latency of every gate's clock pin
+     - -50 ps (FLOW_GATE_MARGIN)
+     - flow/gates_floorplan.tcl, taken off by flow/cts_pre.tcl
+   * - clock tree
+     - SRAM gates
+     - at the SRAM clock pin, off the tree while it is built, then on the nearest leaf net that feeds register
+       gates
+     - flow/cts_pre.tcl, flow/cts_post.tcl
+   * - hold repair after the tree
+     - shift analysis
+     - case analysis 1 on the SE pins of the scan registers instead of the scan_en port
+     - flow/shift_gates.tcl (FLOW_SHIFT_GATES)
+   * - hold repair after the tree
+     - setup that hold repair in the test modes may spend
+     - 20 ps (FLOW_HOLD_SETUP_LOSS), 0 at the other levels
+     - flow/config_cg.mk
+
+Synthesis
+~~~~~~~~~
+
+A gate drives at most 24 bits, one leaf cluster of the released tree: the 64-channel tree has 592 leaf buffers
+with 25.6 sinks on average, 433 of them with 24 to 27. Below eight bits a gate (0.70 um2 and a 5.94 fF clock pin,
+seven times the input of a BUFx8) costs more than the hold multiplexers that it saves. The DC gates of 2.67 to 8
+have the same area and clock pin, so the x8 is taken. Synthesis gives 502 gates for 9,443 of 15,208 registers,
+with 2,046 bits left in small sets and 451 behind a late or untimed enable, and 52,624 cells against 69,049 for the
+synthesis of release 1.2, because a gated bank needs no hold multiplexers. The SRAM gates come from the RTL.
+``make LEVEL=belel_urx_c64_cg gating-report`` gives the gated share by unit.
+
+Enable margin
+~~~~~~~~~~~~~
+
+Until the tree the clocks are ideal, so an enable would be timed against the edge of the gate's registers. After
+the tree the gate is clocked one stage ahead of them. The floorplan hook gives every gate's clock pin a latency
+of -50 ps, the planned gate-to-register latency (a leaf stage of the released tree takes 34 to 43 ps at SS, and the
+gate's own setup comes on top), and placement and its repair see it up to the tree. The tree stage takes the
+latency off first: left on, it made the tree builder time the 9,443 gated registers as ideal and balance them
+wrongly (core_clk insertion 399.4 ps on placement wires, run cg01). The stage reports list the five worst enable
+paths at SS.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder takes a register gate's clock pin as a sink and balances the branch behind it. It hangs the
+gates below leaf-level buffers and gives most ungated registers a second buffer to match, so the tree has one
+stage more than release 1.2's, with a faster trunk. An SRAM gate moves to its macro's clock pin and comes off the
+tree while it is built. Afterwards it joins the nearest leaf net that feeds register gates, so the SRAM is clocked
+like the gated registers around it, and the gate drives its pin alone. Where a clock has no such net the gate is
+fed as a bare SRAM pin is at the other levels, by a buffer beside the nearest leaf buffer. The tries that led here
+are in runs/cg01.rst.
+
+``make LEVEL=belel_urx_c64_cg clocks-4_cts`` gives insertion and skew per domain on estimated wires after the
+tree, with the gated sinks counted. The clock check counts every SRAM clock pin by name, because the timer lists
+only the read clock of a two-clock macro among the register clock pins.
+
+Shift analysis
+~~~~~~~~~~~~~~
+
+After the tree, hold is repaired with the shift and capture constraints loaded beside the functional ones. The
+shift constraints hold scan_en at 1, and the open timer passes no clock edge through a gate whose SE is held at 1,
+so every gated register and SRAM would be unclocked there and its shift hold never repaired. For this level
+flow/shift_gates.tcl runs after the shift constraints are read: it removes the case analysis on the scan_en port
+and sets 1 on the SE pins of the scan registers, so the chains stay in shift and the gates' SE pins are free. The
+committed constraints do not change. The tree stage then stops if any register or SRAM clock pin gets no clock
+edge in shift. ``make check-shift-clocks`` makes the same count in the open timer on the tree stage's DEF, and its
+bad input, the plain case analysis, leaves 9,463 clock pins unclocked. The tree stage's own timer passes the
+clock through such a gate, so there the count is 0 either way.
+
+Hold repair in the test modes adds buffers on scan and capture paths whose first register also launches a
+functional path. At this level that cost the functional mode 5 to 17 ps of setup in the tree stages of the first
+layouts, so the stage allows 20 ps and the sign-off judges the setup that remains.
+

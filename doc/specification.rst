@@ -9,7 +9,8 @@ grant order. A grant whose burst never arrives is reported as missing once its w
 
 The design has two channel counts, built from the same RTL and scripts (see Sizing by CHANNELS). The 64-channel
 count also has a third level, belel_urx_c64_eco, which is release 1.1 with one functional change made as an ECO on
-its signed-off routed database (see Stray early entries). Every level is flat, in the ASAP7 PDK, with the core at
+its signed-off routed database (see Stray early entries), and a fourth, belel_urx_c64_cg, which has the function of
+belel_urx_c64_eco and clock gates in front of its register banks and SRAMs, laid out anew (see Clock gating). Every level is flat, in the ASAP7 PDK, with the core at
 1.0 GHz, and timed in three modes (functional, scan shift and at-speed capture).
 
 .. list-table::
@@ -38,7 +39,13 @@ its signed-off routed database (see Stray early entries). Every level is flat, i
      - 8
      - 18
      - 512, as the chip plan
-     - release 1.1 with the functional ECO, sign-off in runs/
+     - release 1.2, runs ecofull01 and ecorelease01
+   * - belel_urx_c64_cg
+     - 64
+     - 8
+     - 18
+     - 512, as the chip plan
+     - release 1.3 with clock gating, sign-off in runs/
 
 The module is belel_urx at every level, with the same ports. Everything seen at the ports and registers, with
 the field tables, is in Belel-URX interface, and the units' streams are in Belel-URX units and internal
@@ -527,7 +534,8 @@ clock, and then selects between the gated clock and scan_clk in an AO22 cell.
 * The OCC's five control flops and two synchronisers have no reset, since the OCC clocks its own domain's reset
   synchroniser. They settle within four functional cycles and are on no scan chain.
 * SE of the OCC's own clock gate is tied low. With SE on scan_en the gate would be open during shift, and the
-  switch to capture could pass a runt pulse. These two gates are the only clock gates in the block.
+  switch to capture could pass a runt pulse. In the released levels these two gates are the only clock gates in the
+  block.
 
 The OCC needs its functional clock in every mode, so core_clk and mac_clk must run throughout test. The hclk and
 ts_clk muxes select scan_clk whenever test_mode is 1. They are plain muxes, so those two domains are reset before
@@ -1261,6 +1269,404 @@ Both levels keep the core height of 225.72 um, because the two macro rows and th
 follows the area (see Core size). At ten banks the grant row would take a fifth column with a channel of its own,
 and the refill wire would grow to 150 um, which costs about 25 ps of the refill budget's margin.
 
+Clock gating
+------------
+
+belel_urx_c64_cg is the 64-channel level with clock gates in front of its register banks and its SRAMs. Its
+function is that of belel_urx_c64_eco, cycle for cycle at every port in every mode: the Makefile copies rtl/ to
+build/c64_cg/src/, applies eco/late_pass.patch there and builds the copy with the define URX_CLOCK_GATING, which
+no other level reads. Ports, pins, pin order and outline are those of belel_urx_c64_eco, so its views replace
+that level's in the chip. Placement, the clock tree and the routes are new.
+
+In belel_urx_c64_eco the clock network and the registers take 23.7 mW of the 28.2 mW of standard cells on the
+workload run, and the SRAMs' Liberty views charge their clock power on every edge, accessed or not. The gates
+stop both where a bank or a macro has nothing to do in a cycle.
+
+Register gates
+~~~~~~~~~~~~~~
+
+Synthesis infers the register gates from the load enables of the RTL, by a setting of this level alone. Every
+gate is an ICGx8DC_ASAP7_75t_SL and drives 8 to 24 bits that share one enable, since a leaf cluster of the
+released 64-channel tree holds 24 to 27 registers (433 of its 592 leaf buffers). The DC cells of 2.67 to 8 have
+one area and one clock pin (5.94 fF), and the x8 needs no buffer behind a bank whose bits lie up to about 60 um
+apart. The control flops of both OCCs and every synchroniser stay ungated. Synthesis ties SE low, and the flow
+joins it to scan_en when it swaps the scan flops.
+
+The counts below are those of ``make LEVEL=belel_urx_c64_cg gating-report`` on the synthesized netlist
+(``build/c64_cg/flow/syn/belel_urx.v``), which traces every register's clock pin back through buffers and
+inverters to the first gate. Units without a gate (u_regs, u_timestamp, the OCCs and the reset synchronisers)
+are summed in the last unit row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gated
+     - Ungated
+     - Gated share
+     - Gates
+     - Bits a gate, largest / mean
+     - Macro gates
+   * - u_correlate
+     - 4,630
+     - 3,565
+     - 1,065
+     - 77.0%
+     - 162
+     - 23 / 22.0
+     - 0
+   * - u_release
+     - 3,901
+     - 2,847
+     - 1,054
+     - 73.0%
+     - 153
+     - 23 / 18.6
+     - 0
+   * - u_session
+     - 1,448
+     - 1,321
+     - 127
+     - 91.2%
+     - 62
+     - 23 / 21.3
+     - 4
+   * - u_mac_fifo
+     - 1,146
+     - 40
+     - 1,106
+     - 3.5%
+     - 3
+     - 16 / 13.3
+     - 4
+   * - u_burst_buffer
+     - 1,128
+     - 512
+     - 616
+     - 45.4%
+     - 64
+     - 8 / 8.0
+     - 4
+   * - u_grant_store
+     - 904
+     - 180
+     - 724
+     - 19.9%
+     - 9
+     - 20 / 20.0
+     - 8
+   * - u_extract
+     - 772
+     - 752
+     - 20
+     - 97.4%
+     - 35
+     - 23 / 21.5
+     - 0
+   * - u_map
+     - 176
+     - 113
+     - 63
+     - 64.2%
+     - 7
+     - 19 / 16.1
+     - 0
+   * - u_ahb
+     - 84
+     - 64
+     - 20
+     - 76.2%
+     - 4
+     - 16 / 16.0
+     - 0
+   * - u_parser
+     - 57
+     - 49
+     - 8
+     - 86.0%
+     - 3
+     - 17 / 16.3
+     - 0
+   * - u_regs, u_timestamp, OCCs, reset synchronisers
+     - 962
+     - 0
+     - 962
+     - 0%
+     - 0
+     - 
+     - 0
+   * - block
+     - 15,208
+     - 9,443
+     - 5,765
+     - 62.1%
+     - 502
+     - 23 / 18.8
+     - 20
+
+The count agrees with the synthesis log (502 clock gates for 9,443 bits) and with its register record. No gate
+reaches 24 bits, because a wider bank is split evenly: each 45-bit key of the early-burst table takes one gate of
+23 bits and one of 22, and each 36-bit release queue entry two gates of 18. The nine groups below hold 8,466 of
+the gated bits. Their enables are read from the RTL of build/c64_cg/src/rtl.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Bits
+     - Gates
+     - Enable
+   * - u_correlate
+     - early-burst table keys (entry_channel, entry_sid, entry_minislot), 64 entries of 45 bits
+     - 2,880
+     - 128
+     - create for that entry (create & create_index == e)
+   * - u_release
+     - release queue fields (queue_kind, queue_channel, queue_sid, queue_head, queue_tail, queue_truncated), 64
+       entries of 36 bits
+     - 2,304
+     - 128
+     - push into that entry (push & queue_write == entry)
+   * - u_session
+     - payload delay beats (u_payload/beat_data, beat_side), 8 of 135 bits
+     - 1,080
+     - 48
+     - push into that beat (push, at beat_write)
+   * - u_extract
+     - beat slots (slot_data with slot_eop, slot_empty, slot_error), 4 of 134 bits
+     - 536
+     - 24
+     - intake into that slot, or a shift of the slots by drop
+   * - u_burst_buffer
+     - slot tables (last_line, last_empty), 64 slots of 8 bits
+     - 512
+     - 64
+     - the closing write of that slot (buf_wr_valid & buf_wr_close, at buf_wr_slot)
+   * - u_release
+     - output FIFO (fifo_data, fifo_desc), 3 entries of 160 bits
+     - 480
+     - 21
+     - fifo_push into that entry
+   * - u_correlate
+     - input stage (in_word, spare_word), 183 bits each
+     - 366
+     - 16
+     - ~in_valid | in_pop for in_word, in_take while in_word is held for spare_word
+   * - u_grant_store
+     - look-ahead (ahead), three grants of 60 bits
+     - 180
+     - 9
+     - a refill from the bank, an append to the channel in work (snoop) or a retirement shift into that register
+   * - u_session
+     - verdict queue (u_payload/verdict), 8 of 16 bits
+     - 128
+     - 8
+     - verdict_valid, at verdict_write
+
+The synthesis log counts 2,046 ungated bits in sets of fewer than eight and 451 with a late or untimed enable.
+The other 3,268 ungated bits load in every cycle or are excepted (the OCC control flops and the synchronisers).
+The largest ungated groups are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Bits
+     - Why no gate
+   * - u_mac_fifo
+     - sideband array (sideband), 128 entries of 7 bits
+     - 896
+     - each entry's write enable covers 7 bits
+   * - u_grant_store
+     - head pointers (5 bits) and counts (6 bits) of 64 channels
+     - 704
+     - sets under eight bits, since the count also loads alone on an append
+   * - u_correlate
+     - entry_tail (6 bits), entry_age (2 bits) and the entry flags (valid, truncated, dying, complete) of 64
+       entries
+     - 768
+     - sets under eight bits
+   * - u_regs
+     - event counters (counter[n].value_q), 20 of 32 bits
+     - 640
+     - the RTL adds the step in every cycle and has no load enable
+   * - u_release
+     - item counts of 64 channels (g_channel[c].items)
+     - 448
+     - load in every cycle
+   * - u_release
+     - reassembly output and cut-through skid (rsm_data, rsm_desc, cut_data_q, cut_desc_q, cut_spare_data,
+       cut_spare_desc)
+     - 480
+     - the enables start at rsm_ready, whose input delay is 450 ps
+   * - u_burst_buffer
+     - slot links (next_slot), 64 of 6 bits
+     - 384
+     - sets under eight bits
+   * - u_timestamp
+     - timestamp register, Gray code and its synchroniser
+     - 132
+     - loads in every cycle, and the synchroniser is excepted
+
+Macro gates
+~~~~~~~~~~~
+
+Each SRAM clock, and each clock of the two FIFO macros, passes through its own urx_icg with DRIVE 8
+(ICGx8DC_ASAP7_75t_L), enabled by that port's access in that cycle. Its test enable is tied low in the RTL and
+joins scan_en with the register gates. The macro keeps its own enable input (ce_in, wen_in or ren_in). A fakeram
+holds rd_out and the FIFO's read port holds rdata in a cycle without a clock edge, so a gate enabled by exactly
+the access changes nothing at the macro's outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Gates
+     - Clock
+     - Enable
+   * - session contexts, 4 fakeram_256x64
+     - u_session/g_context[i].u_ctx/u_clock_gate
+     - core_clk
+     - a header record's read, a write-back or a register access to macro i (enable)
+   * - grant banks, 8 fakeram_256x64
+     - u_grant_store/bank[b].u_ram/u_clock_gate
+     - core_clk
+     - the scan's read, the look-ahead refill or a MAP append on bank b (scan_here | fetch_here | app_here)
+   * - burst buffer, 4 fakeram_256x128
+     - u_burst_buffer/line[m].u_ram/u_clock_gate
+     - core_clk
+     - a write or a read of macro m (write_here | read_here)
+   * - MAC FIFO write ports, 2 fakeregfile_128x64
+     - u_mac_fifo/u_ram_low/u_write_gate, u_mac_fifo/u_ram_high/u_write_gate
+     - mac_clk
+     - write_enable
+   * - MAC FIFO read ports, 2 fakeregfile_128x64
+     - u_mac_fifo/u_ram_low/u_read_gate, u_mac_fifo/u_ram_high/u_read_gate
+     - core_clk
+     - read_enable
+
+A macro gate drives one clock pin of 25 fF and its wire. Into 35 fF the x8DC cell gives about 54 ps of rise slew
+and 37 ps of delay at SS, where the x1 cell gives about 270 ps of slew, so the wrapper takes the drive as a
+parameter. The power that a gate saves is that of the kit's abstract SRAM model, which charges 1.345 pJ at every
+edge of a 256x64. A compiler macro with CE low draws less clock power than this model charges, so the SRAM power
+of this level is an estimate like that of the released levels.
+
+Test enable by mode
+~~~~~~~~~~~~~~~~~~~
+
+Every register and macro gate has its SE on scan_en. The OCC's own gate keeps SE at 0, because its enable alone
+must decide the capture pulses (see On-chip clock controllers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - SE of register and macro gates
+     - SE of the OCC gates
+     - Gates
+   * - func
+     - 0
+     - 0
+     - 0
+     - follow their enables
+   * - shift
+     - 1
+     - 1
+     - 0
+     - every register and macro gate is open, and every gated register and macro is clocked by scan_clk
+   * - capture
+     - 0
+     - 0
+     - 0
+     - run on the enables loaded by the scan, and the OCC's two pulses pass them
+
+In shift the chains and their lengths are those of an ungated block, and every macro is clocked at each shift
+edge. In capture a gate's enable comes from registers that the scan has loaded, so it is launched and captured at
+speed like any functional path. The four gates of u_ahb are on hclk and pass the one scan_clk pulse that the hclk
+domain gets in capture.
+
+The timer passes no edge through a gate whose SE is held at 1 by case analysis. The flow's own shift analysis,
+which drives hold repair in shift, therefore moves the case analysis from the scan_en port to the scan flops' SE
+pins and leaves the gates' SE free, so every gated register and SRAM is clocked by scan_clk there.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder treats a register gate's clock pin as a sink of a leaf-level buffer and balances the ungated
+registers to the gated level, mostly by one more buffer above their leaf. A register gate therefore stands one
+stage below a leaf-level buffer, among its registers, and drives them with no buffer behind it. An SRAM gate
+stands at its macro's clock pin and is fed from the nearest leaf net that feeds register gates, so the SRAM is
+clocked like the gated registers around it. The OCC gate and select stay at the head of their domain.
+
+The figures are late arrivals at SS in functional mode on the routed layout of run cg01 with its extracted
+parasitics, beside those of belel_urx_c64_eco on its sign-off database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk stage
+     - belel_urx_c64_eco (ps)
+     - belel_urx_c64_cg (ps)
+   * - port, OCC gate and select, at the select's output
+     - 52.5
+     - 51.8
+   * - trunk, four levels of BUFx12 and BUFx8, at the inputs of the leaf level
+     - 219.9 to 233.1
+     - 204 to 210
+   * - leaf-level buffers, at their outputs
+     - 258.0 to 271.1 (at the registers)
+     - 242 to 260
+   * - registers, behind a register gate or a second leaf buffer
+     - up to 271.1
+     - 269.0 to 311.6 (median 280.9)
+   * - SRAM clock pins
+     - 268.5 to 302.3
+     - 281.7 to 325.1
+   * - insertion, latest sink, against 350
+     - 302.1
+     - 325.1
+   * - skew, against 80
+     - 44.1
+     - 56.1
+
+On mac_clk the insertion is 249.7 ps and the skew 32.4 ps, against 251.5 and 22.4 ps of belel_urx_c64_eco when
+the FIFO write clocks are counted (the project's clock check counted them from this level on, see
+doc/verification.rst). The SRAM branches take about 23 ps of core_clk's margin, because the gate that an SRAM
+shares with no register is fed over up to 56 um of the leaf net and drives its pin alone.
+
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable is checked against the clock at the gate, one stage ahead of its registers, so the enable loses
+that stage of the cycle. From the floorplan to the tree every gate's clock pin has a latency of -50 ps, the
+planned gate-to-register latency, so that placement and its repair time the enables with that margin. The
+latency comes off before the tree is built, and the enables are judged again after it. An enable that still
+fails is to be left ungated by a named exception in synthesis, with its reason, and synthesized again. None
+failed: the worst enable path at SS after routing has 56.2 ps of slack, into u_extract/clockgate$_11.
+
+Power targets
+~~~~~~~~~~~~~
+
+The sign-off takes power at SS in functional mode on the workload run, and adds the requirements' SRAM figures
+(32 mW at 64 channels) to the SRAMs' own Liberty power (55.0 mW in belel_urx_c64_eco). We call the block's power
+less both SRAM figures its standard-cell power.
+
+* Standard cells, at most 22.5 mW, 20% under the 28.15 mW of belel_urx_c64_eco, because this part of the
+  estimate follows real cell models. The gates must save 5.7 mW net of their own power and of their enable
+  logic. In the workload run of release 1.0, gating only the registers with a load enable would save at most
+  17.8 mW (see Open points), so the target asks for about a third of that bound.
+* Block, at most 100 mW by the sign-off's estimate. With the standard cells at 22.5 mW and the requirements'
+  32 mW, 100 mW leaves 45.5 mW for the SRAMs' Liberty power, 9.5 mW (17%) under belel_urx_c64_eco, so the
+  macros, weighted by their Liberty power, must go unclocked in somewhat more than 17% of their cycles on the
+  workload.
+
+The measured figures by group, with the idle run, are in runs/power01.rst and runs/signoff07.rst and in the
+section Power above.
+
 Open points
 -----------
 
@@ -1272,7 +1678,8 @@ The channel count for the chip, open in release 1.0, is closed by belel_urx_c64.
   pass that the scan's retirement starts (see Stray early entries), and the row stays open for belel_urx.
 * The 64-entry release queue takes about 6,400 cells. Keeping its entries with the early-burst table, one per
   slot, would save most of them, and needs a change of the architecture with its own review.
-* The block has no functional clock gating, since the two OCC gates are its only clock gates. In the workload
+* The released levels have no functional clock gating, since the two OCC gates are their only clock gates
+  (belel_urx_c64_cg has it, see Clock gating). In the workload
   run of full07 a register's output changes in 2.7% of its clock cycles on average. The registers draw 14.7 mW
   of internal power that their clock alone causes (see Power), and the 452 leaf buffers of the clock tree with
   their nets draw 6.6 mW. Ideal gating, which stops each register's clock in every
