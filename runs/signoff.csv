@@ -29,6 +29,21 @@ belel_urx_c64,setup_slack_ns,0.065457
 belel_urx_c64,synth_cells,68457
 belel_urx_c64,timed_endpoints,96371
 belel_urx_c64,wire_length_um,615465
+belel_urx_c64_cg,bench_bits_per_cycle,128
+belel_urx_c64_cg,bench_cycles_per_packet,4
+belel_urx_c64_cg,cell_area_um2,11568.1
+belel_urx_c64_cg,core_area_um2,46805.3
+belel_urx_c64_cg,die_area_um2,48694.9
+belel_urx_c64_cg,excepted_endpoints,1215
+belel_urx_c64_cg,exceptions,50
+belel_urx_c64_cg,hold_slack_ns,0.001706
+belel_urx_c64_cg,max_delays_ns,8
+belel_urx_c64_cg,period_ns,1
+belel_urx_c64_cg,power_mw,60.9914
+belel_urx_c64_cg,setup_slack_ns,0.060813
+belel_urx_c64_cg,synth_cells,52606
+belel_urx_c64_cg,timed_endpoints,98126
+belel_urx_c64_cg,wire_length_um,575171
 belel_urx_c64_eco,bench_bits_per_cycle,128
 belel_urx_c64_eco,bench_cycles_per_packet,4
 belel_urx_c64_eco,cell_area_um2,12437.6
