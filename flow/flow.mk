@@ -213,7 +213,8 @@ HANDOFF_DIR      := $(abspath $(BUILD)/handoff)
 HANDOFF_WORK     := $(HANDOFF_DIR)/work
 HANDOFF_MODES    := func shift capture
 HANDOFF_RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-HANDOFF_RUN       = env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) $(PNR_RUN) flow/handoff.tcl
+HANDOFF_RUN       = env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) \
+	HANDOFF_SHIFT_GATES=$(if $(CLOCK_GATING),$(FLOW_ROOT)/flow/shift_gates.tcl) $(PNR_RUN) flow/handoff.tcl
 # The sign-off report of the same layout gives the measured power and the slacks that the views must reproduce.
 SIGNOFF_REPORT   ?= $(SIGNOFF_OUT)/report.json
 # An ECO level keeps the limits of its base.

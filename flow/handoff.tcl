@@ -25,6 +25,13 @@ switch $step {
 
     set ::clock_tree_built 1
     source $::env(FLOW_ROOT)/constraints/$mode.sdc
+
+    # A timer passes no edge through a clock gate whose SE is held at 1, and the mean arrival of a domain can
+    # fall on a gated register. At a gated level the shift constraints therefore hold the scan flops' SE pins
+    # in place of scan_en, as the flow's own shift analysis does, so that every reference pin stays clocked.
+    if {$mode eq "shift" && [info exists ::env(HANDOFF_SHIFT_GATES)] && $::env(HANDOFF_SHIFT_GATES) ne ""} {
+      source $::env(HANDOFF_SHIFT_GATES)
+    }
     write_sdc $out/belel_urx_$mode.sdc
   }
 
