@@ -31,6 +31,12 @@ switch $step {
     # in place of scan_en, as the flow's own shift analysis does, so that every reference pin stays clocked.
     if {$mode eq "shift" && [info exists ::env(HANDOFF_SHIFT_GATES)] && $::env(HANDOFF_SHIFT_GATES) ne ""} {
       source $::env(HANDOFF_SHIFT_GATES)
+
+      # scan_en then reaches the gates' SE pins as a timed input, so it takes the 3.0 ns of the test ports in
+      # shift, against the core domain's scan clock, on which most gates stand.
+      set scan_enable_arrival [at_mean_arrival scan_clk_core]
+      set_input_delay {*}$scan_enable_arrival -max 3000 [get_ports scan_en]
+      set_input_delay {*}$scan_enable_arrival -min 0 [get_ports scan_en]
     }
     write_sdc $out/belel_urx_$mode.sdc
   }
