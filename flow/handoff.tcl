@@ -37,6 +37,12 @@ switch $step {
       set scan_enable_arrival [at_mean_arrival scan_clk_core]
       set_input_delay {*}$scan_enable_arrival -max 3000 [get_ports scan_en]
       set_input_delay {*}$scan_enable_arrival -min 0 [get_ports scan_en]
+
+      # scan_en also enters each OCC through a two-flop synchroniser on the free functional clock. That crossing
+      # keeps one core period as its bound, and its hold is not checked.
+      set scan_enable_syncs [get_pins {u_core_occ/u_scan_en_sync/first_stage*/D u_mac_occ/u_scan_en_sync/first_stage*/D}]
+      set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] -to $scan_enable_syncs
+      set_false_path -hold -from [get_ports scan_en] -to $scan_enable_syncs
     }
     write_sdc $out/belel_urx_$mode.sdc
   }
