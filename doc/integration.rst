@@ -32,10 +32,17 @@ banks, and the 64-channel count has a functional ECO as a level of its own.
      - 512 channels, the chip plan
      - 8, 18
      - 0x55524001
-     - release 1.1 with the functional ECO, sign-off in runs/
+     - release 1.2, runs ecofull01 and ecorelease01
+   * - belel_urx_c64_cg
+     - 64
+     - 512 channels, the chip plan
+     - 8, 18
+     - 0x55524001
+     - release 1.3, runs cgfull01 and cgrelease01
 
-Eight slices of belel_urx_c64_eco serve the 512 channels of the chip plan, and its views replace those of
-release 1.1 for the chip (see Functional ECO). belel_urx stays as released in 1.0. The ID register (address
+Eight slices of belel_urx_c64_cg serve the 512 channels of the chip plan, and its views replace those of
+release 1.2 for the chip (see Clock gating), as those of belel_urx_c64_eco replaced release 1.1's (see Functional
+ECO). belel_urx stays as released in 1.0. The ID register (address
 0x000) reads 0x5552 in bits [31:16], the channel count in bits [15:8] and 0x01 in bits [7:0], so software can
 tell the channel counts apart. The ECO leaves the ID register as it was, so belel_urx_c64 and belel_urx_c64_eco
 read the same ID.
@@ -68,6 +75,40 @@ database. The chip takes its views in place of those of release 1.1.
   longer than the other core chains. The pattern generator takes lengths and inversions from the hand-off netlist of this level.
 * Timing, power and IR drop of this level are those of its own sign-off (see runs/), on a layout that differs
   from release 1.1 by the 194 cells of the patch in the correlator and the filler cells around them.
+
+Clock gating
+------------
+
+belel_urx_c64_cg has the function of belel_urx_c64_eco, cycle for cycle at every port in every mode, with clock
+gates in front of 9,443 of its 15,208 registers and of every SRAM clock. The chip takes its views in place of
+those of release 1.2.
+
+* Ports, pins, pin order, pin layers, outline, clocks, resets, macros, SRAMs and the ID register are those of
+  belel_urx_c64_eco, and the frozen table of its sign-off holds ports, pins, pin order and outline to release
+  1.2's DEF. Placement, the clock tree and the routes are new, so timing, parasitics and the views are new.
+* Power on the workload falls from 115.2 to 61.0 mW at the slow corner (estimates, see Power), the standard
+  cells from 28.2 to 19.0 mW. The SRAM part of the saving is that of the abstract SRAM model, which charges its
+  clock energy at every edge. A compiler SRAM with CE low already draws less, so the chip should expect less of
+  that part on real macros.
+* Timing against release 1.2: setup +60.8 ps (+65.5), hold at FF +7.3, +10.6 and +1.7 ps in func, shift and
+  capture (+7.4, +7.4, +7.0), core_clk insertion 325.1 ps and skew 56.1 ps (302.1 and 44.1), mac_clk 249.7 and
+  32.4 ps (251.5 and 22.4 with the FIFO write clocks counted), port register skew at most 20.0 ps. The capture
+  hold of +1.7 ps is at ahb_addr[8] into u_ahb/address_q[6], with the AHB's 2.0 ns budget and a hold delay of
+  0 at the port; a chip that drives the AHB with any hold delay keeps its margin.
+* Test. The chains keep their domains, with new lengths and orders (core 7 x 1,748 and 1 x 1,749, mac 541 and
+  542, hclk 87, ts 35), so the pattern generator must take the chains from this level's netlist. In shift every functional gate is open (SE on scan_en), so shift runs as
+  before and every SRAM is clocked at each shift edge. In capture the gates run on the enables that the scan has
+  loaded, so the pattern generator must model the gates (ICGx8DC cells) to load enables that open them; a gate
+  whose enable the pattern leaves low passes no capture pulse.
+* Timing of shift mode. A timer passes no clock edge through a gate whose SE is held at 1 by case analysis. The
+  hand-off shift constraints of this level therefore hold the scan flops' SE pins at 1 in place of scan_en, and
+  leave the gates' SE free. A chip that writes its own shift constraints around the block must do the same, or
+  it loses the gated registers and SRAMs from its shift timing.
+* Power planning. The current now follows the traffic. One slice draws 50.6 mW at idle and 60.5 mW on the
+  workload by the project's power report (runs power01 and power02), against 112.5 and 115.3 mW in release 1.2,
+  so eight slices that go from idle to line rate together add about 80 mW (about 125 mA at 0.63 V), which the
+  chip's supply and decoupling plan must hold. Most of the idle figure is the requirements' 32 mW of SRAM power,
+  which is an estimate.
 
 Ports by edge
 -------------
@@ -544,7 +585,7 @@ The MAC bus has no ready, so the block must keep up with the MAC, and its FIFO h
 Power
 -----
 
-The supplies are VDD and VSS, 0.63 V at the slow corner, at both levels. Their pins are the block's straps on M8
+The supplies are VDD and VSS, 0.63 V at the slow corner, at every level. Their pins are the block's straps on M8
 and M9, and sign-off feeds each rail over its pin shapes on M9 (nine in belel_urx, ten in belel_urx_c64), which
 is how the chip connects to them. The figures below are those of belel_urx in run full07 and of belel_urx_c64 in
 run c64full01, at the slow corner with the activity of the testbench's workload run. Every figure that includes
@@ -560,19 +601,27 @@ errs high. Belel-URX specification, section Power, gives the power by group and 
      - belel_urx, eight slices
      - belel_urx_c64, one slice (c64full01)
      - belel_urx_c64, eight slices
+     - belel_urx_c64_cg, one slice (cgfull01)
+     - belel_urx_c64_cg, eight slices
    * - standard cells
      - 27.2 mW
      - 218 mW
      - 28.1 mW
      - 225 mW
+     - 19.0 mW
+     - 152 mW
    * - SRAMs, their Liberty views (estimate)
      - 49.4 mW
      - 395 mW
      - 55.0 mW
      - 440 mW
+     - 10.0 mW
+     - 80 mW
    * - SRAMs, the requirements' figures (estimate)
      - 29.0 mW
      - 232 mW
+     - 32.0 mW
+     - 256 mW
      - 32.0 mW
      - 256 mW
    * - block (estimate)
@@ -580,20 +629,28 @@ errs high. Belel-URX specification, section Power, gives the power by group and 
      - 845 mW
      - 115.1 mW
      - 921 mW
+     - 61.0 mW
+     - 488 mW
    * - supply current at 0.63 V (estimate)
      - 168 mA
      - 1.34 A
      - 183 mA
      - 1.46 A
+     - 97 mA
+     - 0.77 A
    * - static IR drop inside the block, VDD (estimate)
      - 12.2 mV (1.93%)
      - 
      - 12.1 mV (1.92%)
      - 
+     - 8.3 mV (1.31%), worst rail
+     - 
    * - static IR drop inside the block, VSS (estimate)
      - 12.6 mV (2.00%)
      - 
      - 12.5 mV (1.98%)
+     - 
+     - 
      - 
 
 The IR drop limit of the block is 18.9 mV (3% of 0.63 V) on each rail at both levels. The block's drop is taken

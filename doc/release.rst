@@ -1,6 +1,53 @@
 Belel-URX releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``belel_urx_c64_cg``, the 64-channel level with clock gates, laid out anew in the outline and
+pins of release 1.2. Its function is that of release 1.2, and the testbench that signed off release 1.2 judges
+it unchanged. Synthesis infers 502 register gates for 9,443 of the 15,208 registers, and every SRAM clock and
+each clock of the FIFO register files has a gate of its own, enabled by the port's access in that cycle. It is
+the level that the chip takes: its views replace those of release 1.2. The three earlier levels keep building
+as released, with the same netlists and routed DEFs byte for byte (runs/signoff07.rst).
+
+The gates stand under the define URX_CLOCK_GATING in the SRAM and clock-gate wrappers, which only this level
+reads, and the register gates come from a synthesis setting of this level alone. The flow adds its own settings
+in flow/config_cg.mk. The sign-off and release runs are recorded in runs/signoff07.rst, the layout tries in
+runs/cg01.rst and the power baseline of release 1.2 in runs/power01.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Channels, SRAMs
+     - Die
+     - Signed off by
+     - Views, built by
+   * - belel_urx_c64_cg
+     - 64, 18
+     - 211.68 x 230.04 um, as release 1.2
+     - cgfull01 and cgrelease01
+     - ``make LEVEL=belel_urx_c64_cg handoff``, in build/c64_cg/handoff/
+
+Changes seen by the chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Ports, clocks, pins, macros and the die are those of release 1.2. The behaviour at every port is the same.
+- Power on the workload 61.0 mW at SS, against 115.2 mW (estimates). Timing and parasitics are new (see Belel-URX
+  integration notes, section Clock gating); the capture hold at FF is +1.7 ps, on an AHB input.
+- The chains keep their domains and lengths within 10%, with a new order. In capture the pattern generator
+  must load gate enables that open the gates of the registers it means to capture.
+- The shift constraints hold the scan flops' SE pins at 1 in place of scan_en.
+
+Open points of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The starting utilization is 53.9% in release 1.2's outline, under the floorplan check's 54 to 58%.
+- The register gates stand one stage below a leaf-level buffer, not in place of a leaf buffer as planned, so
+  core_clk insertion grew by 23 ps (review row G2).
+- The open points of release 1.2 stand for this level too.
+
 Release 1.2
 -----------
 

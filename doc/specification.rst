@@ -1664,8 +1664,56 @@ less both SRAM figures its standard-cell power.
   macros, weighted by their Liberty power, must go unclocked in somewhat more than 17% of their cycles on the
   workload.
 
-The measured figures by group, with the idle run, are in runs/power01.rst and runs/signoff07.rst and in the
-section Power above.
+The project's power report gives these figures at SS, release 1.2 in run power01 and this level in run power02 on
+the layout of its sign-off run cgfull01 (estimates wherever the SRAMs count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - belel_urx_c64_eco, workload
+     - belel_urx_c64_cg, workload
+     - belel_urx_c64_eco, idle
+     - belel_urx_c64_cg, idle
+   * - clock network, gates included
+     - 7.82
+     - 7.18
+     - 7.82
+     - 6.96
+   * - registers
+     - 16.00
+     - 7.60
+     - 16.15
+     - 6.59
+   * - combinational logic
+     - 4.54
+     - 4.23
+     - 1.55
+     - 1.38
+   * - standard cells, target at most 22.5 on the workload
+     - 28.35
+     - 19.01
+     - 25.52
+     - 14.93
+   * - SRAMs, Liberty power
+     - 54.96
+     - 9.48
+     - 54.95
+     - 3.63
+   * - SRAMs, the requirements' figures
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+   * - block, target at most 100 on the workload
+     - 115.32
+     - 60.49
+     - 112.48
+     - 50.56
+
+The sign-off's own estimate of the workload gives 115.19 mW for release 1.2 (ecofull01) and 60.99 mW for this
+level (cgfull01), with 18.96 mW of standard cells. Both targets are met. The idle run holds the resets released,
+the timestamp counting and no traffic (checks/power/idle_tb.sv).
 
 Open points
 -----------

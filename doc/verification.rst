@@ -432,6 +432,40 @@ are 8,192 cycles at the run's 16 ns ts_clk. The watch of wave 0 therefore saw wa
 cycles after wave 0's limit on seed 1), and the watches of waves 1 and 3 found their limits already passed. No
 stray had been freed before the limit of its own wave. The waves are now 64 units apart.
 
+Clock gating
+------------
+
+belel_urx_c64_cg is judged by the bench that signed off release 1.2: the released bench with the bench changes
+of eco/late_pass.patch, which make applies to a copy in build/c64_cg/src/. The lock holds those files, so no run
+was added or changed for this level. The ten runs of belel_urx_c64_eco pass on the gated RTL in Verilator and in
+the sign-off's bench check, on the synthesized and the final netlist from three random starts and from all ones,
+and in the four-state simulator on the final netlist (run cgfull01, runs/signoff07.rst). The macro gates show in
+simulation: the SRAM models run on the gated clocks, so an enable that misses an access breaks the runs (mutant
+16 of the draw, a session context's gated clock stuck at 1, fails the workload run).
+
+The own checks cover what the bench cannot:
+
+* The OCC check on the netlist walks each domain's tree through clock gates and counts flops behind register
+  gates and every SRAM clock pin (60 pins on the final netlist, 39 behind gates). Its bench holds each counted
+  gate's enable inside the cell, open in capture and closed in shift, so that only SE can open a gate while the
+  chains shift. It therefore does not show that the enables which the scan loads open the gates in capture.
+* The scan shift check lists every gate outside the OCCs and requires each gated clock to follow scan_clk with
+  the enables held low, beside the shift of every chain.
+* The X-propagation check builds the level's RTL with its defines and watches the enable and the clock of every
+  SRAM gate and both OCC gates after reset. The register gates come from synthesis, so the RTL check cannot see
+  them; the four-state runs on the netlist do.
+* The shift clock check counts the clock pins that get no edge in the flow's shift analysis.
+
+Each has a bad input on the gated level, and all four failed as they must in run cgfull01: a core gate clocked
+from the MAC controller (chains), a register gate with SE tied low (scan shift), a session context gate with SE
+tied low (OCC on the netlist), and the grant store's fetch count without its reset behind the grant banks' gate
+enables (X-propagation), which the older X-propagation bench passes.
+
+The mutant draw of this level has two survivors in the gating logic. One inverts the clock into a session
+context's gate, so that the macro is clocked on the falling edge: its inputs come from rising-edge registers
+and its output is read at the next rising edge, so no simulation without delays tells it apart. The other holds
+ren_in of a FIFO macro at 1, which the read gate makes redundant. Neither can be caught by a better test.
+
 Mutants
 -------
 

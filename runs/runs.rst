@@ -338,3 +338,35 @@ area without macros (13,202.1 um2 of macros at 48 channels, 14,606.6 um2 at 64).
      - 0 judged
      - 12,437.6
      - signoff06.rst
+   * - power01
+     - belel_urx_c64_eco, commit acb0e76, working checkout
+     - own power report on the signed-off database of release 1.2, workload and idle runs
+     - not run
+     - 
+     - not run
+     - as ecofull01
+     - as ecofull01
+     - 12,437.6
+     - power01.rst
+   * - cg01
+     - belel_urx_c64_cg, commits 6642fb9 to f80ad6f, working checkout
+     - synthesis to GDS with eight tree tries; the first tree read 399.4 ps of core_clk insertion and 99.4 ps of
+       skew
+     - +44.5 (own report, SS)
+     - 0
+     - +8.6 (FF, hclk, own report)
+     - 4 tracks on 4 edges at global route, none short
+     - 0 router markers
+     - 11,568.1
+     - cg01.rst
+   * - cgfull01
+     - belel_urx_c64_cg, make signoff on a clean checkout of 646be7f
+     - release 1.2 rebuilt, gated level to GDS, the whole sign-off and the own checks; SIGNOFF PASS, the
+       floorplan check (utilization) and the hand-off check failed
+     - +60.8 (sign-off)
+     - 0
+     - +1.7 (FF, capture), +7.3 (func), +10.6 (shift)
+     - as cg01
+     - 0 judged
+     - 11,568.1
+     - signoff07.rst
