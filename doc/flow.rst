@@ -839,3 +839,13 @@ Hold repair in the test modes adds buffers on scan and capture paths whose first
 functional path. At this level that cost the functional mode 5 to 17 ps of setup in the tree stages of the first
 layouts, so the stage allows 20 ps and the sign-off judges the setup that remains.
 
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off shift constraints of this level are written with the same shift analysis. Written from the plain
+shift constraints, the mean arrival of the core and hclk domains fell on gated registers, which an open timer
+leaves unclocked with SE held at 1, so the chip's timer would have lost the output budgets of those domains
+(run cgfull01, runs/signoff07.rst). The port scan_en keeps the test ports' 3.0 ns budget in those constraints,
+and its paths are not timed in shift, because the tester changes it only while scan_clk is parked and the plain
+shift constraints hold it constant.

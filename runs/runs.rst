@@ -370,3 +370,13 @@ area without macros (13,202.1 um2 of macros at 48 channels, 14,606.6 um2 at 64).
      - 0 judged
      - 11,568.1
      - signoff07.rst
+   * - cgrelease01
+     - as cgfull01, commit d5b2a42
+     - the whole sign-off with --release on cgfull01's build; SIGNOFF PASS, record 17 of 17
+     - +60.8 (sign-off)
+     - 0
+     - as cgfull01
+     - as cgfull01
+     - 0 judged
+     - 11,568.1
+     - signoff07.rst
