@@ -28,8 +28,11 @@ DEF unchanged, byte for byte (run r48, runs/c64final01.rst). The 64-channel figu
 `make signoff LEVEL=belel_urx_c64 SIGNOFF_ARGS=--record` on a clean checkout of commit be8df2a
 (runs/signoff05.rst), and from the own checks of run c64final01 on the same layout. The ECO level's figures come
 from run ecofull01, `make signoff LEVEL=belel_urx_c64_eco SIGNOFF_ARGS=--record` on a clean checkout of commit
-b9720e0, and its release run ecorelease01 (runs/signoff06.rst, runs/eco01.rst). Slow corner SS 0.63 V 100 C,
-fast corner FF, 5% OCV, the locked uncertainty.
+b9720e0, and its release run ecorelease01 (runs/signoff06.rst, runs/eco01.rst). The clock-gated level's figures
+come from run cgfull01, `make signoff LEVEL=belel_urx_c64_cg SIGNOFF_ARGS=--record` on a clean checkout of commit
+646be7f, its release run cgrelease01 and the project's power report power02 on the same layout (runs/signoff07.rst,
+runs/cg01.rst, runs/power02.rst); its insertion and skew count the FIFO write clocks, which the earlier columns
+leave out. Slow corner SS 0.63 V 100 C, fast corner FF, 5% OCV, the locked uncertainty.
 
 | Target | Specification | belel_urx, 48 channels | belel_urx_c64, 64 channels | belel_urx_c64_eco | belel_urx_c64_cg | State |
 |---|---|---|---|---|---|---|
