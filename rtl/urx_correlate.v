@@ -739,7 +739,10 @@ module urx_correlate #(
     assign scan_channel        = scan_pointer;
     assign scan_retire_channel = scan_pointer;
 
-    assign s_search          = (scan_state == S_SEARCH) & ~d_wants;
+    // The scan searches again only once its last pass request has left the pending register, so a request
+    // never finds the register full.
+    reg    pend_valid;
+    assign s_search          = (scan_state == S_SEARCH) & ~d_wants & ~pend_valid;
     assign s_search_channel  = scan_pointer;
     assign s_search_sid      = scan_sid;
     assign s_search_minislot = scan_minislot;
@@ -829,6 +832,7 @@ module urx_correlate #(
     // for the pass to end, and a search of the same channel restarts it with the later grant.
     // While the timestamp is live the groups keep turning, and the same lanes free every entry whose channel has
     // an empty grant queue and an age of two expiry steps.
+    // A grant that the scan retires also asks for a pass of its channel, through the pending request below.
     reg        pass_busy;
     reg [6:0]  pass_channel;
     reg [23:0] pass_minislot;
@@ -921,15 +925,54 @@ module urx_correlate #(
 
     assign pass_clear = ~pass_busy | (pass_channel == held);
 
+    // PENDING PASS REQUEST
+    // The scan's request is registered here, so a correlator start in the cycle of the request comes first. The
+    // request starts the pass in the first cycle in which the pass is free. A correlator start or restart while
+    // the scan's request waits hands the pass to it and waits in its place, so restarts cannot hold the scan off.
+    // A waiting correlator request gives way to the correlator's next start. Of the same channel, the later start
+    // covers it. Of another channel, which has left work, its entries are freed by that channel's next
+    // retirement like any stray.
+    reg        pend_scan;
+    reg [6:0]  pend_channel;
+    reg [23:0] pend_minislot;
+
+    wire scan_pass_request = s_act & s_push_want;
+    wire pass_end          = pass_load & (pass_left == 3'd0);
+    wire pend_start        = pend_valid & ~do_resolve & ~pass_busy & ~rst;
+    wire pass_swap         = pend_valid & pend_scan & do_resolve;
+    wire pass_take         = pend_start | pass_swap;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pend_valid <= 1'b0;
+        end else if (pass_swap | scan_pass_request) begin
+            pend_valid <= 1'b1;
+        end else if (pend_start | do_resolve) begin
+            pend_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pass_swap) begin
+            pend_scan     <= 1'b0;
+            pend_channel  <= held;
+            pend_minislot <= head_minislot;
+        end else if (scan_pass_request) begin
+            pend_scan     <= 1'b1;
+            pend_channel  <= scan_pointer;
+            pend_minislot <= scan_minislot;
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             pass_busy    <= 1'b0;
             pass_select  <= 8'd1;
             late_pending <= 8'd0;
         end else begin
-            if (do_resolve) begin
+            if (do_resolve | pend_start) begin
                 pass_busy <= 1'b1;
-            end else if (pass_load & (pass_left == 3'd0)) begin
+            end else if (pass_end) begin
                 pass_busy <= 1'b0;
             end
             if (pass_load & (pass_busy | ts_live)) begin
@@ -944,7 +987,11 @@ module urx_correlate #(
     end
 
     always @(posedge clk) begin
-        if (do_resolve) begin
+        if (pass_take) begin
+            pass_channel  <= pend_channel;
+            pass_minislot <= pend_minislot;
+            pass_left     <= 3'd7;
+        end else if (do_resolve) begin
             pass_channel  <= held;
             pass_minislot <= head_minislot;
             pass_left     <= 3'd7;
