@@ -21,7 +21,7 @@
     "inc": [],
     "data": [],
     "plusargs": ["+test=workload", "+test=throughput", "+test=r1", "+test=review", "+test=ordering", "+test=expiry",
-                 "+test=errors", "+test=resets"]
+                 "+test=errors", "+test=resets", "+test=strays", "+test=contention"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/urx_ref_pkg.sv",

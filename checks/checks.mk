@@ -12,9 +12,6 @@ endif
 .PHONY: check-chains check-chains-bad check-scan check-scan-bad check-xprop check-xprop-bad
 .PHONY: check-chains-gating-bad check-scan-gating-bad check-xprop-gating-bad check-occ-gate-gating-bad
 
-# The patched levels check their own copy of the RTL.
-CHECK_SOURCES := $(if $(ECO_SRC),$(ECO_SRC)/.applied)
-
 # CHAINS
 check-chains:
 	checks/scan/chains.sh "$(CHECK_NETLIST)" $(CHECK_DIR)/chains
@@ -39,11 +36,11 @@ check-scan-bad:
 	grep -E "^SCAN FAIL: chain [01] edge" $(CHECK_DIR)/scan_bad/run.log
 
 # RESET X-PROPAGATION
-check-xprop: $(CHECK_SOURCES)
+check-xprop:
 	SIM_CHECK='$(SIM_CHECK)' checks/xprop/run.sh $(abspath $(CHECK_RTL)) $(abspath $(CHECK_DIR)/xprop)
 
 # The check must fail on release logic whose entry count has lost its reset.
-check-xprop-bad: $(CHECK_SOURCES)
+check-xprop-bad:
 	rm -rf $(CHECK_DIR)/xprop_bad && mkdir -p $(CHECK_DIR)/xprop_bad
 	cp -r $(CHECK_RTL) $(CHECK_DIR)/xprop_bad/rtl
 	patch -s -d $(CHECK_DIR)/xprop_bad -p1 < tests/cases/xprop_release_count_without_reset.patch
@@ -98,7 +95,7 @@ check-scan-gating-bad:
 
 # The check must fail on grant logic whose fetch count has lost its reset, which leaves the grant banks' macro
 # gate enables unknown while every control output stays known.
-check-xprop-gating-bad: $(CHECK_SOURCES)
+check-xprop-gating-bad:
 	rm -rf $(CHECK_DIR)/xprop_gating_bad && mkdir -p $(CHECK_DIR)/xprop_gating_bad
 	cp -r $(CHECK_RTL) $(CHECK_DIR)/xprop_gating_bad/rtl
 	patch -s -d $(CHECK_DIR)/xprop_gating_bad -p1 < tests/cases/xprop_grant_fetch_count_without_reset.patch

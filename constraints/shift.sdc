@@ -20,7 +20,16 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # MODE
 # Scan shift holds test_mode and scan_en high, which turns every domain to scan_clk.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is held at the SE pins of the scan flops rather than at the port. The timer passes no clock edge through
+# a clock gate whose SE is held at 1, so with the port held every gated register and SRAM would go untimed in
+# shift. Before scan insertion the netlist has no scan flops and the port is held instead.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+if {[llength $scan_enables] > 0} {
+  set_case_analysis 1 $scan_enables
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # The OCC select is a flop, so no port value reaches it. Pinning the AO22 select pins passes scan_clk alone.
 set_case_analysis 0 [get_pins u_core_occ/u_clock_select/A2]
@@ -47,8 +56,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # Every port is timed against the scan clock of the domain behind it, 3.0 ns each way.
 source /opt/signoff/sdc.tcl
 
-# Core domain: MAP link, reassembly link, chains 0 to 7
-set core_inputs [get_ports {map_valid map_data* rsm_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# Core domain: MAP link, reassembly link, scan_en, chains 0 to 7
+set core_inputs [get_ports {map_valid map_data* rsm_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {map_ready rsm_valid rsm_data* rsm_desc* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set core_arrival [at_mean_arrival scan_clk_core]
 set_input_delay {*}$core_arrival -max 3000 $core_inputs
@@ -83,6 +92,10 @@ set_output_delay {*}$ts_arrival -max 3000 [get_ports {scan_out[11]}]
 set_output_delay {*}$ts_arrival -min 0 [get_ports {scan_out[11]}]
 
 # CROSSINGS
+# scan_en enters each OCC through a two-flop synchroniser on the free-running core_clk or mac_clk, so those paths
+# cross clocks and are not timed. Its paths to the clock gates stay timed against scan_clk.
+set_false_path -from [get_ports scan_en] -to [get_clocks {core_clk mac_clk}]
+
 # Every scan flop takes SI while scan_en is high and each chain stays in one domain, so the functional paths
 # between domains are never captured in shift. Their hold is not checked here, and their setup stays timed.
 set_false_path -hold -from [get_clocks scan_clk_core] -to [get_clocks {scan_clk_mac scan_clk_h}]

@@ -1,6 +1,6 @@
 {
   "top": "belel_urx",
-  "files": ["build/c64_cg/src/rtl/*.v"],
+  "files": ["rtl/*.v"],
   "inc": [],
   "defines": ["URX_CHANNELS=64", "URX_CLOCK_GATING"],
   "clocks": [
@@ -18,7 +18,7 @@
   ],
   "bench": {
     "top": "belel_urx_tb",
-    "files": ["build/c64_cg/src/tb/urx_ref_pkg.sv", "build/c64_cg/src/tb/belel_urx_tb.sv"],
+    "files": ["tb/urx_ref_pkg.sv", "tb/belel_urx_tb.sv"],
     "inc": [],
     "data": [],
     "plusargs": ["+test=workload", "+test=throughput", "+test=r1", "+test=review", "+test=ordering", "+test=expiry",
@@ -26,7 +26,7 @@
                  "+test=contention"]
   },
   "spec": "doc/specification.rst",
-  "model": "build/c64_cg/src/tb/urx_ref_pkg.sv",
+  "model": "tb/urx_ref_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},

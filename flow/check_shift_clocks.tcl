@@ -11,16 +11,14 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(SHIFT_DEF)
-source $::env(FLOW_ROOT)/flow/set_rc.tcl
-estimate_parasitics -placement
 
 # SHIFT ANALYSIS
-# The flow's own analysis, as hold repair in shift reads it. SHIFT_PLAIN leaves out the move of the case
-# analysis from scan_en, as a bad input.
+# The shift constraints as the sign-off reads them. SHIFT_PLAIN holds the scan_en port at 1 as well, as a bad
+# input under which no edge passes a clock gate.
 set ::clock_tree_built 1
 source $::env(FLOW_ROOT)/constraints/shift.sdc
-if {![info exists ::env(SHIFT_PLAIN)]} {
-  source $::env(FLOW_ROOT)/flow/shift_gates.tcl
+if {[info exists ::env(SHIFT_PLAIN)]} {
+  set_case_analysis 1 [get_ports scan_en]
 }
 set_propagated_clock [all_clocks]
 

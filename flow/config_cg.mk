@@ -6,8 +6,6 @@ include $(FLOW_ROOT)/flow/config.mk
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/gates_floorplan.tcl
 export FLOW_GATE_MARGIN   = 50
 
-# The flow's own shift analysis frees the gates' test enables from the case analysis on scan_en.
-export FLOW_SHIFT_GATES   = $(FLOW_ROOT)/flow/shift_gates.tcl
 # Hold repair in shift and capture pads scan and capture paths whose first register also launches a near
 # critical functional path, which cost the functional mode 5 to 17 ps in the tree stages of the first layouts.
 # The stage allows 20 ps of that, and the setup that remains is judged at sign-off.

@@ -209,21 +209,16 @@ foreach mode {shift capture} {
   }
   estimate_parasitics -placement
   source [file join [file dirname $::env(FLOW_SDC_FILE)] $mode.sdc]
-  if {$mode eq "shift" && [info exists ::env(FLOW_SHIFT_GATES)]} {
-    source $::env(FLOW_SHIFT_GATES)
-  }
   set_propagated_clock [all_clocks]
 }
 
 # Every register and SRAM must be clocked in the shift analysis that drives hold repair.
-if {[info exists ::env(FLOW_SHIFT_GATES)]} {
-  source $::env(FLOW_ROOT)/flow/shift_clocks.tcl
-  set_mode shift
-  set unclocked [::unclocked_in_shift]
-  puts "cts: [llength $unclocked] register clock pins unclocked in shift"
-  if {[llength $unclocked] > 0} {
-    error "cts: unclocked in shift: [lrange $unclocked 0 9]"
-  }
+source $::env(FLOW_ROOT)/flow/shift_clocks.tcl
+set_mode shift
+set unclocked [::unclocked_in_shift]
+puts "cts: [llength $unclocked] register clock pins unclocked in shift"
+if {[llength $unclocked] > 0} {
+  error "cts: unclocked in shift: [lrange $unclocked 0 9]"
 }
 
 set modes {func shift capture}

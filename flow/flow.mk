@@ -25,7 +25,7 @@ FLOW_FAST_LIBS := $(foreach vt,LVT SLVT,$(foreach g,AO_$(vt)_FF_nldm_211120.lib.
 # The clock-gated level reads its own settings, which add to the common ones, and synthesis infers gates of one
 # cell, sized for a leaf cluster of the tree.
 FLOW_CONFIG     := $(if $(CLOCK_GATING),flow/config_cg.mk,flow/config.mk)
-FLOW_CONFIG_ALL := flow/config.mk $(if $(CLOCK_GATING),flow/config_cg.mk flow/gates_floorplan.tcl flow/shift_gates.tcl flow/shift_clocks.tcl)
+FLOW_CONFIG_ALL := flow/config.mk $(if $(CLOCK_GATING),flow/config_cg.mk flow/gates_floorplan.tcl)
 FLOW_CLOCK_GATE := ICGx8DC_ASAP7_75t_SL
 SYNTH_GATING    := $(if $(CLOCK_GATING),SYNTH_CLOCK_GATING=1 SYNTH_CLOCK_GATE=$(FLOW_CLOCK_GATE) SYNTH_DEFINES=URX_CLOCK_GATING)
 
@@ -82,7 +82,8 @@ $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG_ALL)
 # The tree stage also repairs hold in the test modes, whose constraints lie beside the functional ones.
 FLOW_TEST_SDC := $(addprefix $(dir $(FLOW_SDC)),shift.sdc capture.sdc)
 
-$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/set_rc.tcl $(FLOW_TEST_SDC)
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/set_rc.tcl flow/shift_clocks.tcl \
+		$(FLOW_TEST_SDC)
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_LOGS)/4_*
 	$(ORFS) $(ORFS_RESULTS)/4_cts.odb
 
@@ -90,8 +91,6 @@ $(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/grt_post.tcl
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_LOGS)/5_*
 	$(ORFS) $(ORFS_RESULTS)/5_1_grt.odb
 
-# An ECO level routes and finishes by the rules of flow/eco.mk.
-ifndef ECO_BASE_LEVEL
 $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb $(PNR_ROUTE_HOOKS)
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_LOGS)/5_2_* $(ORFS_LOGS)/5_3_*
 	$(ORFS) $(ORFS_RESULTS)/5_route.odb
@@ -103,7 +102,6 @@ $(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_route.odb flow/set_rc.tcl
 
 $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
 	$(ORFS) $(ORFS_RESULTS)/6_final.gds
-endif
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
@@ -137,11 +135,8 @@ flow-picture: flow-report
 	env FLOW_STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/picture.log; false)
 
-# An ECO level keeps its base's floorplan, so the check reads the base's placement.
-FLOORPLAN_RESULTS ?= $(ORFS_RESULTS)
-
-check-floorplan: $(FLOORPLAN_RESULTS)/3_3_place_gp.odb
-	env ORFS_RESULTS=$(FLOORPLAN_RESULTS) FLOW_STAGE=3_3_place_gp FLOW_CONFIG=$(FLOW_ROOT)/flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl \
+check-floorplan: $(ORFS_RESULTS)/3_3_place_gp.odb
+	env FLOW_STAGE=3_3_place_gp FLOW_CONFIG=$(FLOW_ROOT)/flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; grep -E '^(pass|fail|note)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 # A constraint that matches nothing shows only as a warning while the SDC is read, so the log is searched.
@@ -184,15 +179,14 @@ check-clocks-bad: $(ORFS_RESULTS)/6_final.def
 	grep -E '^clocks: (fail|.*moved)' $(FLOW_DIR)/clocks_bad.log
 
 # SHIFT CLOCKS
-# Every register and SRAM must be clocked in the flow's own shift analysis, read here by the open timer on the
-# DEF of the tree stage. The bad input is the analysis with the case analysis left on scan_en, under which the
-# timer passes no edge through a gate with its test enable at 1.
-SHIFT_CLOCKS_RUN = env SHIFT_DEF=$(FLOW_DIR)/4_cts.def openroad -exit -no_init -threads $(FLOW_THREADS) flow/check_shift_clocks.tcl
+# Every register and SRAM must be clocked under the shift constraints, read here by the open timer on the final
+# DEF. The bad input holds the scan_en port at 1 too, under which the timer passes no edge through a gate.
+SHIFT_CLOCKS_RUN = env SHIFT_DEF=$(ORFS_RESULTS)/6_final.def openroad -exit -no_init -threads $(FLOW_THREADS) flow/check_shift_clocks.tcl
 
-check-shift-clocks: $(FLOW_DIR)/report_4_cts.log
+check-shift-clocks: $(ORFS_RESULTS)/6_final.def
 	$(SHIFT_CLOCKS_RUN) > $(FLOW_DIR)/shift_clocks.log 2>&1; status=$$?; grep '^shift-clocks: [0-9pf]' $(FLOW_DIR)/shift_clocks.log; exit $$status
 
-check-shift-clocks-bad: $(FLOW_DIR)/report_4_cts.log
+check-shift-clocks-bad: $(ORFS_RESULTS)/6_final.def
 	! env SHIFT_PLAIN=1 $(SHIFT_CLOCKS_RUN) > $(FLOW_DIR)/shift_clocks_bad.log 2>&1
 	grep -E '^shift-clocks: [1-9][0-9]* register and SRAM clock pins unclocked' $(FLOW_DIR)/shift_clocks_bad.log
 
@@ -214,10 +208,10 @@ HANDOFF_WORK     := $(HANDOFF_DIR)/work
 HANDOFF_MODES    := func shift capture
 HANDOFF_RC_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_RUN       = env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) \
-	HANDOFF_SHIFT_GATES=$(if $(CLOCK_GATING),$(FLOW_ROOT)/flow/shift_gates.tcl) $(PNR_RUN) flow/handoff.tcl
+	$(PNR_RUN) flow/handoff.tcl
 # The sign-off report of the same layout gives the measured power and the slacks that the views must reproduce.
 SIGNOFF_REPORT   ?= $(SIGNOFF_OUT)/report.json
-# An ECO level keeps the limits of its base.
+# The clock-gated level keeps the limits of the 64-channel specification.
 LEVEL_LIMITS     ?= signoff/$(LEVEL).limits.toml
 
 handoff: $(ORFS_RESULTS)/6_final.gds
@@ -270,24 +264,25 @@ check-handoff-bad:
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 # A run of record adds SIGNOFF_ARGS=--record, which writes its figures to runs/signoff.csv.
 SIGNOFF_ARGS  ?=
-SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-vt check-vt-bad bench-sim-gate check-chains check-chains-bad check-scan \
+SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-shift-clocks check-vt check-vt-bad bench-sim-gate check-chains check-chains-bad check-scan \
 	check-scan-bad check-xprop check-xprop-bad check-occ check-occ-bad check-occ-gate check-occ-gate-bad check-handoff \
 	check-handoff-bad
-# The clock-gated level adds the shift clock check of its gates, the bad inputs of the gates for the scan, OCC and
+# The clock-gated level adds the bad input of the shift clock check, the bad inputs of the gates for the scan, OCC and
 # X-propagation checks, and the report of its gated registers.
-SIGNOFF_OWN   += $(if $(CLOCK_GATING),check-shift-clocks check-shift-clocks-bad check-chains-gating-bad check-scan-gating-bad \
+SIGNOFF_OWN   += $(if $(CLOCK_GATING),check-shift-clocks-bad check-chains-gating-bad check-scan-gating-bad \
 	check-occ-gate-gating-bad check-xprop-gating-bad gating-report)
 
-# The frozen table of the clock-gated level compares its pins and outline with the routed DEF of release 1.2,
-# which its own level rebuilds and whose checksum is committed.
-.PHONY: frozen-start
-frozen-start:
-	$(MAKE) --no-print-directory LEVEL=$(GATED_START_LEVEL) FLOW_DIR=$(abspath build/c64_eco/flow) gds
-	cd $(GATED_START_RESULTS) && md5sum -c $(FLOW_ROOT)/signoff/$(LEVEL).start.md5
+# The frozen table of the clock-gated level compares its ports, pins and outline with a reference that holds only
+# those of release 1.2's routed DEF, written by scripts/frozen_reference.py. FROZEN_FROM names that DEF, built at
+# commit a19f037, and its checksum must match.
+.PHONY: frozen-reference
+frozen-reference:
+	test -n "$(FROZEN_FROM)" || (echo "frozen-reference: FROZEN_FROM names no DEF"; false)
+	cd $(dir $(FROZEN_FROM)) && md5sum -c $(FLOW_ROOT)/signoff/$(LEVEL).start.md5
+	python3 scripts/frozen_reference.py $(FROZEN_FROM) signoff/$(LEVEL).frozen.def
 
 signoff:
-	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT) $(ECO_BASE_DIR)
-	$(if $(GATED_START_LEVEL),$(MAKE) --no-print-directory frozen-start)
+	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory netlist
 	$(MAKE) --no-print-directory gds
 	status=0; signoff run $(CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \

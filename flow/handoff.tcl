@@ -26,22 +26,6 @@ switch $step {
     set ::clock_tree_built 1
     source $::env(FLOW_ROOT)/constraints/$mode.sdc
 
-    # A timer passes no edge through a clock gate whose SE is held at 1, and the mean arrival of a domain can
-    # fall on a gated register. At a gated level the shift constraints therefore hold the scan flops' SE pins
-    # in place of scan_en, as the flow's own shift analysis does, so that every reference pin stays clocked.
-    if {$mode eq "shift" && [info exists ::env(HANDOFF_SHIFT_GATES)] && $::env(HANDOFF_SHIFT_GATES) ne ""} {
-      source $::env(HANDOFF_SHIFT_GATES)
-
-      # The port keeps the 3.0 ns budget of the test ports in shift, against the core domain's scan clock, on
-      # which most gates stand. Its case analysis moved to the scan flops only for the timer's sake: the tester
-      # changes scan_en only while scan_clk is parked low (Belel-URX specification, section Tester sequence), so
-      # no shift edge meets a change and its paths into the gates and the OCC synchronisers are not timed.
-      set scan_enable_arrival [at_mean_arrival scan_clk_core]
-      set_input_delay {*}$scan_enable_arrival -max 3000 [get_ports scan_en]
-      set_input_delay {*}$scan_enable_arrival -min 0 [get_ports scan_en]
-      set_false_path -from [get_ports scan_en]
-    }
-
     write_sdc $out/belel_urx_$mode.sdc
   }
 

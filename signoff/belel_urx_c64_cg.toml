@@ -7,7 +7,6 @@ patience = 3
 [vars]
 synth = "build/c64_cg/flow/syn/belel_urx.v"
 final = "build/c64_cg/flow/orfs/results/asap7/belel_urx/base/6_final"
-release = "build/c64_eco/flow/orfs/results/asap7/belel_urx/base/6_final"
 
 [files]
 synth = "$synth"
@@ -15,12 +14,13 @@ def = "$final.def"
 gds = "$final.gds"
 
 # FROZEN
-# The chip's views of release 1.2 must swap in place, so its ports, pins and outline stay. Placement, the clock
-# tree and the routes are new.
+# The chip's views of releases 1.2 and 1.3 must swap in place, so their ports, pins and outline stay. The reference
+# holds only those of release 1.2's routed DEF (make frozen-reference). Placement, the clock tree and the routes
+# are new.
 [frozen]
-start = "$release.def"
+start = "signoff/belel_urx_c64_cg.frozen.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the clock-gated level replaces the views of release 1.2 in the chip, with the same pins and outline"
+reason = "the clock-gated level replaces the views of release 1.3 in the chip, which keep the pins and outline of release 1.2"
 
 # POWER GOAL
 # Block power on the workload run at the slow corner, macros with the requirements' figures included, against

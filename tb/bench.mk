@@ -1,6 +1,6 @@
 # TESTBENCH
 BENCH_PLUSARGS := +test=workload +test=throughput +test=r1 +test=review +test=ordering +test=expiry +test=errors \
-                  +test=resets $(ECO_BENCH_RUNS)
+                  +test=resets +test=strays +test=contention
 BENCH_DIR      := $(BUILD)/tb
 BENCH_TOP      := belel_urx_tb
 BENCH_FILES    := $(addprefix $(BENCH_SRC),tb/urx_ref_pkg.sv tb/belel_urx_tb.sv)
