@@ -285,6 +285,12 @@ signoff:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory netlist
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory signoff-checks
+
+# The same on a layout already built, so that two levels can be laid out side by side and judged one at a time.
+.PHONY: signoff-checks
+signoff-checks:
+	rm -rf $(SIGNOFF_OUT)
 	status=0; signoff run $(CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory $(FLOW_DIR)/report_6_final.log || status=1; \
 	  $(MAKE) --no-print-directory handoff || status=1; \
