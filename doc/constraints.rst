@@ -78,7 +78,7 @@ ENA pin, because a gate held open passes no edge in the timer.
      - their own clocks
    * - shift
      - 1
-     - 1
+     - 1 at the scan flops' SE pins
      - 0, 1
      - resets at 1
      - scan_clk, one generated clock a domain
@@ -91,6 +91,12 @@ ENA pin, because a gate held open passes no edge in the timer.
 
 Notes on the modes:
 
+- In shift, scan_en is held at the SE pins of the scan flops, not at the port. The timer passes no clock edge
+  through a clock gate whose SE is held at 1, so with the port held every gated register and SRAM of the
+  clock-gated level would go untimed in shift. The port then takes the test ports' 3.0 ns budget against
+  scan_clk_core, and its paths to the gates' SE pins are timed. Its paths into the OCC synchronisers on the free
+  core_clk and mac_clk are cut as crossings. Before scan insertion the netlist has no scan flops, and the port is
+  held.
 - The OCC control flops run on the free core_clk and mac_clk in every mode, so shift mode keeps those two clocks.
   The sign-off configuration gives them their functional figures in shift, since the locked limits name them for
   func and capture only.
@@ -193,8 +199,8 @@ for the hclk and ts_clk domains, so the same bounds are written between scan_clk
 
 The reset ports have an input delay of 0 on their own clock only, so that the timer gives them a clock. A maximum
 delay of one core period from each port replaces the setup check, and hold is cut. The same bound covers the path
-from ts_rst_n to its synchroniser on the core clock. test_mode and scan_en are held in every mode, so their
-synchronisers in the OCCs never see a timed path.
+from ts_rst_n to its synchroniser on the core clock. test_mode is held in every mode, and scan_en in func and capture, so
+their synchronisers in the OCCs see no timed path there.
 
 Exceptions
 ----------

@@ -777,10 +777,6 @@ not to use, so repair never changes a gate's cell or adds one.
        gates
      - flow/cts_pre.tcl, flow/cts_post.tcl
    * - hold repair after the tree
-     - shift analysis
-     - case analysis 1 on the SE pins of the scan registers instead of the scan_en port
-     - flow/shift_gates.tcl (FLOW_SHIFT_GATES)
-   * - hold repair after the tree
      - setup that hold repair in the test modes may spend
      - 20 ps (FLOW_HOLD_SETUP_LOSS), 0 at the other levels
      - flow/config_cg.mk
@@ -826,14 +822,11 @@ Shift analysis
 ~~~~~~~~~~~~~~
 
 After the tree, hold is repaired with the shift and capture constraints loaded beside the functional ones. The
-shift constraints hold scan_en at 1, and the open timer passes no clock edge through a gate whose SE is held at 1,
-so every gated register and SRAM would be unclocked there and its shift hold never repaired. For this level
-flow/shift_gates.tcl runs after the shift constraints are read: it removes the case analysis on the scan_en port
-and sets 1 on the SE pins of the scan registers, so the chains stay in shift and the gates' SE pins are free. The
-committed constraints do not change. The tree stage then stops if any register or SRAM clock pin gets no clock
-edge in shift. ``make check-shift-clocks`` makes the same count in the open timer on the tree stage's DEF, and its
-bad input, the plain case analysis, leaves 9,463 clock pins unclocked. The tree stage's own timer passes the
-clock through such a gate, so there the count is 0 either way.
+shift constraints hold scan_en at the scan flops' SE pins rather than at the port (doc/constraints.rst, Modes),
+so the gates' SE pins are free and pass scan_clk, and every gated register and SRAM is timed in shift by the
+flow and by the sign-off alike. The tree stage stops if any register or SRAM clock pin gets no clock edge in
+shift. ``make check-shift-clocks`` makes the same count in the open timer on the final DEF, and its bad input, the
+scan_en port held at 1 as well, leaves the gated registers and SRAMs unclocked.
 
 Hold repair in the test modes adds buffers on scan and capture paths whose first register also launches a
 functional path. At this level that cost the functional mode 5 to 17 ps of setup in the tree stages of the first
@@ -843,9 +836,5 @@ layouts, so the stage allows 20 ps and the sign-off judges the setup that remain
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-The hand-off shift constraints of this level are written with the same shift analysis. Written from the plain
-shift constraints, the mean arrival of the core and hclk domains fell on gated registers, which an open timer
-leaves unclocked with SE held at 1, so the chip's timer would have lost the output budgets of those domains
-(run cgfull01, runs/signoff07.rst). The port scan_en keeps the test ports' 3.0 ns budget in those constraints,
-and its paths are not timed in shift, because the tester changes it only while scan_clk is parked and the plain
-shift constraints hold it constant.
+The hand-off shift constraints are written from the same shift constraints, so every domain's mean arrival, and
+with it every output budget, stands on clocked registers.
