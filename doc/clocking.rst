@@ -161,7 +161,8 @@ at a time with a four-phase handshake on two levels.
 
 1. The slave takes the address phase and, in the first data-phase cycle, the write data. The
    address, direction and data are held in flops without reset.
-2. Once the acknowledge seen in hclk is low, the slave raises ``request``.
+2. Once the acknowledge seen in hclk is low, and for a write once the reset synchroniser shows the
+   level that hresetn had when the write data was taken, the slave raises ``request``.
 3. The core synchronises ``request``, performs the access, registers any read data in
    ``read_data_q`` and raises ``ack``.
 4. The slave synchronises ``ack``, captures the read data, drops ``request`` and completes the
@@ -210,13 +211,22 @@ unknown in a four-state simulation. With levels, each reset simply drives its ow
 Resets
 ------
 
-- Core reset alone. ``ack`` is held low. The slave sees the core reset through its synchroniser,
-  answers every new transfer with ERROR, and ends a transfer that is waiting for the core with
-  ERROR. If the core finished that transfer first, it ends with OKAY. A context write that was
-  already done stays done, since the contexts survive a core reset. The ERROR window ends three
-  hclk cycles after the core's synchronised reset falls.
-- hclk reset alone. The slave drops ``request``. A request that the core has seen is carried out
-  exactly once, and its read data is discarded. If the core was in the middle of a context command
+- Core reset alone. A core reset does not clear ``ack``. An ``ack`` that is high stays until the
+  slave has seen it, and a context write that the tracker did in the last cycle before the reset is
+  still acknowledged in the reset's first cycle. The tracker issues no access in a reset cycle. The
+  slave sees the core reset through its synchroniser, answers every new transfer with ERROR, and
+  ends a transfer that is waiting for the core with ERROR. If the core finished that transfer first,
+  it ends with OKAY, so a context write ends with OKAY whenever the context was written and with
+  ERROR only when it was not. The acknowledge can arrive a core cycle after the reset status, so the
+  slave ends a waiting transfer with ERROR only once it has seen the core reset at two edges. A
+  context write that was already done stays done, since the contexts survive a core reset. The ERROR
+  window ends three hclk cycles after the core's synchronised reset falls.
+- hclk reset alone. The master abandons a transfer whose data phase meets the fall of hresetn, and
+  the fall reaches the slave's logic only through the reset synchroniser. A write therefore raises
+  its request only after the synchroniser has passed the edge at which the slave took HWDATA, and a
+  write whose first data-phase cycle met the fall is cleared before it reaches the core. The slave
+  drops ``request``. A request that the core has seen is carried out exactly once, and its read data
+  is discarded. If the core was in the middle of a context command
   when the request fell, it marks the access as abandoned and does not acknowledge it. The next
   request is then taken only after that access ends. Without this rule the late acknowledge would
   complete the next transfer with the old data.

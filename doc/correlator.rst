@@ -135,18 +135,16 @@ goes.
   expired entries reach age two at the same step. The MAC FIFO holds the 16 packets that arrive meanwhile.
 * A late entry hands its chain to the walker and counts once in LATE.
 
-A late entry cannot take a segment before it is freed, because such a segment lies before the oldest grant. In
-belel_urx and belel_urx_c64 an entry of a channel that is not in work is looked at when that channel is next in
-work, since the missing scan reads only the oldest grant and does not know the next one. In belel_urx_c64_eco a
-grant that the scan retires starts a pass of its own channel as well, through the pending request below.
+A late entry cannot take a segment before it is freed, because such a segment lies before the oldest grant. A
+grant that the scan retires starts a pass of its own channel as well, through the pending request below, so a late
+entry of a channel that is not in work need not wait for that channel to come into work.
 
 Pending request
 ~~~~~~~~~~~~~~~
 
-This subsection holds for belel_urx_c64_eco only. When the scan retires a grant, as missing or by queueing its
-complete burst, it asks for a pass with that grant's channel and start minislot, so the pass frees the entries of
-the channel that lie before the retired grant. Entries at or after it stay, because the scan does not know the
-next grant.
+When the scan retires a grant, as missing or by queueing its complete burst, it asks for a pass with that grant's
+channel and start minislot, so the pass frees the entries of the channel that lie before the retired grant. Entries
+at or after it stay, because the scan does not know the next grant.
 
 The request is scan_pass_request, the AND of the scan's act cycle and its push wish (s_act & s_push_want). It
 does not wait for the push itself, whose ready runs through the correlator's own push behind the grant compare,
@@ -304,17 +302,17 @@ A grant that retires as missing queues one entry.
      - the partial burst with TRUNCATED on its last beat
 
 MISSING counts every grant that retires this way. The scan also releases a complete early burst whose grant has
-become the oldest of a channel that is not in work, for example after an append to that channel's empty queue.
-In belel_urx_c64_eco each grant that the scan retires, either way, requests a late pass of its channel (see
-Pending request).
+become the oldest of a channel that is not in work, after an append to that channel's empty queue or after the
+scan retired the grant before it, at its next visit of that channel. Each grant that the scan retires, either
+way, requests a late pass of its channel (see Pending request).
 
 Grant banks
 -----------
 
-Each bank is single port. The look-ahead read of the channel in work comes first, then a MAP append, then the
-scan. In one cycle of every eight the scan comes first on the bank that it reads. Every channel is then visited
-at least once in CHANNELS x 8 cycles. The unit bench saw at most 177 cycles from a window's end to the missing
-beat on the other channels of a busy bank.
+Each bank is single port. The look-ahead read of the channel in work comes first, then a MAP append, then the scan.
+In one cycle of every eight the scan comes first on the bank that it reads. Every channel is then visited at least
+once in CHANNELS x 8 cycles, plus 132 for each grant that the scan retires in the round (see Pending request). The
+unit bench saw at most 177 cycles from a window's end to the missing beat on the other channels of a busy bank.
 
 MAP builder
 -----------
@@ -341,12 +339,10 @@ Where the rules leave a choice, we took the following.
   is queued one per two cycles.
 * Late entries are freed by the pass of the search, not when a segment finds them, so STATUS reaches its idle
   figures without further traffic.
-* The scan searches only in cycles without d_wants. It waits at most a segment start or one pass. In
-  belel_urx_c64_eco it also waits while its last pass request is pending.
-* In belel_urx and belel_urx_c64 a late entry of a channel that is not in work waits for that channel to be taken
-  into work. Until then it holds its slots, unless the channel's queue empties and the entry expires. In
-  belel_urx_c64_eco it is freed by the pass of the first later grant that the scan retires, and does not wait for
-  the channel to come into work.
+* The scan searches only in cycles without d_wants. It waits at most a segment start or one pass, and also while
+  its last pass request is pending.
+* A late entry of a channel that is not in work is freed by the pass of the first later grant that the scan
+  retires, or when the channel comes into work, or by expiry once the channel's queue is empty.
 * Entries age by one shared timer instead of keeping their own arrival times, which took 22 flops an entry. Two
   age bits an entry and one step register cost far less area, and expiry becomes coarser by one timer period.
 * Expiry is tested in the eight lanes of the late pass, which cover the whole table within 64 cycles and the
@@ -368,11 +364,12 @@ Counters
    * - evt_segment
      - every segment decided, dropped ones included
    * - evt_cut, evt_buffered
-     - a segment routed to cut-through or to the buffer, at its first beat
+     - a segment routed to cut-through, or to the buffer with a slot for its first beat, at that beat
    * - evt_drop_segment
      - a segment dropped by the matching rules
    * - evt_buffer_full
-     - a segment that found no slot, at its first beat or later (such a segment is also counted as buffered)
+     - a segment that found no slot, at its first beat or later (one that ran out after its first beat is also
+       counted as buffered)
    * - evt_late
      - an entry freed as late or expired
    * - evt_missing

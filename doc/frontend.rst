@@ -146,7 +146,7 @@ the frame's fifth beat is taken, or its eop beat if that comes first.
      - one cycle a frame
    * - hdr_ok
      - 1
-     - every check passed, the header is complete and the frame is at least 64 bytes long
+     - every check passed, the header is complete and the frame is at least 60 bytes long
    * - hdr_session
      - 32
      - L2TPv3 session ID
@@ -161,9 +161,10 @@ The record fields that lie in the current beat are taken from it directly, so th
 own and the tracker can read the context in the same cycle. The offset travels with the record, not on the sop
 beat, because a tagged frame's IP version is only known from its second beat.
 
-A frame below 64 bytes is treated as one that ends in its header. With that rule every accepted record is at least
-four cycles after the one before (a frame of four beats gets its record on the eop beat, a longer one on its fifth
-beat), which is what the context loop relies on.
+A frame below 60 bytes is treated as one that ends in its header, and so is an untagged IPv6 frame below 62 bytes
+or a tagged one below 66, whose header is cut. Every accepted frame then has at least four beats, so its record is
+at least four cycles after the one before (a frame of four beats gets its record on the eop beat, a longer one on
+its fifth beat), which is what the context loop relies on.
 
 Session tracker
 ---------------
@@ -244,12 +245,16 @@ ts_value is Gray coded in front of its edge register on clk_ts, so the crossing 
 the long input budget of the timestamp clock. The core synchronises the 32 bits, turns the Gray value back to
 binary and registers it in ts_now every cycle.
 
-A change other than +1 restarts a count of four clean +1 steps, and ts_valid is high only when that count has run
-out. A ts reset, a core reset and a jump all restart it. The core takes the ts reset as rst_ts_core, synchronised
-from ts_rst_n on clk_core at the top, so ts_valid falls three core cycles after ts_rst_n falls. A jump is counted
-in evt_ts_jump only when ts_valid was high, because a multi-bit change can be sampled half way and then shows as
-two changes. A second jump inside the four steps is therefore not counted. After a ts reset ts_valid rises on the
-fourth +1 step after the timestamp register has left its reset, about five ts_clk cycles after the reset ends.
+Every step is judged on clk_ts, because a held value makes no change that the core could see. Each value is compared
+with the one in the edge register, and a step other than +1, a step of 0 included, flips jump_toggle, which crosses
+through a synchroniser of its own. The first value after a ts reset is not a step. A flip of the toggle, or a change
+of ts_now other than +1, restarts a count of four clean +1 steps, and ts_valid is high only when that count has run
+out. A ts reset and a core reset restart it too. The core takes the ts reset as rst_ts_core, synchronised from
+ts_rst_n on clk_core at the top, so ts_valid falls three core cycles after ts_rst_n falls. A jump is counted in
+evt_ts_jump only when ts_valid was high, because a multi-bit change can be sampled half way and a jump also arrives
+as a flip within a cycle of its value. A second jump inside the four steps is therefore not counted. After a ts
+reset ts_valid rises on the fourth +1 step after the timestamp register has left its reset, about five ts_clk cycles
+after the reset ends.
 
 Wrappers and macro models
 -------------------------
@@ -266,7 +271,8 @@ Decisions for the specification
 -------------------------------
 
 - The header record carries hdr_offset, and prs_offset is not used.
-- Frames below 64 bytes count as ending in their header (DROP_PROTOCOL).
+- Frames below 60 bytes count as ending in their header (DROP_PROTOCOL). Frames of 60 to 63 bytes still have
+  four beats, so they are taken.
 - A header with eight bytes or fewer of the frame behind it ends the segment list.
 - seg_error marks a segment cut short by the frame's end, or one whose last byte lies in the eop beat of a frame
   with the MAC error flag. The unused bytes of a segment's last beat are not defined.
@@ -277,7 +283,8 @@ Decisions for the specification
 - A frame cut by a full FIFO counts in MAC_RESET_DROPS and, through its closing beat, in MAC_ERRORS.
 - Inserted closing beats carry eop, error, empty 15 and zero data.
 - A context access waits for every record in flight and holds back new frames while it waits.
-- After a timestamp jump only the first non +1 change is counted, and ts_valid returns after four clean steps.
+- Steps are judged on clk_ts, a held value included. After a jump only the first odd step is counted, and ts_valid
+  returns after four clean steps.
 
 Unit benches
 ------------

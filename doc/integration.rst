@@ -79,9 +79,9 @@ database. The chip takes its views in place of those of release 1.1.
 Clock gating
 ------------
 
-belel_urx_c64_cg has the function of belel_urx_c64_eco, cycle for cycle at every port in every mode, with clock
-gates in front of 9,443 of its 15,208 registers and of every SRAM clock. The chip takes its views in place of
-those of release 1.2.
+belel_urx_c64_cg is built from the RTL of belel_urx with 64 channels and has its function, cycle for cycle at every
+port in every mode, with clock gates in front of 9,443 of its 15,208 registers and of every SRAM clock. The chip
+takes its views in place of those of release 1.2.
 
 * Ports, pins, pin order, pin layers, outline, clocks, resets, macros, SRAMs and the ID register are those of
   belel_urx_c64_eco, and the frozen table of its sign-off holds ports, pins, pin order and outline to release
@@ -325,7 +325,7 @@ fit in the setup uncertainty of 3% of each period.
 
 The chip must keep each clock running as follows.
 
-* core_clk whenever core_rst_n or ts_rst_n is low, and throughout test
+* core_clk throughout functional use, whenever core_rst_n or ts_rst_n is low, and throughout test
 * mac_clk whenever mac_rst_n is low, and throughout test
 * hclk whenever hresetn is low
 * ts_clk whenever ts_rst_n is low

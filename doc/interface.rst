@@ -50,7 +50,7 @@ Every data port is registered at the block edge. Budgets count from the mean clo
      - 1
      - mac_clk
      - west
-     - beat valid; the MAC bus has no ready
+     - beat valid, also low between the beats of a frame. The MAC bus has no ready
    * - mac_rx_sop, mac_rx_eop
      - in
      - 1 each
@@ -167,7 +167,7 @@ Frame format
 ------------
 
 A frame runs from the destination address to the end of the L2TPv3 payload. The MAC has removed the FCS. Frames
-are 64 to 9,216 bytes long.
+are 60 to 9,216 bytes long.
 
 .. list-table::
    :header-rows: 1
@@ -195,14 +195,16 @@ are 64 to 9,216 bytes long.
      - looked up in the session table
    * - sublayer
      - 4
-     - bit 7 of its first byte is S (sequence number valid), bytes 2 and 3 are the sequence number
+     - bit 6 (0x40) of its first byte is S (sequence number valid), bit 7 (0x80) is V and is ignored, bytes 2
+       and 3 are the sequence number
    * - segments
      - rest
      - see below
 
 The first segment header therefore starts at byte 42 (IPv4), 46 (tagged IPv4), 62 (IPv6) or 66 (tagged IPv6).
-No other field is checked. A frame that fails a check, that ends inside its header, or that is shorter than 64
-bytes is dropped whole and counted in DROP_PROTOCOL.
+No other field is checked. A frame that fails a check, that ends inside its header (untagged IPv6 under 62 bytes,
+tagged IPv6 under 66), or that is shorter than 60 bytes is dropped whole and counted in DROP_PROTOCOL, so the
+shortest frame accepted is 60 bytes.
 
 Segments follow the sublayer back to back with no padding between them. Each has an 8-byte header and then its
 data bytes.
@@ -229,7 +231,7 @@ data bytes.
 
 A burst is named by its SID and start minislot. It travels whole in one segment (F and L set) or split over
 segments in consecutive frames of its session. The segment list ends at the end of the frame, at a header with
-LEN 0, or when eight bytes or fewer are left. What follows is padding and is ignored, so a 64-byte frame with
+LEN 0, or when eight bytes or fewer are left. What follows is padding and is ignored, so a 60-byte frame with
 no segment is legal. A segment with LEN from 1 to 15 is skipped and counted in DROP_SEGMENT, and the walk goes on
 after it. A segment that runs past the end of its frame, or whose last byte is in the last beat of a frame with
 mac_rx_error set, is delivered up to the frame's end and its burst is marked truncated.
@@ -297,18 +299,20 @@ channel c is compared with c's oldest grant on start minislot and SID.
 - Any other segment is dropped and counted: one before the oldest grant, a continuation with no entry, or one on a
   channel with no grant.
 - When a grant becomes the oldest of its channel, by a retirement or by a MAP append to an empty queue, the table
-  is searched for its burst. A complete burst is queued for release and the grant retires at once. A partial one
-  becomes the oldest grant's buffered burst and takes the rest of its segments into the buffer. Entries of c that
-  start before the new oldest grant are freed and counted as late, on a channel that is not in work as section
-  Stray early entries gives for each level.
+  is searched for its burst. A complete burst is queued for release and the grant retires, at once on the channel
+  in work and at the scan's next visit on another (section Stray early entries). A partial one becomes the oldest
+  grant's buffered burst and takes the rest of its segments into the buffer. Entries of c that start before the
+  new oldest grant are freed and counted as late, on a channel that is not in work as section Stray early entries
+  gives.
 - A grant whose window end plus the MISS_ALLOW setting has passed the timestamp retires as missing (the limit e
-  has passed when (timestamp bits [25:4] - e) mod 2^22 lies between 1 and 2^21 - 1), and a missing
-  status beat is queued for it. A burst of it that was partly cut through is closed by a truncated status beat,
-  and a partly buffered one is queued with the truncated flag on its last beat. Such a burst counts in MISSING,
-  TRUNCATED and BURSTS.
+  has passed when (timestamp bits [25:4] - e) mod 2^22 lies between 1 and 2^21 - 1). A missing status beat is
+  queued for it when none of its burst has arrived, or a full buffer dropped what had. Otherwise the burst is
+  closed instead, a partly cut-through one by a truncated status beat and a partly buffered one with the
+  truncated flag on its last beat. Such a burst counts in MISSING, TRUNCATED and BURSTS.
 - A burst is marked truncated when a part of it was lost: its first segment was not accepted, a sequence gap
-  came before one of its continuations, or one of its segments was cut short. A continuation that arrives without
-  its first segment starts with SOB and ends with TRUNCATED.
+  came before one of its continuations, or one of its segments was cut short. A session with S clear has no gap
+  flag, so a frame lost before a continuation leaves the burst unmarked. A continuation that arrives without its
+  first segment starts with SOB and ends with TRUNCATED.
 - The buffer holds 64 slots of 256 bytes. Every buffered segment starts a new slot, and a burst holds its slots,
   whether early, buffered for the oldest grant or queued, until release has read them.
 - A full buffer drops the early or buffered segment, frees its burst's entry and counts it. After an early
@@ -370,35 +374,41 @@ Stray early entries
 -------------------
 
 An entry that starts before its channel's oldest grant is late. On the channel in work it is freed by the search
-for the new oldest grant, as above. On a channel that is not in work the levels differ.
+for the new oldest grant, as above. On a channel that is not in work it is freed by the missing scan. When the
+scan retires a channel's oldest grant, as missing or by queueing its complete buffered burst, every entry of that
+channel that starts before the retired grant's start minislot (in the modular order of section MAP word) is freed,
+its slots return to the free list, and it counts once in LATE. Entries at or after that minislot stay, so an entry
+between the retired grant and the next one is freed when the next one retires, or when the channel is next in
+work. A partial burst of the retired grant leaves as section Burst matching and release gives. The scan reads the
+channel's next grant at its next visit, one round later, and queues that grant's burst then if it is complete.
 
-- In belel_urx and belel_urx_c64 such an entry is freed only when its channel is next in work, or by expiry once
-  its queue is empty. A stray on a channel whose grants keep retiring as missing by the scan holds its entry and
-  slots for good (Belel-URX design review, row E3).
-- In belel_urx_c64_eco, when the missing scan retires a channel's oldest grant, as missing or by queueing its
-  complete buffered burst, every entry of that channel that starts before the retired grant's start minislot (in
-  the modular order of section MAP word) is freed, its slots return to the free list, and it counts once in LATE.
-  Entries at or after that minislot stay, so an entry between the retired grant and the next one is freed when the
-  next one retires, or when the channel is next in work. A partial burst of the retired grant leaves as before.
-
-The times below hold in belel_urx_c64_eco. They are in core cycles and count from the cycle in which a grant's
-limit has passed the timestamp as the core sees it. R is the number of grants that the scan retires in the same
-round of its visits, this one included.
+The times below are in core cycles and count from the cycle in which a grant's limit has passed the timestamp as
+the core sees it. R is the number of grants that the scan retires in the same round of its visits, this one
+included, and in both rounds for the last row.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
      - Within
+     - belel_urx (48 channels)
+     - belel_urx_c64_cg (64 channels)
    * - the missing status beat of a grant that the scan retires
      - CHANNELS x 8 + 132 x R
+     - 384 + 132 x R
+     - 512 + 132 x R
    * - a stray freed, with LATE raised, after the limit of the first later grant of its channel has passed
      - CHANNELS x 8 + 132 x R + 131
+     - 515 + 132 x R
+     - 643 + 132 x R
+   * - the complete early burst of the next grant of a channel whose grant the scan retires, queued
+     - 2 x CHANNELS x 8 + 132 x R
+     - 768 + 132 x R
+     - 1,024 + 132 x R
 
 A stray therefore lives until the window end plus MISS_ALLOW of the first grant after it, and with MISS_ALLOW at
-2^21 - 1 units that is seconds. The expiry of entries of a channel with an empty queue is unchanged, and so are
-every port, MISSING and the other counters. Only LATE counts more, and the missing status beats of grants that the
-scan retires can come later by up to 132 cycles for each retirement in the round.
+2^21 - 1 units that is seconds. The 132 cycles of each retirement are the scan's wait for the pass that frees
+the strays (Belel-URX specification, section Stray early entries).
 
 Session context
 ---------------
@@ -422,7 +432,7 @@ context before the session's first frame.
    * - 17
      - seen, a sequenced frame has been accepted
    * - 16
-     - reserved
+     - reserved, kept by the tracker's updates
    * - 15:0
      - gap count, saturating
 
@@ -472,7 +482,8 @@ cycles because it crosses to the core clock; ahb_readyout is low until it comple
      - R
      - 
      - [0] timestamp valid, [1] MAC side stopped or flushing, [8:2] free buffer slots (64 when idle),
-       [15:9] early-table entries in use, [16] release queue empty
+       [15:9] early-table entries in use, the partly buffered burst of an oldest grant included, [16] release
+       queue empty
    * - 0x010
      - CTX_INDEX
      - RW
@@ -492,7 +503,8 @@ cycles because it crosses to the core clock; ahb_readyout is low until it comple
      - CTX_CMD
      - W
      - 
-     - writing 1 writes {CTX_HI, CTX_LO} to the context at CTX_INDEX, writing 0 reads it into CTX_HI and CTX_LO
+     - bit 0 decides. 1 writes {CTX_HI, CTX_LO} to the context at CTX_INDEX, 0 reads it into CTX_HI and CTX_LO.
+       The other bits are ignored
    * - 0x020
      - COUNT_CLEAR
      - W
@@ -539,7 +551,7 @@ cycles because it crosses to the core clock; ahb_readyout is low until it comple
      - segments that cut through
    * - 0x064
      - BUFFERED
-     - segments written to the buffer
+     - segments written to the buffer, also one dropped for room after its first slot
    * - 0x068
      - DROP_SEGMENT
      - segments dropped by the matching rules, and bad segments
@@ -548,8 +560,8 @@ cycles because it crosses to the core clock; ahb_readyout is low until it comple
      - segments dropped because the buffer or the early-burst table was full
    * - 0x070
      - LATE
-     - early-burst entries freed as late, expired entries of a channel with an empty grant queue included, and in
-       belel_urx_c64_eco the entries freed after a grant that the scan retires
+     - early-burst entries freed as late, expired entries of a channel with an empty grant queue and the entries
+       freed after a grant that the scan retires included
    * - 0x074
      - BURSTS
      - bursts whose last beat was released
@@ -587,7 +599,8 @@ Timestamp
 ---------
 
 ts_value counts up by one each ts_clk cycle. The block registers it, Gray codes it and synchronises it into the
-core clock. A step other than +1 is counted in TS_JUMPS, and the timestamp is then invalid until four clean +1
+core clock. Each step is judged on ts_clk, from one cycle's value to the next. A step other than +1, a step of 0
+(a held or stopped value) included, is counted in TS_JUMPS, and the timestamp is then invalid until four clean +1
 steps have crossed. A further odd step inside that window is not counted again. The first value after ts_rst_n is
 not a step. The core takes ts_rst_n through a synchroniser of its own on the core clock, so the timestamp turns
 invalid three core cycles after the port falls, and stays invalid until four clean +1 steps have crossed after the
@@ -622,10 +635,13 @@ takes effect, and ends, three cycles of its domain's clock after the port change
 
 MAC crossing. A reset of one side holds that side's pointer. The core side then discards the rest of the FIFO up
 to the write pointer, ending a partial frame with an error beat that is counted in MAC_ERRORS, and acknowledges
-the flush across the crossing. The MAC side accepts frames again from the first start of frame after the
-acknowledgement. Frames that start after a MAC reset ends and before the flush handshake closes are dropped whole
-and counted in MAC_RESET_DROPS. Frames during the MAC reset itself are not counted, because the counting logic is
-in reset, and the complete frames that the flush discards are not counted either. A beat that finds the FIFO full
+the flush across the crossing. The MAC side accepts frames again from the first start of frame after the flush
+handshake has closed. Frames that start after a MAC reset ends and before the flush handshake closes are dropped
+whole and counted in MAC_RESET_DROPS. Frames during the MAC reset itself are not counted, because the counting
+logic is in reset, and the complete frames that the flush discards are not counted either. A core reset alone
+stops the MAC side in the same way. The FIFO is discarded up to the write pointer with no close beat and no count,
+frames that start during the core reset are dropped uncounted, and frames that start after it ends and before the
+flush handshake closes are dropped whole and counted in MAC_RESET_DROPS. A beat that finds the FIFO full
 cuts its frame short, which counts in MAC_RESET_DROPS and in MAC_ERRORS, and the rest of that frame is dropped. The
 beat that ends a cut frame has eop, error, EMPTY 15 and zero data, so a burst that the cut ends carries that one
 zero byte last. A frame whose start finds the FIFO full, or finds a close beat still waiting, is dropped whole and
@@ -634,14 +650,20 @@ are in reset, which they must share for at least 32 cycles of the slower clock.
 
 Registers. The register crossing is a four-phase handshake of a request level and an acknowledge level, so a reset
 of one side never creates a request or an acknowledgement. While the core is in reset every AHB access gets ERROR,
-and a transfer that was waiting ends with ERROR, or with OKAY if the core had finished it. The ERROR window ends
-at most three core cycles plus three hclk cycles after core_rst_n rises. After an hclk reset, a request that had
-reached the core is carried out once and its read data is discarded. HREADYOUT is high during an hclk reset, and
+and a transfer that was waiting ends with ERROR, or with OKAY if the core had finished it, so a context write
+(CTX_CMD = 1) ends with OKAY whenever the context was written and with ERROR only when it was not. The ERROR
+window ends at most three core cycles plus three hclk cycles after core_rst_n rises. A transfer whose data phase
+is under way when hresetn falls is abandoned. A write whose first data-phase cycle meets the fall, before the
+slave has taken HWDATA, does not reach its register. A request that had reached the core before the hclk reset
+took effect is carried out once, and its read data is discarded. HREADYOUT is high during an hclk reset, and
 the slave takes transfers from the fourth hclk edge after hresetn rises.
 
 No port accepts a transfer while the logic behind it is in reset: map_ready is low during a core reset, the MAC
 side drops frames during a MAC reset or a core reset, and the AHB slave answers ERROR while the core is in reset.
-The first transfer in the first cycle after a reset ends is taken normally.
+The first transfer in the first cycle after a reset ends is taken normally, except on the MAC bus, which takes
+frames again from the first start of frame after the flush handshake has closed, and that is at most 116 mac_clk
+cycles after a MAC or core reset ends (Belel-URX specification, section Resets, derives the bound and its
+condition on rsm_ready).
 
 Where requests meet
 -------------------
@@ -682,17 +704,14 @@ Where requests meet
    * - expiry of an early entry and a full-buffer drop of the same entry
      - cannot meet, because a drop needs a segment written to the entry, which needs a grant on its channel. An
        entry counts once, in LATE or in BUFFER_FULL.
-   * - expiry of an early entry and the late pass of a search on its channel, or in belel_urx_c64_eco of a
-       scan retirement on its channel
+   * - expiry of an early entry and the late pass of a search or of a scan retirement on its channel
      - the entry is freed once and counts once in LATE
    * - a table search of the channel in work and a scan retirement on another channel in one cycle
-       (belel_urx_c64_eco)
      - the search's pass starts first, and the entries that the retirement frees are freed within the bound of
        section Stray early entries
    * - a restart of the pass by the channel in work while the scan's retirement waits for it
-       (belel_urx_c64_eco)
      - the scan's retirement takes the pass at the first restart. The late entries of the channel in work are
        freed after that pass or by the channel's next search, and once the channel has left work by its next
        retirement
-   * - a second scan retirement while the first waits for the pass (belel_urx_c64_eco)
+   * - a second scan retirement while the first waits for the pass
      - cannot meet, because the scan does not search again while a pass request waits

@@ -59,10 +59,10 @@ Header parser, urx_parser (u_parser)
 
   ``hdr_valid, hdr_ok, hdr_session[31:0], hdr_seq[15:0], hdr_seq_en, hdr_offset[6:0]``
 
-  hdr_ok is 0 for a frame that fails a header check, ends in its header or is shorter than 64 bytes. hdr_offset is
+  hdr_ok is 0 for a frame that fails a header check, ends in its header or is shorter than 60 bytes. hdr_offset is
   the byte offset of the first segment header (42, 46, 62 or 66). It travels with the record and not on the sop
   beat, because a tagged frame's IP version is known only from its second beat. The record has no register of its
-  own. Since frames under 64 bytes are dropped, records with hdr_ok set are at least four cycles apart, which the
+  own. Since frames under 60 bytes are dropped, records with hdr_ok set are at least four cycles apart, which the
   tracker's read-modify-write needs. Events: evt_frame (one a frame), evt_drop_protocol.
 
 Session tracker, urx_session (u_session)
@@ -137,10 +137,11 @@ Release, urx_release (u_release)
 
 Timestamp, urx_timestamp (u_timestamp)
   ts_value Gray coded and registered on clk_ts, synchronised, and turned back to binary on clk_core:
-  ``ts_now[31:0], ts_valid``. ts_valid falls on a step other than +1 and rises after four clean +1 steps. Resets:
-  rst_ts (ts_rst) clears the timestamp register on clk_ts, and rst_core (core_rst) and rst_ts_core (ts_rst_core)
-  hold ts_valid low on clk_core. The unit takes no reset across the crossing. Event: evt_ts_jump, for the first odd
-  step only.
+  ``ts_now[31:0], ts_valid``. Steps are judged on clk_ts, and a step other than +1, a step of 0 included, flips a
+  toggle that crosses beside the value. ts_valid falls on such a step and rises after four clean +1 steps. Resets:
+  rst_ts (ts_rst) clears the timestamp register and the toggle on clk_ts, and rst_core (core_rst) and rst_ts_core
+  (ts_rst_core) hold ts_valid low on clk_core. The unit takes no reset across the crossing. Event: evt_ts_jump, for
+  the first odd step only.
 
 Registers, urx_ahb (u_ahb) and urx_regs (u_regs)
   urx_ahb is the AHB-Lite slave on clk_h. It holds one access (request_write, request_address[9:0],

@@ -9,9 +9,10 @@ grant order. A grant whose burst never arrives is reported as missing once its w
 
 The design has two channel counts, built from the same RTL and scripts (see Sizing by CHANNELS). The 64-channel
 count also has a third level, belel_urx_c64_eco, which is release 1.1 with one functional change made as an ECO on
-its signed-off routed database (see Stray early entries), and a fourth, belel_urx_c64_cg, which has the function of
-belel_urx_c64_eco and clock gates in front of its register banks and SRAMs, laid out anew (see Clock gating). Every level is flat, in the ASAP7 PDK, with the core at
-1.0 GHz, and timed in three modes (functional, scan shift and at-speed capture).
+its signed-off routed database (see Stray early entries), and a fourth, belel_urx_c64_cg, which builds from the
+same RTL with clock gates in front of its register banks and SRAMs, laid out anew (see Clock gating). Every
+level is flat, in the ASAP7 PDK, with the core at 1.0 GHz, and timed in three modes (functional, scan shift and
+at-speed capture).
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +135,9 @@ The requirement is a sustained rate of one packet every four core cycles and 128
 
 * The MAC fills the FIFO at 781.25 MHz x 128 bits = 100 Gb/s. The core drains one beat a cycle, 128 Gb/s, so the
   core side has 28% in hand.
-* A frame is at least 64 bytes, four beats. The parser issues each header record with the frame's fifth beat, or
+* A frame is at least 60 bytes, four beats. The parser issues each header record with the frame's fifth beat, or
   with its eop beat if the frame is shorter, because the longest header (tagged IPv6) ends in the fifth beat at
-  byte 65. A frame under 64 bytes counts as ending in its header and is dropped (DROP_PROTOCOL), so records of
+  byte 65. A frame under 60 bytes, or one that ends inside its header, is dropped (DROP_PROTOCOL), so records of
   accepted frames are at least four cycles apart, and the session loop below relies on it. A record issued as
   early as the header allows would break this. A 64-byte untagged IPv6 frame (record with its fourth beat)
   followed by an untagged IPv4 frame (record with its third beat) would give records three cycles apart, and the
@@ -179,7 +180,7 @@ Cycle Session tracker
 
 The tracker has no write-back forward, because no read can fall in the cycle of an earlier write.
 
-* Records of accepted frames are at least four cycles apart, since frames under 64 bytes are dropped. A record
+* Records of accepted frames are at least four cycles apart, since frames under 60 bytes are dropped. A record
   with hdr_ok low reads nothing but takes the same stages, so the verdicts stay in frame order.
 * A register access to a context lowers prs_ready, which holds back new records, and waits until the three
   stages are empty. It then takes one cycle of the macros. An access therefore waits for every update in flight,
@@ -265,7 +266,8 @@ for a segment on channel c are these.
   and counted as late.
 * A burst is marked truncated when a part of it was lost. That is when its first segment was not accepted, when
   a frame of its session was lost before one of its continuations (the tracker's gap flag travels with the frame),
-  or when one of its segments was cut short. A continuation that arrives without its first segment starts the
+  or when one of its segments was cut short. A session with S clear has no gap flag, so a frame lost before a
+  continuation leaves the burst unmarked. A continuation that arrives without its first segment starts the
   delivered burst with SOB, and its last beat carries TRUNCATED.
 * A full buffer or a full table drops the segment, frees the slots and the entry of its burst and counts it. If
   the segment was early, a later segment of its burst that arrives once the grant is the oldest is still taken
@@ -319,26 +321,25 @@ Grant banks are single port. Every eighth cycle belongs to the scan, even agains
 waits a cycle. In the other cycles the correlator's read comes first, then a MAP append, then the scan. Every
 channel's oldest grant is then visited at least once every CHANNELS x 8 core cycles, 384 cycles at 48 channels,
 512 at 64 and 640 at 80. That is less than half a window unit. A channel change waits while the scan works on
-the channel that the correlator would take, so the scan never decides on the channel in work. In
-belel_urx_c64_eco the scan also waits after each grant that it retires, and the bound grows by 132 cycles for
-each such grant in the round (see Stray early entries).
+the channel that the correlator would take, so the scan never decides on the channel in work. The scan also
+waits after each grant that it retires, and the bound grows by 132 cycles for each such grant in the round (see
+Stray early entries).
 
 Stray early entries
 ~~~~~~~~~~~~~~~~~~~
 
-In belel_urx and belel_urx_c64 an early entry is freed as late only by the pass that a table search of the
-channel in work starts, or by expiry once its channel's grant queue is empty. A stray segment on a channel that
-keeps getting grants, whose grants all retire as missing by the scan and which is never taken into work again,
-keeps its entry and slots for good, and such strays on every channel stop early buffering on every channel
-(Belel-URX design review, row E3). Both released levels keep this behaviour, and belel_urx keeps the row open.
-belel_urx_c64_eco, the level that the chip takes, frees such strays by the rule below. Its RTL is that of release
-1.1 with one patch, and everything else in this note holds for it unchanged.
+A table search of the channel in work frees that channel's late entries, and expiry frees the entries of a
+channel whose grant queue is empty. A stray segment on a channel that keeps getting grants, whose grants all
+retire as missing by the scan and which is never taken into work again, would keep its entry and slots by these
+alone, and such strays on every channel would stop early buffering on every channel (Belel-URX design review, row
+E3). The missing scan's retirements therefore free strays by the rule below, in belel_urx and belel_urx_c64_cg
+alike. Of the frozen releases, 1.2 (belel_urx_c64_eco) has the same rule and 1.1 (belel_urx_c64) has not.
 
 * When the missing scan retires a channel's oldest grant, as missing or by queueing its complete buffered burst,
   it requests a late pass for that channel with the retired grant's start minislot. This is the pass that a search
   of the channel in work starts, with the same modular 24-bit test.
 * The pass frees the entries of the channel that start before that minislot, and each counts once in LATE. The
-  grant's own partial burst leaves with the scan's push as before.
+  grant's own partial burst leaves with the scan's push, as section Missing grants gives.
 * Entries at or after the retired minislot are untouched. The next grant of the channel lies after it, so no
   entry that a grant still owns is freed.
 
@@ -384,18 +385,20 @@ the first in a group.
      - its request's wait, and after a swap, one pass of its own request and a cycle for the correlator's
    * - visit of every channel by the scan
      - CHANNELS x 8 + 132 for each grant that the scan retires in the round
-     - 512 at 64 channels with no retirement, as before
+     - one visit in each eight cycles, since the scan owns one bank cycle in eight and a visit takes its read, its
+       search and its act within them. 384 at 48 channels and 512 at 64 with no retirement
    * - life of a stray
      - the window end plus MISS_ALLOW of the first later grant of its channel, passing the timestamp as the core
        sees it, then one visit bound, 66 and 65
      - the scan's visit, the wait for the pass and the pass
+   * - the complete early burst of the next grant of a channel whose grant the scan retires, queued
+     - two visit bounds from the retired grant's limit, counting the retirements of both rounds
+     - the scan moves on after its act and reads the channel's new oldest grant at its next visit, a round later,
+       where its search finds the burst complete and queues it. 768 + 132 x R at 48 channels and 1,024 + 132 x R
+       at 64, for R retirements
 
-With MISS_ALLOW at its largest, 2^21 - 1 units (about 3.3 s), a stray therefore lives for seconds (row F5). The
-expiry of entries of a channel with an empty queue is unchanged.
-
-Nothing changes at the ports, clocks, macros or SRAMs. LATE counts more, since each stray that the scan's pass
-frees counts once in it. MISSING and the other counters count as before, and the scan's missing status beat can
-come later by the waits above.
+With MISS_ALLOW at its largest, 2^21 - 1 units (about 3.3 s), a stray therefore lives for seconds (row F5). A
+channel taken into work before the scan's next visit has the next grant's burst queued at once by its own search.
 
 Burst buffer
 ~~~~~~~~~~~~
@@ -586,7 +589,8 @@ which is the shortest period on either side of every crossing. There are no cloc
        the request is high, read data held by the core while the acknowledge is high, the core's reset status
        synchronised to the slave
    * - timestamp
-     - binary to Gray in ts_clk, two-flop synchronisers, Gray to binary in core_clk
+     - binary to Gray in ts_clk, two-flop synchronisers, Gray to binary in core_clk, and a jump toggle from ts_clk
+       through a two-flop synchroniser of its own
    * - reset status between mac and core
      - level synchronisers
    * - resets
@@ -649,6 +653,27 @@ overlap for at least 32 cycles of the slower clock (41 ns). The resets can be as
 and at any time. The resets run of the testbench and the unit benches of the MAC crossing and the registers apply
 each reset alone and with the others, at its minimum length, in mid-traffic, from a random start state, in each
 cycle of a transfer between clocks, and with an access in the first cycle after it ends.
+
+After a MAC or a core reset the MAC bus takes frames again from the first start of frame after the flush handshake
+has closed, at most 116 mac_clk cycles (148.5 ns) after the reset ends. We count each crossing of the handshake as
+four cycles of the receiving clock at most: a first sample that can slip by one cycle, the second flop, and the
+register that acts. The handshake in urx_mac_fifo then takes these steps.
+
+* The core side flushes. After a core reset it starts in the first cycle out of reset, because the stop request
+  crossed long before, and it has no partial frame to close. It leaves idle (one cycle), passes the close step
+  (one), lets the synchronised write pointer settle (three) and drains at most 128 entries one a cycle, raising
+  the acknowledge in the cycle after the last (129), 134 core cycles in all. After a MAC reset the core stopped
+  reading during the reset, so at most the close step, the settling and the drain remain, 133 core cycles.
+* The acknowledge crosses to the MAC side, which drops its stop request (four mac cycles). The core sees the
+  request fall and drops the acknowledge (four core cycles), and the MAC side sees that and runs again (four mac
+  cycles).
+
+The sum is at most 138 core cycles and eight mac cycles, 148.2 ns, which is under 116 mac_clk cycles. After a MAC
+reset it holds only if the core has taken, by the reset's end, the beat that waits at the FIFO's output and, for a
+frame that it had begun to hand on, the close beat, because the close step waits for both. The core takes them as
+soon as the datapath behind the FIFO has room. Reassembly that holds rsm_ready low long enough fills that datapath,
+and the flush then waits for rsm_ready. In that case the bound counts from the cycle in which the last of the two
+beats is taken.
 
 Test and scan
 -------------
@@ -1272,11 +1297,11 @@ and the refill wire would grow to 150 um, which costs about 25 ps of the refill 
 Clock gating
 ------------
 
-belel_urx_c64_cg is the 64-channel level with clock gates in front of its register banks and its SRAMs. Its
-function is that of belel_urx_c64_eco, cycle for cycle at every port in every mode: the Makefile copies rtl/ to
-build/c64_cg/src/, applies eco/late_pass.patch there and builds the copy with the define URX_CLOCK_GATING, which
-no other level reads. Ports, pins, pin order and outline are those of belel_urx_c64_eco, so its views replace
-that level's in the chip. Placement, the clock tree and the routes are new.
+belel_urx_c64_cg is the 64-channel level with clock gates in front of its register banks and its SRAMs. It
+builds from rtl/ with the define URX_CLOCK_GATING, which no other level reads, and its function is that of the RTL
+at 64 channels, cycle for cycle at every port in every mode. Ports, pins, pin order and outline are those of
+belel_urx_c64_eco, so its views replace that level's in the chip. Placement, the clock tree and the routes are
+new.
 
 In belel_urx_c64_eco the clock network and the registers take 23.7 mW of the 28.2 mW of standard cells on the
 workload run, and the SRAMs' Liberty views charge their clock power on every edge, accessed or not. The gates
@@ -1720,10 +1745,6 @@ Open points
 
 The channel count for the chip, open in release 1.0, is closed by belel_urx_c64. These points remain.
 
-* In belel_urx and belel_urx_c64 a stray segment on a channel that keeps getting grants but is never taken into
-  work again holds its entry and slots. The grants pass it and retire as missing by the scan, and only a search of
-  the channel in work frees late entries (Belel-URX design review, row E3). belel_urx_c64_eco frees it by a late
-  pass that the scan's retirement starts (see Stray early entries), and the row stays open for belel_urx.
 * The 64-entry release queue takes about 6,400 cells. Keeping its entries with the early-burst table, one per
   slot, would save most of them, and needs a change of the architecture with its own review.
 * The released levels have no functional clock gating, since the two OCC gates are their only clock gates
