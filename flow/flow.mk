@@ -272,9 +272,9 @@ SIGNOFF_OWN   := check-floorplan check-clocks check-clocks-bad check-shift-clock
 SIGNOFF_OWN   += $(if $(CLOCK_GATING),check-shift-clocks-bad check-chains-gating-bad check-scan-gating-bad \
 	check-occ-gate-gating-bad check-xprop-gating-bad gating-report)
 
-# The frozen table of the clock-gated level compares its ports, pins and outline with a reference that holds only
-# those of release 1.2's routed DEF, written by scripts/frozen_reference.py. FROZEN_FROM names that DEF, built at
-# commit a19f037, and its checksum must match.
+# The frozen table of a level compares its ports, pins and outline with a reference that holds only those of the
+# released routed DEF that the chip took (release 1.0 at 48 channels, release 1.2 for the gated level), written by
+# scripts/frozen_reference.py. FROZEN_FROM names that DEF, built at commit a19f037, and its checksum must match.
 .PHONY: frozen-reference
 frozen-reference:
 	test -n "$(FROZEN_FROM)" || (echo "frozen-reference: FROZEN_FROM names no DEF"; false)

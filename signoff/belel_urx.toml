@@ -13,6 +13,15 @@ synth = "$synth"
 def = "$final.def"
 gds = "$final.gds"
 
+# FROZEN
+# A chip that took release 1.0's views swaps this layout in place, so its ports, pins and outline stay. The
+# reference holds only those of release 1.0's routed DEF (make frozen-reference). Placement, the clock tree and
+# the routes are new.
+[frozen]
+start = "signoff/belel_urx.frozen.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the repaired 48-channel level replaces the views of release 1.0, with the same pins and outline"
+
 # MODES
 [[mode]]
 name = "func"
