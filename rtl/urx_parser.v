@@ -125,8 +125,8 @@ module urx_parser (
         (vlan_tagged ? {data_byte[6], data_byte[7], data_byte[8], data_byte[9]} :
                   {data_byte[2], data_byte[3], data_byte[4], data_byte[5]});
     assign sequenced_live = ipv6 ?
-        (vlan_tagged ? data_byte[14][7] : data_byte[10][7]) :
-        (vlan_tagged ? data_byte[10][7] : data_byte[6][7]);
+        (vlan_tagged ? data_byte[14][6] : data_byte[10][6]) :
+        (vlan_tagged ? data_byte[10][6] : data_byte[6][6]);
     assign sequence_live = ipv6_late_sequence ? {data_byte[0], data_byte[1]} :
                            (ipv6 || vlan_tagged) ? {data_byte[12], data_byte[13]} : {data_byte[8], data_byte[9]};
 
@@ -141,12 +141,13 @@ module urx_parser (
     end
 
     // HEADER RECORD
-    // A frame below 64 bytes is treated as one that ends in its header. This keeps accepted
-    // records at least four cycles apart, which the context read-modify-write relies on.
+    // A frame below 60 bytes, or an untagged IPv6 frame below 62, is treated as one that ends in its
+    // header. Accepted frames then have at least four beats, which keeps their records at least four
+    // cycles apart, as the context read-modify-write needs.
     wire runt;
     wire short_tagged_ipv6;
 
-    assign runt = fifo_eop && (beat_index < 3'd3 || (beat_index == 3'd3 && fifo_empty != 4'd0));
+    assign runt = fifo_eop && (beat_index < 3'd3 || (beat_index == 3'd3 && fifo_empty > (ipv6 ? 4'd2 : 4'd4)));
     assign short_tagged_ipv6 = ipv6 && vlan_tagged && (beat_index == 3'd3 || (fifo_eop && fifo_empty == 4'd15));
     assign hdr_valid = handshake && (beat_index == 3'd4 || (fifo_eop && beat_index < 3'd4));
     assign hdr_ok = checks_ok && !runt && !short_tagged_ipv6;

@@ -124,10 +124,24 @@ module urx_regs #(
     endcase
   end
 
+  // ACKNOWLEDGE
+  // ack_q is not cleared by the core reset but falls only with the request, so an acknowledge
+  // raised just before a reset stays until the slave has seen it. A context write done in the last
+  // cycle before the reset is still acknowledged in the reset's first cycle. A context read is not,
+  // because the reset clears its result, and the reset raises ack_q in no other case.
+  always @(posedge clk) begin
+    if (ctx_req_q && ctx_ack) begin
+      ack_q <= request_sync & ~ctx_orphan_q & (ctx_write_q | ~rst);
+    end else if (rst || ack_q) begin
+      ack_q <= ack_q & request_sync;
+    end else if (access) begin
+      ack_q <= ~request_write | (request_address != ADDR_CTX_CMD);
+    end
+  end
+
   // ACCESS CONTROL
   always @(posedge clk) begin
     if (rst) begin
-      ack_q        <= 1'b0;
       ctrl_scan_q  <= 1'b1;
       miss_allow_q <= 22'd0;
       ctx_index_q  <= 10'd0;
@@ -140,16 +154,7 @@ module urx_regs #(
     end else begin
       clear_q <= 1'b0;
 
-      if (ack_q && !request_sync) begin
-        ack_q <= 1'b0;
-      end
-
-      if (access && !request_write) begin
-        ack_q <= 1'b1;
-      end
-
       if (access && request_write) begin
-        ack_q <= request_address != ADDR_CTX_CMD;
         case (request_address)
           ADDR_CTRL:        ctrl_scan_q  <= request_wdata[0];
           ADDR_MISS_ALLOW:  miss_allow_q <= request_wdata[21:0];
@@ -176,7 +181,6 @@ module urx_regs #(
       if (ctx_req_q && ctx_ack) begin
         ctx_req_q    <= 1'b0;
         ctx_orphan_q <= 1'b0;
-        ack_q        <= request_sync & ~ctx_orphan_q;
         if (!ctx_write_q) begin
           ctx_lo_q <= ctx_rdata[31:0];
           ctx_hi_q <= ctx_rdata[63:32];

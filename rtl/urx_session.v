@@ -90,8 +90,9 @@ module urx_session #(
     wire        pipeline_empty;
     wire        access_issue;
 
+    // An access is not issued in a reset cycle, because its acknowledge would be lost.
     assign pipeline_empty = !stage1_valid && !stage2_valid && !writeback_valid;
-    assign access_issue = (access_state == ACCESS_WAIT) && pipeline_empty;
+    assign access_issue = (access_state == ACCESS_WAIT) && pipeline_empty && !rst;
 
     always @(posedge clk) begin
         if (rst) begin

@@ -152,7 +152,7 @@ module urx_session_tb;
         for (int i = 0; i < 4; i++) begin
             frame.bytes.push_back(session[31 - 8 * i -: 8]);
         end
-        frame.bytes.push_back({seq_flag, 7'($urandom_range(0, 127))});
+        frame.bytes.push_back({1'($urandom), seq_flag, 6'($urandom_range(0, 63))});
         frame.bytes.push_back($urandom_range(0, 255));
         frame.bytes.push_back(seq_number[15:8]);
         frame.bytes.push_back(seq_number[7:0]);
@@ -225,7 +225,7 @@ module urx_session_tb;
         end
         l2tp = frame.offset - 8;
         session = {frame.bytes[l2tp], frame.bytes[l2tp + 1], frame.bytes[l2tp + 2], frame.bytes[l2tp + 3]};
-        seq_flag = frame.bytes[l2tp + 4][7];
+        seq_flag = frame.bytes[l2tp + 4][6];
         seq_number = {frame.bytes[l2tp + 6], frame.bytes[l2tp + 7]};
         ctx_word = context_model[session[9:0]];
         known = ctx_word[63] && ctx_word[62:41] == session[31:10] && ctx_word[40:34] < CHANNELS;
