@@ -169,7 +169,8 @@ at a time with a four-phase handshake on two levels.
    transfer with HREADYOUT high.
 5. The core drops ``ack`` once it sees ``request`` low.
 
-The data phase of a register access lasts five hclk cycles in simulation, with ideal synchronisers. A CTX_CMD write is acknowledged only after the
+The data phase of a register access lasts five hclk cycles for a read and nine for a write in simulation, with
+ideal synchronisers. A CTX_CMD write is acknowledged only after the
 session tracker's ``ctx_ack``, so it also waits for a cycle in which the tracker has no header
 record in flight.
 
@@ -222,9 +223,10 @@ Resets
   context write that was already done stays done, since the contexts survive a core reset. The ERROR
   window ends three hclk cycles after the core's synchronised reset falls.
 - hclk reset alone. The master abandons a transfer whose data phase meets the fall of hresetn, and
-  the fall reaches the slave's logic only through the reset synchroniser. A write therefore raises
-  its request only after the synchroniser has passed the edge at which the slave took HWDATA, and a
-  write whose first data-phase cycle met the fall is cleared before it reaches the core. The slave
+  the fall reaches the slave's logic only through the reset synchroniser, three edges late, or four
+  if its first stage samples the fall late. A write therefore raises its request four edges after
+  the slave took HWDATA, so a write whose HWDATA was taken after the fall is always cleared before
+  it reaches the core. The slave
   drops ``request``. A request that the core has seen is carried out exactly once, and its read data
   is discarded. If the core was in the middle of a context command
   when the request fell, it marks the access as abandoned and does not acknowledge it. The next

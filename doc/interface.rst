@@ -651,12 +651,13 @@ are in reset, which they must share for at least 32 cycles of the slower clock.
 Registers. The register crossing is a four-phase handshake of a request level and an acknowledge level, so a reset
 of one side never creates a request or an acknowledgement. While the core is in reset every AHB access gets ERROR,
 and a transfer that was waiting ends with ERROR, or with OKAY if the core had finished it, so a context write
-(CTX_CMD = 1) ends with OKAY whenever the context was written and with ERROR only when it was not. The ERROR
-window ends at most three core cycles plus three hclk cycles after core_rst_n rises. A transfer whose data phase
-is under way when hresetn falls is abandoned. A write whose first data-phase cycle meets the fall, before the
-slave has taken HWDATA, does not reach its register. A request that had reached the core before the hclk reset
-took effect is carried out once, and its read data is discarded. HREADYOUT is high during an hclk reset, and
-the slave takes transfers from the fourth hclk edge after hresetn rises.
+(CTX_CMD = 1) ends with OKAY whenever the context was written and with ERROR only when it was not. The ERROR window
+ends at most three core cycles plus three hclk cycles after core_rst_n rises. A transfer whose data phase is under
+way when hresetn falls is abandoned. A write never writes what HWDATA carried after the fall. A fall before the
+second hclk edge of its data phase keeps it from its register, and a later fall can let it complete in the core
+with the data taken at the first edge. Writes take four hclk cycles longer than reads for this. A request that had
+reached the core before the hclk reset took effect is carried out once, and its read data is discarded. HREADYOUT
+is high during an hclk reset, and the slave takes transfers from the fourth hclk edge after hresetn rises.
 
 No port accepts a transfer while the logic behind it is in reset: map_ready is low during a core reset, the MAC
 side drops frames during a MAC reset or a core reset, and the AHB slave answers ERROR while the core is in reset.

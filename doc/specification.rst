@@ -626,9 +626,9 @@ The minimum lengths follow from the longest chain that each reset must cover whi
      - Chain length
      - Minimum
    * - core_rst_n
-     - its own synchroniser (3 core cycles), then the AHB slave learning of it through its own synchroniser and
-       dropping its request (3 hclk cycles, 12 core cycles)
-     - 15 core cycles
+     - its own synchroniser (3 core cycles), then the AHB slave learning of it through its own synchroniser,
+       seeing it at a second edge and dropping its request (4 hclk cycles, 16 core cycles)
+     - 19 core cycles
      - 32 core_clk cycles
    * - mac_rst_n
      - its own synchroniser (3 mac cycles), then the core side learning of it (two core flops and one period,
@@ -646,7 +646,7 @@ The minimum lengths follow from the longest chain that each reset must cover whi
      - 4 ts cycles
      - 4 ts_clk cycles
 
-Every minimum is at least its chain, and the core, MAC and hclk minimums are at least twice theirs. A reset ends
+Every minimum is at least its chain, and the MAC and hclk minimums are at least twice theirs. A reset ends
 at the synchroniser's release, three cycles of its clock after the port rises, and the first access is taken at
 the fourth edge. Both FIFO pointers are cleared only while both sides are in reset, and the two resets must then
 overlap for at least 32 cycles of the slower clock (41 ns). The resets can be asserted and released in any order

@@ -99,6 +99,11 @@ reason = "the timestamp crosses Gray coded through a 32-bit two-flop urx_sync"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_timestamp/jump_toggle*"]
+reason = "a level that flips once for each timestamp step other than +1, at most once a ts_clk cycle, through a two-flop urx_sync"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ahb/request_q", "u_regs/ack_q"]
 reason = "register request and acknowledge levels of the four-phase handshake, each through a two-flop urx_sync"
 
