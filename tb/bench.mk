@@ -1,6 +1,7 @@
 # TESTBENCH
 BENCH_PLUSARGS := +test=workload +test=throughput +test=r1 +test=review +test=ordering +test=expiry +test=errors \
-                  +test=resets +test=strays +test=contention
+                  +test=resets +test=strays +test=contention +test=sbit +test=ahb_reset +test=strays48 +test=ctx_reset \
+                  +test=short_frames +test=ts_hold
 BENCH_DIR      := $(BUILD)/tb
 BENCH_TOP      := belel_urx_tb
 BENCH_FILES    := $(addprefix $(BENCH_SRC),tb/urx_ref_pkg.sv tb/belel_urx_tb.sv)
