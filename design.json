@@ -21,8 +21,7 @@
     "inc": [],
     "data": [],
     "plusargs": ["+test=workload", "+test=throughput", "+test=r1", "+test=review", "+test=ordering", "+test=expiry",
-                 "+test=errors", "+test=resets", "+test=strays", "+test=contention", "+test=sbit", "+test=ahb_reset",
-                 "+test=strays48", "+test=ctx_reset", "+test=short_frames", "+test=ts_hold"]
+                 "+test=errors", "+test=resets", "+test=strays", "+test=contention"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/urx_ref_pkg.sv",

@@ -317,13 +317,14 @@ miss.
        it and retire as missing by the scan, so the entry is late, but only a search of the channel in work frees
        late entries, and the queue never empties, so it never expires either. 64 such channels fill the table.
      - moderate
-     - Open at belel_urx and belel_urx_c64, which keep the released RTL. At belel_urx_c64_eco a grant that the
-       scan retires starts a late pass of its channel with the retired grant's start minislot, through a one-entry
-       pending register, and the pass frees the channel's entries that start before it (Belel-URX specification,
-       section Stray early entries).
-     - test=strays at belel_urx_c64_eco (a stray on every channel, LATE exact, each stray freed within its
-       bound, early buffering on every channel afterwards). The run fails on the released RTL, where the strays
-       stay.
+     - A grant that the scan retires starts a late pass of its channel with the retired grant's start minislot,
+       through a one-entry pending register, and the pass frees the channel's entries that start before it
+       (Belel-URX specification, section Stray early entries), at every level built from this tree. The frozen
+       releases 1.0 and 1.1 keep the row open.
+     - test=strays (a stray on every channel, LATE exact, each stray freed within its bound, early buffering on
+       every channel afterwards) and test=strays48 (64 strays of eight channels out of work, freed by the scan's
+       retirements, then another channel's early burst buffered and released in order), at both levels. Both
+       fail on the RTL of release 1.0, where the strays stay.
    * - E4
      - A grant appended after the first segment of its burst: a continuation that arrives while the channel has
        no grant is dropped without marking the burst truncated, and the burst can leave with a hole. The entry's

@@ -55,6 +55,16 @@ modes = ["shift"]
 period_ns = 1.28
 uncertainty_ns = [0.010, 0.0384]
 
+# REPAIR RUNS
+# The bench has twelve runs at most, and the design description holds the ten of the released bench. The six
+# directed runs of the repaired faults run as a second bench of the same top, for the bench, coverage and mutants.
+[[extra_bench]]
+top = "belel_urx_tb"
+files = ["tb/urx_ref_pkg.sv", "tb/belel_urx_tb.sv"]
+defines = ["URX_CHANNELS=64", "URX_CLOCK_GATING"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sbit", "+test=ahb_reset", "+test=strays48", "+test=ctx_reset", "+test=short_frames", "+test=ts_hold"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
