@@ -7,12 +7,19 @@ defaults) and looks at nothing inside it. The reference model of the whole block
 in tb/urx_ref_pkg.sv. The bench runs in Verilator through ``make bench``, the same way the sign-off runs it, and
 in the four-state simulator through ``make bench-sim`` (see tools/).
 
-The channel count comes from the define URX_CHANNELS, 48 unless a level defines it, and the design and the model
-read the same define. ``make bench`` builds the 48-channel level and ``make bench LEVEL=belel_urx_c64`` the
-64-channel one. ``make bench LEVEL=belel_urx_c64_eco`` builds the patched copy of the RTL and the bench of the
-functional ECO (see Functional ECO). Every run serves both counts. Channels that a case names lie below 48, cases
-that need the top channel or bank derive it from CHANNELS, and a channel that must be out of range is out of range
-at both counts.
+Two levels are built from this tree, belel_urx with 48 channels and belel_urx_c64_cg with 64 channels and clock
+gates (URX_CLOCK_GATING). Both take the RTL of rtl/ and the bench of tb/ with the defines of their design
+description, and ``make bench`` and ``make LEVEL=belel_urx_c64_cg bench`` run the same 16 runs on them. A sign-off bench
+holds twelve runs at most, so the design descriptions list the ten runs of the released bench, and each level's
+sign-off configuration adds the six repair runs (sbit to ts_hold below) as a second bench of the same top, which
+the sign-off's bench, coverage and mutant checks take like the first. The
+channel count comes from the define URX_CHANNELS, 48 unless a level defines it, and the design and the model read
+the same define. Every run serves both counts. Channels that a case names lie below 48, cases that need the top
+channel or bank derive it from CHANNELS, and a channel that must be out of range is out of range at both counts.
+
+Releases 1.1 (belel_urx_c64), 1.2 (belel_urx_c64_eco) and 1.3 (belel_urx_c64_cg as released) are frozen and build
+at commit a19f037. The bench and model that judged them are those at that commit. Their results are kept in
+sections Results, Functional ECO and Clock gating under the release's name.
 
 Bench structure
 ---------------
@@ -40,25 +47,27 @@ Port drivers and monitors are separate processes:
   returns HTRANS to IDLE and drives a random aligned HADDR and HWRITE 0, as AHB-Lite allows. After hresetn rises
   the first transfer is driven so that the fourth hclk edge takes it, which is the first cycle after the reset
   ends.
-- The timestamp driver counts ts_value up by one a ts_clk cycle. A run can step it, which the model counts.
+- The timestamp driver counts ts_value up by one a ts_clk cycle. A run can step it or hold its value, and the
+  model follows both.
 - The reassembly monitor drives rsm_ready, with random stalls in some runs, and takes every beat. Runs that
   measure time keep the descriptor and cycle of every taken beat.
 
 Each run has its own process, and register accesses are posted to the master's queue, so no sequence is
-compiled twice into one large process. This keeps the build near one minute.
+compiled twice into one large process. This keeps the build short (see Results).
 
 Frames are built byte by byte from their fields (Ethernet, optional 802.1Q tag, IPv4 or IPv6, L2TPv3 session
-and sublayer, segments, padding). Segment data is a pattern seeded per segment, so a misplaced or reordered beat
-shows up as a data mismatch.
+and sublayer, segments, padding). The sublayer's first byte carries S as 0x40 and V as 0x80, and its other six
+bits are 0x15 unless a run clears them. Segment data is a pattern seeded per segment, so a misplaced or reordered
+beat shows up as a data mismatch.
 
 Reference model
 ---------------
 
-The model is a transaction model of the specification. It parses each frame from its bytes, checks the session
-context and the sequence number, walks the segments and matches them against per-channel grant queues and a
-64-entry early-burst table. Its output is, per channel, the list of expected items in grant order: a burst
-(its beats with full descriptors) or a missing status beat. It also keeps the twenty counters and the session
-contexts.
+The model is a transaction model of the specification. It parses each frame of 60 bytes or more from its bytes,
+checks the session context and the sequence number, walks the segments and matches them against per-channel grant
+queues and a 64-entry early-burst table. It takes S from bit 6 (0x40) of the sublayer's first byte and ignores V.
+Its output is, per channel, the list of expected items in grant order: a burst (its beats with full descriptors)
+or a missing status beat. It also keeps the twenty counters and the session contexts.
 
 The model is fed in the logical order of the stimulus (MAP words and frames as they are queued). Runs leave
 enough time for a grant to be appended before a frame that needs it, and give every grant either a window far
@@ -86,6 +95,17 @@ be lost, and the counters follow what reassembly saw: a missing beat counts in M
 BURSTS, and an early entry that may have been dropped and was then freed as late counts in either BUFFER_FULL or
 LATE, with their sum checked. A lost burst leaves its grant waiting for its window, which in the workload lies
 beyond the run, so the workload then leaves that channel's items and any MAP words held behind it to the flush.
+
+When a grant retires in any way (by a segment, by a complete burst found for it, or as missing), the model frees
+the entries of its channel that start before it and counts them in LATE. Entries before a new oldest grant are
+freed at once only when the channel is known to be in work, which is when the grant retired on a segment. After a
+missing retirement or an append to an empty queue the model holds them apart as overtaken, and settles them in LATE
+at the channel's next retirement or when a segment takes the channel into work. While any entry is held apart, the
+STATUS and counter checks accept a value between the sure and the possible counts, as the slot bounds do.
+
+The model counts a step of ts_value other than +1 at the port, a repeated value included, in TS_JUMPS and then
+waits for four clean steps. A further odd step inside that wait restarts it without a count, and no grant retires
+as missing while the wait lasts, as the interface states. The first value after ts_rst_n is not a step.
 
 The model keeps the expiry timer on the timestamp ticks at the port, and opens an early entry with age 0 when
 its frame is queued. The design steps a few core cycles after the port and opens the entry when the first
@@ -135,8 +155,8 @@ Runs
      - Eight sessions on seven channels in five banks (six at 64 channels), the last channel among them, IPv4
        and IPv6, tagged and untagged, sequenced and not. One to three bursts a frame, 16 to 3,000 bytes, some
        split over two frames of a session, some sent ahead of an earlier grant, one grant in twelve never
-       served. Gaps between and inside frames, counter and STATUS reads beside the traffic, rsm_ready high.
-       Gives the activity for power.
+       served. V set on one frame in eight, chosen by frame number. Gaps between and inside frames, counter and
+       STATUS reads beside the traffic, rsm_ready high. Gives the activity for power.
      - S1
    * - test=throughput
      - mac_clk at the core period
@@ -215,8 +235,9 @@ Runs
        reads of CTX_CMD and COUNT_CLEAR (0), and back-to-back transfers whose address phase falls in the last
        cycle of the previous data phase. Unknown session, ID mismatch, contexts naming channels CHANNELS and
        70. Wrong EtherType, IP version, IHL, protocol, next header, a second tag, a tagged IPv6 frame ending in
-       its header, a 60-byte frame. Sequence numbers in order, with gaps of 2 and 32,767, duplicates, late frames,
-       S clear and wrap through 0. A mac_rx_error frame, a segment past the frame end, a bad segment (LEN 5), a
+       its header, and a 60-byte IPv4 frame, which is a frame of its session. Sequence numbers in order, with
+       gaps of 2 and 32,767, duplicates, late frames, S clear and wrap through 0. A mac_rx_error frame, a
+       segment past the frame end, a bad segment (LEN 5), a
        LEN 0 header before a further segment, seven trailing bytes, and eight trailing bytes that read as a
        header for the channel's oldest grant. Bad segments (LEN 15) near the frame end at all 16 byte phases,
        cut by the end of the frame or followed by one to eight bytes. Segments before the oldest grant, with the
@@ -251,21 +272,106 @@ Runs
        fourth step and ends before the fifth. The steps count from the register's first value, at the fourth
        ts_clk edge after ts_rst_n rises. Every reset together at its minimum length from random MAC inputs.
      - R6, R7
+   * - test=strays
+     - ts_clk 16 ns
+     - One session on each channel, and a stray between the first two grants of every channel, a third of them
+       partial. At 48 channels, channels 1 to 16 get a second stray, so that the strays fill the table at both
+       counts (64 entries, no free slot). By channel mod 4 the stray lies 40 minislots after the first grant, one
+       before the second, across the wrap of the minislot count, or one after the first with the second 0x7FFFF0
+       away. The grants retire as missing by the scan in four waves of one unit each, 64 units apart, while
+       channel 0 and then channel 1 hold the work. Wave 0 must keep every stray, wave 1 must free the 63 strays of
+       the other channels within the bound with LATE exactly 63 higher, wave 2 must keep the stray of channel 0,
+       and wave 3 frees it at MISS_ALLOW 0. The missing beats of each wave are held to the visit bound. Then an
+       early burst on every channel, and a second one on channels 1 to 16 at 48 channels, fills the table again
+       with no BUFFER_FULL, and every channel's oldest grant releases its bursts in grant order. Last, channel 37
+       runs at MISS_ALLOW 2^21 - 1 with a stray, an entry at its second grant's minislot under another SID and
+       part of that grant's own burst. The first retirement keeps all three, the second frees the stray (LATE one
+       higher) and closes the partial burst with TRUNCATED, and the entry at the minislot expires once MISS_ALLOW
+       is back at 0.
+     - E3, F5
+   * - test=contention
+     - ts_clk 16 ns
+     - Channel 3 is in work with a two-slot entry of its own behind all its grants and retires 381 grants in a
+       row, three 9,216-byte frames of 127 64-byte bursts at line rate, so every retirement restarts its pass.
+       Meanwhile the grants of channel 9, and in later trials of channels 10 to 13, 4 to 7 (the bank of channel 3)
+       and CHANNELS - 2, CHANNELS - 1, 0 and 1 (across the scan's wrap), expire in one unit, each channel with a
+       stray between its earlier grant and the expiring one. The storm starts 24 to 40 timestamp counts before
+       the limit, at random. Each trial checks that the strays are kept through the earlier grants, freed within
+       the bound with LATE raised by the group's size, that the missing beats come within the visit bound, that
+       the storm outlasts the stray bound, and that the table is empty once channel 3's entry goes with its last
+       storm grant.
+     - F1, F2
+   * - test=sbit
+     - ts_clk 16 ns
+     - Four sessions, one for each header kind (IPv4 or IPv6, tagged or not), with seen 1 and expected e in their
+       contexts. Frames whose first sublayer byte is exactly 0x40 carry e, e + 1, e + 1 and e + 3 on each, so
+       DROP_DUPLICATE and GAPS must both rise by 4 and every context must read expected e + 4, seen 1 and gap
+       count 1. A burst split across a lost frame must leave with TRUNCATED. Frames with V and S both set are
+       checked as frames with S. Frames with V alone (0x80) on four other sessions carry numbers out of
+       order, and all of them must be taken with no context change and the last one's burst delivered.
+     - none
+   * - test=ahb_reset
+     - ts_clk 16 ns
+     - 28 writes to MISS_ALLOW (the first from 852,460 to 1,601,884), CTRL, CTX_LO and CTX_HI in turn. hresetn
+       falls 0.6 to 3.0 ns (15% to 75% of the hclk cycle) after the edge that took the address, HWDATA changes to
+       other data at the fall, and the reset is held for 8 hclk cycles. The first read, at the fourth hclk edge
+       after hresetn rises, must return OKAY and the old value.
+     - none
+   * - test=strays48
+     - ts_clk 16 ns, no stalls
+     - Channels 2, 7, 12, 19, 25, 30, 38 and 44 each open eight strays between their first and second grants,
+       which fill the table, and then leave work. The scan retires six grants of each channel as missing in one
+       unit, and a seventh grant far ahead keeps every queue from emptying, so that no stray can expire. All 64
+       strays must be freed within the stray bound of 48 retirements, with LATE exactly 64 higher. Channel 40
+       then sends its second grant's burst before its first. The burst must be buffered and released after the
+       first in grant order, with BUFFER_FULL 0.
+     - E3
+   * - test=ctx_reset
+     - ts_clk 16 ns
+     - 64 context writes (CTX_CMD = 1) on contexts 20 to 27, each met by a core reset held for 34 cycles. The fall
+       lies 4 to 7 core cycles after the address in the first 16 trials and runs on past the end of an
+       undisturbed write in the other 48, always away from a core edge. A write that ends with OKAY must have
+       written the new context, and one that ends with ERROR must have left the old one.
+     - none
+   * - test=short_frames
+     - ts_clk 16 ns, mac_clk at the core period
+     - A burst, a 60-byte frame and a burst on one session, with no drop and no gap. A burst split over two frames
+       around a 60-byte frame of its session, with no TRUNCATED. 40 frames of 60 to 63 bytes back to back, with no
+       drop, gap or duplicate. Frames of 60 to 63 bytes of every header kind, each followed by an 80-byte frame.
+       The 6 of 16 that end inside their header (untagged IPv6 under 62 bytes and every tagged IPv6 one) must be
+       dropped in DROP_PROTOCOL, and each leaves a gap at the frame after it.
+     - none
+   * - test=ts_hold
+     - ts_clk 48 ns
+     - One repeated value of ts_value (a step of 0). STATUS[0] must read 0 after the repeat and after three clean
+       steps, and 1 after the fourth, and TS_JUMPS must rise by one. Then a stop of 12 ts_clk edges, with a grant
+       whose window has already passed appended during it. TS_JUMPS rises by one in all, STATUS[0] stays 0 until
+       four clean steps after the stop, and the grant must not retire until then and must end as a missing beat.
+       Each STATUS read starts eight core cycles after a ts_clk edge and must end before the next edge.
+     - none
 
-``BENCH_PLUSARGS`` at the top of tb/bench.mk lists the runs, one plusargs entry each, in the order above. The
-sign-off adds ``+period_ns=1``.
+``BENCH_PLUSARGS`` at the top of tb/bench.mk lists the runs, one plusargs entry each, in the order above, and the
+design descriptions of both levels list the same 16 for the sign-off. The sign-off adds ``+period_ns=1``.
+
+The stray runs time the frees at the ports. STATUS is read back to back, LATE is read before and after, and a read
+that ended before a limit passed must show every entry still held. A margin is measured at the end of the first
+read that shows an entry gone, so it is short by up to one read. The bounds are those of Belel-URX interface,
+section Stray early entries, from the strobe at which the bench drives the first value past the limit, plus the
+crossing that the expiry checks allow (16 core cycles and three ts_clk periods, 64 cycles at the 16 ns ts_clk of
+these runs).
+
+Under the define URX_BENCH_PROBE, and only there, the bench also counts from the correlator's own signals the
+cycles in which its search starts a pass while the scan acts on a grant that it retires (the tie of row F2), the
+scan's retirements while the pass is busy, and the longest stay of the scan in its search state. Netlist runs
+leave the define unset, and nothing else in the bench looks inside the design.
 
 Results
 -------
 
-We ran every entry from three start states: the default build with the default seed, and a build with
-``--x-initial unique --x-assign unique`` run with ``+verilator+rand+reset+1`` (all ones) on seeds 1 and 2
-(``+verilator+seed+N``). The RTL was that of the 48-channel build (commit 787d20e) and the bench that of commit
-073cf3b. All 24 runs passed.
-
-The table gives the default seed on the bench of commit e091fb5 at both channel counts. Every run passes, and
-the figures are those of 48 channels, with the 64-channel figure in brackets where it differs. The times are
-the median of three runs of each entry, one after another, on a machine shared with layout runs.
+The table gives the 16 runs on the RTL and bench of commit d82bc2d (the RTL is that of f997a3c) in Verilator with
+the bench's own command, at the default seed. Every run passes at both levels. The figures are those of
+belel_urx, with the figure of belel_urx_c64_cg in brackets where it differs. The times are the median of three
+runs of each entry, one after another, on a machine shared with other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -274,42 +380,118 @@ the median of three runs of each entry, one after another, on a machine shared w
      - Seconds at 48, 64
      - Figures
    * - test=workload
-     - 0.4, 0.3
+     - 0.4, 0.4
      -
    * - test=throughput
      - 0.2, 0.2
      - bench_cycles_per_packet 4.000, bench_bits_per_cycle 128.00
    * - test=r1
-     - 0.4, 0.5
+     - 0.4, 0.7
      - 3,820 bursts in grant order, no drop
    * - test=review
-     - 0.3, 0.4
+     - 0.3, 0.3
      -
    * - test=ordering
-     - 0.5, 0.9
-     -
+     - 0.8, 1.0
+     - case 8: stragglers freed within 165 cycles of the second step, bound 576 (704), the straggler of channel 26
+       within 24 cycles of CTRL[0] rising, bound 512 (640)
    * - test=expiry
-     - 0.6, 0.9
-     - R5 first missing 15 cycles before the nominal expiry edge, last delivered 16 before. R13 worst 140 cycles,
-       bound 424 (81 cycles, bound 552). Widest scan step 4 cycles on bank 4 and on bank 5 (banks 6 and 7)
+     - 0.6, 1.0
+     - R5 first missing 15 cycles before the nominal expiry edge, last delivered 16 before. R13 worst 64 cycles,
+       bound 424 (bound 552). Widest scan step 9 cycles on bank 4 and on bank 5 (banks 6 and 7)
    * - test=errors
      - 0.5, 0.6
      - full MAC FIFO: a frame of 375 beats cut after 134, three frames dropped whole
    * - test=resets
-     - 0.4, 0.8
-     - long ts reset: STATUS reads 9.6 ns (10.4 ns) after steps 3 and 4
+     - 0.6, 0.7
+     - long ts reset: STATUS reads 10.4 ns after steps 3 and 4
+   * - test=strays
+     - 1.5, 1.7
+     - wave 1 freed from 42 to 450 cycles after the limit, bound 6,783 (38 to 590, bound 9,023). Worst margin
+       649 cycles (641)
+   * - test=contention
+     - 0.8, 0.7
+     - worst margin 650 cycles (730)
+   * - test=sbit
+     - 0.1, 0.1
+     -
+   * - test=ahb_reset
+     - 0.1, 0.1
+     - 28 of 28 writes left their register unchanged
+   * - test=strays48
+     - 0.3, 0.3
+     - 64 strays freed from 147 to 267 cycles after the limit, bound 6,915 (171 to 315, bound 7,043)
+   * - test=ctx_reset
+     - 0.9, 1.1
+     - an undisturbed context write ends 36.4 core cycles after its address. 28 writes end with OKAY and were
+       done, 36 with ERROR and were not
+   * - test=short_frames
+     - 0.1, 0.1
+     -
+   * - test=ts_hold
+     - 0.1, 0.1
+     -
 
-The eight runs take about 3.3 seconds together at 48 channels and 4.5 seconds at 64. The sign-off's bench check
-gives 5.1 and 6.2 seconds of simulation.
+The 16 runs take about 7.7 seconds together at 48 channels and 9.2 seconds at 64. Each build took about two and
+a half minutes at four jobs on the same machine.
 
-Seeds 1 to 100 of every run pass at both channel counts, 1,600 runs on the bench of commit e091fb5
-(runs/bench02.rst).
+We also ran the following, and every run passed:
 
-The whole sign-off of belel_urx_c64, run c64full01 on the bench of commit e091fb5 (runs/signoff05.rst), passed
-the bench check with all eight runs at 64 channels, and the gatesim check with 16 of 16. These are the eight runs
-on the synthesized and on the final netlist, each passing from three random starts and from all ones. The
-four-state bench on the final netlist failed in the same run and passed on the same build with the bench of
-commit ab05a22 (see Misses).
+- Seeds 1 to 20 (``+seed=N``) of sbit, ahb_reset, strays48, ctx_reset, short_frames and ts_hold, and seeds 1 to 5
+  of the other ten runs, at both levels, 340 runs.
+- Every run from all ones and from random initial values on seeds 1 and 2 at both levels, 96 runs. The build adds
+  ``--x-initial unique --x-assign unique``, and the runs take ``+verilator+rand+reset+1``, or
+  ``+verilator+rand+reset+2`` with ``+verilator+seed+N``.
+- Every run in the four-state simulator at both levels (``make bench-sim``). Its random choices differ from
+  Verilator's, so its figures differ a little (ctx_reset ends 27 writes with OKAY and 37 with ERROR).
+
+The runs sbit, ahb_reset, strays48, ctx_reset, short_frames and ts_hold each fail on the RTL without the repair
+that they cover, on the default seed and on each of seeds 1 to 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL without the repair
+     - Result there
+     - Result on the present RTL
+   * - test=sbit
+     - 753b67f
+     - fails at 48 and 64: DROP_DUPLICATE and GAPS read 0 where 4 are wanted, the contexts are unchanged and no
+       burst carries TRUNCATED
+     - passes at both levels
+   * - test=ahb_reset
+     - 753b67f
+     - 0 of 28 writes leave their register unchanged
+     - 28 of 28
+   * - test=strays48
+     - daf73ab, 48 channels
+     - the 64 entries stay and LATE does not rise. Channel 40's second burst finds the table full (BUFFER_FULL 1)
+       and its grant is answered with a missing beat
+     - freed within the bound (see the table above)
+   * - test=ctx_reset
+     - 753b67f
+     - trials 1 to 17 end with ERROR although the context was written
+     - 28 writes end with OKAY and were done, 36 with ERROR and were not
+   * - test=short_frames
+     - 753b67f
+     - DROP_PROTOCOL reads 1 where 0 is wanted
+     - passes
+   * - test=ts_hold
+     - 753b67f
+     - STATUS[0] stays 1, TS_JUMPS stays 0 and the grant retires while the timestamp should be invalid
+     - passes
+
+The unit benches of tests/unit (Front half of the datapath, section Unit benches) pass on the present RTL:
+urx_session_tb, which builds and reads S at bit 6, on seeds 1 to 5, and urx_regs_tb and urx_timestamp_tb (21 jumps
+made, 21 counted) unchanged.
+
+Release 1.1 was judged by the eight runs of the bench of commit e091fb5, whose seeds 1 to 100 passed at both
+channel counts, 1,600 runs (runs/bench02.rst). The whole sign-off of belel_urx_c64, run c64full01
+(runs/signoff05.rst), passed the bench check with all eight runs at 64 channels, and the gatesim check with 16 of
+16, the eight runs on the synthesized and on the final netlist, each passing from three random starts and from all
+ones. The four-state bench on the final netlist failed in the same run and passed on the same build with the bench
+of commit ab05a22 (see Misses).
 
 Five earlier failures are closed:
 
@@ -334,62 +516,14 @@ Five earlier failures are closed:
 Functional ECO
 --------------
 
-The change of belel_urx_c64_eco comes with its bench change in the same patch, ``eco/late_pass.patch``, which
-make applies to a copy in ``build/c64_eco/src/``. The released bench and model stay as they are. At this level
-``BENCH_PLUSARGS`` gains the two runs below, so the bench check of its sign-off runs ten.
+Release 1.2 (belel_urx_c64_eco) added the late pass of stray early entries to release 1.1 as a functional ECO.
+It is frozen and builds at commit a19f037, and the bench and model that judged it are those at that commit: the
+eight runs of release 1.1 with strays and contention. The late pass, the model's handling of late entries and
+both runs are now part of every level built from this tree (sections Reference model and Runs), and the results
+below are those of release 1.2.
 
-The patched model frees, and counts in LATE, the entries of a channel that start before a grant when that grant
-retires in any way, by a segment, by a complete burst found for it, or as missing. Entries before a new oldest
-grant are freed at once only when the channel is known to be in work, which is when the grant retired on a
-segment. After a missing retirement or an append to an empty queue they are held apart as overtaken, and settled
-in LATE at the channel's next retirement or when a segment takes the channel into work. While any entry is held
-apart, the STATUS and counter checks accept a value between the sure and the possible counts, as the slot bounds
-do.
-
-The new runs time the frees at the ports. STATUS is read back to back, LATE is read before and after, and a read
-that ended before a limit passed must show every entry still held. A margin is measured at the end of the first read
-that shows an entry gone, so it is short by up to one read. The bounds are those of Belel-URX interface, section
-Stray early entries, from the strobe at which the bench drives the first value past the limit, plus the crossing
-that the expiry checks allow (16 core cycles and three ts_clk periods, 64 cycles at the 16 ns ts_clk of both runs).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - What it checks
-     - Review case
-   * - test=strays
-     - One session on each of the 64 channels, and a stray between the first two grants of every channel, a third
-       of them partial, which together fill the table (64 entries, no free slot). By channel mod 4 the stray lies
-       40 minislots after the first grant, one before the second, across the wrap of the minislot count, or one
-       after the first with the second 0x7FFFF0 away. The grants retire as missing by the scan in four waves of one
-       unit each, 64 units apart, while channel 0 and then channel 1 hold the work. Wave 0 must keep every stray,
-       wave 1 must free the 63 of channels 1 to 63 within the bound with LATE exactly 63 higher, wave 2 must keep
-       the stray of channel 0, and wave 3 frees it at MISS_ALLOW 0. The missing beats of each wave are held to the
-       visit bound. Then an early burst on every channel fills the table again with no BUFFER_FULL, and every
-       channel's oldest grant releases both of its bursts in grant order. Last, channel 37 runs at MISS_ALLOW
-       2^21 - 1 with a stray, an entry at its second grant's minislot under another SID and part of that grant's
-       own burst. The first retirement keeps all three, the second frees the stray (LATE one higher) and closes the
-       partial burst with TRUNCATED, and the entry at the minislot expires once MISS_ALLOW is back at 0.
-     - E3, F5
-   * - test=contention
-     - Channel 3 is in work with a two-slot entry of its own behind all its grants and retires 381 grants in a
-       row, three 9,216-byte frames of 127 64-byte bursts at line rate, so every retirement restarts its pass.
-       Meanwhile the grants of channel 9, and in later trials of channels 10 to 13, 4 to 7 (the bank of channel 3)
-       and 62, 63, 0 and 1 (across the scan's wrap), expire in one unit, each channel with a stray between its
-       earlier grant and the expiring one. The storm starts 24 to 40 timestamp counts before the limit, at random.
-       Each trial checks that the strays are kept through the earlier grants, freed within the bound with LATE
-       raised by the group's size, that the missing beats come within the visit bound, that the storm outlasts
-       the stray bound, and that the table is empty once channel 3's entry goes with its last storm grant.
-     - F1, F2
-
-Under the define URX_BENCH_PROBE, and only there, the bench also counts from the correlator's own signals the
-cycles in which its search starts a pass while the scan acts on a grant that it retires (the tie of row F2), the
-scan's retirements while the pass is busy, and the longest stay of the scan in its search state. Netlist runs
-leave the define unset, and nothing else in the bench looks inside the design.
-
-We ran the two runs and the eight released ones on the patched RTL in Verilator with the bench's own command and
-``+period_ns=1``, and the new runs on the released RTL as well.
+We ran the ten runs of release 1.2 on its RTL in Verilator with the bench's own command and ``+period_ns=1``, and
+strays and contention on the RTL of release 1.1 as well.
 
 .. list-table::
    :header-rows: 1
@@ -399,49 +533,45 @@ We ran the two runs and the eight released ones on the patched RTL in Verilator 
      - Seeds
      - Result
    * - test=strays
-     - patched
+     - release 1.2
      - 1 to 100 and the default
      - every seed passes, worst margin 551 cycles
    * - test=contention
-     - patched
+     - release 1.2
      - 1 to 100 and the default
      - every seed passes, worst margin 658 cycles
    * - test=contention, probe build
-     - patched
+     - release 1.2
      - 1 to 100
      - every seed passes, the tie in 87 of the 400 trials, the scan at most 14 cycles in its search state
    * - test=workload, test=ordering
-     - patched
+     - release 1.2
      - 1 to 100
      - every seed passes
    * - the other six runs
-     - patched
+     - release 1.2
      - 1 to 20
      - every seed passes
    * - test=strays, test=contention
-     - released
+     - release 1.1
      - the default
      - both fail, and no stray of a channel that stays out of work is freed
 
-The four-state runs and the netlist runs of this level belong to its sign-off (see runs/), and we have not made
-them on the present patch.
-
-The strays run first spaced its waves 32 units apart and failed on every seed, a fault of the bench. The watch of
-a wave lasts for its stray bound, 9,023 cycles for wave 0 with 63 retirements at 132 cycles each, but 32 units
-are 8,192 cycles at the run's 16 ns ts_clk. The watch of wave 0 therefore saw wave 1 free the strays (8,220
-cycles after wave 0's limit on seed 1), and the watches of waves 1 and 3 found their limits already passed. No
-stray had been freed before the limit of its own wave. The waves are now 64 units apart.
+The sign-off of release 1.2, run ecofull01, ran the ten runs in the four-state simulator on the final netlist
+(runs/signoff06.rst). How the stray runs were brought to pass is recorded in runs/eco01.rst.
 
 Clock gating
 ------------
 
-belel_urx_c64_cg is judged by the bench that signed off release 1.2: the released bench with the bench changes
-of eco/late_pass.patch, which make applies to a copy in build/c64_cg/src/. The lock holds those files, so no run
-was added or changed for this level. The ten runs of belel_urx_c64_eco pass on the gated RTL in Verilator and in
-the sign-off's bench check, on the synthesized and the final netlist from three random starts and from all ones,
-and in the four-state simulator on the final netlist (run cgfull01, runs/signoff07.rst). The macro gates show in
-simulation: the SRAM models run on the gated clocks, so an enable that misses an access breaks the runs (mutant
-16 of the draw, a session context's gated clock stuck at 1, fails the workload run).
+belel_urx_c64_cg builds the RTL of rtl/ with URX_CHANNELS=64 and URX_CLOCK_GATING and runs the 16 runs of
+section Runs (see Results). The macro gates show in simulation: the SRAM models run on the gated clocks, so an
+enable that misses an access breaks the runs (mutant 16 of release 1.3's draw, a session context's gated clock
+stuck at 1, fails the workload run).
+
+Release 1.3, this level as released, is frozen at commit a19f037 and was judged by the bench of release 1.2. Its
+ten runs passed on the gated RTL in Verilator and in the sign-off's bench check, on the synthesized and the final
+netlist from three random starts and from all ones, and in the four-state simulator on the final netlist (run
+cgfull01, runs/signoff07.rst).
 
 The own checks cover what the bench cannot:
 
@@ -454,14 +584,15 @@ The own checks cover what the bench cannot:
 * The X-propagation check builds the level's RTL with its defines and watches the enable and the clock of every
   SRAM gate and both OCC gates after reset. The register gates come from synthesis, so the RTL check cannot see
   them; the four-state runs on the netlist do.
-* The shift clock check counts the clock pins that get no edge in the flow's shift analysis.
+* The shift clock check reads the final DEF under the shift constraints and counts the register and SRAM clock
+  pins that get no edge.
 
-Each has a bad input on the gated level, and all four failed as they must in run cgfull01: a core gate clocked
-from the MAC controller (chains), a register gate with SE tied low (scan shift), a session context gate with SE
-tied low (OCC on the netlist), and the grant store's fetch count without its reset behind the grant banks' gate
-enables (X-propagation), which the older X-propagation bench passes.
+Each has a bad input on the gated level, and in run cgfull01 of release 1.3 these failed as they must: a core gate
+clocked from the MAC controller (chains), a register gate with SE tied low (scan shift), a session context gate
+with SE tied low (OCC on the netlist), and the grant store's fetch count without its reset behind the grant banks'
+gate enables (X-propagation), which the older X-propagation bench passes.
 
-The mutant draw of this level has two survivors in the gating logic. One inverts the clock into a session
+The mutant draw of release 1.3 has two survivors in the gating logic. One inverts the clock into a session
 context's gate, so that the macro is clocked on the falling edge: its inputs come from rising-edge registers
 and its output is read at the next rising edge, so no simulation without delays tells it apart. The other holds
 ren_in of a FIFO macro at 1, which the read gate makes redundant. Neither can be caught by a better test.
@@ -470,15 +601,13 @@ Mutants
 -------
 
 The sign-off's mutant check draws 30 mutants over all modules ("all") and 20 more in the control logic
-("control"), and asks for 26 and 14 of them to be caught. In the present draw the bench caught 28 of 30 and 19
-of 20 before case 7 of the ordering run was added. With it the check catches 29 of 30 and 19 of 20, and it names
-test=ordering as the run that catches survivor 29. With the expiry timer of early entries in the RTL, the draw
-(numbered anew) first caught 28 of 30 and 19 of 20. Case 8 of the ordering run was then widened to all 64
-entries, and the check catches 29 of 30 and 19 of 20. It names test=ordering as the run that catches survivor
-27, and survivors 12 and 95 remain. The whole sign-off run full07 was made before case 8 was widened, and its
-check reads 28 of 30 and 19 of 20, with survivors 12, 27 and 95. With the model's slot count of commit e091fb5
-the check again reads 29 of 30 and 19 of 20, with survivors 12 and 95 and no new one. The whole sign-off of
-belel_urx_c64, run c64full01 on that model, reads the same at 64 channels, with the same two survivors.
+("control"), and asks for 26 and 14 of them to be caught. Its figures for the present RTL and bench come from
+the sign-off and stand in its run records (runs/). Those below belong to the releases.
+
+In the sign-off of release 1.0, run full07, the check read 28 of 30 and 19 of 20, with survivors 12, 27 and 95.
+Case 8 of the ordering run was then widened to all 64 entries, and the check read 29 of 30 and 19 of 20 with
+survivors 12 and 95, also with the model's slot count of commit e091fb5 and in run c64full01 of release 1.1 at 64
+channels. The draw of release 1.2, run ecofull01, read 28 of 30 and 19 of 20 (runs/signoff06.rst).
 
 We read each survivor at its RTL line and either added a case that fails with it or showed that no legal input
 makes it change the ports. A case is proved by applying the mutant by hand to a copy of the RTL outside rtl/,
@@ -537,28 +666,25 @@ Two survivors cannot change the ports under any legal input:
   Every read of slot_eop outside the shift is qualified by slot_valid, so the value that the mutant writes is
   never seen.
 
-Copies of the RTL with survivor 12, and with survivor 95 writing 1 into slot 3's flag, pass all eight runs, as
-the reasoning above expects.
+Copies of the RTL with survivor 12, and with survivor 95 writing 1 into slot 3's flag, passed all eight runs of
+that bench, as the reasoning above expects.
 
 Coverage
 --------
 
-The sign-off's coverage check runs all eight runs on the RTL with line and branch coverage, and every landing
-runs it. No code is excluded. In the whole sign-off run full03 (runs/signoff02.rst) the runs reached 97.8% of
-the lines (1,234 of 1,262) and 97.3% of the branches (661 of 679), against a bar of 90% for both. The unreached
-arms then included the cut of a frame by a full MAC FIFO, so the errors run gained the full FIFO case, back-to-back
-AHB transfers, bad segments at every byte phase near a frame's end and context accesses beside a stream. With
-them the check read 98.5% of the lines (1,243 of 1,262) and 98.4% of the branches (668 of 679). Case 7 of the
-ordering run, written to kill a surviving mutant, also reaches the truncated close of a missing grant in release,
-and at 48 channels the check reads 98.7% of the lines (1,245 of 1,262) and 98.5% of the branches (669 of 679).
-With the expiry timer of early entries and case 8 of the ordering run it reads 98.7% of the lines (1,264 of
-1,281) and 98.5% of the branches (678 of 688), as in the whole sign-off run full07, and every new arm is
-reached. The model's slot count of commit e091fb5 leaves these figures unchanged. The whole sign-off of
-belel_urx_c64, run c64full01, reads the same at 64 channels, with the same unreached arms. The check runs the
-default seed, in which the buffer is full only at the first slot of an early burst (the full buffer case of the
-errors run). The arms for a drop later in a segment and for an oldest grant's burst (lines 613, 685 and 984)
-therefore stay unreached.
-The arms that no run reaches are listed below as the check gives them.
+The sign-off's coverage check runs every run of the level on the RTL with line and branch coverage, against a
+bar of 90% for both, and every landing runs it. No code is excluded. Its figures for the present RTL and bench
+come from the sign-off and stand in its run records (runs/). Those below belong to the releases.
+
+In the sign-off of release 1.0, run full07, the eight runs reached 98.7% of the lines (1,264 of 1,281) and 98.5%
+of the branches (678 of 688), and run c64full01 of release 1.1 read the same at 64 channels, with the same
+unreached arms. Release 1.2's ten runs read 98.69% and 98.56% in run ecofull01 (runs/signoff06.rst). The full
+MAC FIFO case, back-to-back AHB transfers, bad segments at every byte phase near a frame's end and context
+accesses beside a stream were added to the errors run for arms that the first sign-off runs left
+(runs/signoff02.rst). The check runs the default seed, in which the buffer is full only at the first slot of an
+early burst (the full buffer case of the errors run). The arms for a drop later in a segment and for an oldest
+grant's burst (lines 613, 685 and 984) therefore stay unreached. The arms that no run reached at releases 1.0 and
+1.1 are listed below as the check gave them, with the line numbers of that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -620,8 +746,8 @@ names it in its failure message.
 
 - A bad segment (LEN 1 to 15) is skipped and the walk goes on after it. It is counted in DROP_SEGMENT and not in
   SEGMENTS.
-- The segment list ends when eight bytes or fewer are left, and a frame under 64 bytes counts as ending in its
-  header (DROP_PROTOCOL).
+- The segment list ends when eight bytes or fewer are left. A frame under 60 bytes, and an IPv6 frame that ends
+  inside its header, counts as ending in its header (DROP_PROTOCOL).
 - Frames that arrive while the MAC side is in reset are not counted. A frame that starts after the MAC reset
   ends and before the flush acknowledgement closes is dropped whole and counted in MAC_RESET_DROPS.
 - A reset ends three cycles of its clock after its port rises, and the first access after it is made in the
@@ -637,15 +763,12 @@ names it in its failure message.
 - A segment with the oldest grant's minislot and another SID is dropped.
 - A segment of the oldest grant's buffered burst that finds the buffer full loses the whole burst. Later segments
   of that burst are dropped and counted in DROP_SEGMENT, and the grant retires as missing. A later segment is
-  still taken only for an early burst whose grant has become the oldest by the time it arrives. The interface
-  and the specification first said only the second half, and now state both cases as the correlator note does.
+  still taken only for an early burst whose grant has become the oldest by the time it arrives.
 - Cut-through beats leave in the order in which their segments arrived, also across channels. The model uses
   this only to learn that a burst which has shown no beat was buffered.
 - A grant word of n grants before any header counts n dropped grants. The runs use n = 1 there.
 - A header word dropped for its channel leaves no header, so a grant word after it is treated as one before any
   header. It is dropped and counted in DROP_GRANT.
-- A step of the timestamp inside the four cycles in which the core ignores it may or may not be counted, so the
-  runs space their steps by eight cycles. The first value after ts_rst_n is not a step.
 - The timestamp is invalid three core cycles after ts_rst_n falls. Because the fall lies between two core edges,
   the runs check it from the fourth core edge after the fall.
 - map_ready and rsm_valid may stay high for up to seven core cycles after core_rst_n falls, while the reset
@@ -660,13 +783,12 @@ Not checked
 -----------
 
 - Scan shift, the OCC pulse counts and the four-state reset check have their own scripts.
-- The sign-off's gatesim runs all eight runs two-state on the synthesized and the final netlist, from three
-  random starts and from all ones, and they pass. In the four-state simulator all eight pass on the RTL
-  (``make bench-sim``) and on the final netlist of the 48-channel build of run final04 (``make bench-sim-gate``,
-  with the bench before ordering case 7). On the 64-channel build only five had passed, because the core left
-  reset before the timestamp reset had crossed and the core-side synchronizer of that reset was still unknown
-  (review row R17). Note that the RTL's if statements hid that unknown, so only a netlist run can show such a
-  fault. In run c64full01 the bench failed every run on the final netlist of belel_urx_c64 (see Misses).
+- Netlist runs, coverage and mutants were not run on the present RTL and bench. They belong to the sign-off,
+  whose gatesim check runs every run two-state on the synthesized and the final netlist, from three random starts
+  and from all ones, and ``make bench-sim-gate`` runs them four-state on the final netlist. They passed at each
+  release (see Results, Functional ECO and Clock gating). Note that the RTL's if statements can hide an unknown
+  that a four-state run on the netlist shows, as in review row R17, where the core left reset before the
+  timestamp reset had crossed.
 - The full MAC FIFO is provoked once, with rsm_ready held low. Where the frame is cut depends on the depth of
   the core pipeline, so the run checks a lower bound on the cut point and reports it (134 of 375 beats). A cut
   inside a frame's header, a start of frame that meets a pending close beat, and a FIFO that fills with
@@ -698,22 +820,33 @@ Not checked
   with TRUNCATED), and the split of the drop between BUFFER_FULL and LATE for an entry freed as late only by
   their sum.
 - Channel counts other than 48 and 64.
-- At belel_urx_c64_eco, a second scan request while one is pending cannot be made at the ports, since the scan
-  does not search meanwhile. The contention run only drives four consecutive channels into it. The tie of row F2
-  is counted only in the probe build.
-- Every stray of the strays run is an entry whose grant never existed. No run places an entry whose grant has
-  already retired.
+- A second scan request while one is pending cannot be made at the ports, since the scan does not search
+  meanwhile. The contention run only drives four consecutive channels into it. The tie of row F2 is counted only
+  in the probe build.
+- Every stray of the strays and strays48 runs is an entry whose grant never existed. No run places an entry whose
+  grant has already retired.
 - Freeing times are checked per wave, not per stray, because STATUS gives counts only. In wave 1 of the strays
-  run all 63 strays share one deadline.
+  run all 63 strays share one deadline, and in strays48 all 64.
 - The model's overtaken entries are settled at the next retirement or segment of their channel. A channel taken
-  into work by a frame without segments (chan_hint alone) is not followed, and the new runs check only final
+  into work by a frame without segments (chan_hint alone) is not followed, and the stray runs check only final
   counts against the model there.
+- In ctx_reset the 16 falls 4 to 7 core cycles after the address can only end with ERROR, because a write's
+  request leaves the AHB slave four hclk edges after its data phase starts. An undisturbed context write ends
+  36.4 core cycles after its address, so the OKAY outcome is reached only by the trials that run on toward the
+  end of the write and past it.
+- ahb_reset places the fall of hresetn in the first cycle of the data phase only, 15% to 75% of the hclk cycle
+  after the edge that took the address. A fall in the address phase, or exactly on an hclk edge, is not
+  provoked.
+- The read of ts_hold that expects STATUS[0] at 1 starts eight core cycles after the fourth clean ts_clk edge, so
+  the cycle in which the timestamp turns valid again is bounded by that read, not checked exactly.
+- Frames under 60 bytes are never sent, so their drop in DROP_PROTOCOL is not checked.
 
 Misses
 ------
 
-None of the seeds 1 to 100 fails at either channel count (runs/bench02.rst), nor on the patched RTL of
-belel_urx_c64_eco in the runs of section Functional ECO.
+No run of section Results fails on the present RTL and bench. On earlier benches, none of seeds 1 to 100 failed
+at either channel count on the bench of commit e091fb5 (runs/bench02.rst), nor on the RTL of release 1.2 in the
+runs of section Functional ECO.
 
 The four-state bench on the final netlist (``make bench-sim-gate``) failed all eight runs in the whole sign-off
 of belel_urx_c64, run c64full01, although each printed BENCH PASS (runs/bench02.rst, section Four-state runs on
