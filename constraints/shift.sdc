@@ -92,9 +92,13 @@ set_output_delay {*}$ts_arrival -max 3000 [get_ports {scan_out[11]}]
 set_output_delay {*}$ts_arrival -min 0 [get_ports {scan_out[11]}]
 
 # CROSSINGS
-# scan_en enters each OCC through a two-flop synchroniser on the free-running core_clk or mac_clk, so those paths
-# cross clocks and are not timed. Its paths to the clock gates stay timed against scan_clk.
-set_false_path -from [get_ports scan_en] -to [get_clocks {core_clk mac_clk}]
+# scan_en enters each OCC through a two-flop synchroniser on the free-running core_clk or mac_clk. Those paths are
+# bounded by the port's 3.0 ns budget and one core period, and hold is not checked across the clocks. Its paths to
+# the clock gates stay timed against scan_clk. Before scan insertion the port is held and the paths do not exist.
+if {[llength $scan_enables] > 0} {
+  set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {core_clk mac_clk}]
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks {core_clk mac_clk}]
+}
 
 # Every scan flop takes SI while scan_en is high and each chain stays in one domain, so the functional paths
 # between domains are never captured in shift. Their hold is not checked here, and their setup stays timed.
