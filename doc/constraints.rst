@@ -92,11 +92,11 @@ ENA pin, because a gate held open passes no edge in the timer.
 Notes on the modes:
 
 - In shift, scan_en is held at the SE pins of the scan flops, not at the port. The timer passes no clock edge
-  through a clock gate whose SE is held at 1, so with the port held every gated register and SRAM of the clock-
-  gated level would go untimed in shift. The port then takes the test ports' 3.0 ns budget against scan_clk_core,
-  and its paths to the gates' SE pins are timed. Its paths into the OCC synchronisers on the free core_clk and
-  mac_clk cross clocks and are bounded by the 3.0 ns budget and one core period, with hold cut. Before scan
-  insertion the netlist has no scan flops, and the port is held.
+  through a clock gate whose SE is held at 1, so with the port held every gated register and SRAM of the
+  clock-gated level would go untimed in shift. The port then takes the test ports' 3.0 ns budget against
+  scan_clk_core, and its paths to the gates' SE pins are timed. Its paths into the OCC synchronisers on the free
+  core_clk and mac_clk cross clocks and are bounded by the 3.0 ns budget and one core period, with hold cut. Before
+  scan insertion the netlist has no scan flops, and the port is held.
 - The OCC control flops run on the free core_clk and mac_clk in every mode, so shift mode keeps those two clocks.
   The sign-off configuration gives them their functional figures in shift, since the locked limits name them for
   func and capture only.
