@@ -465,11 +465,12 @@ miss.
        unclocked in the flow's shift analysis. Hold in shift at the chain tails and at the gated SRAM inputs is
        then never repaired, and the shift figures reported beside release 1.2's leave those endpoints out.
      - moderate
-     - In the flow's shift analysis the case analysis moves from the scan_en port to the SE pins of the scan
-       registers, and the gates' SE stays free (flow/shift_gates.tcl). The tree stage stops when a register or
-       SRAM clock pin gets no clock edge in shift.
-     - ``make check-shift-clocks`` on the tree stage's DEF in the open timer: 0 of 15,226 clock pins unclocked,
-       and 9,463 with the plain case analysis, its bad input; hold at FF in shift in the level's sign-off
+     - The shift constraints hold the SE pins of the scan registers at 1 instead of the scan_en port, and the
+       gates' SE stays free, for the flow and the sign-off alike (constraints/shift.sdc). The tree stage stops when
+       a register or SRAM clock pin gets no clock edge in shift.
+     - ``make check-shift-clocks`` on the final DEF in the open timer: 0 of about 15,235 clock pins unclocked,
+       and 9,463 with the scan_en port held as well, its bad input (run cgfull02); hold at FF in shift in the
+       level's sign-off, with the gated chain links timed
 
 Checked and found sound: the session-context loop (read in cycle 0, write in cycle 3, next read in cycle 4 at the
 earliest), the macro areas, the pin counts per edge (west 138, east 162, south 154, north 63), the port budgets,

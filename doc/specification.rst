@@ -1614,9 +1614,9 @@ edge. In capture a gate's enable comes from registers that the scan has loaded, 
 speed like any functional path. The four gates of u_ahb are on hclk and pass the one scan_clk pulse that the hclk
 domain gets in capture.
 
-The timer passes no edge through a gate whose SE is held at 1 by case analysis. The flow's own shift analysis,
-which drives hold repair in shift, therefore moves the case analysis from the scan_en port to the scan flops' SE
-pins and leaves the gates' SE free, so every gated register and SRAM is clocked by scan_clk there.
+The timer passes no edge through a gate whose SE is held at 1 by case analysis. The shift constraints, which the
+flow's hold repair and the sign-off both read, therefore hold the scan flops' SE pins at 1 instead of the scan_en
+port and leave the gates' SE free, so every gated register and SRAM is clocked by scan_clk in shift.
 
 Clock tree
 ~~~~~~~~~~
