@@ -2,9 +2,9 @@ Belel-URX integration notes
 ===========================
 
 Belel-URX is one slice of the upstream receive path and is placed eight times on the chip, once per 100GbE port.
-It is a flat hard block in the ASAP7 PDK with five clocks, four resets and three test modes. It comes in two
-channel counts, built from the same RTL and scripts, which differ in the number of upstream channels and grant
-banks, and the 64-channel count has a functional ECO as a level of its own.
+It is a flat hard block in the ASAP7 PDK with five clocks, four resets and three test modes. Two levels are built
+from the same RTL and scripts. They differ in the number of upstream channels and grant banks, and the 64-channel
+level has clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -20,95 +20,90 @@ banks, and the 64-channel count has a functional ECO as a level of its own.
      - 384 channels
      - 6, 16
      - 0x55523001
-     - release 1.0, signed off by run full07
-   * - belel_urx_c64
-     - 64
-     - 512 channels, the chip plan
-     - 8, 18
-     - 0x55524001
-     - release 1.1, runs c64full01, c64release01 and c64own01
-   * - belel_urx_c64_eco
-     - 64
-     - 512 channels, the chip plan
-     - 8, 18
-     - 0x55524001
-     - release 1.2, runs ecofull01 and ecorelease01
+     - release 1.4, signed off by run full08
    * - belel_urx_c64_cg
      - 64
      - 512 channels, the chip plan
      - 8, 18
      - 0x55524001
-     - release 1.3, runs cgfull01 and cgrelease01
+     - release 1.4, signed off by run cgfull02
+   * - belel_urx_c64, belel_urx_c64_eco and belel_urx_c64_cg as released in 1.3
+     - 64
+     - 512 channels, the chip plan
+     - 8, 18
+     - 0x55524001
+     - releases 1.1, 1.2 and 1.3, frozen, built at commit a19f037
 
-Eight slices of belel_urx_c64_cg serve the 512 channels of the chip plan, and its views replace those of
-release 1.2 for the chip (see Clock gating), as those of belel_urx_c64_eco replaced release 1.1's (see Functional
-ECO). belel_urx stays as released in 1.0. The ID register (address
-0x000) reads 0x5552 in bits [31:16], the channel count in bits [15:8] and 0x01 in bits [7:0], so software can
-tell the channel counts apart. The ECO leaves the ID register as it was, so belel_urx_c64 and belel_urx_c64_eco
-read the same ID.
+The chip takes belel_urx_c64_cg of release 1.4 in place of the views of release 1.3. Its ports, pins, pin order
+and outline are those of release 1.3, which has those of release 1.2, and the frozen table of its sign-off holds
+them to release 1.2's routed DEF. belel_urx keeps the ports, pins, pin order and outline of release 1.0, held by a
+frozen table of its own. The frozen releases keep the faults that release 1.4 repairs, and these notes at commit
+a19f037 describe them.
+
+The ID register (address 0x000) reads 0x5552 in bits [31:16], the channel count in bits [15:8] and 0x01 in bits
+[7:0]. Software can tell the channel counts apart by it, but not the releases of one count, so belel_urx_c64_cg
+of release 1.4 reads as releases 1.1 to 1.3 do.
 
 These notes give what the chip must provide around the block and what it gets back. The rules and sizes behind them
 are in Belel-URX specification, and the port list, formats, registers and reset behaviour in Belel-URX interface.
-Measured figures of belel_urx are those of the layout of run final05, of its sign-off run full07 and of the
-project's own checks on it. Those of belel_urx_c64 come from the layout of run c64final01, of its sign-off run
-c64full01 and of the own checks in that run. Of the own checks, only the four-state bench on the final netlist
-failed, on warnings of the testbench, and it passed on the same build once the testbench was mended (Belel-URX
-verification, section Misses).
+The measured figures of release 1.4 come from the sign-off runs full08 (belel_urx) and cgfull02
+(belel_urx_c64_cg), recorded in runs/signoff08.rst, and from the project's own checks in those runs.
 
-Functional ECO
---------------
+Release 1.4
+-----------
 
-belel_urx_c64_eco is belel_urx_c64 with one change of function, made as an ECO on its signed-off routed
-database. The chip takes its views in place of those of release 1.1.
+Both levels are laid out anew from one RTL, which holds the late pass of stray early entries and six repairs of
+function. Against release 1.3 at belel_urx_c64_cg, and against release 1.0 at belel_urx, the chip sees the changes
+below. Belel-URX interface gives each behaviour in full.
 
-* Ports, pins, pin order, pin layers, outline, clocks, resets, macros and SRAMs are those of belel_urx_c64, and
-  the frozen table of its sign-off holds placement and clock tree to the release database. Everything that
-  these notes give for belel_urx_c64 holds for it, apart from the points below.
-* A stray early entry on a channel that is not in work is freed once the scan retires the first later grant of
-  its channel, so early buffering no longer stops when strays collect (Belel-URX interface, section Stray early
-  entries).
-* LATE counts more, because each stray that is freed this way counts once in it. MISSING and the other counters
-  count as before.
-* A missing status beat that the scan queues can come later, by up to 132 core cycles for each grant that the scan
-  retires in the same round of its visits, on top of the released CHANNELS x 8 cycles.
-* The 33 flops of the pending pass request join one core chain (chain 1 in run eco01), which is then 33 flops
-  longer than the other core chains. The pattern generator takes lengths and inversions from the hand-off netlist of this level.
-* Timing, power and IR drop of this level are those of its own sign-off (see runs/), on a layout that differs
-  from release 1.1 by the 194 cells of the patch in the correlator and the filler cells around them.
+* The sublayer's S bit is bit 6 (0x40) of its first byte, and V (0x80) is ignored. A sender that marks sequenced
+  frames with 0x80 alone must set 0x40.
+* A register write whose data phase meets hresetn's fall is abandoned, or completes with the data taken before the
+  fall. Register writes take four hclk cycles longer than in releases 1.0 and 1.3, and four longer than reads,
+  whose latency is unchanged.
+* A context write (CTX_CMD = 1) that meets a core reset ends with OKAY exactly when the context was written.
+* Frames from 60 bytes with a whole header are frames of their session.
+* A held or stopped timestamp counts in TS_JUMPS and makes the timestamp invalid until four clean steps have
+  crossed.
+* At belel_urx, a stray early entry of a channel that is not in work is freed once the scan retires the first
+  later grant of its channel, and it counts once in LATE, as at belel_urx_c64_cg. A missing status beat that the
+  scan queues can then come up to 132 core cycles later for each grant that the scan retires in the same round of
+  its visits (Belel-URX interface, section Stray early entries).
+* Placement, the clock tree, the routes and the chains are new at both levels, so timing, parasitics, chain lengths
+  and orders, and the views are new. At belel_urx the worst slacks are +39.6 ps of setup at SS and +10.6, +11.4 and +10.6 ps of hold at FF in func, shift and capture, and the chains hold
+  core 4 x 1,704 and 4 x 1,705, mac 541 and 542, hclk 91 and ts 37 flops. Section Clock gating gives the figures of belel_urx_c64_cg.
+* The committed shift constraints hold the scan flops' SE pins at 1 in place of scan_en, and the hand-off shift
+  constraints of both levels are written from them unchanged (see Modes and constraints).
 
 Clock gating
 ------------
 
-belel_urx_c64_cg is built from the RTL of belel_urx with 64 channels and has its function, cycle for cycle at every
-port in every mode, with clock gates in front of 9,443 of its 15,208 registers and of every SRAM clock. The chip
-takes its views in place of those of release 1.2.
+belel_urx_c64_cg is built from rtl/ directly, with 64 channels and the define URX_CLOCK_GATING. It has the function
+of belel_urx at 64 channels, cycle for cycle at every port in every mode, with clock gates in front of
+9,443 of its 15,217 registers and of every SRAM clock. The chip takes its views in place of those of release 1.3.
 
 * Ports, pins, pin order, pin layers, outline, clocks, resets, macros, SRAMs and the ID register are those of
-  belel_urx_c64_eco, and the frozen table of its sign-off holds ports, pins, pin order and outline to release
-  1.2's DEF. Placement, the clock tree and the routes are new, so timing, parasitics and the views are new.
-* Power on the workload falls from 115.2 to 61.0 mW at the slow corner (estimates, see Power), the standard
-  cells from 28.2 to 19.0 mW. The SRAM part of the saving is that of the abstract SRAM model, which charges its
-  clock energy at every edge. A compiler SRAM with CE low already draws less, so the chip should expect less of
-  that part on real macros.
-* Timing against release 1.2: setup +60.8 ps (+65.5), hold at FF +7.3, +10.6 and +1.7 ps in func, shift and
-  capture (+7.4, +7.4, +7.0), core_clk insertion 325.1 ps and skew 56.1 ps (302.1 and 44.1), mac_clk 249.7 and
-  32.4 ps (251.5 and 22.4 with the FIFO write clocks counted), port register skew at most 20.0 ps. The capture
-  hold of +1.7 ps is at ahb_addr[8] into u_ahb/address_q[6], with the AHB's 2.0 ns budget and a hold delay of
-  0 at the port; a chip that drives the AHB with any hold delay keeps its margin.
-* Test. The chains keep their domains, with new lengths and orders (core 7 x 1,748 and 1 x 1,749, mac 541 and
-  542, hclk 87, ts 35), so the pattern generator must take the chains from this level's netlist. In shift every functional gate is open (SE on scan_en), so shift runs as
-  before and every SRAM is clocked at each shift edge. In capture the gates run on the enables that the scan has
-  loaded, so the pattern generator must model the gates (ICGx8DC cells) to load enables that open them; a gate
-  whose enable the pattern leaves low passes no capture pulse.
+  release 1.3, and the frozen table of its sign-off holds ports, pins, pin order and outline to release 1.2's
+  routed DEF, which release 1.3 shares. Placement, the clock tree and the routes are new, so timing, parasitics
+  and the views are new.
+* The worst slacks are +49.9 ps of setup at SS and +12.2, +12.5 and +6.4 ps of hold at FF in func, shift and capture. Insertion delay and skew at the slow corner are 355.4 ps and 70.2 ps on core_clk and 268.9 ps and 40.4 ps on mac_clk by the project's clock check, which counts the SRAM clock pins. The latest core_clk sink is the clock pin of a session context SRAM behind its gate, 5.4 ps over the 350 ps of the specification (an open point of release 1.4), while the registers arrive by 304.4 ps (sign-off).
+* Power on the workload is given in section Power (estimates). Most of what the gates save in the SRAMs is that of
+  the abstract SRAM model, which charges its clock energy at every edge. A compiler SRAM with CE low already draws
+  less, so the chip should expect less of that part on real macros.
+* Test. The chains keep their domains, with lengths of core 4 x 1,748 and 4 x 1,749, mac 541 and 542, hclk 91 and ts 37 and an order of their own, so the pattern
+  generator must take the chains from this level's netlist. In shift every functional gate is open (SE on
+  scan_en), so shift runs as at belel_urx and every SRAM is clocked at each shift edge. In capture the gates run on
+  the enables that the scan has loaded, so the pattern generator must model the gates (ICGx8DC cells) to load
+  enables that open them. A gate whose enable the pattern leaves low passes no capture pulse.
 * Timing of shift mode. A timer passes no clock edge through a gate whose SE is held at 1 by case analysis. The
-  hand-off shift constraints of this level therefore hold the scan flops' SE pins at 1 in place of scan_en, and
-  leave the gates' SE free. A chip that writes its own shift constraints around the block must do the same, or
+  committed shift constraints therefore hold the scan flops' SE pins at 1 in place of scan_en and leave the gates'
+  SE free, so the sign-off times every gated register and SRAM in shift, and the hand-off shift constraints are
+  written from them unchanged. A chip that writes its own shift constraints around the block must do the same, or
   it loses the gated registers and SRAMs from its shift timing.
-* Power planning. The current now follows the traffic. One slice draws 50.6 mW at idle and 60.5 mW on the
-  workload by the project's power report (runs power01 and power02), against 112.5 and 115.3 mW in release 1.2,
-  so eight slices that go from idle to line rate together add about 80 mW (about 125 mA at 0.63 V), which the
-  chip's supply and decoupling plan must hold. Most of the idle figure is the requirements' 32 mW of SRAM power,
-  which is an estimate.
+* Power planning. The current follows the traffic. By the project's power report on the layout of release 1.4,
+  one slice draws 50.7 mW at idle and 60.8 mW on the workload (run power03), so eight slices that go from idle to line rate together add eight times the
+  difference, about 81 mW (about 128 mA at 0.63 V), which the chip's supply and decoupling plan must hold. The idle figure includes
+  the requirements' 32 mW of SRAM power, which is an estimate.
 
 Ports by edge
 -------------
@@ -127,7 +122,7 @@ Each has a pin ring of 2.16 um around its core.
      - 196.02 x 230.04
      - 45,092
      - 191.7 x 225.72
-   * - belel_urx_c64
+   * - belel_urx_c64_cg
      - 211.68 x 230.04
      - 48,694.9
      - 207.36 x 225.72
@@ -261,9 +256,9 @@ test mux for hclk and ts_clk. The clocks are the same at both levels.
 
 The insertion delay runs from the clock port to the register and SRAM clock pins, the select included, and the
 skew is the spread of those arrivals. The figures are late arrivals with the constraints' derates in func mode.
-For belel_urx, insertion and skew come from the clock check on the layout of run final05. The clock check does
-not report the port registers, so the last column, the mean arrival at the port registers from which the port
-budgets count, is that of sign-off run full07 on the same layout.
+For belel_urx, insertion and skew come from the clock check of run full08. The clock check does not report
+the port registers, so the last column, the mean arrival at the port registers from which the port budgets count,
+is that of the sign-off report of the same run. Section Clock gating gives the figures of belel_urx_c64_cg.
 
 .. list-table::
    :header-rows: 1
@@ -274,54 +269,37 @@ budgets count, is that of sign-off run full07 on the same layout.
      - Skew, SS / FF (ps)
      - Port registers, SS / FF (ps)
    * - core_clk
-     - 13,616
-     - 300.4 / 194.5
-     - 40.9 / 29.2
-     - 251.2 / 163.0
+     - 13,652
+     - 285.7 / 182.1
+     - 35.7 / 26.1
+     - 240.7 / 154.2
    * - mac_clk
-     - 1,083
-     - 223.0 / 145.6
-     - 3.5 / 4.6
-     - 207.2 / 135.9
+     - 1,085
+     - 239.0 / 158.2
+     - 18.3 / 17.6
+     - 209.7 / 136.5
    * - hclk
-     - 87
-     - 172.4 / 115.9
-     - 1.5 / 1.1
-     - 164.2 / 110.6
+     - 91
+     - 160.1 / 100.7
+     - 2.9 / 1.9
+     - 151.1 / 95.3
    * - ts_clk
-     - 35
-     - 107.0 / 65.6
-     - 0.7 / 0.9
-     - 99.9 / 61.0
+     - 37
+     - 105.1 / 64.4
+     - 0.6 / 0.6
+     - 97.5 / 59.8
    * - scan_clk, in shift
      - every domain
-     - 253.0 to 274.7 / 158.1 to 180.3
+     - 257.1 to 266.8 / 162.7 to 173.6
      - as its domain
-     - 228.6 to 251.3 / 146.9 to 155.0
-
-For belel_urx_c64, runs c64final01 and c64full01 measured the figures below on its layout at the slow corner. The
-fast corner, hclk and ts_clk of this level are not reported.
-
-.. list-table::
-   :header-rows: 1
-
-   * - belel_urx_c64
-     - Insertion, SS (ps)
-     - Skew, SS (ps)
-   * - core_clk
-     - 302.1
-     - 44.2
-   * - mac_clk
-     - 242.6
-     - 13.5
+     - 219.6 to 244.8 / 142.4 to 154.0
 
 The limits are 350 ps of insertion on core_clk and mac_clk and 80 ps of skew in every domain, at both levels. The
 nine OCC control flops of each domain hang on the raw port net ahead of the tree, and in belel_urx they arrive at
-289.2 ps on core_clk and 229.3 ps on mac_clk at the slow corner. In run full07 every port register of belel_urx
-lay within 8.4 ps of its clock's mean arrival in every mode and corner, and in run c64full01 every port register
-of belel_urx_c64 lay within 12.2 ps (scan_clk_mac in shift at the fast corner). The block's Liberty views carry
-its clock insertion delay, and the chip balances its registers on the same clocks against it. Clock jitter must
-fit in the setup uncertainty of 3% of each period.
+277.1 ps on core_clk and 230.1 ps on mac_clk at the slow corner. Every port register lies within 5.7 ps of its clock's mean
+arrival in every mode and corner at belel_urx, and within 16.4 ps (scan_clk_core in shift at the slow corner) at belel_urx_c64_cg. The block's
+Liberty views carry its clock insertion delay, and the chip balances its registers on the same clocks against it.
+Clock jitter must fit in the setup uncertainty of 3% of each period.
 
 The chip must keep each clock running as follows.
 
@@ -351,8 +329,8 @@ each reset low for at least the minimum below.
      - 32 core_clk cycles (32 ns)
      - Clears the grant queues, the MAP builder, the early-burst table, the buffer free list, the release queue,
        the parser, the tracker pipeline, the counters and the settings. The session contexts keep their contents.
-       map_ready and rsm_valid stay low, the MAC side drops frames, and every AHB transfer ends with ERROR until
-       at most three core and three hclk cycles after the pin rises.
+       map_ready and rsm_valid stay low, the MAC side drops frames, and every AHB transfer that the core has not
+       finished ends with ERROR until at most three core and three hclk cycles after the pin rises.
    * - mac_rst_n
      - mac_clk
      - 32 mac_clk cycles (41 ns)
@@ -380,9 +358,9 @@ Modes and constraints
 
 The hand-off of each level holds one SDC for each mode, and both levels take the same constraints. Each creates
 every clock on its port with the port's name, sets the case analysis of its mode, and gives the port budgets
-below. The case analysis is set on test_mode and scan_en and on the select cell of each OCC
-(u_core_occ/u_clock_select and u_mac_occ/u_clock_select, pins A2 and B2), because a flop stands between the test
-ports and that select. There are no clock groups.
+below. The case analysis is set on test_mode, on scan_en (in shift on the scan flops' SE pins instead of the
+port) and on the select cell of each OCC (u_core_occ/u_clock_select and u_mac_occ/u_clock_select, pins A2 and
+B2), because a flop stands between the test ports and that select. There are no clock groups.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +374,7 @@ ports and that select. There are no clock groups.
      - core_clk, mac_clk, hclk, ts_clk, scan_clk
      - as in Ports by edge
    * - shift
-     - test_mode 1, scan_en 1, resets 1
+     - test_mode 1, scan_en 1 at the scan flops' SE pins, resets 1
      - scan_clk, with scan_clk_core, scan_clk_mac, scan_clk_h and scan_clk_ts generated at each domain's select,
        and core_clk and mac_clk for the OCC control flops
      - every port 3.0 ns each way, on the generated clock of its domain
@@ -413,137 +391,48 @@ The exceptions are these, each with its reason beside it in the SDC:
   cut.
 - In func and capture, scan_out is bounded at 7 ns and its hold check is cut.
 - In shift, hold is cut between the four generated scan clocks, since no chain leaves its domain.
+- In shift, scan_en is a timed input with the test ports' 3.0 ns budget on scan_clk_core, because only the scan
+  flops' SE pins are held. Its paths into the OCC synchronisers on core_clk and mac_clk cross clocks, so they are
+  bounded at 4.0 ns (the budget and one core period) and their hold check is cut.
 
 Port budgets assume a BUFx2_ASAP7_75t_L driver and a 10 fF load at every port. Every target holds at SS, 0.63 V
-and 100 C, and hold also at FF. The sign-off timed both levels with extracted parasitics and 5% OCV.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level, run
-     - Worst setup slack at SS (ps)
-     - Worst hold slack at FF, func / shift / capture (ps)
-   * - belel_urx, full07
-     - +47.5
-     - +4.5 / +4.5 / +4.5
-   * - belel_urx_c64, c64full01
-     - +65.5
-     - +10.9 / +10.9 / +7.0
-
-In belel_urx_c64 the worst capture hold path runs from the ahb_write port into the AHB slave's request register,
-where the port budget sets the arrival.
+and 100 C, and hold also at FF. The sign-off times both levels with extracted parasitics and 5% OCV. Section
+Release 1.4 gives the worst slacks of belel_urx, and section Clock gating those of belel_urx_c64_cg.
 
 Test
 ----
 
 Both levels have 12 scan chains from scan_in[11:0] to scan_out[11:0], and each holds the flops of one capture
 domain. The 18 control flops of the two OCCs are on no chain. The PDK's scan flop drives only QN, so every link
-inverts, and the repair put inverters on some links as well. A bit leaves a chain inverted when the chain's
-inversion count is odd. The table gives the chains stitched in the layouts of runs final05 (belel_urx) and
-c64final01 (belel_urx_c64), as the chain check read them from their final netlists. Only the core chains differ. On
-the layouts of runs final05 and c64final01 the scan checks of runs full07 and c64full01 shifted 96 bits past each
-length through every chain with no error. The inversions of belel_urx_c64 are not listed here. A new layout
-restitches the chains, so the pattern generator must take lengths and inversions from the hand-off netlist of its
-level.
+inverts, and hold repair puts inverters on some links as well. A bit leaves a chain inverted when the chain's
+inversion count is odd. The chains are stitched in each layout, so lengths, orders and inversions are those of
+the layout, and the pattern generator must take them from the hand-off netlist of its level. Section Release 1.4
+gives the lengths of belel_urx and section Clock gating those of belel_urx_c64_cg. The scan check of each sign-off
+run shifts 96 bits past each length through every chain, and in runs full08 and cgfull02 it found
+no error, with the 522 register and SRAM gates open in the gated level.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chain
+   * - Chains
      - Domain
      - Captures on
-     - Length, belel_urx (flops)
-     - Inversions, belel_urx
-     - Bit at scan_out, belel_urx
-     - Length, belel_urx_c64 (flops)
-   * - 0
+   * - 0 to 7
      - core_clk
      - core_clk, through u_core_occ
-     - 1,700
-     - 1,702
-     - as shifted in
-     - 1,744
-   * - 1
-     - core_clk
-     - core_clk, through u_core_occ
-     - 1,700
-     - 1,706
-     - as shifted in
-     - 1,744
-   * - 2
-     - core_clk
-     - core_clk, through u_core_occ
-     - 1,700
-     - 1,738
-     - as shifted in
-     - 1,744
-   * - 3
-     - core_clk
-     - core_clk, through u_core_occ
-     - 1,700
-     - 1,726
-     - as shifted in
-     - 1,744
-   * - 4
-     - core_clk
-     - core_clk, through u_core_occ
-     - 1,700
-     - 1,704
-     - as shifted in
-     - 1,744
-   * - 5
-     - core_clk
-     - core_clk, through u_core_occ
-     - 1,700
-     - 1,700
-     - as shifted in
-     - 1,744
-   * - 6
-     - core_clk
-     - core_clk, through u_core_occ
-     - 1,700
-     - 1,706
-     - as shifted in
-     - 1,744
-   * - 7
-     - core_clk
-     - core_clk, through u_core_occ
-     - 1,700
-     - 1,710
-     - as shifted in
-     - 1,744
-   * - 8
+   * - 8 and 9
      - mac_clk
      - mac_clk, through u_mac_occ
-     - 541
-     - 543
-     - inverted
-     - 541
-   * - 9
-     - mac_clk
-     - mac_clk, through u_mac_occ
-     - 542
-     - 542
-     - as shifted in
-     - 542
    * - 10
      - hclk
      - scan_clk
-     - 87
-     - 89
-     - inverted
-     - 87
    * - 11
      - ts_clk
      - scan_clk
-     - 35
-     - 35
-     - inverted
-     - 35
 
-A shift of the longest chain takes 1,700 scan_clk cycles (17.0 us) in belel_urx and 1,744 (17.44 us) in
-belel_urx_c64. In functional mode the chip ties test_mode and scan_en to 0. scan_out then follows the last flop
-of each chain and carries no meaning, so the chip must not use it outside test.
+A shift takes as many scan_clk cycles as the level's longest chain has flops. In functional mode the chip ties
+test_mode and scan_en to 0. scan_out then follows the last flop of each chain and carries no meaning, so the chip
+must not use it outside test.
 
 The tester runs each pattern as follows, with core_clk and mac_clk running throughout, because each OCC issues its
 own launch and capture pulses at the functional rate.
@@ -560,9 +449,9 @@ test_mode and scan_en must never change within 20 ns of each other.
 Each OCC synchronises the fall of scan_en into its functional clock and then opens its gate for exactly two
 functional cycles, the launch and the capture pulse. Its select moves only while both of its inputs are low,
 which is why scan_clk is parked low around every scan_en change. At mac_clk the two pulses end within about 8 ns
-of the scan_en fall. On belel_urx the OCC check of run full07 counted exactly two functional-rate pulses in each
-of 12 capture windows at 21 clock pins of the final netlist (both OCC outputs and 19 flops), and none during
-shift.
+of the scan_en fall. The OCC check of each sign-off run counts the pulses in 12 capture windows and during shift
+at both OCC outputs and at flops of the final netlist, at belel_urx_c64_cg behind clock gates as well. It counted
+two pulses in each of the 12 windows and none during shift, at 39 pins of belel_urx (30 core, 9 mac) and at 60 pins of belel_urx_c64_cg (49 core, 11 mac), 39 of them behind clock gates.
 
 Reassembly and the MAP source
 -----------------------------
@@ -578,7 +467,7 @@ The MAC bus has no ready, so the block must keep up with the MAC, and its FIFO h
 * The MAP source issues each channel's grants in increasing minislot order and holds map_valid and map_data
   until map_ready.
 * Software writes a session's context before the session's first frame.
-* The MAP source and software number the channels from 0 to 47 in belel_urx and from 0 to 63 in belel_urx_c64.
+* The MAP source and software number the channels from 0 to 47 in belel_urx and from 0 to 63 in belel_urx_c64_cg.
   A MAP header word with a channel at or above the level's count, and a frame whose session context names such a
   channel, are dropped and counted, as Belel-URX interface states.
 
@@ -586,96 +475,57 @@ Power
 -----
 
 The supplies are VDD and VSS, 0.63 V at the slow corner, at every level. Their pins are the block's straps on M8
-and M9, and sign-off feeds each rail over its pin shapes on M9 (nine in belel_urx, ten in belel_urx_c64), which
-is how the chip connects to them. The figures below are those of belel_urx in run full07 and of belel_urx_c64 in
-run c64full01, at the slow corner with the activity of the testbench's workload run. Every figure that includes
-the SRAMs is an estimate, because the SRAM views are typical only and come from an abstract model. Sign-off adds
-the requirements' figure for each SRAM to its own Liberty power, so the block's total counts the SRAMs twice and
-errs high. Belel-URX specification, section Power, gives the power by group and by macro.
+and M9, and sign-off feeds each rail over its pin shapes on M9 (nine in belel_urx, ten in belel_urx_c64_cg), which
+is how the chip connects to them. The figures below are those of the sign-off runs full08 and cgfull02, at the
+slow corner with the activity of the testbench's workload run. Eight slices draw eight times the power and current
+of one. Every figure that includes the SRAMs is an estimate, because the SRAM views are typical only and come from
+an abstract model. Sign-off adds the requirements' figure for each SRAM to its own Liberty power, so the block's
+total counts the SRAMs twice and errs high. Belel-URX specification, section Power, gives the power by group and by
+macro.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - belel_urx, one slice (full07)
-     - belel_urx, eight slices
-     - belel_urx_c64, one slice (c64full01)
-     - belel_urx_c64, eight slices
-     - belel_urx_c64_cg, one slice (cgfull01)
-     - belel_urx_c64_cg, eight slices
+   * - Figure, one slice
+     - belel_urx
+     - belel_urx_c64_cg
    * - standard cells
-     - 27.2 mW
-     - 218 mW
-     - 28.1 mW
-     - 225 mW
-     - 19.0 mW
-     - 152 mW
+     - 26.9 mW
+     - 18.8 mW
    * - SRAMs, their Liberty views (estimate)
      - 49.4 mW
-     - 395 mW
-     - 55.0 mW
-     - 440 mW
-     - 10.0 mW
-     - 80 mW
+     - 9.7 mW
    * - SRAMs, the requirements' figures (estimate)
      - 29.0 mW
-     - 232 mW
      - 32.0 mW
-     - 256 mW
-     - 32.0 mW
-     - 256 mW
    * - block (estimate)
-     - 105.6 mW
-     - 845 mW
-     - 115.1 mW
-     - 921 mW
-     - 61.0 mW
-     - 488 mW
+     - 105.2 mW
+     - 60.5 mW
    * - supply current at 0.63 V (estimate)
-     - 168 mA
-     - 1.34 A
-     - 183 mA
-     - 1.46 A
-     - 97 mA
-     - 0.77 A
+     - 167 mA
+     - 96 mA
    * - static IR drop inside the block, VDD (estimate)
-     - 12.2 mV (1.93%)
-     - 
      - 12.1 mV (1.92%)
-     - 
-     - 8.3 mV (1.31%), worst rail
-     - 
+     - 7.6 mV (1.20%)
    * - static IR drop inside the block, VSS (estimate)
-     - 12.6 mV (2.00%)
-     - 
      - 12.5 mV (1.98%)
-     - 
-     - 
-     - 
+     - 7.8 mV (1.24%)
 
 The IR drop limit of the block is 18.9 mV (3% of 0.63 V) on each rail at both levels. The block's drop is taken
 from its own pins with an ideal supply at them. The chip's grid drop down to those pins adds to it, so the chip
-must share its budget out between the two levels. With belel_urx at its measured 12.6 mV, a chip that holds its
-cells to 3% of 0.63 V has 6.3 mV left for its own grid up to the block's pins, with belel_urx_c64 at 12.5 mV it
-has 6.4 mV, and with the block at its limit nothing is left. The worst drop of both rails lies at the MAC FIFO's
-lower register file at both levels, in the middle band near the west edge.
+must share its budget out between the two levels. A chip that holds its cells to 3% of 0.63 V has 18.9 mV less the
+block's drop in the table left for its own grid up to the block's pins, and with the block at its limit nothing is
+left. The worst drop lies at the MAC FIFO's lower register file (u_mac_fifo/u_ram_low) at both levels.
 
 Open points
 -----------
 
-The channel count, open in release 1.0, is closed by belel_urx_c64, whose eight slices serve the 512 channels of
-the chip plan. These points remain.
-
 * Power and IR drop stay estimates until SRAM views with power of their own at the slow corner replace the
   abstract model and the requirements' figures.
-* The least hold slack of belel_urx is +4.5 ps at the fast corner in every mode (run full07), from u_map/word[21]
-  into the write data of grant bank 0 (wd_in[23]). That pin is an SRAM's, whose timing view is typical only, so
-  the margin is an estimate until a fast-corner SRAM view replaces it. In belel_urx_c64 that pin is not among the
-  worst hold paths.
+* Every hold margin into an SRAM pin rests on the SRAMs' typical-only timing views, so it is an estimate until a
+  fast-corner SRAM view replaces them.
 * ts_value is timed in capture mode with a minimum input delay of 0 from the mean arrival of scan_clk at the port
   registers. The chip must not let ts_value change earlier than that after a scan_clk edge.
-* The block has no functional clock gating. Belel-URX specification, section Open points, gives what gating would
-  save.
 
 Hand-off views
 --------------
@@ -695,14 +545,10 @@ views once the sign-off command has run, and its own checks then read them back.
      - ``make handoff``
      - build/handoff/
      - build/signoff/full/report.json
-   * - belel_urx_c64
-     - ``make LEVEL=belel_urx_c64 handoff``
-     - build/c64/handoff/
-     - build/c64/signoff/full/report.json
-   * - belel_urx_c64_eco
-     - ``make LEVEL=belel_urx_c64_eco handoff``
-     - build/c64_eco/handoff/
-     - build/c64_eco/signoff/full/report.json
+   * - belel_urx_c64_cg
+     - ``make LEVEL=belel_urx_c64_cg handoff``
+     - build/c64_cg/handoff/
+     - build/c64_cg/signoff/full/report.json
 
 The module is belel_urx at every level, so the file names below are the same in every folder, and only the
 folder tells the levels apart. A chip netlist can hold one of the levels under that name, and the chip must
@@ -742,15 +588,17 @@ The ASAP7 platform has one set of extraction rules with a single corner, and the
 fast corner on that one extraction too. We therefore extract once with those rules and write the result under both
 names, so belel_urx_rcmax.spef and belel_urx_rcmin.spef are the same file and no maximum or minimum RC corner of
 the process. A chip that needs real RC corners must extract them itself. The extraction is the router's, and it
-reads the worst setup path of the layout 8.0 ps slower than the sign-off's own extraction does (run full07).
+reads the worst setup path of each layout slower than the sign-off's own extraction does, by 7.9 ps at belel_urx and 6.1 ps at belel_urx_c64_cg.
 
 The committed constraints in constraints/ take each port budget's reference from a procedure of the sign-off
 command, which chip integration does not have. The hand-off SDCs are written from a timing session of the routed
 layout at the slow corner, so every budget is a plain set_input_delay or set_output_delay with its clock, its
 number and a reference pin. That pin is the clock pin of the register whose clock arrival in its domain is nearest
 the mean at the slow corner. Expressions are resolved to numbers, and every clock is propagated. Times are in ps
-and capacitances in fF, the units of the ASAP7 libraries, and the files do not set units. Note that the reference
-pins and the case analysis name cells of this netlist, so the SDCs hold only with it.
+and capacitances in fF, the units of the ASAP7 libraries, and the files do not set units. Every mode, shift
+included, is written from its committed file as it stands, so the shift SDC holds the scan flops' SE pins at 1, as
+section Clock gating describes. Note that the reference pins and the case analysis name cells of this netlist, so
+the SDCs hold only with it.
 
 Each timing model is written in a session of its own with one corner loaded, from its mode's SDC without the
 set_driving_cell lines, because the driving cell of a clock port would otherwise be counted into every arc. The
@@ -761,68 +609,19 @@ than the netlist there.
 
 belel_urx_power.csv lists each SRAM type with its count and the figure of the requirements as an estimate, then the
 Liberty power of the SRAM views (an estimate as well), the standard cells as the sign-off measured them, and the
-block total of the sign-off run. For belel_urx in run full07 these are 29.0, 49.38, 27.19 and 105.57 mW, and for
-belel_urx_c64 in run c64full01 32.0, 55.03, 28.11 and 115.14 mW, as in Power. The file of each level reads the SRAM
-figures from that level's locked limits.
+block total of the sign-off run, the figures of section Power. The file of each level reads the SRAM figures from
+that level's locked limits.
 
 ``make check-handoff`` reads the views back in a fresh OpenSTA session for each mode and corner, with the netlist,
 the SPEF of that corner and the mode's SDC. It fails when a port has no budget, apart from the scan outputs
 outside shift and the idle hclk and ts_clk ports in the test modes. It also fails when the worst setup or hold
 slack, to registers and macros or to outputs, is more than 10 ps from the sign-off figure of the same layout. The
-10 ps cover the 8.0 ps of the extraction and the reference pins, which are chosen at the slow corner only. The
+10 ps cover the extraction's difference and the reference pins, which are chosen at the slow corner only. The
 check reads the abstract too, which must have VDD and VSS pins on M8 and M9 and a signal pin for every port.
 ``make check-handoff-bad`` drops the output budget of map_ready from the func SDC and must see the check fail.
 
-The table compares the views of belel_urx (run final05) with the sign-off of the same layout (run full07). The 12
-output figures agree within 3.1 ps. In run c64full01 the views of belel_urx_c64 were built from the layout of run
-c64final01 and read back, and all 24 figures agree with the sign-off of c64full01 within 5.7 ps. The largest
-difference is capture setup at the slow corner.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Corner
-     - Setup, views (ps)
-     - Setup, sign-off (ps)
-     - Hold, views (ps)
-     - Hold, sign-off (ps)
-   * - func
-     - slow
-     - 39.49
-     - 47.49
-     - 34.88
-     - 34.04
-   * - func
-     - fast
-     - 268.74
-     - 268.12
-     - 6.21
-     - 4.50
-   * - shift
-     - slow
-     - 573.61
-     - 574.33
-     - 37.68
-     - 37.22
-   * - shift
-     - fast
-     - 729.84
-     - 730.16
-     - 6.21
-     - 4.50
-   * - capture
-     - slow
-     - 39.49
-     - 47.49
-     - 27.21
-     - 26.97
-   * - capture
-     - fast
-     - 268.74
-     - 268.12
-     - 6.19
-     - 4.50
+In runs full08 and cgfull02 the views were built from the layout of the same run and read back, and their 24
+figures agree with the sign-off within 7.9 ps at belel_urx and within 8.3 ps at belel_urx_c64_cg.
 
 Timing figures from views that rest on the SRAMs' typical-only models are estimates. The README's table gives the
 results measured on the last routed layout, and whether the block is signed off.

@@ -1,6 +1,107 @@
 Belel-URX releases
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 repairs six faults of function in the RTL that every level builds from, and one weakness of the
+shift-mode sign-off, and lays out ``belel_urx`` and ``belel_urx_c64_cg`` anew with them. The chip takes
+``belel_urx_c64_cg``: its views replace those of release 1.3, with the same ports, pins, pin order and outline.
+``belel_urx`` keeps the ports, pins and outline of release 1.0. Releases 1.1 (``belel_urx_c64``), 1.2
+(``belel_urx_c64_eco``) and 1.3 are frozen: they build at commit a19f037 with the commands of their sections below,
+and they keep the faults listed here. The late pass of stray early entries, the functional ECO of release 1.2, is
+part of the RTL of both levels, so eco/late_pass.patch and the ECO stages (flow/eco.mk) stay in the tree outside
+the build and run at a19f037.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Channels, SRAMs
+     - Die
+     - Signed off by
+     - Views, built by
+   * - belel_urx
+     - 48, 16
+     - 196.02 x 230.04 um, as release 1.0
+     - full08 (runs/signoff08.rst)
+     - ``make handoff``, in build/handoff/
+   * - belel_urx_c64_cg
+     - 64, 18
+     - 211.68 x 230.04 um, as releases 1.2 and 1.3
+     - cgfull02 (runs/signoff08.rst)
+     - ``make LEVEL=belel_urx_c64_cg handoff``, in build/c64_cg/handoff/
+
+Repairs
+~~~~~~~
+
+Each repair has a directed run of the testbench that fails on the RTL before it (Belel-URX verification, section
+Results).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Behaviour now
+     - Run
+   * - The sublayer's S bit was read from 0x80, which is the V bit
+     - S is 0x40 of the sublayer's first byte, and V is ignored
+     - test=sbit
+   * - A register write whose data phase met hresetn's fall wrote what HWDATA carried after the fall
+     - Such a write is abandoned, or completes with the data taken before the fall
+     - test=ahb_reset
+   * - At 48 channels, strays of channels whose grants retire by the scan filled the early-burst table for good
+       (review row E3)
+     - Each stray is freed once the scan retires the first later grant of its channel
+     - test=strays48, test=strays
+   * - A context write that the core finished just before a core reset could end with ERROR
+     - OKAY whenever the context was written, ERROR only when it was not
+     - test=ctx_reset
+   * - A 60-byte frame was dropped and made the next frame of its session a gap
+     - Frames from 60 bytes with a whole header are frames of their session
+     - test=short_frames
+   * - A timestamp held for one ts_clk cycle, or stopped, was neither counted nor flagged
+     - Every step other than +1 is judged on ts_clk, counted in TS_JUMPS and makes the timestamp invalid until
+       four clean steps have crossed
+     - test=ts_hold
+
+The sign-off's shift constraints held the scan_en port at 1, under which the timer passes no clock edge through
+a clock gate, so at ``belel_urx_c64_cg`` no chain link into or out of a gated register or SRAM was timed in shift.
+constraints/shift.sdc now holds the scan flops' SE pins instead, and every register and SRAM clock pin is clocked
+in shift at both levels (``make check-shift-clocks``).
+
+Changes seen by the chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Ports, clocks, pins, macros and the die are those of release 1.3 at ``belel_urx_c64_cg`` and of release 1.0 at
+  ``belel_urx``, judged by the frozen table of each level's sign-off.
+- Frames whose sublayer has S clear and V set are no longer sequence-checked, and frames with S at 0x40 are.
+  A sender that set 0x80 for sequenced data must set 0x40.
+- Register writes take four hclk cycles longer than reads (nine hclk cycles of data phase in simulation, against
+  five for a read).
+- Frames of 60 to 63 bytes are taken, TS_JUMPS counts a held or stopped timestamp, and a context write at a core
+  reset answers as it acted.
+- At ``belel_urx``, LATE counts the strays that the scan's retirements free, and a missing status beat that the
+  scan queues can come later by up to 132 core cycles for each grant that it retires in a round, as at the
+  64-channel levels since release 1.2.
+- Timing, parasitics and the views are new: at ``belel_urx`` setup +39.6 ps and hold at FF +10.6, +11.4 and +10.6 ps in
+  func, shift and capture, at ``belel_urx_c64_cg`` setup +49.9 ps and hold +12.2, +12.5 and +6.4 ps, with every gated
+  register and SRAM timed in shift.
+- The committed shift constraints hold the scan flops' SE pins at 1 in place of scan_en, and bound scan_en into
+  the OCC synchronisers, so the hand-off shift constraints of both levels come from them unchanged.
+
+Open points of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The starting utilization of ``belel_urx_c64_cg`` is 53.9% in release 1.2's outline, under the floorplan check's
+  54 to 58%.
+- The register gates stand one stage below a leaf-level buffer, not in place of a leaf buffer as planned (review
+  row G2).
+- Mutant survivors at 48 channels rtl/urx_burst_buffer.v:70 and rtl/urx_extract.v:300, and at the gated level
+  those two, rtl/urx_icg.v:16, rtl/urx_ram_2c128x64.v:38 and rtl/urx_grant_store.v:101 (runs/signoff08.rst).
+- The sign-off with --release was not run.
+- Row E4 stays open at every level.
+
 Release 1.3
 -----------
 

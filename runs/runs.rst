@@ -380,3 +380,53 @@ area without macros (13,202.1 um2 of macros at 48 channels, 14,606.6 um2 at 64).
      - 0 judged
      - 11,568.1
      - signoff07.rst
+   * - cgpre
+     - belel_urx_c64_cg, the late pass in rtl/ and the new shift constraints, clean clone of 26e667b
+     - synthesis to GDS, then the sign-off's frozen, slack and clock checks; 0 clock pins unclocked in shift
+     - +55.0 (sign-off)
+     - 0
+     - +1.4 (FF, sign-off)
+     - not read
+     - 0 router markers
+     - not read
+     - repair01.rst
+   * - cg1, r48a
+     - both levels, repaired RTL, clean clones of f27a6c2
+     - synthesis to GDS in six minutes each, then the sign-off's slack and electrical checks
+     - +49.9 (gated), +39.6 (48 channels), sign-off
+     - 0
+     - +6.4 (gated), +10.6 (48 channels), FF, sign-off
+     - 1 track on 1 edge (gated), 5 on 5 (48 channels), none short
+     - 0 router markers
+     - not read
+     - repair01.rst
+   * - full08
+     - belel_urx, make signoff on a clean clone of 870a22b
+     - the whole sign-off and the own checks; SIGNOFF PASS, every own check passed
+     - +39.6 (sign-off)
+     - 0
+     - +10.6 (FF, func and capture), +11.4 (shift)
+     - as r48a
+     - 0 judged
+     - 11,979.2
+     - signoff08.rst
+   * - cgfull02
+     - belel_urx_c64_cg, layout and make signoff-checks on a clean clone of 870a22b
+     - layout, then the whole sign-off and the own checks; SIGNOFF PASS, the floorplan check (utilization) and the clock check (core_clk insertion 355.4 ps) failed
+     - +49.9 (sign-off)
+     - 0
+     - +6.4 (FF, capture), +12.2 (func), +12.5 (shift)
+     - as cg1
+     - 0 judged
+     - 11,666.9
+     - signoff08.rst
+   * - power03
+     - belel_urx_c64_cg, the layout of cgfull02
+     - power by group on the workload and at idle: standard cells 19.24 and 15.09 mW, block 60.79 and 50.72 mW
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - power03.rst

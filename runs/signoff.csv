@@ -1,19 +1,19 @@
 name,figure,value
 belel_urx,bench_bits_per_cycle,128
 belel_urx,bench_cycles_per_packet,4
-belel_urx,cell_area_um2,11914.9
+belel_urx,cell_area_um2,11979.2
 belel_urx,core_area_um2,43270.5
 belel_urx,die_area_um2,45092.4
-belel_urx,excepted_endpoints,1215
-belel_urx,exceptions,50
-belel_urx,hold_slack_ns,0.004501
-belel_urx,max_delays_ns,8
+belel_urx,excepted_endpoints,1224
+belel_urx,exceptions,52
+belel_urx,hold_slack_ns,0.010561
+belel_urx,max_delays_ns,12
 belel_urx,period_ns,1
-belel_urx,power_mw,105.569
-belel_urx,setup_slack_ns,0.047494
-belel_urx,synth_cells,65877
-belel_urx,timed_endpoints,93815
-belel_urx,wire_length_um,592783
+belel_urx,power_mw,105.249
+belel_urx,setup_slack_ns,0.039637
+belel_urx,synth_cells,66510
+belel_urx,timed_endpoints,94069
+belel_urx,wire_length_um,592064
 belel_urx_c64,bench_bits_per_cycle,128
 belel_urx_c64,bench_cycles_per_packet,4
 belel_urx_c64,cell_area_um2,12408.2
@@ -31,19 +31,19 @@ belel_urx_c64,timed_endpoints,96371
 belel_urx_c64,wire_length_um,615465
 belel_urx_c64_cg,bench_bits_per_cycle,128
 belel_urx_c64_cg,bench_cycles_per_packet,4
-belel_urx_c64_cg,cell_area_um2,11568.1
+belel_urx_c64_cg,cell_area_um2,11666.9
 belel_urx_c64_cg,core_area_um2,46805.3
 belel_urx_c64_cg,die_area_um2,48694.9
-belel_urx_c64_cg,excepted_endpoints,1215
-belel_urx_c64_cg,exceptions,50
-belel_urx_c64_cg,hold_slack_ns,0.001706
-belel_urx_c64_cg,max_delays_ns,8
+belel_urx_c64_cg,excepted_endpoints,1232
+belel_urx_c64_cg,exceptions,52
+belel_urx_c64_cg,hold_slack_ns,0.006429
+belel_urx_c64_cg,max_delays_ns,12
 belel_urx_c64_cg,period_ns,1
-belel_urx_c64_cg,power_mw,60.9914
-belel_urx_c64_cg,setup_slack_ns,0.060813
-belel_urx_c64_cg,synth_cells,52606
-belel_urx_c64_cg,timed_endpoints,98126
-belel_urx_c64_cg,wire_length_um,575171
+belel_urx_c64_cg,power_mw,60.5179
+belel_urx_c64_cg,setup_slack_ns,0.049945
+belel_urx_c64_cg,synth_cells,53175
+belel_urx_c64_cg,timed_endpoints,98704
+belel_urx_c64_cg,wire_length_um,573484
 belel_urx_c64_eco,bench_bits_per_cycle,128
 belel_urx_c64_eco,bench_cycles_per_packet,4
 belel_urx_c64_eco,cell_area_um2,12437.6
