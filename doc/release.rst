@@ -93,6 +93,8 @@ Changes seen by the chip
 Open points of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- At ``belel_urx_c64_cg`` the project's clock check reads 355.4 ps of core_clk insertion at SS, against 350 ps, at
+  the clock pin of a session context SRAM behind its gate. The registers arrive by 304.4 ps.
 - The starting utilization of ``belel_urx_c64_cg`` is 53.9% in release 1.2's outline, under the floorplan check's
   54 to 58%.
 - The register gates stand one stage below a leaf-level buffer, not in place of a leaf buffer as planned (review
