@@ -13,7 +13,7 @@ slices serve the chip plan's 512 channels and which the chip takes, and `belel_u
 SRAMs, which stays offered. Release 1.4 repairs six faults of function and the shift-mode timing of the gated
 registers (doc/release.rst), and both levels are laid out anew in the outline and pins that the chip already
 has. The earlier releases 1.1 (`belel_urx_c64`), 1.2 (`belel_urx_c64_eco`) and 1.3 (`belel_urx_c64_cg` as first
-released) are frozen and keep those six faults: the sublayer's S bit read from 0x80, an AHB write at hresetn's
+released) are frozen and keep the faults that release 1.4 repairs: the sublayer's S bit read from 0x80, an AHB write at hresetn's
 fall, a context write at a core reset answered ERROR, 60-byte frames dropped, a held timestamp not flagged, and,
 in release 1.1, strays that fill the early-burst table (review row E3). They build at commit a19f037, as does release 1.0's layout of
 `belel_urx`, and the ECO scripts and patch of release 1.2 run there; those stay in flow/ and eco/ outside this
@@ -102,8 +102,8 @@ Open:
   after the fourth clean step, and no frame under 60 bytes is sent.
 - Row E4 stays open (the interface requires a grant before the first segment of its burst).
 - The sign-off with --release was not run for release 1.4.
-- Releases 1.1, 1.2 and 1.3, and release 1.0's layout of `belel_urx`, keep the six faults that release 1.4
-  repairs. They build at commit a19f037.
+- Releases 1.1, 1.2 and 1.3, and release 1.0's layout of `belel_urx`, keep the faults that release 1.4 repairs
+  (the stray fault only at 1.0 and 1.1). They build at commit a19f037.
 
 The figures of this README are those of the runs named above, on layouts built from commit 870a22b; the commits
 after it add records, documents and the pending list, not inputs of the layouts. The landing checks took 14
