@@ -82,8 +82,12 @@ foreach entry $::sram_clock_pins {
 }
 
 # SRAM CLOCK GATES
-# Each SRAM gate joins the nearest leaf net of its clock that feeds register gates, so that it stands where a
-# register gate would. A clock without such nets feeds the gate like a bare SRAM pin above.
+# An SRAM gate stands at its macro's clock pin, often tens of microns from any leaf buffer. Hung on a leaf net,
+# it loaded a buffer sized for a cluster of register gates with a long wire, and its SRAM came out later than
+# every register. Each gate therefore gets the tree's largest buffer of its own, beside the nearest leaf buffer
+# that feeds register gates and fed from the same net, so the SRAM gate is clocked with the register gates.
+# Leaves that feed only registers sit a stage deeper and are passed over. A clock without register gates
+# takes its nearest leaf buffer.
 proc ::feeds_gates {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -93,54 +97,54 @@ proc ::feeds_gates {net} {
   return 0
 }
 
+set leaf_buffers [dict create]
+foreach entry $::sram_clock_gates {
+  set root_name [lindex $entry 1]
+  if {[dict exists $leaf_buffers $root_name]} {
+    continue
+  }
+  set all_leaves {}
+  set gate_leaves {}
+  foreach net [::tree_leaves [$block findNet $root_name]] {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend all_leaves [$driver getInst]
+        if {[::feeds_gates $net]} {
+          lappend gate_leaves [$driver getInst]
+        }
+      }
+    }
+  }
+  dict set leaf_buffers $root_name [expr {[llength $gate_leaves] > 0 ? $gate_leaves : $all_leaves}]
+}
+
+set gate_feed_cell BUFx12_ASAP7_75t_SL
 foreach entry $::sram_clock_gates {
   lassign $entry iterm root_name
   lassign [::center [[$iterm getInst] getBBox]] pin_x pin_y
   set best ""
   set best_distance 0
-  foreach net [::tree_leaves [$block findNet $root_name]] {
-    if {![::feeds_gates $net]} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      lassign [::center [[$driver getInst] getBBox]] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+  foreach leaf [dict get $leaf_buffers $root_name] {
+    lassign [::center [$leaf getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
     }
   }
-  set gate_name [string map {\\ ""} [[$iterm getInst] getName]]
-  if {$best ne ""} {
-    $iterm connect $best
-    puts [format "cts: %s on %s, %.1f um from its driver" $gate_name [$best getName] [expr {double($best_distance) / $dbu}]]
-    continue
-  }
-  set best ""
-  foreach net [::tree_leaves [$block findNet $root_name]] {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      lassign [::center [[$driver getInst] getBBox]] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best [$driver getInst]
-        set best_distance $distance
-      }
-    }
+
+  # An inverting leaf would feed the gate the opposite phase.
+  if {![string match BUF* [[$best getMaster] getName]]} {
+    error "cts: leaf driver [$best getName] of $root_name is not a buffer"
   }
   foreach input [$best getITerms] {
     if {[$input isInputSignal]} {
       $iterm connect [$input getNet]
     }
   }
+  set gate_name [string map {\\ ""} [[$iterm getInst] getName]]
   lassign [$best getLocation] x y
-  insert_buffer -load_pins [get_pins [[$iterm getInst] getName]/CLK] -buffer_cell [[$best getMaster] getName] \
+  insert_buffer -load_pins [get_pins [[$iterm getInst] getName]/CLK] -buffer_cell $gate_feed_cell \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name sram_clock_buf$sram_index -net_name sram_clock$sram_index
   incr sram_index
