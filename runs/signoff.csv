@@ -31,19 +31,19 @@ belel_urx_c64,timed_endpoints,96371
 belel_urx_c64,wire_length_um,615465
 belel_urx_c64_cg,bench_bits_per_cycle,128
 belel_urx_c64_cg,bench_cycles_per_packet,4
-belel_urx_c64_cg,cell_area_um2,11666.9
+belel_urx_c64_cg,cell_area_um2,11623.8
 belel_urx_c64_cg,core_area_um2,46805.3
 belel_urx_c64_cg,die_area_um2,48694.9
 belel_urx_c64_cg,excepted_endpoints,1232
 belel_urx_c64_cg,exceptions,52
-belel_urx_c64_cg,hold_slack_ns,0.006429
+belel_urx_c64_cg,hold_slack_ns,0.008247
 belel_urx_c64_cg,max_delays_ns,12
 belel_urx_c64_cg,period_ns,1
-belel_urx_c64_cg,power_mw,60.5179
-belel_urx_c64_cg,setup_slack_ns,0.049945
+belel_urx_c64_cg,power_mw,60.5989
+belel_urx_c64_cg,setup_slack_ns,0.043913
 belel_urx_c64_cg,synth_cells,53175
 belel_urx_c64_cg,timed_endpoints,98704
-belel_urx_c64_cg,wire_length_um,573484
+belel_urx_c64_cg,wire_length_um,570657
 belel_urx_c64_eco,bench_bits_per_cycle,128
 belel_urx_c64_eco,bench_cycles_per_packet,4
 belel_urx_c64_eco,cell_area_um2,12437.6
