@@ -425,12 +425,13 @@ miss.
        single sink can also be left without a tree.
      - serious
      - urx_icg takes the cell's drive as a parameter, and the SRAM wrappers use DRIVE 8 (ICGx8DC_ASAP7_75t_L,
-       about 54 ps of slew and 37 ps of delay into 35 fF at SS). The gate moves to its SRAM's clock pin, comes
-       off the tree while it is built and then joins the nearest leaf net that feeds register gates, so it takes
-       the place of the SRAM's own clock buffer and the SRAM is clocked like the gated registers around it.
+       about 54 ps of slew and 37 ps of delay into 35 fF at SS). The gate moves to its SRAM's clock pin and
+       comes off the tree while it is built. It then gets a BUFx12 of its own beside the nearest leaf-level
+       buffer that feeds register gates, fed from that buffer's input net, so the SRAM is clocked with the gated
+       registers around it.
      - clock slew, insertion and SRAM-input hold at SS and FF in every mode of the level's sign-off, and
-       ``make check-clocks``, which counts every SRAM clock pin, the FIFO write clocks included (runs/cg01.rst,
-       runs/signoff07.rst)
+       ``make check-clocks``, which counts every SRAM clock pin, the FIFO write clocks included: core_clk 326.3
+       ps, latest sink an SRAM clock pin (runs/cg01.rst, runs/signoff09.rst)
    * - G2
      - A gate at the root of each group of sinks puts every gated register one tree level deeper (an x1 gate
        takes 42 to 71 ps at SS), and one gate for each synthesized enable spreads a shared enable over a whole
@@ -441,11 +442,11 @@ miss.
        leaves banks under eight bits ungated. Gates are placed at their registers and are the x8 DC cell, which
        drives a spread bank with no buffer behind it. The tree builder still hangs each gate below a leaf-level
        buffer and balances the ungated registers to that level, so the tree has one stage more than release
-       1.2's. Its trunk is faster, and the registers arrive at 269 to 312 ps, 10 ps later at the median. The
-       other arrangements tried are in runs/cg01.rst.
+       1.2's. Its trunk is faster, and the registers arrive at 284.5 to 313.4 ps. The other arrangements
+       tried are in runs/cg01.rst.
      - insertion and skew of each domain by ``make check-clocks`` and in the sign-off, beside release 1.2's,
-       with the stage table in Belel-URX specification, section Clock gating (core_clk 325.1 ps and 56.1 ps in
-       run cg01, against 302.1 and 44.1)
+       with the stage table in Belel-URX specification, section Clock gating (core_clk 326.3 ps and 41.8 ps in
+       run cgfull03, against 302.1 and 44.1)
    * - G3
      - Exclusions were to be judged at placed timing, where the clocks are ideal and an enable into a gate is
        checked against the same edge as its registers. After the tree the gate's clock comes earlier by the gate
@@ -469,7 +470,7 @@ miss.
        gates' SE stays free, for the flow and the sign-off alike (constraints/shift.sdc). The tree stage stops when
        a register or SRAM clock pin gets no clock edge in shift.
      - ``make check-shift-clocks`` on the final DEF in the open timer: 0 of about 15,235 clock pins unclocked,
-       and 9,463 with the scan_en port held as well, its bad input (run cgfull02); hold at FF in shift in the
+       and 9,463 with the scan_en port held as well, its bad input (runs cgfull02 and cgfull03); hold at FF in shift in the
        level's sign-off, with the gated chain links timed
 
 Checked and found sound: the session-context loop (read in cycle 0, write in cycle 3, next read in cycle 4 at the

@@ -773,8 +773,8 @@ not to use, so repair never changes a gate's cell or adds one.
      - flow/gates_floorplan.tcl, taken off by flow/cts_pre.tcl
    * - clock tree
      - SRAM gates
-     - at the SRAM clock pin, off the tree while it is built, then on the nearest leaf net that feeds register
-       gates
+     - at the SRAM clock pin, off the tree while it is built, then behind a BUFx12 of its own beside the
+       nearest leaf buffer that feeds register gates
      - flow/cts_pre.tcl, flow/cts_post.tcl
    * - hold repair after the tree
      - setup that hold repair in the test modes may spend
@@ -809,10 +809,11 @@ Clock tree
 The tree builder takes a register gate's clock pin as a sink and balances the branch behind it. It hangs the
 gates below leaf-level buffers and gives most ungated registers a second buffer to match, so the tree has one
 stage more than release 1.2's, with a faster trunk. An SRAM gate moves to its macro's clock pin and comes off the
-tree while it is built. Afterwards it joins the nearest leaf net that feeds register gates, so the SRAM is clocked
-like the gated registers around it, and the gate drives its pin alone. Where a clock has no such net the gate is
-fed as a bare SRAM pin is at the other levels, by a buffer beside the nearest leaf buffer. The tries that led here
-are in runs/cg01.rst.
+tree while it is built. Afterwards it gets a BUFx12 of its own, placed beside the nearest leaf buffer that feeds
+register gates and fed from that buffer's input net, and the gate drives its pin alone. The SRAM gate is then
+clocked at the time of a register gate however far its macro stands from the leaf, and the SRAMs come out within
+13 ps of the latest register (Belel-URX specification, section Clock gating). A clock without register gates
+would take its nearest leaf buffer. The tries that led here are in runs/cg01.rst and runs/signoff09.rst.
 
 ``make LEVEL=belel_urx_c64_cg clocks-4_cts`` gives insertion and skew per domain on estimated wires after the
 tree, with the gated sinks counted. The clock check counts every SRAM clock pin by name, because the timer lists

@@ -26,28 +26,35 @@ level has clock gates.
      - 512 channels, the chip plan
      - 8, 18
      - 0x55524001
-     - release 1.4, signed off by run cgfull02
+     - release 1.5, signed off by run cgfull03
    * - belel_urx_c64, belel_urx_c64_eco and belel_urx_c64_cg as released in 1.3
      - 64
      - 512 channels, the chip plan
      - 8, 18
      - 0x55524001
      - releases 1.1, 1.2 and 1.3, frozen, built at commit a19f037
+   * - belel_urx_c64_cg as released in 1.4
+     - 64
+     - 512 channels, the chip plan
+     - 8, 18
+     - 0x55524001
+     - release 1.4, frozen, built at commit 870a22b
 
-The chip takes belel_urx_c64_cg of release 1.4 in place of the views of release 1.3. Its ports, pins, pin order
-and outline are those of release 1.3, which has those of release 1.2, and the frozen table of its sign-off holds
+The chip takes belel_urx_c64_cg of release 1.5 in place of the views of release 1.4. Its ports, pins, pin order
+and outline are those of releases 1.2 to 1.4, and the frozen table of its sign-off holds
 them to release 1.2's routed DEF. belel_urx keeps the ports, pins, pin order and outline of release 1.0, held by a
-frozen table of its own. The frozen releases keep the faults that release 1.4 repairs, and these notes at commit
+frozen table of its own. Releases 1.1 to 1.3 keep the faults that release 1.4 repairs, and these notes at commit
 a19f037 describe them.
 
 The ID register (address 0x000) reads 0x5552 in bits [31:16], the channel count in bits [15:8] and 0x01 in bits
 [7:0]. Software can tell the channel counts apart by it, but not the releases of one count, so belel_urx_c64_cg
-of release 1.4 reads as releases 1.1 to 1.3 do.
+of release 1.5 reads as releases 1.1 to 1.4 do.
 
 These notes give what the chip must provide around the block and what it gets back. The rules and sizes behind them
 are in Belel-URX specification, and the port list, formats, registers and reset behaviour in Belel-URX interface.
-The measured figures of release 1.4 come from the sign-off runs full08 (belel_urx) and cgfull02
-(belel_urx_c64_cg), recorded in runs/signoff08.rst, and from the project's own checks in those runs.
+The measured figures come from the sign-off runs full08 (belel_urx, release 1.4, runs/signoff08.rst) and cgfull03
+(belel_urx_c64_cg, release 1.5, runs/signoff09.rst), and from the project's own checks in those runs. Release 1.5
+changes only the clock tree of belel_urx_c64_cg below its placement (Belel-URX releases, Release 1.5).
 
 Release 1.4
 -----------
@@ -80,13 +87,16 @@ Clock gating
 
 belel_urx_c64_cg is built from rtl/ directly, with 64 channels and the define URX_CLOCK_GATING. It has the function
 of belel_urx at 64 channels, cycle for cycle at every port in every mode, with clock gates in front of
-9,443 of its 15,217 registers and of every SRAM clock. The chip takes its views in place of those of release 1.3.
+9,443 of its 15,217 registers and of every SRAM clock. The chip takes its views in place of those of release 1.4.
 
 * Ports, pins, pin order, pin layers, outline, clocks, resets, macros, SRAMs and the ID register are those of
-  release 1.3, and the frozen table of its sign-off holds ports, pins, pin order and outline to release 1.2's
-  routed DEF, which release 1.3 shares. Placement, the clock tree and the routes are new, so timing, parasitics
-  and the views are new.
-* The worst slacks are +49.9 ps of setup at SS and +12.2, +12.5 and +6.4 ps of hold at FF in func, shift and capture. Insertion delay and skew at the slow corner are 355.4 ps and 70.2 ps on core_clk and 268.9 ps and 40.4 ps on mac_clk by the project's clock check, which counts the SRAM clock pins. The latest core_clk sink is the clock pin of a session context SRAM behind its gate, 5.4 ps over the 350 ps of the specification (an open point of release 1.4), while the registers arrive by 304.4 ps (sign-off).
+  releases 1.3 and 1.4, and the frozen table of its sign-off holds ports, pins, pin order and outline to release
+  1.2's routed DEF, which those releases share. Synthesis, placement and the chains are those of release 1.4. The
+  clock tree and the routes are new, so timing, parasitics and the views are new.
+* The worst slacks are +43.9 ps of setup at SS and +8.6, +8.6 and +8.2 ps of hold at FF in func, shift and
+  capture. Insertion delay and skew at the slow corner are 326.3 ps and 41.8 ps on core_clk and 263.3 ps and
+  33.9 ps on mac_clk by the project's clock check, which counts the SRAM clock pins. Each SRAM gate has a clock
+  buffer of its own, and the latest core_clk sink is the clock pin of grant bank 5.
 * Power on the workload is given in section Power (estimates). Most of what the gates save in the SRAMs is that of
   the abstract SRAM model, which charges its clock energy at every edge. A compiler SRAM with CE low already draws
   less, so the chip should expect less of that part on real macros.
@@ -100,9 +110,9 @@ of belel_urx at 64 channels, cycle for cycle at every port in every mode, with c
   SE free, so the sign-off times every gated register and SRAM in shift, and the hand-off shift constraints are
   written from them unchanged. A chip that writes its own shift constraints around the block must do the same, or
   it loses the gated registers and SRAMs from its shift timing.
-* Power planning. The current follows the traffic. By the project's power report on the layout of release 1.4,
-  one slice draws 50.7 mW at idle and 60.8 mW on the workload (run power03), so eight slices that go from idle to line rate together add eight times the
-  difference, about 81 mW (about 128 mA at 0.63 V), which the chip's supply and decoupling plan must hold. The idle figure includes
+* Power planning. The current follows the traffic. By the project's power report on the layout of release 1.5,
+  one slice draws 50.9 mW at idle and 60.9 mW on the workload (run power04), so eight slices that go from idle to
+  line rate together add eight times the difference, about 80 mW (about 127 mA at 0.63 V), which the chip's supply and decoupling plan must hold. The idle figure includes
   the requirements' 32 mW of SRAM power, which is an estimate.
 
 Ports by edge
@@ -408,7 +418,7 @@ inverts, and hold repair puts inverters on some links as well. A bit leaves a ch
 inversion count is odd. The chains are stitched in each layout, so lengths, orders and inversions are those of
 the layout, and the pattern generator must take them from the hand-off netlist of its level. Section Release 1.4
 gives the lengths of belel_urx and section Clock gating those of belel_urx_c64_cg. The scan check of each sign-off
-run shifts 96 bits past each length through every chain, and in runs full08 and cgfull02 it found
+run shifts 96 bits past each length through every chain, and in runs full08 and cgfull03 it found
 no error, with the 522 register and SRAM gates open in the gated level.
 
 .. list-table::
@@ -476,7 +486,7 @@ Power
 
 The supplies are VDD and VSS, 0.63 V at the slow corner, at every level. Their pins are the block's straps on M8
 and M9, and sign-off feeds each rail over its pin shapes on M9 (nine in belel_urx, ten in belel_urx_c64_cg), which
-is how the chip connects to them. The figures below are those of the sign-off runs full08 and cgfull02, at the
+is how the chip connects to them. The figures below are those of the sign-off runs full08 and cgfull03, at the
 slow corner with the activity of the testbench's workload run. Eight slices draw eight times the power and current
 of one. Every figure that includes the SRAMs is an estimate, because the SRAM views are typical only and come from
 an abstract model. Sign-off adds the requirements' figure for each SRAM to its own Liberty power, so the block's
@@ -491,7 +501,7 @@ macro.
      - belel_urx_c64_cg
    * - standard cells
      - 26.9 mW
-     - 18.8 mW
+     - 18.9 mW
    * - SRAMs, their Liberty views (estimate)
      - 49.4 mW
      - 9.7 mW
@@ -500,7 +510,7 @@ macro.
      - 32.0 mW
    * - block (estimate)
      - 105.2 mW
-     - 60.5 mW
+     - 60.6 mW
    * - supply current at 0.63 V (estimate)
      - 167 mA
      - 96 mA
@@ -509,13 +519,13 @@ macro.
      - 7.6 mV (1.20%)
    * - static IR drop inside the block, VSS (estimate)
      - 12.5 mV (1.98%)
-     - 7.8 mV (1.24%)
+     - 8.0 mV (1.27%)
 
 The IR drop limit of the block is 18.9 mV (3% of 0.63 V) on each rail at both levels. The block's drop is taken
 from its own pins with an ideal supply at them. The chip's grid drop down to those pins adds to it, so the chip
 must share its budget out between the two levels. A chip that holds its cells to 3% of 0.63 V has 18.9 mV less the
 block's drop in the table left for its own grid up to the block's pins, and with the block at its limit nothing is
-left. The worst drop lies at the MAC FIFO's lower register file (u_mac_fifo/u_ram_low) at both levels.
+left. The worst drop lies at or beside the MAC FIFO's lower register file (u_mac_fifo/u_ram_low) at both levels.
 
 Open points
 -----------
@@ -620,8 +630,8 @@ slack, to registers and macros or to outputs, is more than 10 ps from the sign-o
 check reads the abstract too, which must have VDD and VSS pins on M8 and M9 and a signal pin for every port.
 ``make check-handoff-bad`` drops the output budget of map_ready from the func SDC and must see the check fail.
 
-In runs full08 and cgfull02 the views were built from the layout of the same run and read back, and their 24
-figures agree with the sign-off within 7.9 ps at belel_urx and within 8.3 ps at belel_urx_c64_cg.
+In runs full08 and cgfull03 the views were built from the layout of the same run and read back, and their 24
+figures agree with the sign-off within 7.9 ps at belel_urx and within 6.7 ps at belel_urx_c64_cg.
 
 Timing figures from views that rest on the SRAMs' typical-only models are estimates. The README's table gives the
 results measured on the last routed layout, and whether the block is signed off.

@@ -1,6 +1,55 @@
 Belel-URX releases
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 lays out ``belel_urx_c64_cg`` again with a mended clock tree, so that every register and SRAM clock
+pin of core_clk and mac_clk arrives within the specification's 350 ps at SS in every mode. Each SRAM gate now has
+a BUFx12 of its own, beside the nearest leaf buffer that feeds register gates and fed from that buffer's input
+net, instead of a place on a leaf net (flow/cts_post.tcl). RTL, constraints, synthesis and placement are those of
+release 1.4, and so are the function and the ports. The chip takes this level's views in place of those of
+release 1.4. ``belel_urx`` has no SRAM gate, its routed DEF is unchanged, and it stays release 1.4. Release 1.4's
+layout of ``belel_urx_c64_cg`` builds at commit 870a22b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Channels, SRAMs
+     - Die
+     - Signed off by
+     - Views, built by
+   * - belel_urx_c64_cg
+     - 64, 18
+     - 211.68 x 230.04 um, as releases 1.2 to 1.4
+     - cgfull03 (runs/signoff09.rst)
+     - ``make LEVEL=belel_urx_c64_cg handoff``, in build/c64_cg/handoff/
+
+Changes seen by the chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Ports, clocks, pins, macros, the die and the behaviour at every port are those of release 1.4, judged by the
+  frozen table against release 1.2's routed DEF.
+- The clock tree, the routes and the parasitics are new below the placement, and the chains keep their lengths
+  and order. core_clk insertion is 326.3 ps and skew 41.8 ps, mac_clk 263.3 ps and 33.9 ps, by the project's clock
+  check with the SRAM clock pins counted.
+- Setup is +43.9 ps at SS and hold at FF +8.6, +8.6 and +8.2 ps in func, shift and capture. The SRAMs are
+  clocked up to 50 ps earlier than in release 1.4, and the least hold margin in func and shift is now at a
+  context SRAM's write data.
+- Power on the workload is 60.6 mW by the sign-off and 60.87 mW by the project's report, standard cells 19.32 mW
+  (estimates).
+
+Open points of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The starting utilization is 53.9% in release 1.2's outline, under the floorplan check's 54 to 58%.
+- The register gates stand one stage below a leaf-level buffer (review row G2).
+- Mutant survivors rtl/urx_burst_buffer.v:70, rtl/urx_extract.v:300, rtl/urx_icg.v:16, rtl/urx_ram_2c128x64.v:38
+  and rtl/urx_grant_store.v:101, as in release 1.4.
+- The sign-off with --release was not run, since the floorplan row is open.
+- Row E4 stays open.
+
 Release 1.4
 -----------
 
@@ -94,7 +143,7 @@ Open points of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - At ``belel_urx_c64_cg`` the project's clock check reads 355.4 ps of core_clk insertion at SS, against 350 ps, at
-  the clock pin of a session context SRAM behind its gate. The registers arrive by 304.4 ps.
+  the clock pin of a session context SRAM behind its gate. The registers arrive by 304.4 ps. Release 1.5 mends it.
 - The starting utilization of ``belel_urx_c64_cg`` is 53.9% in release 1.2's outline, under the floorplan check's
   54 to 58%.
 - The register gates stand one stage below a leaf-level buffer, not in place of a leaf buffer as planned (review

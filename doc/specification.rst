@@ -28,7 +28,7 @@ at-speed capture).
      - 6
      - 16
      - 384
-     - release 1.0, signed off by run full07
+     - releases 1.0 and 1.4, signed off by runs full07 and full08
    * - belel_urx_c64
      - 64
      - 8
@@ -46,7 +46,7 @@ at-speed capture).
      - 8
      - 18
      - 512, as the chip plan
-     - release 1.3 with clock gating, sign-off in runs/
+     - releases 1.3, 1.4 and 1.5 with clock gating, signed off by runs cgfull01, cgfull02 and cgfull03
 
 The module is belel_urx at every level, with the same ports. Everything seen at the ports and registers, with
 the field tables, is in Belel-URX interface, and the units' streams are in Belel-URX units and internal
@@ -1624,11 +1624,12 @@ Clock tree
 The tree builder treats a register gate's clock pin as a sink of a leaf-level buffer and balances the ungated
 registers to the gated level, mostly by one more buffer above their leaf. A register gate therefore stands one
 stage below a leaf-level buffer, among its registers, and drives them with no buffer behind it. An SRAM gate
-stands at its macro's clock pin and is fed from the nearest leaf net that feeds register gates, so the SRAM is
-clocked like the gated registers around it. The OCC gate and select stay at the head of their domain.
+stands at its macro's clock pin and has a BUFx12 of its own, placed beside the nearest leaf-level buffer that
+feeds register gates and fed from that buffer's input net. The gate thus gets its edge at the time of a register
+gate however far its macro is from the leaf. The OCC gate and select stay at the head of their domain.
 
-The figures are late arrivals at SS in functional mode on the routed layout of run cg01 with its extracted
-parasitics, beside those of belel_urx_c64_eco on its sign-off database.
+The figures are late arrivals at SS in functional mode with extracted parasitics, on the routed layout of run
+cgfull03 for this level and on the sign-off database of belel_urx_c64_eco.
 
 .. list-table::
    :header-rows: 1
@@ -1638,30 +1639,35 @@ parasitics, beside those of belel_urx_c64_eco on its sign-off database.
      - belel_urx_c64_cg (ps)
    * - port, OCC gate and select, at the select's output
      - 52.5
-     - 51.8
-   * - trunk, four levels of BUFx12 and BUFx8, at the inputs of the leaf level
+     - 49.8
+   * - trunk, at the inputs of the leaf-level buffers (for this level, those that feed register gates)
      - 219.9 to 233.1
-     - 204 to 210
+     - 195.3 to 250.1 (median 232.6)
    * - leaf-level buffers, at their outputs
      - 258.0 to 271.1 (at the registers)
-     - 242 to 260
+     - 231.2 to 284.4
    * - registers, behind a register gate or a second leaf buffer
      - up to 271.1
-     - 269.0 to 311.6 (median 280.9)
+     - 284.5 to 313.4 (median 297.7)
+   * - SRAM gate buffers, at their inputs
+     - no gates
+     - 228.6 to 248.3
    * - SRAM clock pins
      - 268.5 to 302.3
-     - 281.7 to 325.1
+     - 294.0 to 326.3
    * - insertion, latest sink, against 350
      - 302.1
-     - 325.1
+     - 326.3
    * - skew, against 80
      - 44.1
-     - 56.1
+     - 41.8
 
-On mac_clk the insertion is 249.7 ps and the skew 32.4 ps, against 251.5 and 22.4 ps of belel_urx_c64_eco when
+On mac_clk the insertion is 263.3 ps and the skew 33.9 ps, against 251.5 and 22.4 ps of belel_urx_c64_eco when
 the FIFO write clocks are counted (the project's clock check counted them from this level on, see
-doc/verification.rst). The SRAM branches take about 23 ps of core_clk's margin, because the gate that an SRAM
-shares with no register is fed over up to 56 um of the leaf net and drives its pin alone.
+doc/verification.rst). An SRAM pin comes 64 to 78 ps after the input of its gate's buffer (buffer, wire to the
+macro, gate and pin), against 41 to 74 ps (median 64) from a leaf buffer's input to the registers behind its
+register gates, so the SRAMs are the latest sinks by up to 13 ps. The latest is grant bank 5, whose buffer is
+fed from a trunk net that arrives 15 ps after the median.
 
 Timing of the enables
 ~~~~~~~~~~~~~~~~~~~~~

@@ -430,3 +430,53 @@ area without macros (13,202.1 um2 of macros at 48 channels, 14,606.6 um2 at 64).
      - not read
      - not read
      - power03.rst
+   * - cg3a
+     - belel_urx_c64_cg, each SRAM gate behind a BUFx12 beside the nearest leaf buffer of any kind (working tree)
+     - clock tree; core_clk insertion 367.3 ps on estimated wires, the SRAM gates clocked a stage late
+     - +27.4 (tree stage)
+     - not read
+     - +15.0 (tree stage)
+     - not run
+     - not run
+     - not read
+     - signoff09.rst
+   * - cg3
+     - belel_urx_c64_cg, the buffer beside the nearest leaf buffer that feeds register gates (f2378a9)
+     - GDS; core_clk insertion 349.9 ps on estimated wires, 326.3 ps routed
+     - +22.5 (tree stage)
+     - not read
+     - +15.0 (tree stage)
+     - 3 tracks on 3 edges, none short
+     - 0 router markers
+     - not read
+     - signoff09.rst
+   * - r48d
+     - belel_urx at f2378a9 (working tree)
+     - final DEF, byte for byte that of full08
+     - as full08
+     - as full08
+     - as full08
+     - as full08
+     - as full08
+     - as full08
+     - signoff09.rst
+   * - cgfull03
+     - belel_urx_c64_cg, make signoff on a clean clone of f2378a9
+     - the whole sign-off and the own checks; SIGNOFF PASS, the clock check passed (core_clk 326.3 ps), the floorplan check (utilization) failed
+     - +43.9 (sign-off)
+     - 0
+     - +8.2 (FF, capture), +8.6 (func and shift)
+     - as cg3
+     - 0 judged
+     - 11,623.8
+     - signoff09.rst
+   * - power04
+     - belel_urx_c64_cg, the layout of cgfull03
+     - power by group on the workload and at idle: standard cells 19.32 and 15.26 mW, block 60.87 and 50.89 mW
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - power04.rst

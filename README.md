@@ -7,110 +7,109 @@ bursts to reassembly in grant order, reporting grants whose bursts never came. I
 1.0 GHz core clock with settings and counters behind AHB-Lite, signed off in functional, scan shift and at-speed
 capture modes.
 
-This tree builds two levels from the same RTL and scripts, both release 1.4: `belel_urx_c64_cg`, with 64
-upstream channels, 18 SRAM macros and clock gates in front of most registers and every SRAM clock, whose eight
-slices serve the chip plan's 512 channels and which the chip takes, and `belel_urx`, with 48 channels and 16
-SRAMs, which stays offered. Release 1.4 repairs six faults of function and the shift-mode timing of the gated
-registers (doc/release.rst), and both levels are laid out anew in the outline and pins that the chip already
-has. The earlier releases 1.1 (`belel_urx_c64`), 1.2 (`belel_urx_c64_eco`) and 1.3 (`belel_urx_c64_cg` as first
-released) are frozen and keep the faults that release 1.4 repairs: the sublayer's S bit read from 0x80, an AHB write at hresetn's
-fall, a context write at a core reset answered ERROR, 60-byte frames dropped, a held timestamp not flagged, and,
-in release 1.1, strays that fill the early-burst table (review row E3). They build at commit a19f037, as does release 1.0's layout of
-`belel_urx`, and the ECO scripts and patch of release 1.2 run there; those stay in flow/ and eco/ outside this
-build.
+This tree builds two levels from the same RTL and scripts: `belel_urx_c64_cg`, release 1.5, with 64 upstream
+channels, 18 SRAM macros and clock gates in front of most registers and every SRAM clock, whose eight slices serve
+the chip plan's 512 channels and which the chip takes, and `belel_urx`, release 1.4, with 48 channels and 16
+SRAMs, which stays offered. Release 1.4 repaired six faults of function and the shift-mode timing of the gated
+registers and laid out both levels anew in the outline and pins that the chip already has. Release 1.5 lays out
+`belel_urx_c64_cg` again with a mended clock tree, in which each SRAM gate has a clock buffer of its own, so that
+every register and SRAM clock pin meets the 350 ps insertion delay (doc/release.rst). The earlier releases 1.1
+(`belel_urx_c64`), 1.2 (`belel_urx_c64_eco`) and 1.3 (`belel_urx_c64_cg` as first released) are frozen and keep
+the faults that release 1.4 repairs: the sublayer's S bit read from 0x80, an AHB write at hresetn's fall, a
+context write at a core reset answered ERROR, 60-byte frames dropped, a held timestamp not flagged, and, in
+release 1.1, strays that fill the early-burst table (review row E3). They build at commit a19f037, as does
+release 1.0's layout of `belel_urx`, and the ECO scripts and patch of release 1.2 run there; those stay in flow/
+and eco/ outside this build. Release 1.4's layout of `belel_urx_c64_cg` builds at commit 870a22b.
 
 <img src="doc/layout_c64_cg.png" width="330" alt="routed layout of belel_urx_c64_cg">
 
-The picture is the routed layout of `belel_urx_c64_cg` of release 1.4 (the DEF of its sign-off run cgfull02),
+The picture is the routed layout of `belel_urx_c64_cg` of release 1.5 (the DEF of its sign-off run cgfull03),
 with its M3 and M4 wires over the cells: the FIFO register files west in the middle band, the session contexts
 north-west, the burst buffer north-east and the eight grant banks south-east. `make LEVEL=belel_urx_c64_cg
 doc-picture` writes it; doc/layout.png shows `belel_urx` of release 1.4.
 
 ## Targets and results
 
-The figures of release 1.4 come from two whole sign-off runs on clean clones of commit 870a22b (runs/signoff08.rst):
-full08, `make signoff SIGNOFF_ARGS=--record`, and cgfull02, `make LEVEL=belel_urx_c64_cg gds` followed by
-`make LEVEL=belel_urx_c64_cg signoff-checks SIGNOFF_ARGS=--record`, the same steps as `make signoff` with the two
-levels laid out side by side. The power report of the gated level is run power03 on cgfull02's layout. The last
-column repeats release 1.3's figures (run cgfull01, runs/signoff07.rst) for comparison. Slow corner SS 0.63 V
-100 C, fast corner FF, 5% OCV, the locked uncertainty.
+The figures of `belel_urx_c64_cg` come from run cgfull03, `make LEVEL=belel_urx_c64_cg signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit f2378a9 (runs/signoff09.rst), and its power report from run
+power04 on that layout. Those of `belel_urx` come from run full08, `make signoff SIGNOFF_ARGS=--record` on a clean
+clone of commit 870a22b (runs/signoff08.rst). Its routed DEF rebuilt at f2378a9 is the same byte for byte (run
+r48d). The last column repeats release 1.4's figures of the gated level (run cgfull02) for comparison. Slow corner
+SS 0.63 V 100 C, fast corner FF, 5% OCV, the locked uncertainty.
 
-| Target | Specification | belel_urx, release 1.4 (full08) | belel_urx_c64_cg, release 1.4 (cgfull02) | belel_urx_c64_cg, release 1.3 (cgfull01) | State |
+| Target | Specification | belel_urx, release 1.4 (full08) | belel_urx_c64_cg, release 1.5 (cgfull03) | belel_urx_c64_cg, release 1.4 (cgfull02) | State |
 |---|---|---|---|---|---|
-| core_clk setup | 1.0 GHz at SS | +39.6 ps | +49.9 ps | +60.8 ps | met |
-| Hold at FF, func / shift / capture | 10 ps uncertainty | +10.6 / +11.4 / +10.6 ps | +12.2 / +12.5 / +6.4 ps, every gated register timed in shift | +7.3 / +10.6 / +1.7 ps, shift without the gated registers | met |
-| Clock pins unclocked in shift | none: every mode timed at both corners | 0 of about 14,881 | 0 of about 15,235 | 9,463 gated register and SRAM pins untimed | met |
-| Insertion delay, core_clk / mac_clk | 350 ps, OCC included | 285.7 / 239.0 ps (project's clock check) | 355.4 / 268.9 ps by the project's clock check with the SRAM clock pins; the registers 304.4 ps (sign-off) | 325.1 / 249.7 ps | met at 48 channels; 355.4 ps open at belel_urx_c64_cg (signoff/pending) |
-| Skew, core_clk / mac_clk | 80 ps per domain | 35.7 / 18.3 ps | 70.2 / 40.4 ps | 56.1 / 32.4 ps | met |
-| Port budgets, exceptions | MAC 560 ps, MAP 400 ps, reassembly 500/450 ps, AHB 2.0 ns, timestamp 35%, test ports 3.0 ns | 54 of 54 slack items, port register skew at most 5.7 ps | 54 of 54, at most 16.4 ps | 54 of 54, at most 20.0 ps | met |
-| Starting utilization, aspect | 56%, 1.0 to 1.2 | 56.6%, 1.177 | 53.9%, 1.089 (release 1.2's outline) | 53.9%, 1.09 | met at 48 channels; 53.9% open (signoff/pending) |
-| Die, pins, outline | at most 45,100 / 48,700 um2; the views of the release that the chip has swap in place | 45,092 um2; ports, pins, pin order and outline of release 1.0 (frozen 4 of 4) | 48,694.9 um2; those of releases 1.2 and 1.3 (frozen 4 of 4) | 48,694.9 um2, frozen 4 of 4 | met |
-| SLVT share | at most 28% of cells | 1.5% of 81,766 routed cells | 3.4% of 72,128 | 5.0% of 70,653 | met |
-| Size | about 48,000 cells at 64 channels (requirements' estimate) | 66,510 cells synthesized, 81,766 routed | 53,175 cells synthesized, 72,128 routed | 52,606 synthesized, 70,653 routed | measured, see runs/sizing.rst |
+| core_clk setup | 1.0 GHz at SS | +39.6 ps | +43.9 ps | +49.9 ps | met |
+| Hold at FF, func / shift / capture | 10 ps uncertainty | +10.6 / +11.4 / +10.6 ps | +8.6 / +8.6 / +8.2 ps | +12.2 / +12.5 / +6.4 ps | met |
+| Clock pins unclocked in shift | none: every mode timed at both corners | 0 of about 14,881 | 0 of about 15,235 | 0 of about 15,235 | met |
+| Insertion delay, core_clk / mac_clk | 350 ps, OCC included, at every register and SRAM clock pin | 285.7 / 239.0 ps (project's clock check) | 326.3 / 263.3 ps (project's clock check) | 355.4 / 268.9 ps | met |
+| Skew, core_clk / mac_clk | 80 ps per domain | 35.7 / 18.3 ps | 41.8 / 33.9 ps | 70.2 / 40.4 ps | met |
+| Port budgets, exceptions | MAC 560 ps, MAP 400 ps, reassembly 500/450 ps, AHB 2.0 ns, timestamp 35%, test ports 3.0 ns | 54 of 54 slack items, port register skew at most 5.7 ps | 54 of 54, at most 9.0 ps | 54 of 54, at most 16.4 ps | met |
+| Starting utilization, aspect | 56%, 1.0 to 1.2 | 56.6%, 1.177 | 53.9%, 1.089 (release 1.2's outline) | 53.9%, 1.089 | met at 48 channels; 53.9% open (signoff/pending) |
+| Die, pins, outline | at most 45,100 / 48,700 um2; the views of the release that the chip has swap in place | 45,092 um2; ports, pins, pin order and outline of release 1.0 (frozen 4 of 4) | 48,694.9 um2; those of releases 1.2 to 1.4 (frozen 4 of 4) | 48,694.9 um2, frozen 4 of 4 | met |
+| SLVT share | at most 28% of cells | 1.5% of 81,766 routed cells | 3.6% of 71,699 | 3.4% of 72,128 | met |
+| Size | about 48,000 cells at 64 channels (requirements' estimate) | 66,510 cells synthesized, 81,766 routed | 53,175 cells synthesized, 71,699 routed | 53,175 synthesized, 72,128 routed | measured, see runs/sizing.rst |
 | SRAMs | 18 at 64 channels | 16 | 18 | 18 | met at 64 channels |
-| Static IR drop, worst rail | 3% per rail | 1.98% (VSS), estimate | 1.24% (VSS), estimate | 1.31%, estimate | met |
-| Power on the workload run | at belel_urx_c64_cg at most 100 mW, standard cells at most 22.5 mW | 105.2 mW, estimate | 60.5 mW (goal at most 100), standard cells 19.24 mW (run power03), estimates | 61.0 mW, standard cells 19.0 mW | met at belel_urx_c64_cg |
+| Static IR drop, worst rail | 3% per rail | 1.98% (VSS), estimate | 1.27% (VSS), estimate | 1.24%, estimate | met |
+| Power on the workload run | at belel_urx_c64_cg at most 100 mW, standard cells at most 22.5 mW | 105.2 mW, estimate | 60.6 mW (goal at most 100), standard cells 19.32 mW (run power04), estimates | 60.5 mW, standard cells 19.24 mW | met at belel_urx_c64_cg |
 | Routing, DRC, LVS | clean, signals on M1 to M7 | 0 router markers, 0 DRC markers judged, LVS passed | the same | the same | met |
 | Throughput | 4 cycles a packet, 128 bits a cycle | 4.000 and 128.00 | 4.000 and 128.00 | 4.000 and 128.00 | met |
-| Repairs of release 1.4 | the six faults of doc/release.rst mended | a directed run for each passes, each failing on the RTL before its repair | the same | the six faults present | met |
-| Bench, coverage, mutants | every run passes, 90% lines and branches | 16 of 16 runs on RTL and both netlists; 98.86% / 98.72%; 29 of 30 and 19 of 20 | 16 of 16 runs on RTL and both netlists; 98.70% / 98.57%; 26 of 30 and 19 of 20 | 10 of 10 runs; 98.69% / 98.56%; 26 of 30 and 19 of 20 | met |
-| OCC pulses (requirement 8) | two functional pulses a capture window | 16 of 16 windows for each OCC on the RTL; 12 of 12 at 39 pins of the final netlist | 16 of 16 windows for each OCC on the RTL; 12 of 12 at 60 pins of the final netlist, 39 behind clock gates | 12 of 12 at 60 pins, 39 behind clock gates | met |
-| Scan chains (requirement 9) | one domain a chain, lengths within 10% | core 4 x 1,704 and 4 x 1,705, mac 541/542, hclk 91, ts 37 | core 4 x 1,748 and 4 x 1,749, mac 541/542, hclk 91, ts 37 | core 7 x 1,748 and 1 x 1,749, mac 541/542, hclk 87, ts 35 | met |
-| Grant bank read paths | the look-ahead gathers from every bank | six banks, least +378.6 ps at SS (bank 5) | least +425.2 ps at SS (bank 4) | least +442.2 ps at SS (bank 4) | met |
-| Hand-off views | GDS, abstract, three-mode SDC, Liberty, SPEF, SRAM power estimates | read back within 7.9 ps of the sign-off | within 8.3 ps | within 5.9 ps | met |
+| Repairs of release 1.4 | the six faults of doc/release.rst mended | a directed run for each passes, each failing on the RTL before its repair | the same | the same | met |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | 16 of 16 runs on RTL and both netlists; 98.86% / 98.72%; 29 of 30 and 19 of 20 | 16 of 16 runs on RTL and both netlists; 98.70% / 98.57%; 26 of 30 and 19 of 20 | the same as cgfull03 | met |
+| OCC pulses (requirement 8) | two functional pulses a capture window | 16 of 16 windows for each OCC on the RTL; 12 of 12 at 39 pins of the final netlist | 16 of 16 windows for each OCC on the RTL; 12 of 12 at 60 pins of the final netlist, 39 behind clock gates | the same | met |
+| Scan chains (requirement 9) | one domain a chain, lengths within 10% | core 4 x 1,704 and 4 x 1,705, mac 541/542, hclk 91, ts 37 | core 4 x 1,748 and 4 x 1,749, mac 541/542, hclk 91, ts 37 | the same | met |
+| Grant bank read paths | the look-ahead gathers from every bank | six banks, least +378.6 ps at SS (bank 5) | least +449.8 ps at SS (bank 5) | least +425.2 ps at SS (bank 4) | met |
+| Hand-off views | GDS, abstract, three-mode SDC, Liberty, SPEF, SRAM power estimates | read back within 7.9 ps of the sign-off | within 6.7 ps | within 8.3 ps | met |
 
 ## State
 
-Release 1.4 is signed off at both levels. `belel_urx` by run full08, a whole `make signoff SIGNOFF_ARGS=--record`
-on a clean clone of commit 870a22b (80 minutes): SIGNOFF PASS with 29 checks passed, the lock, the frozen table
-(ports, pins, pin order and outline of release 1.0) and the locked goals among them. `belel_urx_c64_cg` by run
-cgfull02, the layout and then `make LEVEL=belel_urx_c64_cg signoff-checks SIGNOFF_ARGS=--record` on a clean clone of
-the same commit: SIGNOFF PASS with 29 checks passed, the lock, the frozen table (those of releases 1.2 and 1.3) and the goals (the locked three and the block power of at most 100 mW) among them. In both runs every register and SRAM clock pin was clocked in shift, so the shift
-figures above include every chain link into and out of a gated register or SRAM. Every own check passed and every
-bad input failed, but two of the gated level, both listed in signoff/pending: the floorplan check (utilization) and the clock check, whose core_clk insertion of 355.4 ps misses the specification's 350 ps by 5.4 ps at an SRAM clock pin.
+`belel_urx_c64_cg` release 1.5 is signed off by run cgfull03, a whole `make LEVEL=belel_urx_c64_cg signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit f2378a9 (84 minutes of sign-off): SIGNOFF PASS with 29 checks
+passed, the lock, the frozen table (ports, pins, pin order and outline of releases 1.2 to 1.4) and the goals (the
+locked three and the block power of at most 100 mW) among them. Every own check passed and every bad input
+failed, but the floorplan check of the gated level (utilization), which is listed in signoff/pending. The
+project's clock check, which counts the SRAM clock pins, passes in all three modes at both corners.
+`belel_urx` release 1.4 is signed off by run full08, a whole `make signoff SIGNOFF_ARGS=--record` on a clean clone
+of commit 870a22b: SIGNOFF PASS with 29 checks passed, and every own check passed.
 
-Closed: the specification and interface (doc/), the review table (row E3 now closed at both levels), both protocol
-models (`make model`, not run again for release 1.4), the full-size RTL with the six repairs of release 1.4, the
-testbench with its reference model and a directed run for each repair, each seen to fail on the RTL before its
-repair (doc/verification.rst), mutants and coverage, the three-mode constraints with the gated registers timed in
-shift, the flow to GDS with hold repaired in every mode, the hand-off views with their own check, the four-state
-bench on the final netlist, the power report by group on the workload and an idle run (`make power-report`, run
-power03), and the own checks (OCC on the RTL and on the netlist with gated sinks, chains, scan shift with the
-gates open, X-propagation with the SRAM gates watched, the shift clocks of every register and SRAM, clocks, SLVT
-share, hand-off views), each seen to fail on its bad input. The chip takes `belel_urx_c64_cg`.
+Closed: the specification and interface (doc/), the review table (row E3 closed at both levels), both protocol
+models (`make model`, not run again for releases 1.4 and 1.5), the full-size RTL with the six repairs of release
+1.4, the testbench with its reference model and a directed run for each repair, each seen to fail on the RTL
+before its repair (doc/verification.rst), mutants and coverage, the three-mode constraints with the gated
+registers timed in shift, the flow to GDS with hold repaired in every mode and every SRAM clock pin within the
+insertion limit, the hand-off views with their own check, the four-state bench on the final netlist, the power
+report by group on the workload and an idle run (`make power-report`, run power04), and the own checks (OCC on the
+RTL and on the netlist with gated sinks, chains, scan shift with the gates open, X-propagation with the SRAM gates
+watched, the shift clocks of every register and SRAM, clocks, SLVT share, hand-off views), each seen to fail on
+its bad input. The chip takes `belel_urx_c64_cg`.
 
 Open:
-- The core_clk insertion delay of `belel_urx_c64_cg` is 355.4 ps at SS by the project's clock check, against the
-  specification's 350 ps. The latest sink is the clock pin of a session context SRAM, behind its gate on a leaf
-  net (flow/cts_post.tcl hangs each SRAM gate on the nearest leaf net that feeds register gates); the registers
-  arrive by 304.4 ps, and the sign-off's clock check, which counts registers only, passed. Release 1.3's layout had
-  325.1 ps. A fix (feeding the SRAM gates from the net above their leaf, then a new sign-off) did not fit in this
-  release's time (signoff/pending).
 - The starting utilization of `belel_urx_c64_cg` is 53.9%, under the floorplan check's 54 to 58%, because the
   outline of release 1.2 is kept and the gated banks lost their hold multiplexers (signoff/pending).
 - The register gates of `belel_urx_c64_cg` stand one stage below a leaf-level buffer and the tree balances the
   ungated registers to them, so its tree has one stage more than the plan meant (review row G2).
 - Mutant survivors: at 48 channels rtl/urx_burst_buffer.v:70 (the write stage's valid bit set during reset, whose
-  write lands in a slot that the same reset frees, so by our reading no port shows it, not proven) and rtl/urx_extract.v:300 (the slot shift
-  condition inverted, a survivor since release 1.0), and at the gated level those two, a gate's clock inverted
-  (rtl/urx_icg.v:16, seen only with delays), a FIFO read gate's enable stuck at 1 (rtl/urx_ram_2c128x64.v:38, made
-  redundant by the gate) and rtl/urx_grant_store.v:101 (fetch_want stuck at 1), as in release 1.3. No better test was written for them in this release.
+  write lands in a slot that the same reset frees, so by our reading no port shows it, not proven) and
+  rtl/urx_extract.v:300 (the slot shift condition inverted, a survivor since release 1.0), and at the gated level
+  those two, a gate's clock inverted (rtl/urx_icg.v:16, seen only with delays), a FIFO read gate's enable stuck at
+  1 (rtl/urx_ram_2c128x64.v:38, made redundant by the gate) and rtl/urx_grant_store.v:101 (fetch_want stuck at 1).
+  No better test has been written for them.
 - The netlist OCC check holds the counted gates' enables inside the cells, so it does not show that scan-loaded
   enables open the gates in capture. In capture mode the netlist is simulated for its clock pulses only.
-- Weak points of the new runs (doc/verification.rst, Not checked): ahb_reset provokes falls in the first data-phase
-  cycle only, ctx_reset reaches OKAY only past the end of an undisturbed write, ts_hold reads valid 8 core cycles
-  after the fourth clean step, and no frame under 60 bytes is sent.
+- Weak points of the repair runs (doc/verification.rst, Not checked): ahb_reset provokes falls in the first
+  data-phase cycle only, ctx_reset reaches OKAY only past the end of an undisturbed write, ts_hold reads valid 8
+  core cycles after the fourth clean step, and no frame under 60 bytes is sent.
 - Row E4 stays open (the interface requires a grant before the first segment of its burst).
-- The sign-off with --release was not run for release 1.4.
+- The sign-off with --release was not run for releases 1.4 and 1.5 (the floorplan row is open).
 - Releases 1.1, 1.2 and 1.3, and release 1.0's layout of `belel_urx`, keep the faults that release 1.4 repairs
   (the stray fault only at 1.0 and 1.1). They build at commit a19f037.
 
-The figures of this README are those of the runs named above, on layouts built from commit 870a22b; the commits
-after it add records, documents and the pending list, not inputs of the layouts. The landing checks took 14
-minutes on a clean clone of commit 983910d with an empty HOME and environment (12 passed, 0 failed). They run in
-four lanes side by side (scripts/run_steps.sh): the 48-channel sign-off checks with mutants and coverage (731 s)
-and the RTL checks; the 48-channel flow to global placement (251 s), its early check (555 s) and the netlist
-checks; the gated level's lock, design and bench (183 s); and its early check on its synthesized netlist (389 s).
+The figures of this README are those of the runs named above. The commits after f2378a9 add records, documents
+and the pending list, not inputs of the layouts. The landing checks took 14 minutes on a clean clone of commit c6d35ae with an
+empty HOME and environment (12 passed, 0 failed). They run in four lanes side by side (scripts/run_steps.sh): the
+48-channel sign-off checks with mutants and coverage (641 s) and the RTL checks; the 48-channel flow to global
+placement (237 s), its early check (533 s) and the netlist checks; the gated level's lock, design and bench
+(155 s); and its early check on its synthesized netlist (357 s).
 
 ## Use
 
