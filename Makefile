@@ -42,7 +42,7 @@ export LEVEL
 -include checks/power/power.mk
 -include scripts/gating.mk
 
-.PHONY: help lint ci ci-signoff ci-signoff-c64-cg ci-early ci-early-c64-cg signoff
+.PHONY: help lint ci ci-signoff ci-signoff-c64-cg ci-bench-faults-c64-cg ci-early ci-early-c64-cg signoff
 
 help:
 	@echo "make ci        checks run on every landing (lock, design, bench, flow to global placement, early sign-off)"
@@ -70,11 +70,15 @@ ci-early-c64-cg:
 	$(MAKE) --no-print-directory LEVEL=$(TOP)_c64_cg FLOW_DIR=$(abspath build/c64_cg/flow) netlist
 	signoff run signoff/$(TOP)_c64_cg.toml --early build/c64_cg/flow/syn/belel_urx.v --out build/c64_cg/signoff/$(TOP)_c64_cg.early
 
+# The faults that the bench must show, at the gated level (tb/bench.mk).
+ci-bench-faults-c64-cg:
+	$(MAKE) --no-print-directory LEVEL=$(TOP)_c64_cg bench-faults
+
 # Four lanes run side by side. The scan and OCC netlist checks read the placed netlist of flow-ci, so they
 # follow it in its lane.
 CI_LANES := ci-signoff check-xprop check-xprop-bad check-occ check-occ-bad \
 	-- flow-ci ci-early check-chains check-occ-gate check-occ-gate-bad \
-	-- ci-signoff-c64-cg \
+	-- ci-signoff-c64-cg ci-bench-faults-c64-cg \
 	-- ci-early-c64-cg
 
 ci:

@@ -56,14 +56,30 @@ period_ns = 1.28
 uncertainty_ns = [0.010, 0.0384]
 
 # REPAIR RUNS
-# The bench has twelve runs at most, and the design description holds the ten of the released bench. The six
-# directed runs of the repaired faults run as a second bench of the same top, for the bench, coverage and mutants.
+# The bench has twelve runs at most, and the design description holds the ten of the released bench, which the
+# bench check runs. The six directed runs of the repaired faults and count_reset run as a second bench of the same
+# top, which the coverage and mutant checks take like the first.
 [[extra_bench]]
 top = "belel_urx_tb"
 files = ["tb/urx_ref_pkg.sv", "tb/belel_urx_tb.sv"]
 defines = ["URX_CHANNELS=64", "URX_CLOCK_GATING"]
 timescale = "1ns/1ps"
-plusargs = ["+test=sbit", "+test=ahb_reset", "+test=strays48", "+test=ctx_reset", "+test=short_frames", "+test=ts_hold"]
+plusargs = ["+test=sbit", "+test=ahb_reset", "+test=strays48", "+test=ctx_reset", "+test=short_frames", "+test=ts_hold", "+test=count_reset"]
+
+# FAULTS
+# One-line faults of the RTL that the bench must show: planted in a copy of the project, each makes its directed
+# run fail with the line named here, and the run passes without it (tb/bench.mk, bench-faults).
+[[fault]]
+name = "session_drop_duplicate_without_reset"
+patch = "tests/cases/bench_session_drop_duplicate_without_reset.patch"
+command = "make --no-print-directory LEVEL=belel_urx_c64_cg bench BENCH_PLUSARGS=+test=count_reset"
+says = "counter DROP_DUPLICATE reads 1, model 0"
+
+[[fault]]
+name = "ahb_wdata_in_every_data_cycle"
+patch = "tests/cases/bench_ahb_wdata_in_every_data_cycle.patch"
+command = "make --no-print-directory LEVEL=belel_urx_c64_cg bench BENCH_PLUSARGS=+test=ahb_reset"
+says = "after the fall, then resp 0 and"
 
 # MACROS
 [[macro]]

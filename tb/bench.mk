@@ -1,7 +1,7 @@
 # TESTBENCH
 BENCH_PLUSARGS := +test=workload +test=throughput +test=r1 +test=review +test=ordering +test=expiry +test=errors \
                   +test=resets +test=strays +test=contention +test=sbit +test=ahb_reset +test=strays48 +test=ctx_reset \
-                  +test=short_frames +test=ts_hold
+                  +test=short_frames +test=ts_hold +test=count_reset
 BENCH_DIR      := $(BUILD)/tb
 BENCH_TOP      := belel_urx_tb
 BENCH_FILES    := $(addprefix $(BENCH_SRC),tb/urx_ref_pkg.sv tb/belel_urx_tb.sv)
@@ -67,3 +67,19 @@ bench-sim-gate:
 	    $$args +period_ns=1 > $(BENCH_GATE_DIR)/logs/$$run.log 2>&1; \
 	  $(call bench_judge,$$run,$(BENCH_GATE_DIR)/logs/$$run.log) || status=1; \
 	done; exit $$status
+
+# FAULTS THE BENCH MUST SHOW
+# One-line faults of the RTL, each with the run that must fail on it (tb/bench_faults.sh): a lost reset of the
+# duplicate strobe, which count_reset shows, and HWDATA taken in every cycle of a write's data phase, which
+# ahb_reset shows. The bad input is the present RTL, on which those runs pass, so the check must fail there.
+BENCH_FAULTS := session_drop_duplicate_without_reset:count_reset ahb_wdata_in_every_data_cycle:ahb_reset
+
+.PHONY: bench-faults bench-faults-bad
+
+bench-faults:
+	DEFINE_FLAGS='$(DEFINE_FLAGS)' tb/bench_faults.sh $(BENCH_DIR)/faults $(BENCH_FAULTS)
+
+bench-faults-bad:
+	! DEFINE_FLAGS='$(DEFINE_FLAGS)' tb/bench_faults.sh $(BENCH_DIR)/faults_bad none:count_reset none:ahb_reset \
+	  > $(BENCH_DIR)/faults_bad.log 2>&1
+	grep -c "^FAULT NOT SHOWN none" $(BENCH_DIR)/faults_bad.log
