@@ -9,10 +9,11 @@ in the four-state simulator through ``make bench-sim`` (see tools/).
 
 Two levels are built from this tree, belel_urx with 48 channels and belel_urx_c64_cg with 64 channels and clock
 gates (URX_CLOCK_GATING). Both take the RTL of rtl/ and the bench of tb/ with the defines of their design
-description, and ``make bench`` and ``make LEVEL=belel_urx_c64_cg bench`` run the same 16 runs on them. A sign-off bench
+description, and ``make bench`` and ``make LEVEL=belel_urx_c64_cg bench`` run the same 17 runs on them. A sign-off bench
 holds twelve runs at most, so the design descriptions list the ten runs of the released bench, and each level's
-sign-off configuration adds the six repair runs (sbit to ts_hold below) as a second bench of the same top, which
-the sign-off's bench, coverage and mutant checks take like the first. The
+sign-off configuration adds the six repair runs (sbit to ts_hold below) and count_reset as a second bench of the
+same top. The sign-off's bench check runs the ten, and its coverage and mutant checks take the second bench like
+the first. The
 channel count comes from the define URX_CHANNELS, 48 unless a level defines it, and the design and the model read
 the same define. Every run serves both counts. Channels that a case names lie below 48, cases that need the top
 channel or bank derive it from CHANNELS, and a channel that must be out of range is out of range at both counts.
@@ -312,10 +313,14 @@ Runs
      - none
    * - test=ahb_reset
      - ts_clk 16 ns
-     - 28 writes to MISS_ALLOW (the first from 852,460 to 1,601,884), CTRL, CTX_LO and CTX_HI in turn. hresetn
-       falls 0.6 to 3.0 ns (15% to 75% of the hclk cycle) after the edge that took the address, HWDATA changes to
-       other data at the fall, and the reset is held for 8 hclk cycles. The first read, at the fourth hclk edge
-       after hresetn rises, must return OKAY and the old value.
+     - 56 writes to MISS_ALLOW (the first from 852,460 to 1,601,884), CTRL, CTX_LO and CTX_HI in turn, each met
+       by hresetn, which is held for 8 hclk cycles. HWDATA changes to other data at the fall. In the first 28
+       the fall lies 0.6 to 3.0 ns (15% to 75% of the hclk cycle) after the edge that took the address, and the
+       first read, at the fourth hclk edge after hresetn rises, must return OKAY and the old value. In the other
+       28 it lies in data-phase cycles 2 to 8, four writes to a cycle at 15%, 35%, 55% and 75% of it. The first
+       read must then return OKAY and the old value for a fall in cycle 2, the old or the new value for a later
+       one, and never the data of HWDATA after the fall. A write that completed before its fall must read the new
+       value, and at least one write cut by hresetn must have completed in the core.
      - none
    * - test=strays48
      - ts_clk 16 ns, no stalls
@@ -349,9 +354,19 @@ Runs
        four clean steps after the stop, and the grant must not retire until then and must end as a missing beat.
        Each STATUS read starts eight core cycles after a ts_clk edge and must end before the next edge.
      - none
+   * - test=count_reset
+     - ts_clk 16 ns
+     - One session with seen 1 and expected 7,000 in its context, and frames of four beats with lower numbers,
+       which are dropped as duplicates. A frame before the sweep must count once in FRAMES and DROP_DUPLICATE.
+       In each of 48 trials a frame is sent and core_rst_n falls d core cycles after the core strobe that follows
+       its first beat, for d from 0 to 47, away from a core edge, and is held 34 core cycles. Once the register
+       path answers again, every counter must read 0. A frame after the sweep must again count once, and the
+       context must be unchanged.
+     - none
 
-``BENCH_PLUSARGS`` at the top of tb/bench.mk lists the runs, one plusargs entry each, in the order above, and the
-design descriptions of both levels list the same 16 for the sign-off. The sign-off adds ``+period_ns=1``.
+``BENCH_PLUSARGS`` at the top of tb/bench.mk lists the runs, one plusargs entry each, in the order above. For the
+sign-off, the design descriptions of both levels list the first ten and their sign-off configurations the other
+seven. The sign-off adds ``+period_ns=1``.
 
 The stray runs time the frees at the ports. STATUS is read back to back, LATE is read before and after, and a read
 that ended before a limit passed must show every entry still held. A margin is measured at the end of the first
@@ -368,10 +383,10 @@ leave the define unset, and nothing else in the bench looks inside the design.
 Results
 -------
 
-The table gives the 16 runs on the RTL and bench of commit d82bc2d (the RTL is that of f997a3c) in Verilator with
-the bench's own command, at the default seed. Every run passes at both levels. The figures are those of
+The table gives the 17 runs of the bench of this tree on the RTL of commit f997a3c in Verilator with the bench's
+own command (``make bench``), at the default seed. Every run passes at both levels. The figures are those of
 belel_urx, with the figure of belel_urx_c64_cg in brackets where it differs. The times are the median of three
-runs of each entry, one after another, on a machine shared with other jobs.
+runs of each entry, one after another, with no other job on the machine.
 
 .. list-table::
    :header-rows: 1
@@ -380,66 +395,71 @@ runs of each entry, one after another, on a machine shared with other jobs.
      - Seconds at 48, 64
      - Figures
    * - test=workload
-     - 0.4, 0.4
+     - 0.26, 0.25
      -
    * - test=throughput
-     - 0.2, 0.2
+     - 0.15, 0.13
      - bench_cycles_per_packet 4.000, bench_bits_per_cycle 128.00
    * - test=r1
-     - 0.4, 0.7
+     - 0.26, 0.28
      - 3,820 bursts in grant order, no drop
    * - test=review
-     - 0.3, 0.3
+     - 0.20, 0.20
      -
    * - test=ordering
-     - 0.8, 1.0
+     - 0.40, 0.46
      - case 8: stragglers freed within 165 cycles of the second step, bound 576 (704), the straggler of channel 26
        within 24 cycles of CTRL[0] rising, bound 512 (640)
    * - test=expiry
-     - 0.6, 1.0
+     - 0.42, 0.56
      - R5 first missing 15 cycles before the nominal expiry edge, last delivered 16 before. R13 worst 64 cycles,
        bound 424 (bound 552). Widest scan step 9 cycles on bank 4 and on bank 5 (banks 6 and 7)
    * - test=errors
-     - 0.5, 0.6
+     - 0.32, 0.45
      - full MAC FIFO: a frame of 375 beats cut after 134, three frames dropped whole
    * - test=resets
-     - 0.6, 0.7
+     - 0.41, 0.63
      - long ts reset: STATUS reads 10.4 ns after steps 3 and 4
    * - test=strays
-     - 1.5, 1.7
+     - 0.87, 1.17
      - wave 1 freed from 42 to 450 cycles after the limit, bound 6,783 (38 to 590, bound 9,023). Worst margin
        649 cycles (641)
    * - test=contention
-     - 0.8, 0.7
+     - 0.40, 0.62
      - worst margin 650 cycles (730)
    * - test=sbit
-     - 0.1, 0.1
+     - 0.07, 0.10
      -
    * - test=ahb_reset
-     - 0.1, 0.1
-     - 28 of 28 writes left their register unchanged
+     - 0.09, 0.12
+     - 28 of 28 writes met in the first data cycle left their register unchanged. Of 28 met in data cycles 2 to
+       8, 4 left it unchanged, 24 completed in the core with their own data and none had completed before the
+       fall
    * - test=strays48
-     - 0.3, 0.3
+     - 0.17, 0.24
      - 64 strays freed from 147 to 267 cycles after the limit, bound 6,915 (171 to 315, bound 7,043)
    * - test=ctx_reset
-     - 0.9, 1.1
+     - 0.51, 0.66
      - an undisturbed context write ends 36.4 core cycles after its address. 28 writes end with OKAY and were
        done, 36 with ERROR and were not
    * - test=short_frames
-     - 0.1, 0.1
+     - 0.06, 0.08
      -
    * - test=ts_hold
-     - 0.1, 0.1
+     - 0.05, 0.05
      -
+   * - test=count_reset
+     - 0.37, 0.43
+     - 48 core resets, 0 to 47 core cycles after a duplicate frame's first beat
 
-The 16 runs take about 7.7 seconds together at 48 channels and 9.2 seconds at 64. Each build took about two and
-a half minutes at four jobs on the same machine.
+The 17 runs take about 5.0 seconds together at 48 channels and 6.4 seconds at 64. A build of belel_urx took 79
+seconds at four jobs on the same machine, beside other jobs.
 
 We also ran the following, and every run passed:
 
-- Seeds 1 to 20 (``+seed=N``) of sbit, ahb_reset, strays48, ctx_reset, short_frames and ts_hold, and seeds 1 to 5
-  of the other ten runs, at both levels, 340 runs.
-- Every run from all ones and from random initial values on seeds 1 and 2 at both levels, 96 runs. The build adds
+- Seeds 1 to 20 (``+seed=N``) of sbit, ahb_reset, strays48, ctx_reset, short_frames, ts_hold and count_reset, and
+  seeds 1 to 5 of the other ten runs, at both levels, 380 runs.
+- Every run from all ones and from random initial values on seeds 1 and 2 at both levels, 102 runs. The build adds
   ``--x-initial unique --x-assign unique``, and the runs take ``+verilator+rand+reset+1``, or
   ``+verilator+rand+reset+2`` with ``+verilator+seed+N``.
 - Every run in the four-state simulator at both levels (``make bench-sim``). Its random choices differ from
@@ -462,8 +482,8 @@ that they cover, on the default seed and on each of seeds 1 to 10:
      - passes at both levels
    * - test=ahb_reset
      - 753b67f
-     - 0 of 28 writes leave their register unchanged
-     - 28 of 28
+     - 0 of 28 writes met in the first data cycle and 0 of 4 met in the second leave their register unchanged
+     - 28 of 28 and 4 of 4
    * - test=strays48
      - daf73ab, 48 channels
      - the 64 entries stay and LATE does not rise. Channel 40's second burst finds the table full (BUFFER_FULL 1)
@@ -481,6 +501,40 @@ that they cover, on the default seed and on each of seeds 1 to 10:
      - 753b67f
      - STATUS[0] stays 1, TS_JUMPS stays 0 and the grant retires while the timestamp should be invalid
      - passes
+
+Two one-line faults of the RTL stand in tests/cases as patches, each with the run that must show it at the
+ports of ``dut``:
+
+- bench_session_drop_duplicate_without_reset.patch leaves urx_session's duplicate strobe out of its reset, so a
+  strobe that stands when core_rst_n falls is counted in DROP_DUPLICATE after the reset. count_reset fails on it.
+- bench_ahb_wdata_in_every_data_cycle.patch lets urx_ahb take HWDATA at every edge of a write's data phase, not
+  at the first alone, so data that HWDATA carries after hresetn falls is written. ahb_reset fails on it.
+
+``make bench-faults`` (tb/bench_faults.sh) builds the bench on a copy of rtl/ with each patch applied, runs the
+named run and passes only if the run fails with the line that names the fault (``counter DROP_DUPLICATE reads 1,
+model 0``, or a write that reads back the data of HWDATA after the fall). Every landing runs it at belel_urx_c64_cg.
+``make bench-faults-bad`` gives it the present RTL, on which both runs pass, and requires both cases to fail with
+FAULT NOT SHOWN. The sign-off configurations of both levels list the two patches as faults, which the sign-off's
+faults check plants in a copy of the project, where ``make bench`` of the one run must fail and print that line.
+The runs of both checks are recorded in runs/bench03.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - count_reset
+     - ahb_reset
+   * - duplicate strobe without its reset
+     - fails at both levels on the default seed and seeds 1 to 10: trial 8 or 9 (on some seeds both) reads
+       DROP_DUPLICATE 1 where the model has 0
+     - passes
+   * - HWDATA taken at every data-phase edge
+     - passes
+     - fails at both levels on the default seed and seeds 1 to 10: 9 of the 28 late trials, falls in data cycles
+       3, 4 and 5, read back the data of HWDATA after the fall
+   * - present
+     - passes on the default seed and seeds 1 to 20 at both levels
+     - passes on the default seed and seeds 1 to 20 at both levels
 
 The unit benches of tests/unit (Front half of the datapath, section Unit benches) pass on the present RTL:
 urx_session_tb, which builds and reads S at bit 6, on seeds 1 to 5, and urx_regs_tb and urx_timestamp_tb (21 jumps
@@ -834,9 +888,15 @@ Not checked
   request leaves the AHB slave four hclk edges after its data phase starts. An undisturbed context write ends
   36.4 core cycles after its address, so the OKAY outcome is reached only by the trials that run on toward the
   end of the write and past it.
-- ahb_reset places the fall of hresetn in the first cycle of the data phase only, 15% to 75% of the hclk cycle
-  after the edge that took the address. A fall in the address phase, or exactly on an hclk edge, is not
-  provoked.
+- ahb_reset places the fall of hresetn at four points of each of the first eight cycles of the data phase, 15%
+  to 75% of the hclk cycle after an edge. A fall in the address phase, or exactly on an hclk edge, is not
+  provoked, and no fall comes after cycle 8. On the default seed and seeds 1 to 20 at both levels, of the 28
+  late falls 4 leave their register unchanged, 24 meet a write that then completes in the core with its own
+  data, and none comes after its write has completed on the bus, so the check on such a write is not reached.
+- count_reset meets the counting of duplicate frames alone with a core reset. The other counted events (a frame
+  of an unknown session, a gap, a protocol drop and the rest) are not provoked at a reset. The bench cannot see
+  which trial meets the strobe: on the RTL with the duplicate strobe's reset removed, trial 8 or 9 fails (on some
+  seeds both), and the sweep runs to trial 47.
 - The read of ts_hold that expects STATUS[0] at 1 starts eight core cycles after the fourth clean ts_clk edge, so
   the cycle in which the timestamp turns valid again is bounded by that read, not checked exactly.
 - Frames under 60 bytes are never sent, so their drop in DROP_PROTOCOL is not checked.

@@ -72,10 +72,21 @@ project's clock check, which counts the SRAM clock pins, passes in all three mod
 `belel_urx` release 1.4 is signed off by run full08, a whole `make signoff SIGNOFF_ARGS=--record` on a clean clone
 of commit 870a22b: SIGNOFF PASS with 29 checks passed, and every own check passed.
 
+Since those runs the bench has a 17th run, count_reset, ahb_reset also meets writes in data-phase cycles 2 to 8,
+and both levels' sign-off configurations list two faults of the RTL that these runs must show. The sign-off's
+bench, gatesim, mutant and coverage checks were run again on this tree (runs func01 at 64 channels with clock
+gates and func48 at 48, runs/bench03.rst): SIGNOFF PARTIAL, all four passed at both levels, with 10 of 10 bench
+runs, 20 of 20 netlist items, 26 of 30 and 19 of 20 mutants, 98.70% / 98.57% coverage at the gated level and 29
+of 30 and 19 of 20, 98.86% / 98.72% at 48 channels. Its faults check alone (runs faults01 and faults48) passed 2
+of 2 at each level. No whole sign-off has been run on this tree, so the faults check is not yet in a run that
+signs off.
+
 Closed: the specification and interface (doc/), the review table (row E3 closed at both levels), both protocol
 models (`make model`, not run again for releases 1.4 and 1.5), the full-size RTL with the six repairs of release
 1.4, the testbench with its reference model and a directed run for each repair, each seen to fail on the RTL
-before its repair (doc/verification.rst), mutants and coverage, the three-mode constraints with the gated
+before its repair (doc/verification.rst), two runs that show one-line faults of the RTL, a core reset at the
+counting of a duplicate frame and hresetn's fall late in a write's data phase, each failing on its fault in
+`make bench-faults` and in the sign-off's faults check, mutants and coverage, the three-mode constraints with the gated
 registers timed in shift, the flow to GDS with hold repaired in every mode and every SRAM clock pin within the
 insertion limit, the hand-off views with their own check, the four-state bench on the final netlist, the power
 report by group on the workload and an idle run (`make power-report`, run power04), and the own checks (OCC on the
@@ -96,16 +107,18 @@ Open:
   No better test has been written for them.
 - The netlist OCC check holds the counted gates' enables inside the cells, so it does not show that scan-loaded
   enables open the gates in capture. In capture mode the netlist is simulated for its clock pulses only.
-- Weak points of the repair runs (doc/verification.rst, Not checked): ahb_reset provokes falls in the first
-  data-phase cycle only, ctx_reset reaches OKAY only past the end of an undisturbed write, ts_hold reads valid 8
-  core cycles after the fourth clean step, and no frame under 60 bytes is sent.
+- Weak points of the repair runs (doc/verification.rst, Not checked): ahb_reset provokes no fall of hresetn after
+  the eighth data-phase cycle or on an hclk edge, and on the present RTL none of its falls comes after its write
+  has completed; ctx_reset reaches OKAY only past the end of an undisturbed write; ts_hold reads valid 8 core
+  cycles after the fourth clean step; no frame under 60 bytes is sent; and count_reset meets the counting of
+  duplicate frames alone with a core reset, not the other counted events.
 - Row E4 stays open (the interface requires a grant before the first segment of its burst).
 - The sign-off with --release was not run for releases 1.4 and 1.5 (the floorplan row is open).
 - Releases 1.1, 1.2 and 1.3, and release 1.0's layout of `belel_urx`, keep the faults that release 1.4 repairs
   (the stray fault only at 1.0 and 1.1). They build at commit a19f037.
 
-The figures of this README are those of the runs named above. The commits after f2378a9 add records, documents
-and the pending list, not inputs of the layouts. The landing checks took 14 minutes on a clean clone of commit c6d35ae with an
+The figures of this README are those of the runs named above. The commits after f2378a9 add records, documents,
+the pending list, bench runs, the bench's fault check and the sign-off's fault entries, not inputs of the layouts. The landing checks took 14 minutes on a clean clone of commit c6d35ae with an
 empty HOME and environment (12 passed, 0 failed). They run in four lanes side by side (scripts/run_steps.sh): the
 48-channel sign-off checks with mutants and coverage (641 s) and the RTL checks; the 48-channel flow to global
 placement (237 s), its early check (533 s) and the netlist checks; the gated level's lock, design and bench
@@ -115,7 +128,8 @@ placement (237 s), its early check (533 s) and the netlist checks; the gated lev
 
 The test command is `make ci` (what `.ci/run` calls on every landing): the sign-off's lock, design, bench,
 mutants and coverage checks at 48 channels, its lock, design and bench checks at 64 channels with clock gates
-(mutants and coverage read the same RTL and bench, and a second draw would double the landing time), the flow
+(mutants and coverage read the same RTL and bench, and a second draw would double the landing time), the runs
+that must fail on the one-line faults of tests/cases at 64 channels with clock gates (`make bench-faults`), the flow
 through global placement of `belel_urx` with its constraint, macro, supply and floorplan checks and the
 equivalence of the placed netlist, the early sign-off check on its placed DEF and on the synthesized netlist of
 `belel_urx_c64_cg`, and the chain, X-propagation and OCC checks (the OCC on the RTL and on the placed netlist),
@@ -132,7 +146,8 @@ built at a19f037, whose checksum signoff/*.start.md5 holds.
 | Command | What it does |
 |---|---|
 | `make ci` | landing checks |
-| `make bench` | every testbench run in Verilator, the 16 of both levels |
+| `make bench` | every testbench run in Verilator, the 17 of both levels |
+| `make bench-faults`, `make bench-faults-bad` | the runs that must fail on the one-line faults of tests/cases, and the same on the present RTL, where both must be reported as not shown |
 | `make bench-sim`, `make bench-sim-gate` | every run in the four-state simulator, on the RTL and on the final netlist |
 | `make model` | both protocol models (needs rumur) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
