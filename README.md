@@ -117,12 +117,13 @@ Open:
 - Releases 1.1, 1.2 and 1.3, and release 1.0's layout of `belel_urx`, keep the faults that release 1.4 repairs
   (the stray fault only at 1.0 and 1.1). They build at commit a19f037.
 
-The figures of this README are those of the runs named above. The commits after f2378a9 add records, documents,
-the pending list, bench runs, the bench's fault check and the sign-off's fault entries, not inputs of the layouts. The landing checks took 14 minutes on a clean clone of commit c6d35ae with an
-empty HOME and environment (12 passed, 0 failed). They run in four lanes side by side (scripts/run_steps.sh): the
-48-channel sign-off checks with mutants and coverage (641 s) and the RTL checks; the 48-channel flow to global
-placement (237 s), its early check (533 s) and the netlist checks; the gated level's lock, design and bench
-(155 s); and its early check on its synthesized netlist (357 s).
+The figures of this README are those of the runs named above. The commits after f2378a9 add records, documents, the
+pending list, bench runs, the bench's fault check and the sign-off's fault entries, not inputs of the layouts. The
+landing checks took 7.2 minutes on a clean clone of commit e727a79 with an empty HOME and environment (13 passed, 0
+failed). They run in four lanes side by side (scripts/run_steps.sh): the 48-channel sign-off checks with mutants
+and coverage (408 s) and the RTL checks; the 48-channel flow to global placement (118 s), its early check (252 s)
+and the netlist checks; the gated level's lock, design and bench (76 s) and the runs that must fail on the two
+faults of tests/cases (145 s); and its early check on its synthesized netlist (207 s).
 
 ## Use
 
